@@ -1,0 +1,253 @@
+Okanagan-TDC specification
+==========================
+
+Okanagan-TDC concentrates the image data of four probed sensors in a wafer-probe
+image tester. External D-PHY receivers deliver each sensor's four lanes, and the
+block turns the CSI-2 packets into tagged pixels, computes statistics on every frame
+in four statistics lanes and returns a pass or fail bin per site to the test
+sequencer. A host loads the limits of each test step through a register port, so
+that it can adapt them to the fail statistics of earlier steps, as described in
+"Diagnosis-Assisted Adaptive Test" (Section I). The block is built in IHP SG13G2 with
+the kit's standard cells and SRAM macros and runs at 133 MHz.
+
+What is seen at the ports and registers is given in :doc:`interface`. This document
+covers the structure, the pipeline, the clocks, the floorplan and the budgets.
+
+Levels
+------
+
+The top level ``concentrator`` holds the receive front end, the reorder buffers, the
+packet parsers, the crossbar and the control paths. The partition ``stats_lane`` is
+hardened once and placed four times, as ``u_lane0`` to ``u_lane3``. Lane ``n`` is
+wired to crossbar output ``n``. The lane takes no parameter from the top, so its
+sizes (``HIST_BINS`` among them) are constants of the package ``okanagan_pkg``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - frequency
+     - period
+     - domain
+   * - ``core_clk``
+     - 133 MHz
+     - 7.518 ns
+     - parsers, crossbar, lanes, register and sequencer ports
+   * - ``rx_clk``
+     - 66.5 MHz
+     - 15.037 ns
+     - de-skew and reorder-buffer write side, asynchronous to ``core_clk``
+   * - shift
+     - 25 MHz
+     - 40 ns
+     - both clock ports in mode ``shift``
+
+Mode ``func`` times the two functional clocks. Mode ``shift`` holds ``test_mode``
+and ``scan_en`` at 1 and drives both clock ports at 25 MHz. Setup uncertainty is 3%
+of the period and hold uncertainty 50 ps. Timing uses 5% on-chip variation derates,
+early and late.
+
+Crossings
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - signal
+     - direction
+     - scheme
+   * - reorder-buffer write pointer (Gray)
+     - rx to core
+     - two-stage synchroniser per bit
+   * - reorder-buffer read pointer (Gray)
+     - core to rx
+     - two-stage synchroniser per bit
+   * - buffer entries and their tags
+     - rx to core
+     - held data, read only at entries that the synchronised write pointer shows
+       written
+   * - ``core_rst_n``
+     - to rx
+     - reset synchroniser in the rx domain (write side held empty)
+   * - ``rx_rst_n``
+     - to core
+     - reset synchroniser in the core domain (read side emptied)
+
+Every crossing is bounded in timing by a maximum delay of one period of the faster
+clock, ignoring clock latency, and has no hold check.
+
+Units and pipeline
+------------------
+
+Receive side, one per site
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``lane_deskew`` (rx) keeps an 8-entry byte queue for each of the site's four lanes.
+An end marker enters a lane's queue when its ``rx_valid`` falls. A word is formed
+when every queue holds a byte or an end marker at its head, with a zero byte for
+each lane at its end marker. The word is held for one cycle, so that it can be
+written with its end-of-burst tag once all four queues show end markers. The queues
+absorb the four cycles of lane skew.
+
+``reorder_buffer`` (rx and core) wraps one ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
+written on port A at ``rx_clk`` and read on port B at ``core_clk``. Its pointers
+are 9-bit binary counters with Gray copies, which cross through ``sync_2ff``. Each
+entry has a 2-bit tag in flip-flops beside the macro (data, last word of a burst, or
+overflow marker), written and read with the same pointers. The read side fetches
+ahead, so that it presents one word per cycle, and registers the macro's read data
+under its pins. The write side applies the overflow and restart rules of
+:doc:`interface`.
+
+Core side, one per site
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``packet_parser`` (core) takes one word per cycle. It checks and corrects the header,
+computes the CRC over four bytes per cycle, counts lines, keeps the frame state and
+the frame's error flag, and passes the payload bytes of RAW10 lines to the unpacker
+with their line number. It skips to the next end of burst after an uncorrectable
+header and at the end of every packet.
+
+``raw10_unpack`` (core) turns five bytes into four 10-bit pixels and sends two
+pixels per cycle as one pair event, tagged with line and pair index. It drops
+columns from 2,048 and lines from 4,096, and inserts the frame-start, line-end and
+frame-end events in order with the pixels. A line-end event carries the line's pair
+count and error flag, and a frame-end event carries the frame's error flag. So a
+link error in a line that yields no pixels still reaches the lanes.
+
+Crossbar and control, one each
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``pixel_crossbar`` (core) gives each lane the event stream of the site that the lane
+selects, tagged with the site number. It holds each lane's selection, lane ``n``
+selecting site ``n`` after reset, and loads the command's site for every lane in the
+mask at edge C+2, when the command leaves the spine register. A site selected by several
+lanes advances only when all of them accept. A site that no lane selects is drained
+and its frame starts are counted. Its output registers drive the lane ports.
+
+``register_block`` (core) decodes the register port, holds the top registers and
+counters, and forwards lane accesses over the configuration bus to the addressed
+lane, waiting for its acknowledge.
+
+``step_path`` (core) captures ``seq_cmd`` at the east edge, passes it through one
+spine register and presents it at every lane's port register: three cycles.
+``bin_merge`` (core) takes the lane verdicts through one spine register and a merge
+register to the output register at the east edge: three cycles. When a command is
+captured, the output register is cleared in the same edge, and the verdict pipeline
+discards what the lanes launched before they saw the command, so that no verdict
+crosses a command.
+
+Lane boundary
+^^^^^^^^^^^^^
+
+The lane's ports are its partition boundary, so the top and the lane keep to these
+rules. Every lane input is captured by a port register, and every output comes from
+a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ports
+     - rule
+   * - ``pix_*``
+     - A transfer takes place in every cycle in which ``pix_valid`` is high. The
+       crossbar may drive ``pix_valid`` high only in a cycle after one in which
+       ``pix_ready`` was high, so the lane must take up to three transfers after it
+       drops ``pix_ready``. ``pix_kind`` is the event (pair, frame start, line end,
+       frame end), ``pix_data`` the two pixels of a pair (even column in bits 9:0),
+       ``pix_line`` the line, ``pix_pair`` the pair index of a pair event or the
+       pair count of a line-end event, ``pix_error`` the error flag of a line-end or
+       frame-end event and ``pix_site`` the site. An armed or running lane
+       discards events whose site differs from the site of its step. An idle lane
+       drains every event.
+   * - ``step_*``
+     - ``step_valid`` is high for one cycle for every command, on every lane, with
+       ``step_arm`` (the lane is in the mask), ``step_site`` and ``step_frames``.
+       The port register captures it at edge C+2 and the lane acts at edge C+3.
+       The lane launches no verdict at that edge, nor later for an aborted step.
+   * - ``verdict_*``
+     - ``verdict_valid`` is high for one cycle with ``verdict_code``.
+   * - ``cfg_*``
+     - ``cfg_valid`` is high for one cycle, on the addressed lane only, with
+       ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The lane answers with one
+       cycle of ``cfg_ack`` and ``cfg_rdata`` (0 for a write), within 10 cycles of
+       its port register, or 590 for ``COLUMN_SUM``. At most one request per lane
+       is outstanding.
+
+Statistics lane
+^^^^^^^^^^^^^^^
+
+Every lane input is captured by a register at the port, and every lane output comes
+straight from a register.
+
+``column_sum`` keeps 24-bit column sums in four ``column_bank`` wrappers of
+``RM_IHPSG13_1P_256x48_c2_bm_bist``. Column pair ``p`` (columns ``2p`` and
+``2p+1``) lies in bank ``p % 4`` at address ``p / 4``, the even column in bits 23:0.
+A pair is read at cycle t, its sum written at t+2, so a bank streaming every fourth
+pair is busy in two cycles of four. The first line of a frame writes without reading.
+A pair is held while its bank has a write pending, which covers line changes, lines
+of one or two pairs and widths of 8k+4 columns. In vertical blanking the check reads
+the frame's own pairs, one word from each bank per cycle, W/8 cycles for a width of
+W columns, and compares eight sums per cycle with the step's limits. A register read
+of a column sum takes a bank cycle that the pipeline leaves free.
+
+``histogram`` holds ``HIST_BINS`` 24-bit saturating counters in flip-flops and adds
+0, 1 or 2 to a bin per cycle. ``defect_counter`` compares both pixels of a pair
+with the hot and dead thresholds and keeps 24-bit saturating counts. ``fail_log``
+holds eight entries and takes up to two per cycle. ``lane_limits`` holds the shadow
+and active limit sets; the active set is loaded when the lane is armed.
+``lane_control`` holds the step state (idle, armed, running, checking), the site
+selection, the frame count, the frame's error flag, the verdict and the register
+decode.
+
+SRAMs, clock gates and synchronisers are used only through the wrappers
+``reorder_buffer``, ``column_bank``, ``clock_gate`` and ``sync_2ff``. Each SRAM's
+memory enable is the OR of its read and write enables, so no SRAM is enabled
+without an access. The BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are
+tied to 1. Every read data bit of a macro is registered by a flip-flop with no logic
+between, because read data comes about 5.3 ns after the clock at the slow corner.
+
+Throughput and latency
+----------------------
+
+A site delivers four bytes per ``rx_clk`` cycle, 266 MB/s or 212.8 Mpixel/s of
+RAW10. A lane takes one pair per cycle, 266 Mpixel/s, which is 25% headroom. The
+column check of a frame of width W takes W/8 cycles, 256 at 2,048 columns. During
+that time a site at full rate writes 128 of the 256 words of its buffer, and the
+headroom drains the backlog within about 1,000 cycles, so frames of two or more lines
+are taken at full rate at any width. A line of 2,048 pixels is 2,566 bytes, 642
+words, 1,284 cycles at the receive rate, and is processed in 1,024 cycles.
+
+Column sums need 22 bits (1,023 x 4,096) and histogram and defect counts 24 bits
+(2,048 x 4,096 = 2^23 pixels per frame, and counts saturate over a step).
+
+The step command passes the capture register, one spine register and the lane's
+port register: three cycles. A verdict passes the lane's output register, a spine
+register, the merge register and the output register: three cycles after the lane
+launches it. The fourth cycle of each budget is margin.
+
+Clock gating and power
+----------------------
+
+Each clock has a tree built from the kit's buffers with at most eight loads per
+driver. More than 92% of the flip-flops are behind leaf clock gates inferred by
+synthesis, whose test enable is ``scan_en``. Leaf gates alone leave the tree above
+them running when idle, which puts idle power near 25% of full load. So each lane's
+tree and each site's branch in the head also has a root ``clock_gate``, enabled only
+while that lane or site has a frame, a step, a check or a register access in
+progress. Its enable comes from the unit's input valids and its own busy state,
+computed on the ungated clock. Idle standard-cell power must be at most 15% of full
+load and one-site power at most 40%.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains hold at most 1,000 flip-flops, never mix
+clock domains and never end on a synchroniser's first stage. Each lane has four
+chains and the top eight, every one at its own port. In ``test_mode`` the reset
+synchronisers are bypassed so that scan controls every reset.
