@@ -4,7 +4,7 @@ package okanagan_pkg;
   // Sizes
   localparam int SITES = 4;
   localparam int LANES = 4;
-  localparam int HIST_BINS = 32;
+  localparam int HIST_BINS = 40;
   localparam int MAX_COLUMNS = 2048;
   localparam int MAX_LINES = 4096;
 
