@@ -1,0 +1,160 @@
+# Okanagan-TDC build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth-lane synth-top check-sdc floorplan-lane place-lane clean FORCE
+
+BUILD := build
+
+# Kit views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+BANK := RM_IHPSG13_1P_256x48_c2_bm_bist
+BUFFER := RM_IHPSG13_2P_256x32_c2_bm_bist
+SIGNOFF_SDC_DIR ?= /opt/signoff
+OPENROAD ?= openroad
+export PLATFORM_DIR SRAM_DIR TECH_LEF CELL_LEF SIGNOFF_SDC_DIR
+
+# Cells kept out of synthesis: scan twins come in by the scan swap, and the rest as the platform bars them
+DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_antennanp
+
+# Sources, packages first
+PACKAGE := rtl/common/okanagan_pkg.sv
+COMMON_RTL ?= $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_PACKAGES := $(sort $(wildcard rtl/top/*_pkg.sv))
+TOP_RTL ?= $(COMMON_RTL) $(TOP_PACKAGES) rtl/lane/stats_lane.sv \
+	$(filter-out $(TOP_PACKAGES),$(sort $(wildcard rtl/top/*.sv)))
+
+all: place-lane synth-top check-sdc
+
+# Rewrite a content stamp only when the sums of its inputs change, so that make reruns a stage
+# on a change of content and not of date
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis of the lane
+LANE := $(BUILD)/stats_lane
+LANE_SYNTH_SDC := constraints/stats_lane.func.sdc
+
+$(LANE)/synth.md5: $(LANE_RTL) $(LANE_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(LANE)/synth.v: $(LANE)/synth.md5
+	@echo "synthesis of stats_lane"
+	@SYNTH_TOP=stats_lane SYNTH_OUT=$(LANE) SYNTH_SDC=$(LANE_SYNTH_SDC) SYNTH_FILES="$(LANE_RTL)" \
+	SYNTH_BLACKBOXES="" SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib" \
+	SYNTH_LEFS="$(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(call synth,$(LANE)/synth.log)
+	@cat $(LANE)/synth.counts
+
+synth-lane: $(LANE)/synth.v
+
+# Synthesis of the top, with the lane as a black box of its ports, which only its own file declares
+TOP := $(BUILD)/concentrator
+TOP_SYNTH_SDC := constraints/concentrator.func.sdc
+
+$(TOP)/synth.md5: $(TOP_RTL) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.md5
+	@echo "synthesis of concentrator"
+	@SYNTH_TOP=concentrator SYNTH_OUT=$(TOP) SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_FILES="$(TOP_RTL)" \
+	SYNTH_BLACKBOXES="stats_lane" SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib" \
+	SYNTH_LEFS="$(CELL_LEF) $(SRAM_DIR)/lef/$(BUFFER).lef" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(call synth,$(TOP)/synth.log)
+	@cat $(TOP)/synth.counts
+
+synth-top: $(TOP)/synth.v
+
+# Layout of the lane, one session a stage
+LANE_FLOW_SDC := constraints/stats_lane.func.sdc
+LANE_ENV = BLOCK=stats_lane BLOCK_DIR=$(LANE) NETLIST=$(LANE)/synth.v FLOW_SDC=$(LANE_FLOW_SDC) \
+	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" SLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib" \
+	PNR_THREADS=$(PNR_THREADS)
+LANE_COMMON := flow/lib/common.tcl flow/stats_lane/setup.tcl $(LANE_FLOW_SDC) tools/tools.mk
+
+# $(call lane_stage,STAGE,INPUT,SCRIPT,EXTRA INPUTS)
+define lane_stage
+$(LANE)/$(1).md5: $(2) flow/lib/$(3).tcl $(4) $(LANE_COMMON) FORCE
+	$$(stamp)
+
+$(LANE)/$(1).odb: $(LANE)/$(1).md5
+	@echo "stats_lane: $(3)"
+	@$(LANE_ENV) $$(call pnr,flow/lib/$(3).tcl,$(LANE)/$(1).log)
+	@grep -h '^stats_lane\|^lane\|^scan\|wns' $(LANE)/$(1).log || true
+endef
+
+$(eval $(call lane_stage,1_floorplan,$(LANE)/synth.v,floorplan,flow/stats_lane/floorplan.tcl))
+$(eval $(call lane_stage,2_scan,$(LANE)/1_floorplan.odb,scan_swap,))
+$(eval $(call lane_stage,3_grid,$(LANE)/2_scan.odb,grid,flow/stats_lane/power.tcl))
+$(eval $(call lane_stage,4_gplace,$(LANE)/3_grid.odb,global_place,))
+$(eval $(call lane_stage,5_stitch,$(LANE)/4_gplace.odb,scan_stitch,))
+$(eval $(call lane_stage,6_repair,$(LANE)/5_stitch.odb,repair,))
+$(eval $(call lane_stage,7_place,$(LANE)/6_repair.odb,place,))
+
+# Picture of the placed lane
+$(LANE)/place.png: $(LANE)/7_place.odb flow/lib/picture.tcl
+	@echo "stats_lane: picture"
+	@cd $(LANE) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" DEF=7_place.def IMAGE=place.png \
+	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
+
+# Constraint checks on the synthesized netlists, each mode as the flow and as sign-off read it
+SDC_CHECKS := flow:func signoff:func signoff:shift
+
+# $(call sdc_check,BLOCK,ENVIRONMENT)
+define sdc_check
+	@echo "$(1): constraint check"
+	@rm -f $@.new
+	@for check in $(SDC_CHECKS); do \
+	  view=$${check%:*}; mode=$${check#*:}; \
+	  $(2) SDC_VIEW=$$view SDC_MODE=$$mode SDC_FILE=constraints/$(1).$$mode.sdc \
+	  SDC_ENDPOINTS=$(@D)/unconstrained.$$view.$$mode.txt \
+	  $(PNR) $(PNR_FLAGS) flow/lib/check_sdc.tcl >> $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }; \
+	done
+	@if grep 'not found' $@.new; then exit 1; fi
+	@grep '^constraints' $@.new
+	@LC_ALL=C comm -12 $(@D)/unconstrained.signoff.func.txt $(@D)/unconstrained.signoff.shift.txt > $(@D)/unconstrained.txt
+	@if [ -s $(@D)/unconstrained.txt ]; then echo "unconstrained in every mode:"; head $(@D)/unconstrained.txt; exit 1; fi
+	@mv $@.new $@
+endef
+
+$(LANE)/sdc_check.log: $(LANE)/synth.v constraints/stats_lane.shift.sdc flow/lib/check_sdc.tcl $(LANE_COMMON)
+	$(call sdc_check,stats_lane,$(LANE_ENV))
+
+# The top is checked with the lanes' netlists in place of their black boxes
+TOP_ENV = BLOCK=concentrator BLOCK_DIR=$(TOP) NETLIST="$(LANE)/synth.v $(TOP)/synth.v" \
+	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef $(SRAM_DIR)/lef/$(BUFFER).lef" \
+	SLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib" \
+	PNR_THREADS=$(PNR_THREADS)
+
+$(TOP)/sdc_check.log: $(TOP)/synth.v $(LANE)/synth.v constraints/concentrator.func.sdc constraints/concentrator.shift.sdc \
+		flow/lib/check_sdc.tcl flow/lib/common.tcl flow/concentrator/setup.tcl
+	$(call sdc_check,concentrator,$(TOP_ENV))
+
+check-sdc: $(LANE)/sdc_check.log $(TOP)/sdc_check.log
+
+# Floorplan and scan check of the placed lane
+$(LANE)/placement_check.log: $(LANE)/7_place.odb scripts/check_lane_placement.tcl
+	@echo "stats_lane: placement check"
+	@$(LANE_ENV) $(call pnr,scripts/check_lane_placement.tcl,$@.new)
+	@grep -h '^outline\|^chain\|scan flops\|checks passed' $@.new
+	@mv $@.new $@
+
+floorplan-lane: $(LANE)/1_floorplan.odb
+place-lane: $(LANE)/7_place.odb $(LANE)/place.png $(LANE)/placement_check.log
+
+clean:
+	rm -rf $(BUILD)/stats_lane $(BUILD)/concentrator
+
+FORCE:

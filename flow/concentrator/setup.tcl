@@ -1,0 +1,127 @@
+# Concentrator settings
+
+set lane_master stats_lane
+set buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# Floorplan
+set row_height 3.78
+set site_width 0.48
+# The plan's die height of 2.22 mm sets the spine between the two rows of lanes.
+set die_height 2220.0
+set side_margin 9.6
+# The channel east of the buffers carries the register port and the northern sites' buses down to
+# the spine on Metal2 and Metal4, which the buffers block.
+set head_channel 67.2
+set planned_channel 20.0
+set max_channel 30.0
+
+# Power bands
+# A band along the north and the south edge holds, from the lane edge outwards: the landing of the
+# outer rail's straps on their jumpers, the inner bus and the outer bus. Gaps are the TopMetal1
+# spacing of 1.64 um rounded up, and a landing holds four rows of TopVia1 cuts.
+set bus_width 20.0
+set bus_gap 1.7
+set landing_gap 0.6
+set landing_height 4.2
+set edge_gap 1.0
+
+# Sequencer port registers, kept within reach of the east edge on an early clock branch
+# The plan's budgets are 1.4 ns of mean insertion at the top's registers and about 0.7 ns on the
+# early branch.
+set port_register_patterns {*u_step_path*cmd_capture* *u_bin_merge*bin_out*}
+set port_reach 100.0
+set mean_insertion 1.4
+set early_insertion 0.7
+
+# Routing
+set signal_layers Metal2-TopMetal1
+
+# Placement
+set place_density 0.60
+
+# Scan
+set scan_chains 8
+set scan_chain_limit 1000
+
+# Constraints
+# Sign-off bounds both resets by set_max_delay alone, with no clocked budget.
+set bounded_inputs {core_rst_n rx_rst_n}
+
+# Microns from database units and back
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Snap a coordinate down or up to a grid, in microns
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# TopMetal1 edges of a master's supply pins of one type, sorted from west to east
+proc supply_straps {master type} {
+  set edges {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne $type} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "TopMetal1"} {
+          lappend edges [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 0 [lsort -unique $edges]]
+}
+
+# Registers whose names match any of the patterns
+proc registers_matching {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Port registers and the clock gates that clock nothing else
+proc port_clock_group {patterns} {
+  set registers [registers_matching $patterns]
+  set gates {}
+  foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $gates [$driver getInst]] >= 0} {
+      continue
+    }
+    set gate [$driver getInst]
+    set only_ports 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $registers [$load getInst]] < 0} {
+        set only_ports 0
+      }
+    }
+    if {$only_ports} {
+      lappend gates $gate
+    }
+  }
+  return [concat $registers $gates]
+}
