@@ -1,11 +1,12 @@
 # Okanagan-TDC build
 
 include tools/tools.mk
+-include flow/concentrator/rules.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane synth-top check-sdc floorplan-lane place-lane clean FORCE
+.PHONY: all synth-lane synth-top check-sdc floorplan-lane place-lane abstract-lane clock-lane route-lane clean FORCE
 
 BUILD := build
 
@@ -78,10 +79,12 @@ synth-top: $(TOP)/synth.v
 
 # Layout of the lane, one session a stage
 LANE_FLOW_SDC := constraints/stats_lane.func.sdc
+LANE_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+LANE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
 LANE_ENV = BLOCK=stats_lane BLOCK_DIR=$(LANE) NETLIST=$(LANE)/synth.v FLOW_SDC=$(LANE_FLOW_SDC) \
 	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" SLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib" \
-	PNR_THREADS=$(PNR_THREADS)
-LANE_COMMON := flow/lib/common.tcl flow/stats_lane/setup.tcl $(LANE_FLOW_SDC) tools/tools.mk
+	TYP_LIBS="$(LANE_TYP_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS)" PNR_THREADS=$(PNR_THREADS)
+LANE_COMMON := flow/lib/common.tcl flow/stats_lane/setup.tcl $(LANE_FLOW_SDC) tools/tools.mk tools/pnr/stats_lane.tcl
 
 # $(call lane_stage,STAGE,INPUT,SCRIPT,EXTRA INPUTS)
 define lane_stage
@@ -101,6 +104,10 @@ $(eval $(call lane_stage,4_gplace,$(LANE)/3_grid.odb,global_place,))
 $(eval $(call lane_stage,5_stitch,$(LANE)/4_gplace.odb,scan_stitch,))
 $(eval $(call lane_stage,6_repair,$(LANE)/5_stitch.odb,repair,))
 $(eval $(call lane_stage,7_place,$(LANE)/6_repair.odb,place,))
+$(eval $(call lane_stage,8_clock,$(LANE)/7_place.odb,clock,flow/stats_lane/clock.tcl))
+$(eval $(call lane_stage,9_groute,$(LANE)/8_clock.odb,global_route,))
+$(eval $(call lane_stage,10_route,$(LANE)/9_groute.odb,detailed_route,))
+$(eval $(call lane_stage,11_final,$(LANE)/10_route.odb,final,))
 
 # Picture of the placed lane
 $(LANE)/place.png: $(LANE)/7_place.odb flow/lib/picture.tcl
@@ -151,8 +158,36 @@ $(LANE)/placement_check.log: $(LANE)/7_place.odb scripts/check_lane_placement.tc
 	@grep -h '^outline\|^chain\|scan flops\|checks passed' $@.new
 	@mv $@.new $@
 
+# Abstract of the lane for the top, from its latest database
+LANE_ABSTRACT_STAGE ?= 7_place
+LANE_ABSTRACT := $(LANE)/abstract
+LANE_ABSTRACT_ENV = $(LANE_ENV) ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_ABSTRACT) \
+	ABSTRACT_SDC=$(LANE_ABSTRACT)/stats_lane.sdc
+LANE_VIEWS := $(LANE_ABSTRACT)/stats_lane.lef $(foreach corner,slow typ fast,$(LANE_ABSTRACT)/stats_lane_$(corner).lib)
+
+# Leave out the port drivers, which a timing view would count into every arc
+$(LANE_ABSTRACT)/stats_lane.sdc: $(LANE_FLOW_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+$(LANE_ABSTRACT)/stats_lane.lef: $(LANE)/$(LANE_ABSTRACT_STAGE).odb flow/lib/abstract_lef.tcl $(LANE_COMMON)
+	@echo "stats_lane: abstract from $(LANE_ABSTRACT_STAGE)"
+	@mkdir -p $(@D)
+	@$(LANE_ABSTRACT_ENV) $(call pnr,flow/lib/abstract_lef.tcl,$(LANE_ABSTRACT)/lef.log)
+	@grep -h '^stats_lane' $(LANE_ABSTRACT)/lef.log
+
+# One session a corner
+$(LANE_ABSTRACT)/stats_lane_%.lib: $(LANE)/$(LANE_ABSTRACT_STAGE).odb $(LANE_ABSTRACT)/stats_lane.sdc \
+		flow/lib/abstract_lib.tcl $(LANE_COMMON)
+	@echo "stats_lane: $* timing view"
+	@$(LANE_ABSTRACT_ENV) ABSTRACT_CORNER=$* $(call pnr,flow/lib/abstract_lib.tcl,$(LANE_ABSTRACT)/$*.log)
+	@grep -h '^stats_lane' $(LANE_ABSTRACT)/$*.log
+
 floorplan-lane: $(LANE)/1_floorplan.odb
 place-lane: $(LANE)/7_place.odb $(LANE)/place.png $(LANE)/placement_check.log
+abstract-lane: $(LANE_VIEWS)
+clock-lane: $(LANE)/8_clock.odb
+route-lane: $(LANE)/11_final.odb
 
 clean:
 	rm -rf $(BUILD)/stats_lane $(BUILD)/concentrator

@@ -246,22 +246,23 @@ the OR of its lines' flags and of the events marked "frame".
      - all of the line (the CRC comes after them)
    * - burst ends before the CRC
      - line
-     - those received
+     - those of complete 5-byte groups received
    * - word count 0, not a multiple of 5, or other than the frame's first line's
      - line
      - none
-   * - columns from 2,048
+   * - columns from 2,048 (word count over 2,560)
      - line
-     - columns 0 to 2,047
+     - columns 0 to 2,047; the line's pair count stays at 1,024
    * - line number 4,096 or more
-     - line
-     - none
+     - frame
+     - none, and no line-end event
    * - uncorrectable header in an open frame
      - frame
      - none
    * - reorder-buffer overflow
-     - frame
-     - those before the lost word; the open frame is closed at once
+     - line and frame
+     - those before the lost word; the open line and then the open frame are
+       closed at once
    * - frame start in an open frame, receive reset
      - frame
      - the open frame is closed at once
@@ -391,7 +392,8 @@ request in the following cycle. Requests are served one at a time in order.
    * - ``COLUMN_SUM``
      - 600 (the read waits for a free bank cycle)
 
-Unused addresses read as 0 and ignore writes. Writes to read-only registers are
+Top registers, and addresses with ``reg_addr[15:12]`` of 5 or more, acknowledge two
+cycles after the request is taken. Unused addresses read as 0 and ignore writes. Writes to read-only registers are
 ignored. Every access is acknowledged. Reads of counters return their value at some
 cycle between the request and the acknowledge, so their order against the pixel
 stream is free.
@@ -445,6 +447,13 @@ by any write.
        (uncorrectable headers), 4 ``SITE_CRC_ERRORS``, 5 ``SITE_OVERFLOWS``,
        6 ``SITE_RANGE_ERRORS`` (lines with a word-count, column or line-number
        error), 7 ``SITE_DRAINED`` (frame starts that no lane selected)
+
+Each line or header counts in one counter at most. A corrected header counts in
+``SITE_CORRECTED`` whatever its type or virtual channel. An uncorrectable header
+counts whether or not a frame is open. A burst that ends before its CRC counts in
+``SITE_CRC_ERRORS``. An overflow counts only in ``SITE_OVERFLOWS``, and a receive
+reset in no counter. A write to a counter wins over an event in the same cycle,
+and a new overflow wins over a write that clears its ``OVERFLOW`` bit.
 
 Lane registers
 ^^^^^^^^^^^^^^
@@ -500,8 +509,11 @@ Lane registers
      - R
      - 0
      - [1:0] state (0 idle, 1 armed, 2 running, 3 checking), [3:2] site of the current or last step,
-       [8:4] frames done in the current or last step, [15:12] last verdict code,
-       [16] the last step was aborted
+       [8:4] frames of the current or last step whose check is done (cleared when
+       the lane is armed), [15:12] code of the last verdict that the lane launched,
+       even one that a command dropped, [16] the last step was aborted (set when a
+       command ends a step without a verdict on ``seq_bin``, cleared when a verdict
+       is launched)
    * - 0x011
      - ``HOT_COUNT``
      - R
@@ -521,7 +533,8 @@ Lane registers
      - ``DRAINED_FRAMES``
      - R/W
      - 0
-     - [15:0] frames drained while idle, saturating; cleared by any write
+     - [15:0] frame starts of any site received while idle, saturating; cleared by
+       any write, which wins over a count in the same cycle
    * - 0x015
      - ``FAIL_COUNT``
      - R
@@ -531,7 +544,8 @@ Lane registers
      - ``FRAME_SIZE``
      - R
      - 0
-     - [10:0] pairs in the first line and [28:16] lines of the last frame processed
+     - [10:0] pair count of the first line end and [28:16] line ends (saturating)
+       of the last frame processed in a step
    * - 0x020 + 2e
      - ``FAIL_ENTRY_A`` (e = 0 to 7)
      - R
@@ -563,6 +577,10 @@ of the next, so the order is free; avoid that window when the outcome matters.
 Hot and dead pixels. Each pixel of a step's frames is compared with both thresholds,
 and a pixel that is both counts in both counts. Histogram bin ``b`` of a pixel with
 value ``v`` is ``(v * HIST_BINS) >> 10``. Both pixels of a pair can fall in one bin.
+
+Hot and dead counts are compared with their limits once, after the last frame's
+check. After an abort the statistics are those of the aborted step, with or without
+the pixels that were in the lane's pipeline, until the next step begins.
 
 Column check. After each frame of the step, the lane reads the sums of the frame's
 own columns (twice the pairs of its first line) and compares each with

@@ -189,7 +189,7 @@ straight from a register.
 ``RM_IHPSG13_1P_256x48_c2_bm_bist``. Column pair ``p`` (columns ``2p`` and
 ``2p+1``) lies in bank ``p % 4`` at address ``p / 4``, the even column in bits 23:0.
 A pair is read at cycle t, its sum written at t+2, so a bank streaming every fourth
-pair is busy in two cycles of four. The first line of a frame writes without reading.
+pair is busy in two cycles of four. The pairs before the frame's first line-end event write without reading.
 A pair is held while its bank has a write pending, which covers line changes, lines
 of one or two pairs and widths of 8k+4 columns. In vertical blanking the check reads
 the frame's own pairs, one word from each bank per cycle, W/8 cycles for a width of
@@ -203,7 +203,10 @@ holds eight entries and takes up to two per cycle. ``lane_limits`` holds the sha
 and active limit sets; the active set is loaded when the lane is armed.
 ``lane_control`` holds the step state (idle, armed, running, checking), the site
 selection, the frame count, the frame's error flag, the verdict and the register
-decode.
+decode. The lane's state when an event leaves its input queue decides what happens
+to the event, and no event moves in the edge at which a command acts. An abort stops
+the column check at once. A pending ``COLUMN_SUM`` read reserves its bank, so that
+the pixel stream cannot starve it.
 
 SRAMs, clock gates and synchronisers are used only through the wrappers
 ``reorder_buffer``, ``column_bank``, ``clock_gate`` and ``sync_2ff``. Each SRAM's
