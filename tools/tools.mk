@@ -9,6 +9,8 @@ SYNTH_THREADS ?= 4
 PNR ?= laypnr
 PNR_FLAGS = -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_THREADS ?= 4
+# Options of the router's own, one file a block, which the flow sources after the block's settings
+export PNR_OPTIONS_DIR := $(CURDIR)/tools/pnr
 
 # Simulation and equivalence
 SIM ?= poppy
