@@ -1,12 +1,11 @@
 # Okanagan-TDC build
 
 include tools/tools.mk
--include flow/concentrator/rules.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth-lane synth-top check-sdc floorplan-lane place-lane abstract-lane clock-lane route-lane clean FORCE
+.PHONY: all synth-lane synth-top check-sdc floorplan-lane place-lane abstract-lane clock-lane route-lane eco-lane clean FORCE
 
 BUILD := build
 
@@ -108,13 +107,32 @@ $(eval $(call lane_stage,8_clock,$(LANE)/7_place.odb,clock,flow/stats_lane/clock
 $(eval $(call lane_stage,9_groute,$(LANE)/8_clock.odb,global_route,))
 $(eval $(call lane_stage,10_route,$(LANE)/9_groute.odb,detailed_route,))
 $(eval $(call lane_stage,11_final,$(LANE)/10_route.odb,final,))
+$(eval $(call lane_stage,12_eco,$(LANE)/11_final.odb,eco,flow/stats_lane/eco.tcl))
+LANE_FINAL := 12_eco
 
-# Picture of the placed lane
+# Routing stages are most of the lane's run time
+$(LANE)/10_route.odb $(LANE)/12_eco.odb: PNR_THREADS = 8
+
+# Pictures of the placed and the routed lane
 $(LANE)/place.png: $(LANE)/7_place.odb flow/lib/picture.tcl
-	@echo "stats_lane: picture"
+$(LANE)/route.png: $(LANE)/11_final.odb flow/lib/picture.tcl
+$(LANE)/place.png $(LANE)/route.png:
+	@echo "stats_lane: picture $(@F)"
 	@cd $(LANE) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" DEF=7_place.def IMAGE=place.png \
-	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
+	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" DEF=$(basename $(<F)).def IMAGE=$(@F) \
+	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(basename $(@F)).log 2>&1 \
+	|| { tail -n 20 $(basename $(@F)).log; exit 1; }
+
+# Merged GDS of the final lane, with the kit's cell and bank layouts read where they lie
+KLAYOUT ?= klayout
+LANE_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(BANK).gds
+
+$(LANE)/stats_lane.gds: $(LANE)/$(LANE_FINAL).odb flow/lib/merge_gds.py
+	@echo "stats_lane: gds from $(LANE_FINAL)"
+	@BLOCK=stats_lane DEF=$(LANE)/$(LANE_FINAL).def GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" CELL_GDS="$(LANE_GDS_CELLS)" \
+	$(KLAYOUT) -b -r flow/lib/merge_gds.py > $(LANE)/gds.log 2>&1 || { tail -n 20 $(LANE)/gds.log; exit 1; }
+	@grep '^stats_lane' $(LANE)/gds.log
 
 # Constraint checks on the synthesized netlists, each mode as the flow and as sign-off read it
 SDC_CHECKS := flow:func signoff:func signoff:shift
@@ -159,7 +177,7 @@ $(LANE)/placement_check.log: $(LANE)/7_place.odb scripts/check_lane_placement.tc
 	@mv $@.new $@
 
 # Abstract of the lane for the top, from its latest database
-LANE_ABSTRACT_STAGE ?= 7_place
+LANE_ABSTRACT_STAGE ?= $(LANE_FINAL)
 LANE_ABSTRACT := $(LANE)/abstract
 LANE_ABSTRACT_ENV = $(LANE_ENV) ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) ABSTRACT_DIR=$(LANE_ABSTRACT) \
 	ABSTRACT_SDC=$(LANE_ABSTRACT)/stats_lane.sdc
@@ -187,9 +205,13 @@ floorplan-lane: $(LANE)/1_floorplan.odb
 place-lane: $(LANE)/7_place.odb $(LANE)/place.png $(LANE)/placement_check.log
 abstract-lane: $(LANE_VIEWS)
 clock-lane: $(LANE)/8_clock.odb
-route-lane: $(LANE)/11_final.odb
+route-lane: $(LANE)/11_final.odb $(LANE)/route.png
+eco-lane: $(LANE)/12_eco.odb $(LANE)/stats_lane.gds
 
 clean:
 	rm -rf $(BUILD)/stats_lane $(BUILD)/concentrator
 
 FORCE:
+
+# Layout of the top
+-include flow/concentrator/rules.mk

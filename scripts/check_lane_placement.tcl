@@ -48,13 +48,20 @@ foreach bterm [$block_db getBTerms] {
   }
 }
 
-# Trace each chain from scan_in to scan_out, through buffers
-proc reached {net} {
-  set found [list $net]
+# Trace each chain from scan_in to scan_out, through buffers and pairs of inverters that repair
+# may put on the way
+proc reached {net {inverted 0}} {
+  set found [expr {$inverted ? {} : [list $net]}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend found {*}[reached [[$inst findITerm X] getNet]]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      lappend found {*}[reached [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend found {*}[reached [[$inst findITerm Y] getNet] [expr {!$inverted}]]
     }
   }
   return $found
@@ -90,15 +97,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "chain $chain: $length flops, ends on [expr {$last eq "" ? "nothing" : [$last getName]}]"
 }
 
-# Check that every scan flop is chained, and every test enable sits on the scan_en tree
-proc enable_root {net} {
+# Check that every scan flop is chained, and every test enable sits on the scan_en tree in its own
+# polarity
+proc enable_root {net {inverted 0}} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [enable_root [[$inst findITerm A] getNet]]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      return [enable_root [[$inst findITerm A] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      return [enable_root [[$inst findITerm A] getNet] [expr {!$inverted}]]
     }
   }
-  return $net
+  return [expr {$inverted ? "inverted" : $net}]
 }
 set scan_enable [$block_db findNet scan_en]
 set flops [instances_of sg13g2_sdf*]

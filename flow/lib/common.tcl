@@ -4,29 +4,73 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 set block $::env(BLOCK)
 set block_dir $::env(BLOCK_DIR)
 
-# Load the kit views
-proc read_views {} {
+# Load the kit views, at the slow corner alone or at several corners, each from CORNER_LIBS
+proc read_views {{corners slow}} {
+  set ::corners $corners
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(SLOW_LIBS) {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib $::env([string toupper $corners]_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # Open the database of an earlier stage
-proc open_stage {name} {
-  read_views
+proc open_stage {name {corners slow}} {
+  read_views $corners
   read_db $::block_dir/$name.odb
   read_constraints
 }
 
-# Read the flow's constraints, wire values and routing layers
+# Stage marks kept in the database: the clock tree and the detailed routes
+proc mark_stage {name} {
+  odb::dbBoolProperty_create [ord::get_db_block] $name 1
+}
+
+proc stage_marked {name} {
+  set property [odb::dbBoolProperty_find [ord::get_db_block] $name]
+  return [expr {$property ne "NULL" && [$property getValue]}]
+}
+
+proc tree_built {} {
+  return [stage_marked clock_tree_built]
+}
+
+# Estimate wires from places or global routes, or extract them once routed. Extracted values go
+# through a SPEF file, as sign-off reads them: the router's own view of freshly extracted wires also
+# counts coupling, and read hold at the banks 0.6 ns worse.
+proc stage_parasitics {} {
+  if {[stage_marked routed]} {
+    set spef $::block_dir/[pid].spef
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  } elseif {[stage_marked globally_routed]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Read the flow's constraints, wire values and routing layers. Behind the tree the constraints
+# propagate the clock and time the ports against its mean arrival.
 proc read_constraints {} {
+  set ::clock_tree_built [tree_built]
   read_sdc $::env(FLOW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::dont_use_cells
   if {[llength [[ord::get_db_block] getRows]]} {
     set_routing_layers -signal $::signal_layers -clock $::signal_layers
   }
@@ -39,14 +83,63 @@ proc save_stage {name} {
   puts "stage $name written"
 }
 
-# Report setup timing at the slow corner
+# Worst slack and total negative slack of one check at one corner, in ns
+proc corner_slack {corner min_max} {
+  set scene [expr {[llength $::corners] > 1 ? [list -scenes $corner] : {}}]
+  set ends [find_timing_paths -path_delay $min_max {*}$scene -group_path_count 100000 -endpoint_path_count 1]
+  set worst 1e9
+  set total 0.0
+  foreach end $ends {
+    set slack [expr {[$end slack] * 1e9}]
+    set worst [expr {min($worst, $slack)}]
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $worst $total]
+}
+
+# Report setup and hold at each corner, with the worst setup paths and the electrical limits
 proc report_stage {name} {
   set report $::block_dir/$name.timing.rpt
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-  report_wns -digits 3 >> $report
-  report_tns -digits 3 >> $report
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-  puts "$name: wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
+  foreach corner $::corners {
+    foreach {check min_max} {setup max hold min} {
+      lassign [corner_slack $corner $min_max] worst total
+      set line [format "%s %s %s: wns %.3f ns, tns %.3f ns" $name $corner $check $worst $total]
+      puts $line
+      set channel [open $report a]
+      puts $channel $line
+      close $channel
+    }
+  }
+}
+
+# Report clock insertion and skew: late arrivals at the slow corner, early ones at the fast
+proc report_tree {name} {
+  set report $::block_dir/$name.clock.rpt
+  report_clock_latency -digits 3 > $report
+  report_clock_skew -digits 3 >> $report
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set arrivals {}
+    set pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock == 1"]
+    foreach pin $pins {
+      set arrival [get_property $pin $property]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e30} {
+        lappend arrivals $arrival
+      }
+    }
+    set line [format "%s %s insertion: min %.3f mean %.3f max %.3f ns, spread %.3f ns, %d of %d clock pins" \
+      $name $corner [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+      [llength $arrivals] [llength $pins]]
+    puts $line
+    set channel [open $report a]
+    puts $channel $line
+    close $channel
+  }
 }
 
 # Instances of a master, found by name
@@ -68,5 +161,18 @@ set scan_twin {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Defaults that a block's settings may change
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_dlh* sg13g2_dll*}
+set setup_margin 0.0
+set hold_margin 0.0
+
+set timing_corners {slow fast}
+set cts_options {}
+
 set_thread_count $::env(PNR_THREADS)
 source $flow_dir/$block/setup.tcl
+
+# Router options beyond OpenROAD's commands, kept with the tools
+if {[info exists ::env(PNR_OPTIONS_DIR)] && [file exists $::env(PNR_OPTIONS_DIR)/$block.tcl]} {
+  source $::env(PNR_OPTIONS_DIR)/$block.tcl
+}

@@ -10,6 +10,11 @@ global_placement -timing_driven -incremental -skip_io -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup with some slack in hand for the tree and the routes, then legalise the new cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

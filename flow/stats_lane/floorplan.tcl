@@ -57,11 +57,17 @@ set bank_master_db [[lindex $banks 0] getMaster]
 set bank_width [expr {[$bank_master_db getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master_db getHeight] / double($dbu)}]
 
-# Share the width beside two banks out to three equal channels
+# Put the banks a halo from the core's sides and leave the rest of the width to one middle channel.
+# Most of the upper strip's nets run down to the ports through that channel. With three equal
+# channels of 59 um the middle one overflowed at global route by about 35 vertical tracks along
+# the lower strip while the side ones stayed empty, and at 88 um the placer filled it with cells
+# and it overflowed further.
 set core_width [expr {$die_width - 2 * $core_margin_x}]
-set gap [expr {($core_width - 2 * $bank_width) / 3}]
-set west_x [expr {$core_margin_x + floor($gap / $site) * $site}]
-set east_x [expr {$core_margin_x + floor((2 * $gap + $bank_width) / $site) * $site}]
+set west_x [expr {$core_margin_x + ceil($side_channel / $site) * $site}]
+set east_x [expr {$core_margin_x + floor(($core_width - $side_channel - $bank_width) / $site) * $site}]
+set middle_west [expr {$west_x + $bank_width}]
+puts [format "lane channels: sides %.2f um, middle %.2f um" [expr {$west_x - $core_margin_x}] \
+  [expr {$east_x - $middle_west}]]
 
 # Put the north strip in the top rows, and the south strip the band's rows below it
 set north_rows [expr {int(ceil($bank_height / $row_height))}]
@@ -76,6 +82,15 @@ foreach bank $banks {x y} [list $west_x $north_y $east_x $north_y $west_x $south
 
 # Keep rows clear of the banks
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+
+# Keep cells out of the middle channel beside the lower strip, so that its tracks serve the nets
+# that pass it
+set channel_bottom [expr {$south_y - $bank_halo}]
+set channel_top [expr {$south_y + $bank_height + $bank_halo}]
+odb::dbBlockage_create $block_db [expr {round($middle_west * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
+  [expr {round($east_x * $dbu)}] [expr {round($channel_top * $dbu)}]
+puts [format "lane channel blockage: x %.2f to %.2f um, y %.2f to %.2f um" $middle_west $east_x \
+  $channel_bottom $channel_top]
 
 # Order the ports along the south edge by interface: configuration bus to the west, pixel stream
 # in the middle, then clock and reset, step and verdict toward the sequencer in the east, and test

@@ -4,8 +4,8 @@
 set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set aspect 1.5
 set target_utilization 0.54
-# Clock tree, hold buffers and repair add about 15% to the scan netlist's cell area.
-set growth 1.15
+# Clock tree, hold buffers and repair added 9.7% to the scan netlist's cell area on the routed lane.
+set growth 1.10
 # Keep the outer rails and the pins clear of the die edge by two sites and one row.
 set core_margin_x 0.96
 set core_margin_y 3.78
@@ -20,6 +20,8 @@ set channel_width 20.16
 
 # Macros
 set bank_halo 10.0
+# Each bank keeps its halo from the core's side, and the middle channel takes the rest of the width.
+set side_channel $bank_halo
 # 27 rows between the strips leave an 82 um logic band under the north strip inside both halos.
 set strip_gap_rows 27
 
@@ -30,9 +32,18 @@ set pin_group_gap 19.2
 
 # Routing
 set signal_layers Metal2-Metal5
+# Keep tracks in hand for pin access, most on Metal2. The kit's usual 0.65, 0.5 and 0.15 left the
+# mouth of the middle channel 70 tracks short at global route.
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+# Fill cells alone, because the kit's decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Placement
 set place_density 0.65
+# Setup reads worse on global routes than on placed wires, so repair keeps slack in hand.
+set setup_margin 0.2
 
 # Scan
 set scan_chains 4
@@ -41,3 +52,17 @@ set scan_chain_limit 1000
 # Constraints
 # Sign-off bounds the reset by set_max_delay alone, with no clocked budget.
 set bounded_inputs {core_rst_n}
+
+# Clock tree
+set root_gate u_root_gate.u_cell
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+# Hold into the banks needs a margin, which the tree and the banks' early read edges eat.
+set hold_margin 0.1
+
+# Abstract
+# The level above sees Metal1 to Metal5 closed. Pins reach 1 um into the lane, and the Metal2
+# obstruction starts 0.5 um beyond them, more than the layer's spacing.
+set obstructed_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set obstruction_pin_band 1.5
