@@ -57,6 +57,7 @@
     "files": [
       "model/csi2_pkg.sv",
       "model/okanagan_model_pkg.sv",
+      "tb/concentrator_if.sv",
       "tb/bench_pkg.sv",
       "tb/concentrator_tb.sv"
     ],

@@ -49,6 +49,7 @@
       "rtl/top/step_path.sv",
       "model/csi2_pkg.sv",
       "model/okanagan_model_pkg.sv",
+      "tb/concentrator_if.sv",
       "tb/bench_pkg.sv",
       "tb/concentrator_tb.sv"
     ],

@@ -1,0 +1,1302 @@
+// Testbench sequences and checks
+package bench_pkg;
+  import okanagan_pkg::*;
+  import csi2_pkg::*;
+  import okanagan_model_pkg::*;
+
+  localparam int FS_WINDOW = 1100;
+  localparam int DELIVERY_DELAY = 8;
+  localparam int MAX_ERRORS = 20;
+
+  // One packet as sent on a site's four lanes
+  class Burst;
+    int id;
+    int site;
+    byte_queue_t bytes;
+    bit frame_start;
+    bit started;
+    bit discard;
+    bit overflow_here;
+  endclass
+
+  class Bench;
+    virtual concentrator_if vif;
+    real core_period;
+    real rx_period;
+    ConcentratorModel model;
+    Rng rng;
+    string test_name;
+    int errors;
+    int watchdog_cycles;
+
+    // Core side state
+    int cycle;
+    int core_accept_cycle;
+    int last_command_cycle;
+    int commands_sent;
+    bit [15:0] command_queue[$];
+    int bins_seen;
+    int verdict_cycle[SITES];
+
+    // Register port state
+    localparam int REG_IDLE = 0;
+    localparam int REG_WAIT = 1;
+    localparam int REG_HOLD = 2;
+    int reg_state;
+    int reg_start;
+    bit request_write[$];
+    bit [15:0] request_address[$];
+    bit [31:0] request_data[$];
+    bit request_check[$];
+    int requests_posted;
+    int requests_done;
+    bit [31:0] replies[int];
+    bit current_check;
+
+    // Receive side state
+    int rx_cycle;
+    bit [35:0] slots[SITES][$];
+    int slot_start[SITES][$];
+    int slot_end[SITES][$];
+    longint slot_base[SITES];
+    longint lane_free[SITES][4];
+    Burst bursts[int];
+    int next_burst;
+    bit site_blocked[SITES];
+    int idle_run[SITES];
+    int unblock_idle[SITES];
+    int last_fs_cycle[SITES];
+    int last_arrival_cycle;
+    int first_burst_cycle[SITES];
+    longint pixels_sent[SITES];
+    Burst delivery[$];
+    int delivery_due[$];
+    bit streaming;
+
+    // Failures and the end of a run
+    function void fail(string message);
+      errors++;
+      $display("ERROR cycle %0d: %s", cycle, message);
+      if (errors >= MAX_ERRORS) begin
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        $finish;
+      end
+    endfunction
+
+    function void abort_run(string message);
+      $display("ERROR cycle %0d: %s", cycle, message);
+      $display("BENCH FAIL %s: %0d errors", test_name, errors + 1);
+      $finish;
+    endfunction
+
+    task finish_run();
+      if (model.expected_verdicts() != 0) fail($sformatf("%0d verdicts never arrived", model.expected_verdicts()));
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    endtask
+
+    function void deliver_due();
+      while (delivery.size() > 0 && delivery_due[0] <= cycle) begin
+        Burst burst;
+        burst = delivery.pop_front();
+        void'(delivery_due.pop_front());
+        if (burst.overflow_here) model.overflow_expected(burst.site);
+        model.deliver_burst(burst.site, burst.bytes);
+      end
+    endfunction
+
+    function void watch_outputs();
+      string message;
+      if (vif.core_rst_n !== 1'b1 || cycle < core_accept_cycle) begin
+        if (vif.seq_bin_valid === 1'b1) fail("seq_bin_valid during reset");
+        return;
+      end
+      if (vif.seq_bin_valid !== 1'b0 && vif.seq_bin_valid !== 1'b1) fail("seq_bin_valid unknown");
+      if (vif.reg_ack !== 1'b0 && vif.reg_ack !== 1'b1) fail("reg_ack unknown");
+      if (vif.seq_bin_valid === 1'b1) begin
+        bins_seen++;
+        for (int s = 0; s < SITES; s++) if (vif.seq_bin[4 * s +: 4] != 0) verdict_cycle[s] = cycle;
+        if (model.bin_word(vif.seq_bin, message) != 0) fail($sformatf("bin word %04h:%s", vif.seq_bin, message));
+        else $display("cycle %0d: bin word %04h", cycle, vif.seq_bin);
+      end
+    endfunction
+
+    function int ack_limit(bit [15:0] address);
+      if (address[15:12] == 4'd0) return 4;
+      if (address[15:12] <= 4'(LANES) && address[11]) return 600;
+      return 16;
+    endfunction
+
+    function void complete_request();
+      bit [31:0] expected;
+      bit [31:0] mask;
+      int latency;
+      int start;
+      start = (reg_start > core_accept_cycle) ? reg_start : core_accept_cycle;
+      latency = cycle - start;
+      if (latency > ack_limit(vif.reg_addr)) fail($sformatf("reg_ack for %04h after %0d cycles", vif.reg_addr, latency));
+      replies[requests_done + 1] = vif.reg_rdata;
+      if (vif.reg_write) begin
+        model.write(vif.reg_addr, vif.reg_wdata);
+        if (vif.reg_rdata !== 32'd0) fail($sformatf("write to %04h acknowledged with data %08h", vif.reg_addr, vif.reg_rdata));
+      end else if (current_check) begin
+        mask = model.predict(vif.reg_addr, expected);
+        mask = mask & stable_mask(vif.reg_addr);
+        if (((vif.reg_rdata ^ expected) & mask) != 0 || $isunknown(vif.reg_rdata))
+          fail($sformatf("read %04h: %08h, expected %08h (mask %08h)", vif.reg_addr, vif.reg_rdata, expected, mask));
+      end
+      requests_done++;
+    endfunction
+
+    function void drive_register_port();
+      if (reg_state == REG_HOLD) begin
+        if (vif.reg_ack === 1'b1) fail("reg_ack longer than one cycle");
+        reg_state = REG_IDLE;
+      end else if (reg_state == REG_WAIT) begin
+        if (vif.reg_ack === 1'b1 && vif.core_rst_n === 1'b1 && cycle > core_accept_cycle) begin
+          complete_request();
+          reg_state = REG_HOLD;
+          return;
+        end
+        if (vif.reg_ack === 1'b1) fail("reg_ack before the fourth edge after reset");
+        if (cycle - reg_start > 5000) abort_run($sformatf("no reg_ack for %04h", vif.reg_addr));
+        return;
+      end else if (vif.reg_ack === 1'b1 && vif.core_rst_n === 1'b1) begin
+        fail("reg_ack without a request");
+      end
+      if (request_address.size() > 0) begin
+        vif.reg_req = 1'b1;
+        vif.reg_write = request_write.pop_front();
+        vif.reg_addr = request_address.pop_front();
+        vif.reg_wdata = request_data.pop_front();
+        current_check = request_check.pop_front();
+        reg_start = cycle;
+        reg_state = REG_WAIT;
+      end else begin
+        vif.reg_req = 1'b0;
+        vif.reg_addr = 16'(rng.next());
+        vif.reg_wdata = rng.next();
+        vif.reg_write = rng.next() % 2 == 0;
+      end
+    endfunction
+
+    function void drive_command_port();
+      vif.seq_cmd_valid = 1'b0;
+      vif.seq_cmd = 16'(rng.next());
+      if (command_queue.size() == 0) return;
+      vif.seq_cmd_valid = 1'b1;
+      vif.seq_cmd = command_queue.pop_front();
+      commands_sent++;
+      if (vif.core_rst_n === 1'b1 && cycle >= core_accept_cycle) begin
+        model.command(vif.seq_cmd);
+        last_command_cycle = cycle;
+        $display("cycle %0d: command %04h", cycle, vif.seq_cmd);
+      end
+    endfunction
+
+    // Quiet: nothing on the pins, nothing in the design, no step in flight
+    function bit traffic_quiet();
+      for (int s = 0; s < SITES; s++) if (slots[s].size() > 0) return 1'b0;
+      if (delivery.size() > 0) return 1'b0;
+      return cycle - last_arrival_cycle > 1500;
+    endfunction
+
+    // Bits of a read that do not depend on timing the bench cannot see
+    function bit [31:0] stable_mask(bit [15:0] address);
+      int offset;
+      LaneModel lane;
+      offset = int'(address[11:0]);
+      if (address[15:12] == 4'd0) begin
+        if (offset >= 'h010 || offset == 'h002) return traffic_quiet() ? '1 : '0;
+        if (offset == 'h004) return (model.expected_verdicts() == 0 && traffic_quiet()) ? '1 : '0;
+        return '1;
+      end
+      if (address[15:12] > 4'(LANES)) return '1;
+      lane = model.lanes[address[15:12] - 1];
+      if (offset <= COLUMN_MAX) return '1;
+      if (offset == DRAINED_FRAMES) return traffic_quiet() ? '1 : '0;
+      if (cycle - last_command_cycle < 30 && (offset == STATUS || (offset >= ACTIVE_BASE && offset <= ACTIVE_BASE + 5)))
+        return '0;
+      if (offset >= ACTIVE_BASE && offset <= ACTIVE_BASE + 5) return '1;
+      if (lane.state == LANE_RUNNING || lane.state == LANE_FINISHED) return (offset == STATUS) ? 32'h0001_F00C : '0;
+      return '1;
+    endfunction
+
+    function void drive_site(int s);
+      bit [35:0] entry;
+      int start_id;
+      int end_id;
+      bit busy;
+      entry = '0;
+      start_id = -1;
+      end_id = -1;
+      if (slots[s].size() > 0) begin
+        entry = slots[s].pop_front();
+        start_id = slot_start[s].pop_front();
+        end_id = slot_end[s].pop_front();
+        slot_base[s]++;
+      end
+      busy = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        vif.rx_valid[4 * j + s] = entry[9 * j + 8];
+        vif.rx_data[8 * (4 * j + s) +: 8] = entry[9 * j + 8] ? entry[9 * j +: 8] : 8'(rng.next());
+        busy |= entry[9 * j + 8];
+      end
+
+      // receive reset: wait for idle lanes before taking a burst
+      idle_run[s] = busy ? 0 : idle_run[s] + 1;
+      if (site_blocked[s] && vif.rx_rst_n === 1'b1 && vif.core_rst_n === 1'b1 && idle_run[s] >= unblock_idle[s])
+        site_blocked[s] = 1'b0;
+
+      if (start_id >= 0) begin
+        bursts[start_id].started = 1'b1;
+        if (site_blocked[s] || vif.rx_rst_n !== 1'b1 || vif.core_rst_n !== 1'b1) bursts[start_id].discard = 1'b1;
+        if (first_burst_cycle[s] < 0) first_burst_cycle[s] = cycle;
+      end
+      if (end_id >= 0) begin
+        Burst burst;
+        burst = bursts[end_id];
+        bursts.delete(end_id);
+        if (vif.rx_rst_n !== 1'b1 || vif.core_rst_n !== 1'b1) burst.discard = 1'b1;
+        if (!burst.discard) begin
+          delivery.push_back(burst);
+          delivery_due.push_back(cycle + DELIVERY_DELAY);
+          last_arrival_cycle = cycle;
+          if (burst.frame_start) last_fs_cycle[s] = cycle;
+        end
+      end
+    endfunction
+
+    // Place a packet on the four lanes of a site
+    function void send_bytes(int site, const ref byte_queue_t bytes, input int gap = 2, input int skew = 0,
+                                       input bit frame_start = 1'b0, input bit overflow_here = 1'b0);
+      Burst burst;
+      int skews[4];
+      int count;
+      longint start;
+      longint candidate;
+      longint first;
+      longint last;
+      longint position;
+      int relative;
+
+      burst = new();
+      burst.id = next_burst++;
+      burst.site = site;
+      burst.bytes = bytes;
+      burst.frame_start = frame_start;
+      burst.overflow_here = overflow_here;
+      bursts[burst.id] = burst;
+
+      // start so that every lane keeps its gap
+      start = 0;
+      for (int j = 0; j < 4; j++) begin
+        skews[j] = (skew > 0) ? rng.range(0, skew) : 0;
+        candidate = lane_free[site][j] + gap;
+        if (candidate < slot_base[site]) candidate = slot_base[site];
+        candidate = candidate - skews[j];
+        if (j == 0 || candidate > start) start = candidate;
+      end
+      first = start + 100;
+      last = 0;
+      for (int j = 0; j < 4; j++) begin
+        count = (bytes.size() - j + 3) / 4;
+        for (int m = 0; m < count; m++) begin
+          position = start + skews[j] + m;
+          relative = int'(position - slot_base[site]);
+          while (slots[site].size() <= relative) begin
+            slots[site].push_back('0);
+            slot_start[site].push_back(-1);
+            slot_end[site].push_back(-1);
+          end
+          slots[site][relative][9 * j +: 9] = {1'b1, bytes[j + 4 * m]};
+        end
+        if (start + skews[j] < first) first = start + skews[j];
+        if (start + skews[j] + count - 1 > last) last = start + skews[j] + count - 1;
+        lane_free[site][j] = start + skews[j] + count;
+      end
+      relative = int'(first - slot_base[site]);
+      slot_start[site][relative] = burst.id;
+      relative = int'(last - slot_base[site]);
+      slot_end[site][relative] = burst.id;
+    endfunction
+
+    // Pixels of one line
+    function pixel_queue_t make_pixels(int count, int mode);
+      pixel_queue_t pixels;
+      for (int i = 0; i < count; i++) begin
+        case (mode)
+          1: pixels.push_back(10'(rng.range(40, 980)));
+          2: pixels.push_back((rng.range(0, 63) == 0) ? 10'(rng.range(0, 1023)) : 10'(rng.range(300, 700)));
+          default: pixels.push_back(10'(rng.range(0, 1023)));
+        endcase
+      end
+      return pixels;
+    endfunction
+
+    function void send_short(int site, bit [5:0] data_type, int gap = 2, int skew = 0, bit [1:0] channel = 2'd0);
+      byte_queue_t packet;
+      packet = short_packet(channel, data_type, 16'(rng.next()));
+      send_bytes(site, packet, gap, skew, data_type == DT_FRAME_START && channel == 0);
+    endfunction
+
+    function void send_line(int site, int width, int mode = 0, int gap = 2, int skew = 0,
+                                      bit overflow_here = 1'b0);
+      pixel_queue_t pixels;
+      byte_queue_t payload;
+      byte_queue_t packet;
+      pixels = make_pixels(width, mode);
+      payload = raw10_pack(pixels);
+      packet = long_packet(2'd0, DT_RAW10, payload);
+      pixels_sent[site] += width;
+      send_bytes(site, packet, gap, skew, 1'b0, overflow_here);
+    endfunction
+
+    function void send_frame(int site, int width, int lines, int mode = 0, int gap = 2, int skew = 0,
+                                       int lead = 2);
+      send_short(site, DT_FRAME_START, lead, skew);
+      for (int l = 0; l < lines; l++) send_line(site, width, mode, gap, skew);
+      send_short(site, DT_FRAME_END, gap, skew);
+    endfunction
+
+    // Waits
+    task wait_cycles(int count);
+      repeat (count) @(negedge vif.core_clk);
+    endtask
+
+    function bit sites_idle();
+      for (int s = 0; s < SITES; s++) if (slots[s].size() > 0) return 1'b0;
+      return delivery.size() == 0;
+    endfunction
+
+    task wait_sites_idle();
+      while (!sites_idle()) @(negedge vif.core_clk);
+    endtask
+
+    task settle(int extra = 1600);
+      wait_sites_idle();
+      wait_cycles(extra);
+    endtask
+
+    function bit lanes_busy();
+      for (int n = 0; n < LANES; n++)
+        if (model.lanes[n].state == LANE_RUNNING || model.lanes[n].state == LANE_FINISHED) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit lanes_armed();
+      for (int n = 0; n < LANES; n++) if (model.lanes[n].state == LANE_ARMED) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    task wait_verdicts(int limit = 60000);
+      int waited;
+      waited = 0;
+      while ((lanes_busy() || lanes_armed() || model.expected_verdicts() > 0) && waited < limit) begin
+        @(negedge vif.core_clk);
+        waited++;
+      end
+      if (waited >= limit) fail("verdicts did not arrive");
+    endtask
+
+    // Step commands
+    function bit [15:0] make_command(bit [3:0] mask, int site0, int site1, int site2, int site3, int frames);
+      return {2'(site3), 2'(site2), 2'(site1), 2'(site0), mask, 4'(frames - 1)};
+    endfunction
+
+    // Hold a command while a frame start of a site it touches may be on its way to a lane
+    task wait_command_window(bit [15:0] value);
+      bit [3:0] sites;
+      bit clear;
+      sites = '0;
+      for (int n = 0; n < LANES; n++) begin
+        if (!value[4 + n]) continue;
+        sites[value[8 + 2 * n +: 2]] = 1'b1;
+        sites[model.lanes[n].selection] = 1'b1;
+      end
+      do begin
+        clear = 1'b1;
+        for (int s = 0; s < SITES; s++)
+          if (sites[s] && last_fs_cycle[s] > -FS_WINDOW && cycle - last_fs_cycle[s] <= FS_WINDOW) clear = 1'b0;
+        if (!clear) @(negedge vif.core_clk);
+      end while (!clear);
+    endtask
+
+    task command(bit [15:0] value, bit guard = 1'b1);
+      int target;
+      if (guard) wait_command_window(value);
+      target = commands_sent + command_queue.size() + 1;
+      command_queue.push_back(value);
+      while (commands_sent < target) @(negedge vif.core_clk);
+    endtask
+
+    // Register accesses
+    task register_access(bit write, bit [15:0] address, bit [31:0] data, bit check, output bit [31:0] result);
+      int target;
+      if (write && address[15:12] != 0 && address[15:12] <= 4'(LANES) && address[11:0] <= COLUMN_MAX)
+        while (cycle - last_command_cycle < 24) @(negedge vif.core_clk);
+      requests_posted++;
+      target = requests_posted;
+      request_write.push_back(write);
+      request_address.push_back(address);
+      request_data.push_back(data);
+      request_check.push_back(check);
+      while (requests_done < target) @(negedge vif.core_clk);
+      result = replies[target];
+      replies.delete(target);
+    endtask
+
+    task write_register(bit [15:0] address, bit [31:0] data);
+      bit [31:0] ignored;
+      register_access(1'b1, address, data, 1'b0, ignored);
+    endtask
+
+    task check_register(bit [15:0] address);
+      bit [31:0] ignored;
+      register_access(1'b0, address, '0, 1'b1, ignored);
+    endtask
+
+    task read_register(bit [15:0] address, output bit [31:0] data);
+      register_access(1'b0, address, '0, 1'b0, data);
+    endtask
+
+    function bit [15:0] lane_address(int lane, int offset);
+      return {4'(lane + 1), 12'(offset)};
+    endfunction
+
+    task set_limits(int lane, int hot_threshold, int dead_threshold, int hot_limit, int dead_limit,
+                              int column_min, int column_max);
+      write_register(lane_address(lane, HOT_THRESHOLD), hot_threshold);
+      write_register(lane_address(lane, DEAD_THRESHOLD), dead_threshold);
+      write_register(lane_address(lane, HOT_LIMIT), hot_limit);
+      write_register(lane_address(lane, DEAD_LIMIT), dead_limit);
+      write_register(lane_address(lane, COLUMN_MIN), column_min);
+      write_register(lane_address(lane, COLUMN_MAX), column_max);
+    endtask
+
+    task default_limits(int lane);
+      set_limits(lane, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
+    endtask
+
+    // Read back a lane where the model can predict it
+    task check_lane(int lane);
+      bit [31:0] expected;
+      bit [31:0] mask;
+      int columns;
+      $display("cycle %0d: checking lane %0d", cycle, lane);
+      for (int k = 0; k <= COLUMN_MAX; k++) check_register(lane_address(lane, k));
+      for (int k = 0; k <= 5; k++) check_register(lane_address(lane, ACTIVE_BASE + k));
+      for (int k = STATUS; k <= FRAME_SIZE; k++) check_register(lane_address(lane, k));
+      if (model.lanes[lane].stats_known) begin
+        for (int k = 0; k < 16; k++) check_register(lane_address(lane, FAIL_ENTRY + k));
+        for (int b = 0; b < HIST_BINS; b++) check_register(lane_address(lane, HISTOGRAM + b));
+      end
+      columns = 0;
+      while (columns < MAX_COLUMNS && model.lanes[lane].column_known[columns]) columns++;
+      if (columns > 0) begin
+        for (int c = 0; c < 8 && c < columns; c++) check_register(lane_address(lane, COLUMN_SUM + c));
+        for (int c = columns - 8; c < columns; c++) if (c >= 8) check_register(lane_address(lane, COLUMN_SUM + c));
+        repeat (6) check_register(lane_address(lane, COLUMN_SUM + rng.range(0, columns - 1)));
+      end
+    endtask
+
+    task check_top();
+      $display("cycle %0d: checking top registers", cycle);
+      for (int k = 0; k <= 4; k++) check_register(16'(k));
+      for (int k = 'h010; k < 'h010 + 8 * SITES; k++) check_register(16'(k));
+    endtask
+
+    task check_everything();
+      check_top();
+      for (int n = 0; n < LANES; n++) check_lane(n);
+    endtask
+
+    // Resets
+    task release_core_reset();
+      @(posedge vif.core_clk);
+      #(core_period / 4.0);
+      vif.core_rst_n = 1'b1;
+      core_accept_cycle = cycle + 3;
+      fork
+        begin
+          repeat (5) @(negedge vif.rx_clk);
+          if (vif.rx_rst_n === 1'b1 && vif.core_rst_n === 1'b1) for (int s = 0; s < SITES; s++) site_blocked[s] = 1'b0;
+        end
+      join_none
+    endtask
+
+    task assert_core_reset();
+      vif.core_rst_n = 1'b0;
+      core_accept_cycle = 32'h7FFF_FFFF;
+      model.core_reset();
+      delivery.delete();
+      delivery_due.delete();
+      foreach (bursts[id]) if (bursts[id].started) bursts[id].discard = 1'b1;
+      for (int s = 0; s < SITES; s++) begin
+        site_blocked[s] = 1'b1;
+        unblock_idle[s] = 1 << 30;
+      end
+    endtask
+
+    task assert_rx_reset();
+      @(negedge vif.rx_clk);
+      vif.rx_rst_n = 1'b0;
+      delivery.delete();
+      delivery_due.delete();
+      model.receive_reset();
+      foreach (bursts[id]) if (bursts[id].started) bursts[id].discard = 1'b1;
+      for (int s = 0; s < SITES; s++) begin
+        site_blocked[s] = 1'b1;
+        unblock_idle[s] = 1 << 30;
+      end
+    endtask
+
+    task release_rx_reset();
+      @(posedge vif.rx_clk);
+      #(rx_period / 4.0);
+      vif.rx_rst_n = 1'b1;
+      for (int s = 0; s < SITES; s++) begin
+        idle_run[s] = 0;
+        unblock_idle[s] = 10;
+      end
+    endtask
+
+    task start_up();
+      bit [31:0] value;
+      for (int s = 0; s < SITES; s++) begin
+        slot_base[s] = 0;
+        for (int j = 0; j < 4; j++) lane_free[s][j] = -100;
+        site_blocked[s] = 1'b1;
+        unblock_idle[s] = 1 << 30;
+        last_fs_cycle[s] = -100000;
+        first_burst_cycle[s] = -1;
+        pixels_sent[s] = 0;
+        verdict_cycle[s] = 0;
+      end
+      core_accept_cycle = 32'h7FFF_FFFF;
+      last_command_cycle = -1000;
+      last_arrival_cycle = -100000;
+      if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
+      self_check_packets();
+      repeat (10) @(negedge vif.core_clk);
+      vif.rx_rst_n = 1'b1;
+      release_core_reset();
+      wait_cycles(20);
+      $display("cycle %0d: out of reset, test %s", cycle, test_name);
+    endtask
+
+    // Header code sanity
+    function void self_check_packets();
+      bit [23:0] data;
+      byte_queue_t packet;
+      packet = packet_header(2'd0, DT_RAW10, 16'd1280);
+      flip_header_bits(packet, 13);
+      if (check_header({packet[3], packet[2], packet[1], packet[0]}, data) != 1 || data != {16'd1280, 8'h2B})
+        fail("single bit header error not corrected");
+    endfunction
+
+    // Full load: four sites at the full receive rate
+    task test_workload();
+      int frames;
+      int lead;
+      real rate;
+      real lowest;
+      frames = 12;
+      command(make_command(4'hF, 0, 1, 2, 3, frames));
+      for (int s = 0; s < SITES; s++) begin
+        lead = 2 + rng.range(0, 300);
+        for (int f = 0; f < frames; f++) send_frame(s, 1024, 4, 0, 2, 0, (f == 0) ? lead : 2);
+      end
+      wait_verdicts();
+      lowest = 1.0e9;
+      for (int s = 0; s < SITES; s++) begin
+        rate = real'(pixels_sent[s]) / (real'(verdict_cycle[s] - first_burst_cycle[s]) * 7.518e-3);
+        $display("site %0d: %0d pixels in %0d cycles, %.1f Mpixel/s", s, pixels_sent[s],
+                 verdict_cycle[s] - first_burst_cycle[s], rate);
+        if (rate < lowest) lowest = rate;
+      end
+      $display("FIGURE site_mpixels_per_s %0d", $rtoi(lowest));
+      if (lowest < 200.0) fail($sformatf("site rate %.1f Mpixel/s below 200", lowest));
+      settle();
+      check_everything();
+    endtask
+
+    // No traffic and no commands after a few reads
+    task test_idle();
+      check_register(16'h0000);
+      check_register(16'h0001);
+      for (int n = 0; n < LANES; n++) check_register(lane_address(n, STATUS));
+      wait_cycles(20000);
+      if (bins_seen != 0) fail("bin word while idle");
+    endtask
+
+    // Site 0 into lane 0 in steps, the other sites silent
+    task test_one_site();
+      for (int step = 0; step < 3; step++) begin
+        case (step)
+          0: default_limits(0);
+          1: set_limits(0, 1000, 0, 10, 'hFFFFFF, 0, 'hFFFFFF);
+          default: set_limits(0, 'h3FF, 20, 'hFFFFFF, 5, 0, 'hFFFFFF);
+        endcase
+        command(make_command(4'b0001, 0, 1, 2, 3, 4));
+        for (int f = 0; f < 4; f++) send_frame(0, 1024, 4);
+        wait_verdicts();
+        check_lane(0);
+      end
+      settle();
+      check_everything();
+    endtask
+
+    // Several lanes on one site, unselected sites, lanes moved between sites
+    task test_multicast();
+      bit [31:0] value;
+      set_limits(1, 'h3FF, 30, 'hFFFFFF, 0, 0, 'hFFFFFF);
+      set_limits(2, 990, 0, 0, 'hFFFFFF, 0, 'hFFFFFF);
+
+      // lanes 0 to 2 on site 1, lane 3 on site 3
+      command(make_command(4'hF, 1, 1, 1, 3, 2));
+      for (int f = 0; f < 2; f++) send_frame(1, 256, 8);
+      for (int f = 0; f < 2; f++) send_frame(3, 256, 8);
+      send_frame(0, 128, 4);
+      send_frame(2, 128, 4);
+      wait_verdicts();
+      settle();
+      check_everything();
+
+      // lanes 0, 2 and 3 on site 2 with narrow frames back to back, lane 1 on site 0
+      set_limits(3, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 10000, 'hFFFFFF);
+      command(make_command(4'hF, 2, 0, 2, 2, 3));
+      for (int f = 0; f < 3; f++) send_frame(2, 32, 8);
+      for (int f = 0; f < 3; f++) send_frame(0, 256, 4);
+      send_frame(1, 64, 2);
+      send_frame(3, 64, 2);
+      for (int k = 0; k < 4; k++) begin
+        wait_cycles(200);
+        read_register(lane_address(0, COLUMN_SUM + 8 * k), value);
+      end
+      wait_verdicts();
+      settle();
+      check_everything();
+
+      // lane 1 alone on site 2, which idle lanes 0, 2 and 3 still select
+      command(make_command(4'b0010, 0, 2, 0, 0, 2));
+      for (int f = 0; f < 2; f++) send_frame(2, 512, 4);
+      wait_verdicts();
+      settle();
+      check_everything();
+    endtask
+
+    // Packets for the error cases
+    function byte_queue_t raw10_line(int width, int mode = 0);
+      pixel_queue_t pixels;
+      byte_queue_t payload;
+      pixels = make_pixels(width, mode);
+      payload = raw10_pack(pixels);
+      return long_packet(2'd0, DT_RAW10, payload);
+    endfunction
+
+    function void send_packet(int site, byte_queue_t packet, bit frame_start = 1'b0, int gap = 2);
+      send_bytes(site, packet, gap, 0, frame_start);
+    endfunction
+
+    task one_frame_step(int frames = 1);
+      command(make_command(4'b0001, 0, 1, 2, 3, frames));
+    endtask
+
+    task finish_step();
+      wait_verdicts();
+      check_lane(0);
+    endtask
+
+    // Header, CRC, data type and word count errors on site 0
+    task test_link_errors();
+      byte_queue_t packet;
+      byte_queue_t payload;
+      pixel_queue_t pixels;
+      int first_bit;
+      int second_bit;
+      set_limits(0, 1010, 12, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
+
+      // corrected headers: ECC byte, word count and data identifier bits
+      $display("case: corrected headers");
+      one_frame_step();
+      packet = short_packet(2'd0, DT_FRAME_START, 16'd1);
+      flip_header_bits(packet, 26);
+      send_packet(0, packet, 1'b1);
+      packet = raw10_line(64);
+      flip_header_bits(packet, 10);
+      send_packet(0, packet);
+      packet = raw10_line(64);
+      flip_header_bits(packet, 3);
+      send_packet(0, packet);
+      send_line(0, 64);
+      packet = short_packet(2'd0, DT_FRAME_END, 16'd1);
+      flip_header_bits(packet, 17);
+      send_packet(0, packet);
+      finish_step();
+
+      // uncorrectable header in the middle of a frame
+      $display("case: uncorrectable header on line 2");
+      one_frame_step();
+      send_short(0, DT_FRAME_START);
+      send_line(0, 64);
+      send_line(0, 64);
+      packet = raw10_line(64);
+      uncorrectable_pair(3, first_bit, second_bit);
+      flip_header_bits(packet, first_bit, second_bit);
+      send_packet(0, packet);
+      send_line(0, 64);
+      send_short(0, DT_FRAME_END);
+      finish_step();
+
+      // CRC error: the pixels still count
+      $display("case: CRC error");
+      one_frame_step();
+      send_short(0, DT_FRAME_START);
+      send_line(0, 64);
+      pixels = make_pixels(64, 0);
+      payload = raw10_pack(pixels);
+      packet = long_packet(2'd0, DT_RAW10, payload, 1'b1);
+      send_packet(0, packet);
+      send_line(0, 64);
+      send_short(0, DT_FRAME_END);
+      finish_step();
+
+      // uncorrectable header on line 0, then good packets and good frames
+      $display("case: uncorrectable header on line 0");
+      one_frame_step();
+      send_short(0, DT_FRAME_START);
+      packet = raw10_line(64);
+      uncorrectable_pair(11, first_bit, second_bit);
+      flip_header_bits(packet, first_bit, second_bit);
+      send_packet(0, packet);
+      for (int l = 0; l < 3; l++) send_line(0, 64);
+      send_short(0, DT_FRAME_END);
+      finish_step();
+      one_frame_step(2);
+      for (int f = 0; f < 2; f++) send_frame(0, 64, 4);
+      finish_step();
+
+      // unknown data types and virtual channels inside a good frame
+      $display("case: unknown types and channels");
+      one_frame_step();
+      send_short(0, DT_FRAME_START);
+      send_line(0, 64);
+      send_short(0, 6'h08);
+      payload.delete();
+      for (int i = 0; i < 40; i++) payload.push_back(8'(rng.next()));
+      packet = long_packet(2'd0, 6'h12, payload);
+      send_packet(0, packet);
+      pixels = make_pixels(32, 0);
+      payload = raw10_pack(pixels);
+      packet = long_packet(2'd1, DT_RAW10, payload);
+      send_packet(0, packet);
+      send_short(0, DT_FRAME_START, 2, 0, 2'd1);
+      send_short(0, DT_FRAME_END, 2, 0, 2'd2);
+      send_line(0, 64);
+      packet = long_packet(2'd0, 6'h2A, payload);
+      send_packet(0, packet);
+      send_line(0, 64);
+      send_short(0, DT_FRAME_END);
+      finish_step();
+
+      // word count not a multiple of 5 on the last line, which gives no pixels
+      $display("case: word count not a multiple of 5");
+      one_frame_step();
+      send_short(0, DT_FRAME_START);
+      for (int l = 0; l < 3; l++) send_line(0, 64);
+      payload.delete();
+      for (int i = 0; i < 81; i++) payload.push_back(8'(rng.next()));
+      packet = long_packet(2'd0, DT_RAW10, payload);
+      send_packet(0, packet);
+      send_short(0, DT_FRAME_END);
+      finish_step();
+
+      // a line with another word count
+      $display("case: line with a different word count");
+      one_frame_step();
+      send_short(0, DT_FRAME_START);
+      send_line(0, 64);
+      send_line(0, 64);
+      send_line(0, 60);
+      send_line(0, 64);
+      send_short(0, DT_FRAME_END);
+      finish_step();
+
+      // word count 0 on the last line
+      $display("case: empty line");
+      one_frame_step();
+      send_short(0, DT_FRAME_START);
+      send_line(0, 64);
+      payload.delete();
+      packet = long_packet(2'd0, DT_RAW10, payload);
+      send_packet(0, packet);
+      send_short(0, DT_FRAME_END);
+      finish_step();
+
+      // a line and a frame end outside any frame, then a good frame
+      $display("case: packets outside a frame");
+      one_frame_step();
+      send_line(0, 64);
+      send_short(0, DT_FRAME_END);
+      send_frame(0, 64, 3);
+      finish_step();
+
+      // frame start in an open frame
+      $display("case: frame start in an open frame");
+      one_frame_step(2);
+      send_short(0, DT_FRAME_START);
+      send_line(0, 64);
+      send_line(0, 64);
+      send_short(0, DT_FRAME_START);
+      send_line(0, 64);
+      send_short(0, DT_FRAME_END);
+      finish_step();
+
+      // a good frame after all of them
+      $display("case: good frame");
+      one_frame_step();
+      send_frame(0, 64, 4);
+      finish_step();
+      settle();
+      check_everything();
+    endtask
+
+    // Lane skew at its tolerance
+    task test_skew();
+      command(make_command(4'hF, 0, 1, 2, 3, 3));
+      for (int s = 0; s < SITES; s++)
+        for (int f = 0; f < 3; f++) send_frame(s, 128, 6, 0, 2 + f % 2, 4, 2 + 5 * s);
+      wait_verdicts();
+      settle();
+      check_everything();
+      command(make_command(4'hF, 1, 2, 3, 0, 2));
+      for (int s = 0; s < SITES; s++)
+        for (int f = 0; f < 2; f++) send_frame(s, 252, 4, 0, 2, 4);
+      wait_verdicts();
+      settle();
+      check_everything();
+    endtask
+
+    task clear_site_counters(int site);
+      for (int k = 0; k < 8; k++) write_register(16'('h010 + 8 * site + k), 32'd0);
+    endtask
+
+    task expect_overflow_count(int site);
+      bit [31:0] value;
+      read_register(16'('h010 + 8 * site + SITE_OVERFLOWS), value);
+      if (value == 0) fail($sformatf("SITE_OVERFLOWS of site %0d is 0", site));
+      $display("site %0d: %0d overflow markers", site, value);
+    endtask
+
+    // Reorder-buffer overflow with a receive clock above the core clock
+    task test_overflow();
+      rx_period = core_period * 0.9;
+      wait_cycles(50);
+
+      // overflow in a running step on site 0 and on site 1, which idle lane 1 drains
+      $display("case: overflow mid-frame");
+      command(make_command(4'b0001, 0, 1, 2, 3, 1));
+      for (int s = 0; s < 2; s++) begin
+        send_short(s, DT_FRAME_START);
+        send_line(s, 1024, 0, 2, 0, 1'b1);
+        for (int l = 1; l < 10; l++) send_line(s, 1024);
+        send_short(s, DT_FRAME_END);
+      end
+      wait_verdicts();
+      settle(3000);
+      check_register(16'h0002);
+      expect_overflow_count(0);
+      expect_overflow_count(1);
+      write_register(16'h0002, 32'h1);
+      check_register(16'h0002);
+      write_register(16'h0002, 32'h2);
+      check_register(16'h0002);
+      clear_site_counters(0);
+      clear_site_counters(1);
+      check_everything();
+
+      // overflow in the last line, which hides the frame end
+      $display("case: overflow hides the frame end");
+      command(make_command(4'b0001, 0, 1, 2, 3, 1));
+      send_short(0, DT_FRAME_START);
+      for (int l = 0; l < 3; l++) send_line(0, 1024, 0, 600);
+      send_line(0, 1024, 0, 2, 0, 1'b1);
+      send_short(0, DT_FRAME_END);
+      wait_verdicts();
+      settle(3000);
+      check_register(16'h0002);
+      expect_overflow_count(0);
+      write_register(16'h0002, 32'hF);
+      clear_site_counters(0);
+      check_everything();
+
+      // later frames bin as usual
+      $display("case: frames after the overflow");
+      set_limits(0, 1000, 20, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
+      command(make_command(4'b0011, 0, 1, 2, 3, 2));
+      for (int s = 0; s < 2; s++)
+        for (int f = 0; f < 2; f++) begin
+          send_short(s, DT_FRAME_START, 600);
+          for (int l = 0; l < 4; l++) send_line(s, 1024, 0, 600);
+          send_short(s, DT_FRAME_END);
+        end
+      wait_verdicts();
+      settle(3000);
+      check_everything();
+    endtask
+
+    // Largest and smallest sizes
+    task test_sizes();
+      // one frame each: 2,048 columns, 2,056-pixel lines, 2,044 columns, 4,097 lines
+      $display("case: size limits");
+      set_limits(2, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 0, 2000);
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      send_frame(0, 2048, 3);
+      send_frame(1, 2056, 2);
+      send_frame(2, 2044, 4, 1);
+      send_frame(3, 4, 4097);
+      wait_verdicts(120000);
+      settle();
+      check_everything();
+
+      // four frames each: 2,048 x 2 at full rate, 8k+4 columns, lines of two and four pairs
+      $display("case: back to back frames");
+      set_limits(2, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 0, 3000);
+      set_limits(3, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 2600, 'hFFFFFF);
+      command(make_command(4'hF, 0, 1, 2, 3, 4));
+      for (int f = 0; f < 4; f++) begin
+        send_frame(0, 2048, 2);
+        send_frame(1, 2044, 3, 0, 3);
+        send_frame(2, 4, 6, 1);
+        send_frame(3, 8, 5, 1);
+      end
+      wait_verdicts();
+      settle();
+      check_everything();
+
+      // six narrow frames each, back to back
+      $display("case: narrow frames");
+      set_limits(1, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 0, 3500);
+      command(make_command(4'hF, 0, 1, 2, 3, 6));
+      for (int f = 0; f < 6; f++) begin
+        send_frame(0, 12, 8);
+        send_frame(1, 20, 8, 1);
+        send_frame(2, 36, 4, 1);
+        send_frame(3, 16, 2);
+      end
+      wait_verdicts();
+      settle();
+      check_everything();
+    endtask
+
+    // Register decode, limits and reads around a step
+    task test_registers();
+      bit [31:0] value;
+      bit [31:0] previous_hot;
+      bit [31:0] previous_pixels;
+      bit [31:0] hot_reads[$];
+      bit [31:0] pixel_reads[$];
+      bit [15:0] unused[$];
+      bit [15:0] read_only[$];
+
+      // reset values
+      check_everything();
+
+      // unused addresses read 0 and ignore writes
+      unused = '{16'h0005, 16'h000F, 16'h0030, 16'h0FFF, 16'h5000, 16'h8123, 16'hF000};
+      for (int n = 0; n < LANES; n++) begin
+        unused.push_back(lane_address(n, 'h006));
+        unused.push_back(lane_address(n, 'h00F));
+        unused.push_back(lane_address(n, 'h017));
+        unused.push_back(lane_address(n, 'h030));
+        unused.push_back(lane_address(n, HISTOGRAM + HIST_BINS));
+        unused.push_back(lane_address(n, 'h7FF));
+      end
+      foreach (unused[i]) begin
+        write_register(unused[i], rng.next());
+        check_register(unused[i]);
+      end
+
+      // read-only registers ignore writes
+      read_only = '{16'h0000, 16'h0001, 16'h0003, 16'h0004};
+      for (int n = 0; n < LANES; n++) begin
+        read_only.push_back(lane_address(n, ACTIVE_BASE));
+        read_only.push_back(lane_address(n, ACTIVE_BASE + 5));
+        read_only.push_back(lane_address(n, STATUS));
+        read_only.push_back(lane_address(n, HOT_COUNT));
+        read_only.push_back(lane_address(n, FRAME_SIZE));
+        read_only.push_back(lane_address(n, FAIL_ENTRY));
+        read_only.push_back(lane_address(n, HISTOGRAM));
+        read_only.push_back(lane_address(n, COLUMN_SUM + 5));
+      end
+      foreach (read_only[i]) begin
+        write_register(read_only[i], 32'hFFFF_FFFF);
+        check_register(read_only[i]);
+      end
+
+      // limit fields keep their own widths
+      for (int n = 0; n < LANES; n++)
+        for (int k = 0; k <= COLUMN_MAX; k++) begin
+          write_register(lane_address(n, k), 32'hFFFF_FFFF);
+          check_register(lane_address(n, k));
+        end
+      for (int n = 0; n < LANES; n++) default_limits(n);
+
+      // a step with reads and shadow writes while it runs
+      $display("case: register traffic during a step");
+      set_limits(0, 1000, 10, 40, 1000, 0, 'hFFFFFF);
+      command(make_command(4'b0001, 0, 1, 2, 3, 3));
+      for (int f = 0; f < 3; f++) send_frame(0, 1024, 4, 0, 2, 0, 400);
+      send_frame(1, 128, 2);
+      wait_cycles(1500);
+      set_limits(0, 900, 30, 5, 7, 100, 200);
+      previous_hot = 0;
+      previous_pixels = 0;
+      while (model.lanes[0].state == LANE_ARMED || model.lanes[0].state == LANE_RUNNING) begin
+        read_register(lane_address(0, HOT_COUNT), value);
+        hot_reads.push_back(value);
+        read_register(lane_address(0, PIXEL_COUNT), value);
+        pixel_reads.push_back(value);
+        read_register(lane_address(0, STATUS), value);
+        if (value[1:0] == 2'd0 && model.lanes[0].state == LANE_RUNNING) fail("STATUS idle during a step");
+        for (int k = 0; k <= 5; k++) check_register(lane_address(0, ACTIVE_BASE + k));
+        check_register(lane_address(0, HOT_THRESHOLD));
+        wait_cycles(rng.range(50, 400));
+      end
+      wait_verdicts();
+      foreach (hot_reads[i]) begin
+        if (hot_reads[i] < previous_hot || hot_reads[i] > 32'(model.lanes[0].hot_count))
+          fail($sformatf("HOT_COUNT read %0d out of order", hot_reads[i]));
+        if (pixel_reads[i] < previous_pixels || pixel_reads[i] > 32'(model.lanes[0].pixel_count))
+          fail($sformatf("PIXEL_COUNT read %0d out of order", pixel_reads[i]));
+        previous_hot = hot_reads[i];
+        previous_pixels = pixel_reads[i];
+      end
+      $display("%0d count reads during the step", hot_reads.size());
+      check_lane(0);
+
+      // statistics held between the verdict and the next step
+      $display("case: statistics held until the next step");
+      set_limits(0, 1020, 3, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
+      check_lane(0);
+      command(make_command(4'b0001, 0, 1, 2, 3, 1));
+      wait_cycles(40);
+      check_lane(0);
+      send_frame(0, 512, 3);
+      wait_verdicts();
+      settle();
+      check_everything();
+
+      // counters cleared by writes
+      $display("case: counters cleared by writes");
+      for (int s = 0; s < SITES; s++) clear_site_counters(s);
+      for (int n = 0; n < LANES; n++) write_register(lane_address(n, DRAINED_FRAMES), 32'd0);
+      write_register(16'h0002, 32'hF);
+      check_everything();
+    endtask
+
+    // Stream frames on a site while a flag stays set
+    task stream(int site);
+      while (streaming) begin
+        if (slots[site].size() < 300) send_frame(site, 512, 6, 2, 2, 0, 2 + rng.range(0, 700));
+        wait_cycles(20);
+      end
+    endtask
+
+    function bit [15:0] random_command(int frames_max);
+      bit [15:0] value;
+      value = 16'(rng.next());
+      value[3:0] = 4'(rng.range(0, frames_max - 1));
+      if (value[7:4] == 0) value[7:4] = 4'(rng.range(1, 15));
+      return value;
+    endfunction
+
+    task random_limits(int lane);
+      set_limits(lane, rng.range(960, 1023), rng.range(0, 60), rng.range(0, 40), rng.range(0, 40), rng.range(0, 2000),
+                 rng.range(2500, 'hFFFFFF));
+    endtask
+
+    // Step commands against unaligned streams
+    task test_steps();
+      int choice;
+      int delay;
+      int finish_cycle;
+      int latency;
+      bit [15:0] value;
+      bit [15:0] second;
+
+      streaming = 1'b1;
+      fork
+        stream(0);
+        stream(1);
+        stream(2);
+        stream(3);
+      join_none
+      for (int i = 0; i < 16; i++) begin
+        choice = rng.range(0, 4);
+        random_limits(rng.range(0, 3));
+        value = random_command(2);
+        $display("case: step %0d, kind %0d", i, choice);
+        case (choice)
+          0: begin
+            command(value);
+            wait_verdicts(40000);
+            for (int n = 0; n < LANES; n++) if (model.lanes[n].state == LANE_IDLE) check_lane(n);
+          end
+          1: begin
+            command(value);
+            wait_cycles(rng.range(0, 4000));
+          end
+          2: begin
+            second = random_command(2);
+            wait_command_window(value);
+            wait_command_window(second);
+            command_queue.push_back(value);
+            command(second, 1'b0);
+            wait_verdicts(40000);
+          end
+          3: begin
+            command(value);
+            while (model.expected_verdicts() == 0 && (lanes_busy() || model.pending_verdicts() > 0)) wait_cycles(1);
+            wait_cycles(rng.range(0, 1200));
+          end
+          default: begin
+            command(value);
+            wait_cycles(rng.range(500, 6000));
+            command(16'h0000);
+            wait_cycles(40);
+            for (int n = 0; n < LANES; n++) check_register(lane_address(n, STATUS));
+          end
+        endcase
+      end
+      streaming = 1'b0;
+      wait_cycles(40);
+      settle(3000);
+      command(16'h0000);
+
+      // a command racing the verdict, site 0 alone
+      $display("case: command racing a verdict");
+      for (int n = 0; n < LANES; n++) default_limits(n);
+      latency = 0;
+      for (int k = -3; k <= 3; k++) begin
+        command(make_command(4'b0001, 0, 1, 2, 3, 1));
+        send_frame(0, 512, 8);
+        while (model.lanes[0].state != LANE_FINISHED) wait_cycles(1);
+        finish_cycle = cycle;
+        if (k == -3) begin
+          wait_verdicts();
+          latency = verdict_cycle[0] - finish_cycle;
+          $display("verdict %0d cycles after the frame end is seen", latency);
+        end else begin
+          delay = latency + k - 1;
+          if (delay > 0) wait_cycles(delay);
+          command(make_command(4'b0001, 0, 1, 2, 3, 1), 1'b0);
+          send_frame(0, 256, 2);
+          wait_verdicts();
+        end
+      end
+      settle();
+
+      // a last step on every lane
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int s = 0; s < SITES; s++) send_frame(s, 256, 4);
+      wait_verdicts();
+      settle();
+      check_everything();
+    endtask
+
+    // Request held over the core reset, then commands at the first three edges
+    task core_reset_case(bit request_during_reset);
+      bit [31:0] value;
+      bit [15:0] first;
+      bit [15:0] taken;
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int s = 0; s < SITES; s++) send_frame(s, 2048, 6, 0, 2, 0, 2 + 40 * s);
+      wait_cycles(4000);
+      $display("case: core reset, request %s", request_during_reset ? "held over the reset" : "at the first edge");
+      assert_core_reset();
+      command_queue.push_back(make_command(4'b0001, 3, 3, 3, 3, 2));
+      wait_cycles(2);
+      if (request_during_reset) fork
+        read_register(16'h0000, value);
+      join_none
+      wait_cycles(20);
+      command_queue.push_back(make_command(4'b0010, 2, 2, 2, 2, 2));
+      wait_cycles(4);
+      if (requests_done != requests_posted) $display("cycle %0d: request waiting over the reset", cycle);
+      release_core_reset();
+      first = make_command(4'b0100, 1, 1, 1, 1, 3);
+      taken = make_command(4'hF, 0, 1, 2, 3, 1);
+      command_queue.push_back(first);
+      command_queue.push_back(first);
+      command_queue.push_back(taken);
+      if (!request_during_reset) fork
+        read_register(16'h0000, value);
+      join_none
+      wait_cycles(10);
+      if (requests_done != requests_posted) fail("register request lost over the reset");
+      check_register(16'h0003);
+      for (int s = 0; s < SITES; s++) send_frame(s, 256, 4, 0, 2, 0, 30);
+      wait_verdicts();
+      settle();
+      check_everything();
+    endtask
+
+    // Each reset alone in mid-traffic
+    task test_resets();
+      bit [31:0] value;
+      core_reset_case(1'b1);
+      core_reset_case(1'b0);
+
+      // receive reset: the open frames close with an error
+      $display("case: receive reset");
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int s = 0; s < SITES; s++) send_frame(s, 2048, 6, 0, 2, 0, 2 + 40 * s);
+      wait_cycles(4000);
+      assert_rx_reset();
+      wait_verdicts(4000);
+      wait_cycles(100);
+      release_rx_reset();
+      fork
+        read_register(16'h0000, value);
+      join_none
+      command_queue.push_back(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int s = 0; s < SITES; s++) send_frame(s, 256, 4, 0, 2, 0, 40);
+      wait_cycles(10);
+      if (requests_done != requests_posted) fail("register request after the receive reset not acknowledged");
+      wait_verdicts();
+      settle();
+      for (int s = 0; s < SITES; s++) clear_site_counters(s);
+      check_everything();
+    endtask
+
+    function new(virtual concentrator_if bench_if);
+      vif = bench_if;
+      model = new();
+      rng = new(32'h0C0F_FEE5);
+    endfunction
+
+    // Core cycle: deliveries, outputs, register port, commands
+    function void core_cycle();
+      cycle++;
+      if (cycle > watchdog_cycles) begin
+        $display("ERROR cycle %0d: watchdog", cycle);
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+      end
+      deliver_due();
+      watch_outputs();
+      drive_register_port();
+      drive_command_port();
+    endfunction
+
+    function void receive_cycle();
+      rx_cycle++;
+      for (int s = 0; s < SITES; s++) drive_site(s);
+    endfunction
+  endclass
+
+endpackage
