@@ -1,0 +1,77 @@
+# Simulator commands
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+SIM_BUILD ?= build/sim
+SIM_THREADS ?= 4
+SIM_PERIOD_NS ?= 7.518
+SIM_TESTS ?= workload idle one_site multicast link_errors skew overflow sizes registers steps resets
+SIM_TOP := concentrator_tb
+
+# Design, model and bench, package first
+SIM_PACKAGE ?= rtl/common/okanagan_pkg.sv
+SIM_PACKAGES ?= $(SIM_PACKAGE) $(filter-out $(SIM_PACKAGE),$(sort $(wildcard rtl/*/*_pkg.sv)))
+SIM_RTL ?= $(SIM_PACKAGES) $(filter-out $(SIM_PACKAGES),$(sort $(wildcard rtl/common/*.sv)) \
+	$(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+SIM_BENCH ?= model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv tb/bench_pkg.sv tb/concentrator_tb.sv
+SIM_FILES = $(SIM_RTL) $(SIM_BENCH)
+
+# Kit models of the SRAM macros and of the cells that the wrappers instantiate
+SIM_PDK ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_SRAM_MODELS ?= $(addprefix $(SIM_PDK)/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+# Verilator cannot read the kit's cell primitives, so the clock gate cell has a model of its own
+SIM_CELL_MODELS ?= tb/cells/sg13g2_slgcp_1.sv
+SIM_LIBS = $(addprefix -v ,$(SIM_SRAM_MODELS) $(SIM_CELL_MODELS))
+
+VERILATOR_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(SIM_TOP) \
+	-j $(SIM_THREADS) -O2 --x-assign unique --x-initial unique
+POPPY_FLAGS ?= --top $(SIM_TOP) --build-threads $(SIM_THREADS)
+
+.PHONY: sim sim-all sim-poppy sim-all-poppy sim-build
+
+# Verilator build, one binary for every run
+$(SIM_BUILD)/verilator/V$(SIM_TOP): $(SIM_FILES)
+	@mkdir -p $(SIM_BUILD)/verilator
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(SIM_BUILD)/verilator $(SIM_LIBS) $(SIM_FILES) > $(SIM_BUILD)/verilator/build.log 2>&1 \
+		|| { tail -n 40 $(SIM_BUILD)/verilator/build.log; exit 1; }
+
+sim-build: $(SIM_BUILD)/verilator/V$(SIM_TOP)
+
+# One run: make sim TEST=workload
+sim: $(SIM_BUILD)/verilator/V$(SIM_TOP)
+	@mkdir -p $(SIM_BUILD)/logs
+	$(SIM_BUILD)/verilator/V$(SIM_TOP) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/logs/$(TEST).log 2>&1; \
+		grep -E '^(ERROR|FIGURE|BENCH)' $(SIM_BUILD)/logs/$(TEST).log | tail -n 5; \
+		grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/logs/$(TEST).log | tail -n 1 | grep -q '^BENCH PASS'
+
+sim-all: $(SIM_BUILD)/verilator/V$(SIM_TOP)
+	@mkdir -p $(SIM_BUILD)/logs
+	@failed=0; for test in $(SIM_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(SIM_BUILD)/verilator/V$(SIM_TOP) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/logs/$$test.log 2>&1; \
+		end=$$(date +%s.%N); \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/logs/$$test.log | tail -n 1); \
+		printf '%-12s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
+		echo "$$result" | grep -q '^BENCH PASS' || failed=1; \
+	done; exit $$failed
+
+# Four-state runs in the second simulator
+sim-poppy:
+	@mkdir -p $(SIM_BUILD)/logs
+	$(POPPY) sim $(POPPY_FLAGS) $(SIM_LIBS) $(SIM_FILES) +test=$(TEST) +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/logs/$(TEST).poppy.log 2>&1; \
+		grep -E '^(ERROR|FIGURE|BENCH)' $(SIM_BUILD)/logs/$(TEST).poppy.log | tail -n 5; \
+		grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/logs/$(TEST).poppy.log | tail -n 1 | grep -q '^BENCH PASS'
+
+sim-all-poppy:
+	@mkdir -p $(SIM_BUILD)/logs
+	@failed=0; for test in $(SIM_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(POPPY) sim $(POPPY_FLAGS) $(SIM_LIBS) $(SIM_FILES) +test=$$test +period_ns=$(SIM_PERIOD_NS) \
+			> $(SIM_BUILD)/logs/$$test.poppy.log 2>&1; \
+		end=$$(date +%s.%N); \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/logs/$$test.poppy.log | tail -n 1); \
+		printf '%-12s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
+		echo "$$result" | grep -q '^BENCH PASS' || failed=1; \
+	done; exit $$failed
