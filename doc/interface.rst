@@ -595,7 +595,8 @@ comes first. The column check compares eight columns per cycle, in rising order.
 group of eight with failing columns makes one event, logged with cause 3 (low) or 4
 (high) for its lowest failing column, that column, the frame within the step, line
 0, the column's sum as value and the number of failing columns of the group.
-``FAIL_COUNT`` counts failing pixels and failing columns one by one.
+``FAIL_COUNT`` counts failing pixels and failing columns one by one. Entries that the
+step has not filled read as 0.
 
 Throughput figure
 -----------------

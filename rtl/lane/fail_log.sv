@@ -153,10 +153,12 @@ module fail_log (
     if (!rst_n) begin
       read_data <= '0;
     end else if (read_enable) begin
-      if (read_second) begin
+      if (4'(read_entry) >= filled) begin
+        read_data <= '0;
+      end else if (read_second) begin
         read_data <= {4'd0, entry_group[read_entry], entry_value[read_entry]};
       end else begin
-        read_data <= {4'(read_entry) < filled, entry_cause[read_entry], entry_frame[read_entry],
+        read_data <= {1'b1, entry_cause[read_entry], entry_frame[read_entry],
                       entry_line[read_entry], 1'b0, entry_column[read_entry]};
       end
     end

@@ -360,7 +360,7 @@ module lane_control
     if (!rst_n) begin
       aborted <= 1'b0;
     end else if (step_valid) begin
-      aborted <= state != STATE_IDLE || verdict_age < VERDICT_DROP_WINDOW;
+      aborted <= aborted || state != STATE_IDLE || verdict_age < VERDICT_DROP_WINDOW;
     end else if (last_checked) begin
       aborted <= 1'b0;
     end
