@@ -554,8 +554,11 @@ package okanagan_model_pkg;
     endfunction
 
     // Overflow on a site: the open frame closes early and its pixels are unknown
+    // The marker closes the open frame with an error, and the rest of its bursts find no
+    // open frame
     function void overflow_expected(int site);
-      parsers[site].lose_frame(1'b0);
+      parsers[site].lose_frame(1'b1);
+      handle_events(site);
       parsers[site].counter_known[SITE_OVERFLOWS] = 1'b0;
       overflow[site] = 1'b1;
     endfunction

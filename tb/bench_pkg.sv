@@ -103,7 +103,7 @@ package bench_pkg;
         burst = delivery.pop_front();
         void'(delivery_due.pop_front());
         if (burst.overflow_here) model.overflow_expected(burst.site);
-        model.deliver_burst(burst.site, burst.bytes);
+        else model.deliver_burst(burst.site, burst.bytes);
       end
     endfunction
 
@@ -254,13 +254,19 @@ package bench_pkg;
         bursts[start_id].started = 1'b1;
         if (site_blocked[s] || vif.rx_rst_n !== 1'b1 || vif.core_rst_n !== 1'b1) bursts[start_id].discard = 1'b1;
         if (first_burst_cycle[s] < 0) first_burst_cycle[s] = cycle;
+
+        // an overflow closes the frame in mid-burst, so the model learns of it at the start
+        if (bursts[start_id].overflow_here && !bursts[start_id].discard) begin
+          delivery.push_back(bursts[start_id]);
+          delivery_due.push_back(cycle + DELIVERY_DELAY);
+        end
       end
       if (end_id >= 0) begin
         Burst burst;
         burst = bursts[end_id];
         bursts.delete(end_id);
         if (vif.rx_rst_n !== 1'b1 || vif.core_rst_n !== 1'b1) burst.discard = 1'b1;
-        if (!burst.discard) begin
+        if (!burst.discard && !burst.overflow_here) begin
           delivery.push_back(burst);
           delivery_due.push_back(cycle + DELIVERY_DELAY);
           last_arrival_cycle = cycle;
@@ -899,10 +905,12 @@ package bench_pkg;
       // overflow in a running step on site 0 and on site 1, which idle lane 1 drains
       $display("case: overflow mid-frame");
       command(make_command(4'b0001, 0, 1, 2, 3, 1));
+      // a 2,048-pixel line outgrows the buffer near its end at this receive rate, so the
+      // first line is the one that overflows
       for (int s = 0; s < 2; s++) begin
         send_short(s, DT_FRAME_START);
-        send_line(s, 1024, 0, 2, 0, 1'b1);
-        for (int l = 1; l < 10; l++) send_line(s, 1024);
+        send_line(s, 2048, 0, 2, 0, 1'b1);
+        for (int l = 1; l < 4; l++) send_line(s, 2048);
         send_short(s, DT_FRAME_END);
       end
       wait_verdicts();
@@ -922,8 +930,7 @@ package bench_pkg;
       $display("case: overflow hides the frame end");
       command(make_command(4'b0001, 0, 1, 2, 3, 1));
       send_short(0, DT_FRAME_START);
-      for (int l = 0; l < 3; l++) send_line(0, 1024, 0, 600);
-      send_line(0, 1024, 0, 2, 0, 1'b1);
+      send_line(0, 2048, 0, 2, 0, 1'b1);
       send_short(0, DT_FRAME_END);
       wait_verdicts();
       settle(3000);
