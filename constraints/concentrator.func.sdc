@@ -72,9 +72,17 @@ set_output_delay -clock core_clk -max 4.9 $sequencer_out
 set_output_delay -clock core_clk -min 0.0 $sequencer_out
 
 # Scan ports against the mean clock arrival
-set scan_in [get_ports scan_in*]
-set scan_out [get_ports scan_out*]
+# Chains 0 to 19 hold core_clk flip-flops and chains 20 to 23 rx_clk ones, so each port is timed
+# on the clock of its own chain
+set scan_in [get_ports -regexp {scan_in\[(1?[0-9])\]}]
+set scan_out [get_ports -regexp {scan_out\[(1?[0-9])\]}]
 set_input_delay {*}$core_outside -max 5.0 $scan_in
 set_input_delay {*}$core_outside -min 0.0 $scan_in
 set_output_delay {*}$core_outside -max 5.0 $scan_out
 set_output_delay {*}$core_outside -min 0.0 $scan_out
+set rx_scan_in [get_ports -regexp {scan_in\[2[0-3]\]}]
+set rx_scan_out [get_ports -regexp {scan_out\[2[0-3]\]}]
+set_input_delay {*}$rx_outside -max 5.0 $rx_scan_in
+set_input_delay {*}$rx_outside -min 0.0 $rx_scan_in
+set_output_delay {*}$rx_outside -max 5.0 $rx_scan_out
+set_output_delay {*}$rx_outside -min 0.0 $rx_scan_out

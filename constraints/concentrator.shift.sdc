@@ -39,11 +39,15 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
 source /opt/signoff/sdc.tcl
 set rx_outside [at_mean_arrival rx_clk]
 set core_outside [at_mean_arrival core_clk]
-set receive [get_ports {rx_data* rx_valid*}]
-set core_in [get_ports -filter "direction == input" {reg_* seq_* scan_in*}]
-set core_out [get_ports -filter "direction == output" {reg_* seq_* scan_out*}]
+# Chains 20 to 23 hold rx_clk flip-flops, the others core_clk ones
+set receive [get_ports -regexp {rx_data.*|rx_valid.*|scan_in\[2[0-3]\]}]
+set receive_out [get_ports -regexp {scan_out\[2[0-3]\]}]
+set core_in [get_ports -regexp {reg_(req|write|addr|wdata).*|seq_cmd.*|scan_in\[(1?[0-9])\]}]
+set core_out [get_ports -regexp {reg_(ack|rdata).*|seq_bin.*|scan_out\[(1?[0-9])\]}]
 set_input_delay {*}$rx_outside -max 10.0 $receive
 set_input_delay {*}$rx_outside -min 0.0 $receive
+set_output_delay {*}$rx_outside -max 10.0 $receive_out
+set_output_delay {*}$rx_outside -min 0.0 $receive_out
 set_input_delay {*}$core_outside -max 10.0 $core_in
 set_input_delay {*}$core_outside -min 0.0 $core_in
 set_output_delay {*}$core_outside -max 10.0 $core_out

@@ -104,7 +104,8 @@ Ports
      - scan chain outputs
 
 Chains 0 to 15 run through the lanes, chain ``4n+j`` being chain ``j`` of lane ``n``.
-Chains 16 to 23 are the top's own. Every chain holds flip-flops of one clock only.
+Chains 16 to 23 are the top's own: 16 to 19 hold ``core_clk`` flip-flops and 20 to
+23 ``rx_clk`` ones. Every chain holds flip-flops of one clock only.
 In functional use ``test_mode`` and ``scan_en`` must be held at 0.
 
 Resets

@@ -15,7 +15,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "stats_lane"
 lef = "build/stats_lane/abstract/stats_lane.lef"
-gds = "build/stats_lane/final.gds"
+gds = "build/stats_lane/stats_lane.gds"
 lib = { slow = "build/stats_lane/abstract/stats_lane_slow.lib", typical = "build/stats_lane/abstract/stats_lane_typ.lib", fast = "build/stats_lane/abstract/stats_lane_fast.lib" }
 
 [[mode]]

@@ -3,11 +3,21 @@ design = "designs/stats_lane.json"
 
 [files]
 synth = "build/stats_lane/synth.v"
-def = "build/stats_lane/final.def"
-gds = "build/stats_lane/final.gds"
+def = "build/stats_lane/12_eco.def"
+gds = "build/stats_lane/stats_lane.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# The lane is tested where it stands, by the top's bench, which also holds the
+# reorder buffers
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the configuration bus is the register port's 32 bits, and no lane register is wider than 24"
 
 [[mode]]
 name = "func"

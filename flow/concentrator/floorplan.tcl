@@ -45,7 +45,7 @@ set die_width [expr {$core_right + $side_margin}]
 
 # Spine between the rows
 set north_lane_y [expr {$core_top - $lane_height}]
-set south_lane_y $core_bottom
+set south_lane_y [expr {$core_bottom + $entry_rows * $row_height}]
 set spine_bottom [expr {$south_lane_y + $lane_height}]
 set spine_top $north_lane_y
 set spine_height [expr {$spine_top - $spine_bottom}]
@@ -98,6 +98,36 @@ foreach inst $buffers slice_top $slice_tops {
   puts [format "concentrator floorplan: %s at %.2f %.2f" [$inst getName] $core_left $y]
 }
 
+# Read registers under the buffers' pin edges
+# Read data leaves a buffer about 5.3 ns after the clock at the slow corner, and each bit loads the
+# registers of the read queue. They are kept in a band under the buffer, so that the wires stay within
+# the macro's 0.06 pF output limit. Other cells may share the band.
+foreach inst $buffers {
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match B_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        lappend registers [$load getInst]
+      }
+    }
+  }
+  set box [$inst getBBox]
+  set name "[$inst getName]_read"
+  set region [odb::dbRegion_create $block_db $name]
+  odb::dbBox_create $region [$box xMin] [expr {[$box yMin] - [dbu [expr {$read_band_rows * $row_height}]]}] \
+    [$box xMax] [$box yMin]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach register $registers {
+    $group addInst $register
+  }
+  puts "concentrator floorplan: [llength $registers] read registers under [$inst getName]"
+}
+
 # Cut the rows clear of the macros
 # A micron of halo keeps the Metal1 rails off the macros' Metal1 obstruction. Pieces shorter than a
 # strap pitch go too, because a strap of each rail crosses only longer ones. That clears the channel
@@ -111,6 +141,25 @@ foreach name $lanes {
 }
 create_blockage -region [list 0 0 $die_width $core_bottom]
 create_blockage -region [list 0 $core_top $die_width $die_height]
+
+# Entry rows under the southern lanes near the channel
+# The rows under the lanes do not survive the cut, so the entry rows are made again, with the
+# orientation of the head's rows at the same height. The row under a lane's halo stays out.
+set channel_left [expr {$near_lane_x + $lane_width}]
+set entry_left [snap_down [expr {$channel_left - $entry_reach}] $site_width]
+set entry_right [snap_up [expr {$far_lane_x + $entry_reach}] $site_width]
+set entry_sites [expr {round(($entry_right - $entry_left) / $site_width)}]
+set entry_count 0
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] != [dbu $core_left] || [microns [$box yMax]] > $south_lane_y - 1.0 + 1e-6} {
+    continue
+  }
+  odb::dbRow_create $block_db ENTRY_$entry_count [$row getSite] [dbu $entry_left] [$box yMin] [$row getOrient] \
+    HORIZONTAL $entry_sites [dbu $site_width]
+  incr entry_count
+}
+puts [format "concentrator floorplan: %d entry rows from %.2f to %.2f um" $entry_count $entry_left $entry_right]
 
 # Fence for the sequencer port registers
 # They lie within reach of the east edge at the spine, with the clock gates that clock only them, so
@@ -157,9 +206,27 @@ foreach site {0 1 2 3} slice_top $slice_tops {
 set_io_pin_constraint -pin_names {rx_clk rx_rst_n} -region [format "left:%.2f-%.2f" $spine_bottom $spine_top]
 set_io_pin_constraint -pin_names [port_names reg_*] -region [format "top:%.2f-%.2f" $core_left $near_lane_x]
 set_io_pin_constraint -pin_names [port_names seq_*] -region [format "right:%.2f-%.2f" $spine_bottom $spine_top]
-set_io_pin_constraint -pin_names {core_clk core_rst_n} \
-  -region [format "bottom:%.2f-%.2f" [expr {$near_lane_x + $lane_width}] $far_lane_x]
-set_io_pin_constraint -pin_names [port_names test_mode scan_en scan_in* scan_out*] \
+set_io_pin_constraint -pin_names {core_clk core_rst_n} -region [format "bottom:%.2f-%.2f" $channel_left $far_lane_x]
+
+# Lane scan ports beside the channel, which leads to the lanes' pins at the spine
+set lane_scan {}
+foreach bterm [$block_db getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $lanes [[$iterm getInst] getName]] >= 0} {
+      lappend lane_scan [$bterm getName]
+      break
+    }
+  }
+}
+
+# Place them, with the test controls that reach every lane and site, near the channel
+set_io_pin_constraint -pin_names [concat $lane_scan test_mode scan_en] \
+  -region [format "bottom:%.2f-%.2f" $entry_left $entry_right]
+set_io_pin_constraint -pin_names [lmap name [port_names scan_in* scan_out*] {expr {$name in $lane_scan ? [continue] : $name}}] \
   -region [format "bottom:%.2f-%.2f" $core_left $near_lane_x]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 

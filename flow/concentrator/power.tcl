@@ -9,17 +9,8 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Fence the sequencer port registers again
-# The scan swap replaces every flop, and its new instances belong to no group.
-set block_db [ord::get_db_block]
-set group [$block_db findGroup port_registers]
-foreach inst [port_clock_group $port_register_patterns] {
-  if {[$inst getGroup] eq "NULL"} {
-    $group addInst $inst
-  }
-}
-
 # Floorplan as placed
+set block_db [ord::get_db_block]
 set die [$block_db getDieArea]
 set core [$block_db getCoreArea]
 set die_width [microns [$die xMax]]

@@ -15,6 +15,12 @@ set side_margin 9.6
 set head_channel 67.2
 set planned_channel 20.0
 set max_channel 30.0
+# The channel between the southern lanes has no rows, so the southern lanes stand three rows up. Two
+# rows below them, near the channel, take the buffers of the clock, reset and lane scan pins there.
+set entry_rows 3
+set entry_reach 100.0
+# Rows under each reorder buffer that hold its read registers
+set read_band_rows 6
 
 # Power bands
 # A band along the north and the south edge holds, from the lane edge outwards: the landing of the
@@ -27,12 +33,15 @@ set landing_height 4.2
 set edge_gap 1.0
 
 # Sequencer port registers, kept within reach of the east edge on an early clock branch
-# The plan's budgets are 1.4 ns of mean insertion at the top's registers and about 0.7 ns on the
-# early branch.
 set port_register_patterns {*u_step_path*cmd_capture* *u_bin_merge*bin_out*}
 set port_reach 100.0
-set mean_insertion 1.4
-set early_insertion 0.7
+
+# Clock tree
+set clock_trunk_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Repeaters of the early branch stand about this far apart, in microns.
+set early_hop 450.0
 
 # Routing
 set signal_layers Metal2-TopMetal1

@@ -54,18 +54,58 @@ proc serpentine {insts band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# Share the flops of the one clock domain out to chains of at most the limit
-if {[dict size $domains] != 1} {
-  error "the lane has [dict size $domains] clock domains: [dict keys $domains]"
+# Give each clock domain chains in proportion to its flops, at most the limit on any chain
+set total 0
+set shares [dict create]
+dict for {root flops} $domains {
+  set count [llength $flops]
+  incr total $count
+  dict set shares $root [expr {int(ceil(double($count) / $scan_chain_limit))}]
 }
-set flops [dict get $domains [lindex [dict keys $domains] 0]]
-set count [llength $flops]
-if {$count > $scan_chains * $scan_chain_limit} {
-  error "$count flops do not fit $scan_chains chains of $scan_chain_limit"
+set needed [tcl::mathop::+ {*}[dict values $shares]]
+if {$needed > $scan_chains} {
+  error "$total flops in [dict size $domains] clock domains need $needed chains of $scan_chain_limit, more than $scan_chains"
 }
+for {} {$needed < $scan_chains} {incr needed} {
+  set fullest {}
+  set most 0.0
+  dict for {root flops} $domains {
+    set per_chain [expr {double([llength $flops]) / [dict get $shares $root]}]
+    if {$per_chain > $most} {
+      set most $per_chain
+      set fullest $root
+    }
+  }
+  dict incr shares $fullest
+}
+
+# Take the scan ports that nothing inside uses yet, since chains of hardened blocks pass through others
+set ports {}
+foreach bterm [$block_db getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    lappend ports $index
+  }
+}
+set ports [lsort -integer $ports]
+if {[llength $ports] != $scan_chains} {
+  error "[llength $ports] free scan inputs ([join $ports { }]) for $scan_chains chains"
+}
+
+# Cut each domain's serpentine into its chains
 set band [expr {round(50.0 * [$block_db getDbUnitsPerMicron])}]
-set ordered [serpentine $flops $band]
-set per_chain [expr {int(ceil(double($count) / $scan_chains))}]
+set chains {}
+foreach root [lsort [dict keys $domains]] {
+  set ordered [serpentine [dict get $domains $root] $band]
+  set share [dict get $shares $root]
+  set per_chain [expr {int(ceil(double([llength $ordered]) / $share))}]
+  for {set part 0} {$part < $share} {incr part} {
+    lappend chains [list $root [lrange $ordered [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]]
+  }
+}
 
 # Give each flop a net on Q
 proc q_net {inst} {
@@ -79,8 +119,8 @@ proc q_net {inst} {
 }
 
 # Stitch each chain from scan_in to scan_out
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+foreach port $ports entry $chains {
+  lassign $entry root members
 
   # Keep a first synchroniser stage off the chain's end
   if {[first_stage [lindex $members end]]} {
@@ -88,8 +128,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [linsert [lreplace $members $index $index] end [lindex $members $index]]
   }
 
-  set scan_in [$block_db findBTerm "scan_in\[$chain\]"]
+  set scan_in [$block_db findBTerm "scan_in\[$port\]"]
   set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block_db "scan_in\[$port\]"]
+    $scan_in connect $previous
+  }
   set wire 0
   set last_place {}
   foreach inst $members {
@@ -104,7 +148,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # Drive scan_out from the last flop, and drop the tie cell that held it low
-  set scan_out [$block_db findBTerm "scan_out\[$chain\]"]
+  set scan_out [$block_db findBTerm "scan_out\[$port\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
   if {$old ne "NULL" && ![llength [$old getBTerms]]} {
@@ -119,7 +163,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   $scan_out connect $previous
-  puts [format "scan chain %d: %d flops, %.0f um between flops, %s to %s" $chain [llength $members] \
+  puts [format "scan chain %d: %s, %d flops, %.0f um between flops, %s to %s" $port $root [llength $members] \
     [expr {$wire / double([$block_db getDbUnitsPerMicron])}] [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 save_stage 5_stitch

@@ -25,6 +25,12 @@ foreach inst [$block_db getInsts] {
     }
   }
   [$scan_inst findITerm SCE] connect $scan_enable
+
+  # Keep the flop in its fence or group
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   odb::dbInst_destroy $inst
   $scan_inst rename $inst_name
   incr swapped
