@@ -118,14 +118,11 @@ module bin_merge
 
   // Every verdict reaches the bin word three cycles later unless a command comes between
   for (genvar n = 0; n < LANES; n++) begin : g_check
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (rst_n) begin
-        a_verdict_latency : assert (!$past(verdict_valid[n], 3)
-                                    || command_taken || $past(command_taken, 1) || $past(command_taken, 2)
-                                    || $past(command_taken, 3) || $past(command_taken, 4) || $past(command_taken, 5)
-                                    || (seq_bin_valid && seq_bin[4*$past(lane_site[n], 3) +: 4] >= $past(verdict_code[n], 3)));
-      end
-    end
+    a_verdict_latency : assert property (@(posedge clk) disable iff (!rst_n)
+                                         !$past(verdict_valid[n], 3)
+                                         || command_taken || $past(command_taken, 1) || $past(command_taken, 2)
+                                         || $past(command_taken, 3) || $past(command_taken, 4) || $past(command_taken, 5)
+                                         || (seq_bin_valid && seq_bin[4*$past(lane_site[n], 3) +: 4] >= $past(verdict_code[n], 3)));
   end
 
 endmodule

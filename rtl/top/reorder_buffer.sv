@@ -312,17 +312,13 @@ module reorder_buffer (
   );
 
   // No port of the macro is enabled without an access
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (write_rst_n) begin
-      a_write_port_access : assert (!a_men || a_wen || a_ren);
-    end
-  end
+  a_write_port_access : assert property (@(posedge write_clk) disable iff (!write_rst_n)
+                                         !a_men || a_wen || a_ren);
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
-    if (read_rst_n) begin
-      a_read_port_access : assert (!b_men || b_wen || b_ren);
-      a_fifo_room : assert (fifo_count <= 3'(FIFO_DEPTH));
-    end
-  end
+  a_read_port_access : assert property (@(posedge read_clk) disable iff (!read_rst_n)
+                                        !b_men || b_wen || b_ren);
+
+  a_fifo_room : assert property (@(posedge read_clk) disable iff (!read_rst_n)
+                                 fifo_count <= 3'(FIFO_DEPTH));
 
 endmodule

@@ -60,16 +60,15 @@ module step_path
     end
 
     // Every command reaches every lane port two cycles after capture
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (rst_n) begin
-        a_step_latency : assert (!$past(cmd_capture_valid)
-                                 || (step_valid[n]
-                                     && step_arm[n] == $past(cmd_capture[4 + n])
-                                     && step_site[n] == $past(cmd_capture[8 + 2*n +: 2])
-                                     && step_frames[n] == $past(cmd_capture[3:0])));
-        a_step_no_extra : assert (!step_valid[n] || $past(cmd_capture_valid));
-      end
-    end
+    a_step_latency : assert property (@(posedge clk) disable iff (!rst_n)
+                                      !$past(cmd_capture_valid)
+                                      || (step_valid[n]
+                                          && step_arm[n] == $past(cmd_capture[4 + n])
+                                          && step_site[n] == $past(cmd_capture[8 + 2*n +: 2])
+                                          && step_frames[n] == $past(cmd_capture[3:0])));
+
+    a_step_no_extra : assert property (@(posedge clk) disable iff (!rst_n)
+                                       !step_valid[n] || $past(cmd_capture_valid));
   end
 
 endmodule
