@@ -234,18 +234,145 @@ port register: three cycles. A verdict passes the lane's output register, a spin
 register, the merge register and the output register: three cycles after the lane
 launches it. The fourth cycle of each budget is margin.
 
-Clock gating and power
+Timing budgets
+--------------
+
+Every port is timed against a buffer-2 driver and a 20 fF load. The sequencer port
+is timed against the clock pin, the other ports against the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - ports
+     - input
+     - output
+     - reason
+   * - ``rx_data``, ``rx_valid``
+     - 6.8 ns
+     -
+     - the D-PHY receivers' clock-to-output and the board, on ``rx_clk``
+   * - ``reg_*``
+     - 3.0 ns
+     - 3.0 ns
+     - the host's register logic, on ``core_clk``
+   * - ``seq_*``
+     - 4.9 ns
+     - 4.9 ns
+     - 65% of the period, since the sequencer is across the die
+   * - lane ports
+     - 5.0 ns
+     - 5.0 ns
+     - every lane port has a register behind it, so the spine keeps most of the cycle
+   * - ``scan_*`` in ``func``
+     - 5.0 ns
+     - 5.0 ns
+     - on the clock of the chain's own domain
+   * - every port in ``shift``
+     - 10.0 ns
+     - 10.0 ns
+     - a quarter of the 40 ns shift period
+
+The sequencer budget leaves 7.518 - 4.9 - 0.226 = 2.39 ns for the clock's insertion,
+the register's clock-to-output and the output buffer. A balanced tree of 1.4 to
+1.6 ns would leave under 0.3 ns, so the ``seq_cmd`` capture and ``seq_bin`` output
+registers sit within 100 um of the east edge on an early branch of about 0.7 ns and
+are listed as registers clocked apart for pin timing. The paths between them and the
+spine take the skew in setup, and hold buffers where needed. A lane's outputs come
+from registers that its own tree clocks, so its Liberty views carry the lane's
+insertion, and the top clocks the lane pins early by that amount.
+
+Clock plan
+----------
+
+Each clock has a tree of the kit's buffers with at most eight loads per driver. The
+budgets at the slow corner are 0.8 ns of insertion inside a lane and 1.4 ns mean
+insertion at the top's registers. ``core_clk`` enters at the south edge in the
+channel between the two southern lanes, rises up the channel on a buffered trunk to
+the spine and spreads from there. ``rx_clk`` enters at the west edge beside the
+receive pins.
+
+More than 92% of the flip-flops are behind leaf clock gates inferred by synthesis,
+whose test enable is ``scan_en``. Leaf gates alone leave the tree above them running
+when idle, which puts idle power near 25% of full load. So each lane's tree and each
+site's branch in the head also has a root ``clock_gate``, enabled only while that
+lane or site has a frame, a step, a check or a register access in progress. Its
+enable comes from the unit's input valids and its own busy state, computed on the
+ungated clock. Idle standard-cell power must be at most 15% of full load and
+one-site power at most 40%.
+
+Floorplan
+---------
+
+The die is a west head, four lanes in two rows and a horizontal spine between the
+rows. The head holds the receive pins, the de-skew logic, the four reorder buffers
+and the parsers. Each buffer has its pin edge down, with a band of six rows under it
+for its 128 read registers, and its site's logic below that. The spine holds the
+crossbar, the register distribution and the step and verdict registers, and at its
+east end the sequencer port registers and the bin merge. The register port enters at
+the north edge of the head. Lanes 0 and 1 form the north row and are placed R0, and
+lanes 2 and 3 the south row, placed MX, so every lane faces the spine with all its
+ports. The even lanes stand next to the head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - size
+     - how it is set
+   * - lane outline
+     - 1,340.64 x 893.76 um
+     - from synthesis (below)
+   * - channel between the lanes of a row
+     - 20.16 um
+     - a whole number of strap pitches with the lane's width (limit 30 um)
+   * - spine
+     - 317.94 um
+     - what the die height leaves between the rows
+   * - power bands
+     - about 50 um each
+     - north and south, outside the lane outlines
+   * - die
+     - 3,491.04 x 2,220.00 um
+     - head, two lanes and the channel wide; two lanes, the spine and the bands high
+
+A lane is a 1.5:1 landscape rectangle with every port on its south edge, which faces
+the spine. Its four banks lie in two strips of two along the north edge, pins down,
+each bank one halo from the core's side, with an 82 um logic band under the north
+strip. The middle channel between the banks of the south strip carries the north
+strip's wiring and is kept free of cells beside the strip.
+
+Lane outline. Utilization is the placed standard-cell and macro area over the core
+area of the routed lane, and must be 54% within one point. With 40 histogram bins
+the lane synthesizes to 14,612 cells and 278,844 um2 of standard cells without
+buffers. Every flip-flop becomes a scan flip-flop, which makes 335,200 um2, and the
+clock tree, hold buffers and repair added 9.7% on the routed lane, so the core is
+(335,200 x 1.10 + 283,400) / 0.54 = 1.208 mm2 for the banks' 283,400 um2. At 1.5:1
+that is 1,346 x 897 um, which the strap pitch rounds to 1,340.64 x 893.76 um.
+
+Power grid and IR drop
 ----------------------
 
-Each clock has a tree built from the kit's buffers with at most eight loads per
-driver. More than 92% of the flip-flops are behind leaf clock gates inferred by
-synthesis, whose test enable is ``scan_en``. Leaf gates alone leave the tree above
-them running when idle, which puts idle power near 25% of full load. So each lane's
-tree and each site's branch in the head also has a root ``clock_gate``, enabled only
-while that lane or site has a frame, a step, a check or a register access in
-progress. Its enable comes from the unit's input valids and its own busy state,
-computed on the ungated clock. Idle standard-cell power must be at most 15% of full
-load and one-site power at most 40%.
+The lane's grid has Metal5 horizontal straps and TopMetal1 vertical straps, 2.2 um
+wide at a pitch of 30.24 um with VDD 7.56 um from the lane's west edge. The TopMetal1
+straps run the lane's full height and are its supply pins. Metal5 straps cross the
+banks' Metal4 supply pins in a macro grid. The top's TopMetal1 straps have the same
+pitch and offset, continue over the lanes and join their pins, and the lane width
+plus the channel is a whole number of pitches, so both lanes of a row stay on the
+grid.
+
+Along the north and south die edges, a band outside the lane outlines holds a VDD and
+a VSS bus, each 20 um wide on TopMetal1. The chip feeds each rail through six taps,
+three on each edge at one sixth, one half and five sixths of the die width. VDD is
+the outer bus on the north edge and VSS on the south. The straps of the outer bus's
+rail pass under the inner bus on Metal5 jumpers as wide as the strap, with TopVia1
+arrays at both ends.
+
+The target is 2% static drop per rail at 1.25 times full-load power, which is 1.6% at
+the workload's power. Since the drops of the levels add, 1.0% goes to the top and
+0.6% to a lane.
 
 Scan
 ----

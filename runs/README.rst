@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner in mode
+``func`` unless the record says otherwise, and hold at the fast corner once a tree is
+built. Area is the standard-cell area placed, without fill. The record of each run
+gives the reports it rests on, the cause of what failed and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 12 9 9 9 8 7 11
+
+   * - run
+     - record
+     - commit
+     - stage
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area um2
+   * - 1
+     - :doc:`01-lane-placement`
+     - a51b11d
+     - lane placed
+     - -0.590
+     - -10.877
+     -
+     -
+     -
+     - 361,158
+   * - 2
+     - :doc:`01-lane-placement`
+     - b8c436d
+     - lane placed, repaired
+     - +1.135
+     - 0
+     -
+     -
+     -
+     -
+   * - 3
+     - :doc:`02-lane-routing`
+     - b8c436d
+     - lane global route, equal channels
+     -
+     -
+     -
+     - 1,006
+     -
+     -
+   * - 4
+     - :doc:`02-lane-routing`
+     - b8c436d
+     - lane routed, ECO
+     - +0.432
+     - 0
+     - +0.089
+     - 12
+     - 0
+     - 367,026
+   * - 5
+     - :doc:`03-lane-signoff-trial`
+     - 887400b
+     - lane sign-off, all but function
+     - +0.313
+     - 0
+     - +0.054
+     -
+     - 0
+     - 367,030
+   * - 6
+     - :doc:`04-top-placement`
+     - 887400b
+     - top placed
+     - -0.169
+     - -0.169
+     -
+     -
+     -
+     - 792,000
+   * - 7
+     - :doc:`04-top-placement`
+     - 887400b
+     - top clock tree
+     - -1.262
+     - -4.309
+     - +0.035
+     -
+     -
+     - 827,000
+   * - 8
+     - :doc:`05-bench-bring-up`
+     - 119812d
+     - bench on RTL
+     -
+     -
+     -
+     -
+     -
+     -
