@@ -85,7 +85,7 @@ Ports
    * - ``seq_bin[15:0]``
      - out
      - core
-     - bin word, site ``s`` in bits ``4s+3:4s``
+     - bin word, site ``s`` in bits ``4s+3:4s``; 0 while ``seq_bin_valid`` is low
    * - ``test_mode``
      - in
      - static

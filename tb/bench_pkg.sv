@@ -115,6 +115,7 @@ package bench_pkg;
       end
       if (vif.seq_bin_valid !== 1'b0 && vif.seq_bin_valid !== 1'b1) fail("seq_bin_valid unknown");
       if (vif.reg_ack !== 1'b0 && vif.reg_ack !== 1'b1) fail("reg_ack unknown");
+      if (vif.seq_bin_valid === 1'b0 && vif.seq_bin !== 16'd0) fail($sformatf("seq_bin %04h without seq_bin_valid", vif.seq_bin));
       if (vif.seq_bin_valid === 1'b1) begin
         bins_seen++;
         for (int s = 0; s < SITES; s++) if (vif.seq_bin[4 * s +: 4] != 0) verdict_cycle[s] = cycle;

@@ -105,11 +105,12 @@ module bin_merge
     end
   end
 
+  // Load every cycle, so that no clock gate delays the early branch of these registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_out <= '0;
-    end else if (merge_valid) begin
-      bin_out <= merge_bin;
+    end else begin
+      bin_out <= merge_valid ? merge_bin : '0;
     end
   end
 
