@@ -110,7 +110,7 @@ module bin_merge
     if (!rst_n) begin
       bin_out <= '0;
     end else begin
-      bin_out <= merge_valid ? merge_bin : '0;
+      bin_out <= (merge_valid && !seq_cmd_valid && !command_taken) ? merge_bin : '0;
     end
   end
 
