@@ -152,9 +152,15 @@ module reorder_buffer (
   for (genvar g = 0; g < 64; g++) begin : g_tag
     logic [7:0] group_next;
 
+    // Replace the written entry's tag by a fixed slice for each entry
     always_comb begin
       group_next = tag_group[g];
-      group_next[2*write_ptr[1:0] +: 2] = write_tag;
+      case (write_ptr[1:0])
+        2'd0: group_next[1:0] = write_tag;
+        2'd1: group_next[3:2] = write_tag;
+        2'd2: group_next[5:4] = write_tag;
+        default: group_next[7:6] = write_tag;
+      endcase
     end
 
     always_ff @(posedge write_clk or negedge write_rst_n) begin
@@ -186,7 +192,14 @@ module reorder_buffer (
 
   // Read ahead while the queue behind the macro has room
   assign issue = (write_ptr_seen != read_ptr) && (fifo_count + {2'b00, issued} < 3'(FIFO_DEPTH));
-  assign read_tag = tag_group[read_ptr[7:2]][2*read_ptr[1:0] +: 2];
+  always_comb begin
+    case (read_ptr[1:0])
+      2'd0: read_tag = tag_group[read_ptr[7:2]][1:0];
+      2'd1: read_tag = tag_group[read_ptr[7:2]][3:2];
+      2'd2: read_tag = tag_group[read_ptr[7:2]][5:4];
+      default: read_tag = tag_group[read_ptr[7:2]][7:6];
+    endcase
+  end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
