@@ -113,12 +113,12 @@ module raw10_unpack
       if (4'(k) < held_count) begin
         appended[k] = held[k];
       end else begin
-        appended[k] = item_data[8*int'(2'(k - int'(held_count))) +: 8];
+        appended[k] = item_data[8*((k - int'(held_count)) & 3) +: 8];
       end
       if (4'(k) + 4'd5 < held_count) begin
         shifted_appended[k] = shifted[k];
       end else begin
-        shifted_appended[k] = item_data[8*int'(2'(k + 5 - int'(held_count))) +: 8];
+        shifted_appended[k] = item_data[8*((k + 5 - int'(held_count)) & 3) +: 8];
       end
     end
   end
