@@ -74,14 +74,19 @@ set_output_delay -clock core_clk -min 0.0 $sequencer_out
 # Scan ports against the mean clock arrival
 # Chains 0 to 19 hold core_clk flip-flops and chains 20 to 23 rx_clk ones, so each port is timed
 # on the clock of its own chain
-set scan_in [get_ports -regexp {scan_in\[(1?[0-9])\]}]
-set scan_out [get_ports -regexp {scan_out\[(1?[0-9])\]}]
+set core_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_chains $chain
+}
+set rx_chains {20 21 22 23}
+set scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core_outside -max 5.0 $scan_in
 set_input_delay {*}$core_outside -min 0.0 $scan_in
 set_output_delay {*}$core_outside -max 5.0 $scan_out
 set_output_delay {*}$core_outside -min 0.0 $scan_out
-set rx_scan_in [get_ports -regexp {scan_in\[2[0-3]\]}]
-set rx_scan_out [get_ports -regexp {scan_out\[2[0-3]\]}]
+set rx_scan_in [get_ports [lmap chain $rx_chains {format {scan_in[%d]} $chain}]]
+set rx_scan_out [get_ports [lmap chain $rx_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$rx_outside -max 5.0 $rx_scan_in
 set_input_delay {*}$rx_outside -min 0.0 $rx_scan_in
 set_output_delay {*}$rx_outside -max 5.0 $rx_scan_out

@@ -40,10 +40,15 @@ source /opt/signoff/sdc.tcl
 set rx_outside [at_mean_arrival rx_clk]
 set core_outside [at_mean_arrival core_clk]
 # Chains 20 to 23 hold rx_clk flip-flops, the others core_clk ones
-set receive [get_ports -regexp {rx_data.*|rx_valid.*|scan_in\[2[0-3]\]}]
-set receive_out [get_ports -regexp {scan_out\[2[0-3]\]}]
-set core_in [get_ports -regexp {reg_(req|write|addr|wdata).*|seq_cmd.*|scan_in\[(1?[0-9])\]}]
-set core_out [get_ports -regexp {reg_(ack|rdata).*|seq_bin.*|scan_out\[(1?[0-9])\]}]
+set core_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_chains $chain
+}
+set rx_chains {20 21 22 23}
+set receive [get_ports [concat {rx_data* rx_valid*} [lmap chain $rx_chains {format {scan_in[%d]} $chain}]]]
+set receive_out [get_ports [lmap chain $rx_chains {format {scan_out[%d]} $chain}]]
+set core_in [get_ports [concat {reg_req reg_write reg_addr* reg_wdata* seq_cmd*} [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
+set core_out [get_ports [concat {reg_ack reg_rdata* seq_bin*} [lmap chain $core_chains {format {scan_out[%d]} $chain}]]]
 set_input_delay {*}$rx_outside -max 10.0 $receive
 set_input_delay {*}$rx_outside -min 0.0 $receive
 set_output_delay {*}$rx_outside -max 10.0 $receive_out
