@@ -215,3 +215,9 @@ FORCE:
 
 # Layout of the top
 -include flow/concentrator/rules.mk
+
+# Scan, reset, power and flat timing checks
+include scripts/checks.mk
+
+# Continuous integration and structural checks
+include ci.mk

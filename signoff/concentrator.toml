@@ -39,11 +39,32 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The sequencer port is timed against the clock pin, so its capture and output registers sit on
+# an early branch of the tree near the east edge, about 1 ns ahead of the other registers
+[[timing.offset]]
+name = ["u_step_path.cmd_capture*", "u_bin_merge.bin_out*"]
+reason = "sequencer port registers on the early clock branch, so that the 2.6 ns left of the 4.9 ns budget covers their insertion, clock to output and the port buffer"
+
+# The chip feeds each rail through three taps on each edge bus, at one sixth, one half and five
+# sixths of the die width
+[power]
+sources.VDD = [["TopMetal1", 581.84, 2207.92], ["TopMetal1", 1745.52, 2207.92], ["TopMetal1", 2909.20, 2207.92], ["TopMetal1", 581.84, 36.42], ["TopMetal1", 1745.52, 36.42], ["TopMetal1", 2909.20, 36.42]]
+sources.VSS = [["TopMetal1", 581.84, 2186.22], ["TopMetal1", 1745.52, 2186.22], ["TopMetal1", 2909.20, 2186.22], ["TopMetal1", 581.84, 14.72], ["TopMetal1", 1745.52, 14.72], ["TopMetal1", 2909.20, 14.72]]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout"
+
+# Each lane takes the raw core_rst_n and releases it through its own synchroniser, which the
+# lane's sign-off checks
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+modes = ["func"]
+reason = "each lane synchronises core_rst_n itself, and its own sign-off checks that synchroniser"
 
 [[crossing]]
 scheme = "reset"
@@ -56,3 +77,40 @@ scheme = "other"
 from = ["core_rst_n", "rx_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronisers so that scan controls every reset"
+
+# Deliberate fault that the project's own latency check must catch
+[[fault]]
+name = "step_stage_added"
+patch = "tests/faults/step_stage_added.patch"
+build = "make build/concentrator/synth.v"
+command = "make check-latency"
+says = "step_valid: 3 registers, 2 expected"
+
+# Deliberate faults of the power and flat timing checks, planted in the lane's routed netlist
+[[fault]]
+name = "lane_root_gate_open"
+build = "tclsh tests/faults/lane_root_gate_on.tcl build/signoff/stats_lane/layout/final.v"
+command = "make check-power"
+says = "idle power is"
+needs = ["build/signoff/stats_lane/layout/final.v", "build/signoff/stats_lane/parasitics/typ_1p20V_25C.spef", "build/signoff/stats_lane/report.json", "build/signoff/concentrator/layout/final.v", "build/signoff/concentrator/parasitics/typ_1p20V_25C.spef", "build/signoff/concentrator/report.json"]
+
+[[fault]]
+name = "lane_hold_cells_swapped"
+build = "tclsh tests/faults/lane_hold_buffers_out.tcl build/signoff/stats_lane/layout/final.v"
+command = "make check-flat-timing"
+says = "hold slack"
+needs = ["build/signoff/stats_lane/layout/final.v", "build/signoff/stats_lane/parasitics/slow_1p08V_125C.spef", "build/signoff/stats_lane/parasitics/fast_1p32V_m40C.spef", "build/signoff/concentrator/layout/final.v", "build/signoff/concentrator/parasitics/slow_1p08V_125C.spef", "build/signoff/concentrator/parasitics/fast_1p32V_m40C.spef"]
+
+# Reorder buffer pointers: each side passes its Gray-coded pointer to the other through two-stage
+# synchronisers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_site*.u_buffer.read_gray", "u_site*.u_buffer.write_gray"]
+reason = "Gray-coded reorder buffer pointers, each through a two-stage synchroniser into the other clock's domain"
+
+# End-of-burst bits beside each reorder buffer, written on rx_clk and read on core_clk
+[[crossing]]
+scheme = "qualified"
+from = ["u_site*.u_buffer.tag_group"]
+to = ["u_site*.u_buffer.issued_tag"]
+reason = "end-of-burst bits held in flops beside the buffer; the read side selects an entry only once the synchronised write pointer has passed it, so the bit is stable when read"

@@ -62,3 +62,46 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchroniser so that scan controls the reset"
+
+# Deliberate faults that the project's own checks must catch
+[[fault]]
+name = "bank_turned"
+patch = "tests/faults/bank_turned.patch"
+build = "make build/stats_lane/6_repair.odb"
+command = "make check-floorplan CHECK_STAGE=6_repair"
+says = ": MX, signal pins up to"
+
+[[fault]]
+name = "chain_short"
+patch = "tests/faults/chain_short.patch"
+build = "make build/stats_lane/6_repair.odb"
+command = "make check-scan CHECK_STAGE=6_repair"
+says = "unchained flops:"
+
+[[fault]]
+name = "counter_ungated"
+patch = "tests/faults/counter_ungated.patch"
+build = "make build/stats_lane/synth.v"
+command = "make check-gating"
+says = "clock gating check failed"
+
+[[fault]]
+name = "netlist_gate_swapped"
+build = "sh tests/faults/netlist_gate_swapped.sh"
+command = "make lec-lane"
+says = "equivalence exit 1"
+
+# Deliberate faults of the scan shift and four-state reset checks, planted in the routed netlist
+[[fault]]
+name = "scan_chain_cut"
+build = "tclsh tests/faults/cut_scan_chain.tcl build/signoff/stats_lane/layout/final.v"
+command = "make check-scan-shift CHECK_LEVELS=stats_lane"
+says = "pattern never seen at scan_out"
+needs = ["build/signoff/stats_lane/layout/final.v"]
+
+[[fault]]
+name = "queue_count_without_reset"
+build = "tclsh tests/faults/drop_queue_reset.tcl build/signoff/stats_lane/layout/final.v"
+command = "make check-xprop CHECK_LEVELS=stats_lane"
+says = "pix_ready: unknown in"
+needs = ["build/signoff/stats_lane/layout/final.v"]

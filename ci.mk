@@ -1,0 +1,117 @@
+# Continuous integration and structural checks
+
+.PHONY: ci ci-signoff-top ci-signoff-lane ci-flow-lane ci-flow-top ci-early-lane ci-early-top \
+	check-floorplan check-scan check-gating check-latency
+
+comma := ,
+CI_OUT := $(BUILD)/ci
+CI_THREADS ?= 4
+
+# Last lane stage of the flow in CI, the first with scan stitched and scan_en buffered
+CI_STAGE := 6_repair
+LEC_STAGE := $(CI_STAGE)
+LEC_THREADS := $(CI_THREADS)
+include tools/lec.mk
+
+PYTHON ?= python3
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+
+# Sign-off checks on the sources. Mutants join once both levels pass them or list them in
+# signoff/pending, and coverage at RTL freeze.
+CI_MUTANTS ?= 0
+CI_COVERAGE ?= 0
+CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+# Steps in the order that CI runs them
+CI_STEPS := signoff-top signoff-lane flow-lane flow-top lec-lane early-lane early-top \
+	check-floorplan check-scan check-gating check-latency
+
+# Run every step, even after a failure, and count the results. A failing structural check that
+# signoff/pending lists under its target name is open and does not fail the run. Sign-off keeps
+# its own rows there.
+ci:
+	@mkdir -p $(CI_OUT)/logs
+	@passed=0; failed=0; open=""; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  begin=$$(date +%s); \
+	  target=$$step; case $$step in check-*|lec-*) ;; *) target=ci-$$step;; esac; \
+	  if $(MAKE) --no-print-directory $$target 2>&1 | tee $(CI_OUT)/logs/$$step.log; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  elif [ "$${step#check-}" != "$$step" ] && [ -f signoff/pending ] && grep -q "^$$step[[:space:]]" signoff/pending; then \
+	    result=OPEN; passed=$$((passed + 1)); open="$$open $$step"; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$result $$step ($$(( $$(date +%s) - begin )) s)"; \
+	done; \
+	echo "== ci took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$open" ]; then echo "open, listed in signoff/pending:$$open"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off on the sources, at both levels. The lane's bench is the top's, so the top runs it once.
+# SIGNOFF PARTIAL passes, SIGNOFF FAIL or ERROR fails.
+# $(call ci_signoff,CONFIG,OPTIONS,OUT)
+define ci_signoff
+	@$(SIGNOFF) run $(1) -j $(CI_THREADS) $(2) --out $(3) 2>&1 | tee $(3).log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ] || grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(3).log; then exit 1; fi
+endef
+
+ci-signoff-top:
+	@mkdir -p $(CI_OUT)
+	$(call ci_signoff,signoff/concentrator.toml,--only lock$(comma)design$(comma)bench$(CI_SOURCE_CHECKS),$(CI_OUT)/concentrator)
+
+ci-signoff-lane:
+	@mkdir -p $(CI_OUT)
+	$(call ci_signoff,signoff/stats_lane.toml,--only lock$(comma)design$(CI_SOURCE_CHECKS),$(CI_OUT)/stats_lane)
+
+# Run a check script in the router and show what it measured: $(call ci_script,ENVIRONMENT,SCRIPT,LOG,LINES)
+define ci_script
+	@mkdir -p $(CI_OUT)
+	@$(1) $(PNR) $(PNR_FLAGS) $(2) > $(3) 2>&1; status=$$?; grep -h '$(4)' $(3); \
+	if [ $$status -ne 0 ]; then grep -h '^Error\|ERROR' $(3) | tail -n 5; exit 1; fi
+endef
+CI_CHECK_LINES := ^stats_lane\|^concentrator\|^utilization\|^cells\|^chain\|^unchained\|^scan_en\|^ports\|^ok\|^FAIL
+
+# Lane flow through global placement, scan stitch and repair. The grid stage already stops on a
+# supply shape cut off its net. The constraint check covers both modes on the synthesized netlist,
+# and the placed check holds the database to its constraints, macros and supplies.
+ci-flow-lane: $(LANE)/$(CI_STAGE).odb $(LANE)/sdc_check.log
+	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CI_STAGE),scripts/check_placed.tcl,$(CI_OUT)/placed_lane.log,$(CI_CHECK_LINES))
+
+# Top synthesis, with its constraint check, for the early sign-off and the latency and gating checks
+ci-flow-top: $(TOP)/synth.v $(TOP)/sdc_check.log
+
+ci-early-lane: $(LANE)/$(CI_STAGE).odb
+	$(call ci_signoff,signoff/stats_lane.toml,--early $(LANE)/$(CI_STAGE).def,$(CI_OUT)/stats_lane.early)
+
+ci-early-top: $(TOP)/synth.v
+	$(call ci_signoff,signoff/concentrator.toml,--early $(TOP)/synth.v,$(CI_OUT)/concentrator.early)
+
+# Structural checks. Floorplan and scan read the lane's latest database, or CHECK_STAGE, and the
+# top's latest once it has one, or a stitched one.
+CHECK_STAGE ?=
+
+check-floorplan:
+	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_lane.log,$(CI_CHECK_LINES))
+	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked")
+
+check-scan:
+	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_scan.tcl,$(CI_OUT)/scan_lane.log,$(CI_CHECK_LINES))
+	$(if $(wildcard $(TOP)/5_stitch.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no stitched database, top scan not checked")
+
+# Both synthesized levels as one JSON netlist, with the kit's cells as boxes
+$(CI_OUT)/netlist.json: $(LANE)/synth.v $(TOP)/synth.v
+	@mkdir -p $(@D)
+	@echo "netlist of both levels for tracing"
+	@$(YOSYS) -q -l $(CI_OUT)/netlist.log -p "read_liberty -lib $(CELL_LIB_SLOW); \
+	read_liberty -lib $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib; read_liberty -lib $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib; \
+	read_verilog $^; hierarchy -top concentrator; write_json $@" > /dev/null || { tail -n 20 $(CI_OUT)/netlist.log; exit 1; }
+
+check-gating: $(CI_OUT)/netlist.json
+	@$(PYTHON) scripts/check_gating.py --netlist $< --lib $(CELL_LIB_SLOW)
+
+check-latency: $(CI_OUT)/netlist.json
+	@$(PYTHON) scripts/check_latency.py --netlist $< --lib $(CELL_LIB_SLOW)

@@ -1,0 +1,166 @@
+# Scan, reset, power and flat timing checks
+
+include tools/checks.mk
+
+.PHONY: check-scan-shift check-xprop check-power check-flat-timing
+
+CHECKS ?= $(BUILD)/checks
+POWER_DIR ?= $(BUILD)/power
+CHECK_LEVELS ?= stats_lane concentrator
+
+# Routed netlists and parasitics of each level, as sign-off writes them
+LANE_SIGNOFF ?= $(BUILD)/signoff/stats_lane
+TOP_SIGNOFF ?= $(BUILD)/signoff/concentrator
+LANE_CHECK_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
+lane_check_spef = $(LANE_SIGNOFF)/parasitics/$(CORNER_CELLS_$(1)).spef
+
+# Until the top is routed, TOP_STAGE names one of its layout stages (8_clock, say), whose netlist
+# and placement estimate of the wires stand in for the final views. The checks read that database
+# as it is and never remake a layout stage.
+TOP_STAGE ?=
+ifeq ($(TOP_STAGE),)
+TOP_CHECK_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+top_check_spef = $(TOP_SIGNOFF)/parasitics/$(CORNER_CELLS_$(1)).spef
+top_stage_views = true
+else
+TOP_CHECK_NETLIST ?= $(CHECKS)/$(TOP_STAGE).netlist.v
+top_check_spef = $(CHECKS)/$(TOP_STAGE).estimate.spef
+top_stage_views = echo "concentrator: netlist and wire estimate of $(TOP_STAGE)"; \
+	$(call need,$(TOP)/$(TOP_STAGE).odb,concentrator); \
+	$(TOP_LAYOUT_ENV) EXPORT_STAGE=$(TOP_STAGE) EXPORT_NETLIST=$(TOP_CHECK_NETLIST) \
+	EXPORT_SPEF=$(call top_check_spef,typ) $(call pnr,scripts/export_stage.tcl,$(CHECKS)/$(TOP_STAGE).export.log)
+endif
+
+# Netlists of each level, the lane's beneath the top's
+CHECK_NETLISTS_stats_lane = $(LANE_CHECK_NETLIST)
+CHECK_NETLISTS_concentrator = $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+CHECK_DEFINES_stats_lane := $(call sim_define,LANE_LEVEL)
+CHECK_DEFINES_concentrator :=
+
+# Kit models of the cells and memories
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CHECK_MODELS_stats_lane := $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v \
+	$(SRAM_DIR)/verilog/$(BANK).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_MODELS_concentrator := $(CHECK_MODELS_stats_lane) \
+	$(SRAM_DIR)/verilog/$(BUFFER).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Liberty of each corner: $(call corner_libs,CORNER)
+CORNER_CELLS_slow := slow_1p08V_125C
+CORNER_CELLS_typ := typ_1p20V_25C
+CORNER_CELLS_fast := fast_1p32V_m40C
+CORNER_MEMORIES_slow := slow_1p08V_125C
+CORNER_MEMORIES_typ := typ_1p20V_25C
+CORNER_MEMORIES_fast := fast_1p32V_m55C
+corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_CELLS_$(1)).lib \
+	$(SRAM_DIR)/lib/$(BANK)_$(CORNER_MEMORIES_$(1)).lib $(SRAM_DIR)/lib/$(BUFFER)_$(CORNER_MEMORIES_$(1)).lib
+
+# Fail unless every file exists: $(call need,FILES,CHECK)
+need = for file in $(1); do [ -s $$file ] || { echo "$(2): $$file is missing"; exit 1; }; done
+
+# Elapsed seconds since $$start
+elapsed = $$(( $$(date +%s) - start )) s
+
+# Scan shift through every chain of one level: $(call scan_shift,LEVEL)
+define scan_shift
+echo "scan shift: $(1)"; \
+start=$$(date +%s); \
+log=$(CHECKS)/scan_shift.$(1).log; \
+if ( $(call need,$(CHECK_NETLISTS_$(1)) $(LANE)/5_stitch.log $(if $(filter concentrator,$(1)),$(TOP)/5_stitch.log),scan shift) ) \
+  && lengths=$$(tclsh scripts/scan_lengths.tcl $(1) $(LANE)/5_stitch.log $(LANE_CHECK_NETLIST) \
+    $(TOP)/5_stitch.log $(TOP_CHECK_NETLIST)); then \
+  $(call gate_sim,scan_shift_tb,$(CHECK_MODELS_$(1)),$(CHECK_NETLISTS_$(1)) scripts/scan_shift_tb.sv,$(CHECK_DEFINES_$(1)) $$lengths,$$log); \
+  grep -E '^(scan shift|chain|ERROR|SCAN SHIFT)' $$log; \
+  grep -q '^SCAN SHIFT PASS' $$log || failed=1; \
+else \
+  failed=1; \
+fi; \
+echo "scan shift: $(1) took $(elapsed)";
+endef
+
+check-scan-shift:
+	@mkdir -p $(CHECKS)
+	@$(top_stage_views)
+	@failed=0; $(foreach level,$(CHECK_LEVELS),$(call scan_shift,$(level))) exit $$failed
+
+# Control outputs after reset from an unknown start: $(call xprop,LEVEL)
+define xprop
+echo "reset check: $(1)"; \
+start=$$(date +%s); \
+log=$(CHECKS)/xprop.$(1).log; \
+if ( $(call need,$(CHECK_NETLISTS_$(1)),reset check) ); then \
+  $(call gate_sim,xprop_tb,$(CHECK_MODELS_$(1)),$(CHECK_NETLISTS_$(1)) scripts/xprop_tb.sv,$(CHECK_DEFINES_$(1)),$$log); \
+  grep -E '^(reset check|ERROR|RESET CHECK)|: (known|unknown) in' $$log; \
+  grep -q '^RESET CHECK PASS' $$log || failed=1; \
+else \
+  failed=1; \
+fi; \
+echo "reset check: $(1) took $(elapsed)";
+endef
+
+check-xprop:
+	@mkdir -p $(CHECKS)
+	@$(top_stage_views)
+	@failed=0; $(foreach level,$(CHECK_LEVELS),$(call xprop,$(level))) exit $$failed
+
+# Power of the testbench's workloads on the routed netlists, at the typical corner
+POWER_WORKLOADS := workload idle one_site
+POWER_PERIOD_NS ?= 7.518
+POWER_BENCH := $(PACKAGE) model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv tb/bench_pkg.sv \
+	tb/concentrator_tb.sv
+POWER_VIEWS = $(CHECK_NETLISTS_concentrator) $(call top_check_spef,typ) $(call lane_check_spef,typ)
+
+# One gate-level run with its net activity: $(call power_run,WORKLOAD)
+define power_run
+( start=$$(date +%s); \
+  $(call gate_sim,concentrator_tb,$(CHECK_MODELS_concentrator),$(CHECK_NETLISTS_concentrator) $(POWER_BENCH),\
+    +test=$(1) +period_ns=$(POWER_PERIOD_NS) $(call sim_activity,$(CHECKS)/$(1).saif,concentrator_tb.dut),\
+    $(CHECKS)/power_$(1).sim.log); \
+  echo "power: $(1) run $$(grep -E '^BENCH (PASS|FAIL)' $(CHECKS)/power_$(1).sim.log | tail -n 1), $(elapsed)" ) &
+endef
+
+# Power of one run's activity: $(call power_report,WORKLOAD)
+define power_report
+( export POWER_WORKLOAD=$(1) POWER_ACTIVITY=$(CHECKS)/$(1).saif POWER_REPORT=$(POWER_DIR)/$(1).rpt; \
+  $(call pnr,scripts/workload_power.tcl,$(CHECKS)/power_$(1).log) ) &
+endef
+
+check-power: PNR_THREADS = 1
+check-power:
+	@mkdir -p $(CHECKS) $(POWER_DIR)
+	@$(top_stage_views)
+	@$(call need,$(POWER_VIEWS),power)
+	@echo "power: gate-level runs of $(POWER_WORKLOADS)"
+	@rm -f $(foreach workload,$(POWER_WORKLOADS),$(CHECKS)/$(workload).saif $(POWER_DIR)/$(workload).rpt)
+	@$(foreach workload,$(POWER_WORKLOADS),$(call power_run,$(workload))) wait
+	@echo "power: reports at the typical corner with extracted parasitics"
+	@export POWER_LIBS="$(call corner_libs,typ)" LANE_NETLIST=$(LANE_CHECK_NETLIST) TOP_NETLIST=$(TOP_CHECK_NETLIST) \
+	  LANE_SPEF=$(call lane_check_spef,typ) TOP_SPEF=$(call top_check_spef,typ) POWER_SCOPE=concentrator_tb/dut; \
+	$(foreach workload,$(POWER_WORKLOADS),$(call power_report,$(workload))) wait
+	@grep -h '^activity' $(foreach workload,$(POWER_WORKLOADS),$(CHECKS)/power_$(workload).log) || true
+	@tclsh scripts/check_power.tcl $(POWER_DIR) $(CHECKS) $(LANE_SIGNOFF) $(TOP_SIGNOFF)
+
+# Flat timing of the top with every lane's netlist and parasitics, in each mode at both corners
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_VIEWS = $(CHECK_NETLISTS_concentrator) $(foreach corner,$(FLAT_CORNERS),$(call top_check_spef,$(corner)) \
+	$(call lane_check_spef,$(corner)))
+
+# One session: $(call flat_session,MODE,CORNER)
+define flat_session
+( FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call corner_libs,$(2))" FLAT_REPORT=$(CHECKS)/flat_$(1)_$(2).rpt \
+  TOP_SPEF=$(call top_check_spef,$(2)) LANE_SPEF=$(call lane_check_spef,$(2)) \
+  $(call pnr,scripts/flat_timing.tcl,$(CHECKS)/flat_$(1)_$(2).log) ) &
+endef
+
+check-flat-timing: PNR_THREADS = 1
+check-flat-timing:
+	@mkdir -p $(CHECKS)
+	@$(top_stage_views)
+	@$(call need,$(FLAT_VIEWS),flat timing)
+	@echo "flat timing: $(FLAT_MODES) at $(FLAT_CORNERS), top $(TOP_CHECK_NETLIST)"
+	@rm -f $(CHECKS)/flat_*.rpt
+	@start=$$(date +%s); export LANE_NETLIST=$(LANE_CHECK_NETLIST) TOP_NETLIST=$(TOP_CHECK_NETLIST); \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) wait; \
+	echo "flat timing: sessions took $(elapsed)"
+	@tclsh scripts/check_flat_timing.tcl $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(CHECKS)/flat_$(mode)_$(corner).rpt))
