@@ -221,3 +221,6 @@ include scripts/checks.mk
 
 # Continuous integration and structural checks
 include ci.mk
+
+# Sign-off of both levels and the hand-off views
+include flow/signoff.mk

@@ -1,0 +1,91 @@
+# Sign-off of both levels and the hand-off views
+
+.PHONY: signoff signoff-lane signoff-top own-checks abstract-top handoff
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := check-floorplan check-scan check-gating check-latency check-scan-shift check-xprop \
+	check-power check-flat-timing
+
+# Run one level's whole sign-off and keep its verdict, so that the other level and the checks
+# still run after a failure: $(call signoff_level,NAME)
+define signoff_level
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: $(1)"
+	@$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_OUT)/$(1).exit; tail -n 1 $(SIGNOFF_OUT)/$(1).log
+endef
+
+signoff-lane: eco-lane abstract-lane
+	$(call signoff_level,stats_lane)
+
+signoff-top: signoff-lane eco-top
+	$(call signoff_level,concentrator)
+
+# Run every own check, and fail at the end if any failed
+own-checks: signoff-top
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  else \
+	    echo "FAIL  $$check (see $(SIGNOFF_OUT)/$$check.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "own checks: $$failed failed"; test $$failed -eq 0
+
+# Build everything from a clean checkout, judge both levels and write the hand-off views
+signoff:
+	@$(MAKE) --no-print-directory own-checks || true
+	@$(MAKE) --no-print-directory handoff
+	@for level in stats_lane concentrator; do \
+	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
+	done
+	@for level in stats_lane concentrator; do test "$$(cat $(SIGNOFF_OUT)/$$level.exit)" = 0 || exit 1; done
+
+# Abstract of the top, as the lane's: LEF, and Liberty per corner from a session of its own
+TOP_ABSTRACT := $(TOP)/abstract
+TOP_ABSTRACT_ENV = $(TOP_LAYOUT_ENV) ABSTRACT_STAGE=$(TOP_FINAL) ABSTRACT_DIR=$(TOP_ABSTRACT) \
+	ABSTRACT_SDC=$(TOP_ABSTRACT)/concentrator.sdc
+TOP_VIEWS := $(TOP_ABSTRACT)/concentrator.lef $(foreach corner,slow typ fast,$(TOP_ABSTRACT)/concentrator_$(corner).lib)
+
+$(TOP_ABSTRACT)/concentrator.sdc: $(TOP_FLOW_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+$(TOP_ABSTRACT)/concentrator.lef: $(TOP)/$(TOP_FINAL).odb flow/lib/abstract_lef.tcl $(TOP_COMMON)
+	@echo "concentrator: abstract from $(TOP_FINAL)"
+	@mkdir -p $(@D)
+	@$(TOP_ABSTRACT_ENV) $(call pnr,flow/lib/abstract_lef.tcl,$(TOP_ABSTRACT)/lef.log)
+
+$(TOP_ABSTRACT)/concentrator_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP_ABSTRACT)/concentrator.sdc \
+		flow/lib/abstract_lib.tcl $(TOP_COMMON)
+	@echo "concentrator: $* timing view"
+	@$(TOP_ABSTRACT_ENV) ABSTRACT_CORNER=$* $(call pnr,flow/lib/abstract_lib.tcl,$(TOP_ABSTRACT)/$*.log)
+
+abstract-top: $(TOP_VIEWS)
+
+# Hand-off views of each level: GDS, LEF, Liberty, the final netlist and parasitics that
+# sign-off wrote, constraints, power reports and the scan chains
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# $(call handoff_level,NAME,GDS,ABSTRACT FOLDER)
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	@cp $(2) $(HANDOFF)/$(1)/$(1).gds
+	@cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	@cp $(SIGNOFF_OUT)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
+	@for corner in $(SIGNOFF_CORNERS); do \
+	  cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+	done
+	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
+endef
+
+handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE)/stats_lane.gds $(TOP)/final.gds
+	$(call handoff_level,stats_lane,$(LANE)/stats_lane.gds,$(LANE_ABSTRACT))
+	$(call handoff_level,concentrator,$(TOP)/final.gds,$(TOP_ABSTRACT))
+	@cp $(BUILD)/power/*.rpt $(HANDOFF)/concentrator/ 2>/dev/null || echo "handoff: no power reports yet (make check-power)"
+	@grep -h '^scan chain' $(LANE)/5_stitch.log > $(HANDOFF)/stats_lane/scan_chains.txt
+	@grep -h '^scan chain' $(TOP)/5_stitch.log > $(HANDOFF)/concentrator/scan_chains.txt
