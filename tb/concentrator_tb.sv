@@ -13,8 +13,8 @@ module concentrator_tb;
 
   // Design inputs, copied from the bundle in this module, because Verilator does not
   // re-evaluate the design's continuous assignments on a write through a virtual interface
-  logic core_rst_n = 1'b0;
-  logic rx_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic rx_rst_n = 1'b1;
   logic [15:0] rx_valid = '0;
   logic [127:0] rx_data = '0;
   logic reg_req = 1'b0;
@@ -79,6 +79,14 @@ module concentrator_tb;
     if (running) bench.receive_cycle();
     rx_valid = bus.rx_valid;
     rx_data = bus.rx_data;
+  end
+
+  // Assert both resets with an edge ahead of the first clock edge, so that flip-flops of any start
+  // state are cleared before the first one
+  initial begin
+    #1;
+    core_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
   end
 
   // Follow the resets at the next falling edge of either clock, which keeps each change
