@@ -71,6 +71,8 @@ package bench_pkg;
     longint pixels_sent[SITES];
     Burst delivery[$];
     int delivery_due[$];
+    bit hold_delivery;
+    int full_check_lane;
     bit streaming;
 
     // Failures and the end of a run
@@ -98,6 +100,7 @@ package bench_pkg;
     endtask
 
     function void deliver_due();
+      if (hold_delivery) return;
       while (delivery.size() > 0 && delivery_due[0] <= cycle) begin
         Burst burst;
         burst = delivery.pop_front();
@@ -133,6 +136,7 @@ package bench_pkg;
     function void complete_request();
       bit [31:0] expected;
       bit [31:0] mask;
+      bit undefined_sum;
       int latency;
       int start;
       start = (reg_start > core_accept_cycle) ? reg_start : core_accept_cycle;
@@ -145,7 +149,9 @@ package bench_pkg;
       end else if (current_check) begin
         mask = model.predict(vif.reg_addr, expected);
         mask = mask & stable_mask(vif.reg_addr);
-        if (((vif.reg_rdata ^ expected) & mask) != 0 || $isunknown(vif.reg_rdata))
+        // a column sum that no frame has written is undefined and may read as unknown
+        undefined_sum = vif.reg_addr[15:12] != 0 && vif.reg_addr[15:12] <= 4'(LANES) && vif.reg_addr[11] && mask == 0;
+        if (((vif.reg_rdata ^ expected) & mask) != 0 || ($isunknown(vif.reg_rdata) && !undefined_sum))
           fail($sformatf("read %04h: %08h, expected %08h (mask %08h)", vif.reg_addr, vif.reg_rdata, expected, mask));
       end
       requests_done++;
@@ -349,16 +355,21 @@ package bench_pkg;
       send_bytes(site, packet, gap, skew, data_type == DT_FRAME_START && channel == 0);
     endfunction
 
+    function void send_pixels(int site, const ref pixel_queue_t pixels, input int gap = 2, input int skew = 0,
+                                        input bit overflow_here = 1'b0);
+      byte_queue_t payload;
+      byte_queue_t packet;
+      payload = raw10_pack(pixels);
+      packet = long_packet(2'd0, DT_RAW10, payload);
+      pixels_sent[site] += pixels.size();
+      send_bytes(site, packet, gap, skew, 1'b0, overflow_here);
+    endfunction
+
     function void send_line(int site, int width, int mode = 0, int gap = 2, int skew = 0,
                                       bit overflow_here = 1'b0);
       pixel_queue_t pixels;
-      byte_queue_t payload;
-      byte_queue_t packet;
       pixels = make_pixels(width, mode);
-      payload = raw10_pack(pixels);
-      packet = long_packet(2'd0, DT_RAW10, payload);
-      pixels_sent[site] += width;
-      send_bytes(site, packet, gap, skew, 1'b0, overflow_here);
+      send_pixels(site, pixels, gap, skew, overflow_here);
     endfunction
 
     function void send_frame(int site, int width, int lines, int mode = 0, int gap = 2, int skew = 0,
@@ -455,6 +466,19 @@ package bench_pkg;
       replies.delete(target);
     endtask
 
+    // Queue a request without waiting, so that requests follow each other in consecutive cycles
+    function void post_request(bit write, bit [15:0] address, bit [31:0] data, bit check);
+      requests_posted++;
+      request_write.push_back(write);
+      request_address.push_back(address);
+      request_data.push_back(data);
+      request_check.push_back(check);
+    endfunction
+
+    task wait_requests();
+      while (requests_done < requests_posted) @(negedge vif.core_clk);
+    endtask
+
     task write_register(bit [15:0] address, bit [31:0] data);
       bit [31:0] ignored;
       register_access(1'b1, address, data, 1'b0, ignored);
@@ -487,6 +511,33 @@ package bench_pkg;
       set_limits(lane, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
     endtask
 
+    // Random value of a random width, so that every bit of a field is set in some draw
+    function int random_wide(int width);
+      int bits;
+      bits = rng.range(0, width);
+      if (bits == 0) return 0;
+      return int'((rng.next() & ((32'd1 << bits) - 1)) | (32'd1 << (bits - 1)));
+    endfunction
+
+    task random_full_limits(int lane);
+      set_limits(lane, rng.range(0, 1023), rng.range(0, 1023), random_wide(24), random_wide(24),
+                 (rng.range(0, 3) == 0) ? random_wide(24) : random_wide(13), random_wide(24));
+    endtask
+
+    // A write followed at once by reads of the same lane, so that a stray answer to the write
+    // would complete a read
+    task write_then_read(int lane);
+      for (int r = 0; r < 3; r++) begin
+        case (r)
+          0: post_request(1'b1, lane_address(lane, COLUMN_SUM + rng.range(0, MAX_COLUMNS - 1)), rng.next(), 1'b0);
+          1: post_request(1'b1, lane_address(lane, STATUS + rng.range(0, 6)), rng.next(), 1'b0);
+          default: post_request(1'b1, lane_address(lane, HISTOGRAM + rng.range(0, HIST_BINS - 1)), rng.next(), 1'b0);
+        endcase
+        for (int k = 0; k <= COLUMN_MAX; k++) post_request(1'b0, lane_address(lane, k), '0, 1'b1);
+      end
+      wait_requests();
+    endtask
+
     // Read back a lane where the model can predict it
     task check_lane(int lane);
       bit [31:0] expected;
@@ -496,6 +547,14 @@ package bench_pkg;
       for (int k = 0; k <= COLUMN_MAX; k++) check_register(lane_address(lane, k));
       for (int k = 0; k <= 5; k++) check_register(lane_address(lane, ACTIVE_BASE + k));
       for (int k = STATUS; k <= FRAME_SIZE; k++) check_register(lane_address(lane, k));
+
+      // unused offsets between the registers read 0
+      check_register(lane_address(lane, 'h006 + rng.range(0, 1)));
+      check_register(lane_address(lane, 'h00E + rng.range(0, 1)));
+      check_register(lane_address(lane, FRAME_SIZE + rng.range(1, 9)));
+      check_register(lane_address(lane, FAIL_ENTRY + rng.range(16, 31)));
+      check_register(lane_address(lane, HISTOGRAM + HIST_BINS));
+      check_register(lane_address(lane, HISTOGRAM + rng.range(HIST_BINS + 1, 63)));
       if (model.lanes[lane].stats_known) begin
         for (int k = 0; k < 16; k++) check_register(lane_address(lane, FAIL_ENTRY + k));
         for (int b = 0; b < HIST_BINS; b++) check_register(lane_address(lane, HISTOGRAM + b));
@@ -513,6 +572,19 @@ package bench_pkg;
       $display("cycle %0d: checking top registers", cycle);
       for (int k = 0; k <= 4; k++) check_register(16'(k));
       for (int k = 'h010; k < 'h010 + 8 * SITES; k++) check_register(16'(k));
+    endtask
+
+    // Writes to one top register leave the other counters alone
+    task check_counter_writes();
+      $display("case: writes to single top registers");
+      settle(200);
+      for (int s = 0; s < SITES; s++) write_register(16'('h010 + 8 * s + (3 * s + 1) % 8), 32'd0);
+      write_register(16'h0002, 32'd0);
+      write_register(16'h0000, rng.next());
+      write_register(16'h0003, rng.next());
+      write_register(16'(5 + rng.range(0, 10)), rng.next());
+      write_register(16'(16'h0030 + rng.range(0, 15)), rng.next());
+      check_top();
     endtask
 
     task check_everything();
@@ -628,6 +700,7 @@ package bench_pkg;
       if (lowest < 200.0) fail($sformatf("site rate %.1f Mpixel/s below 200", lowest));
       settle();
       check_everything();
+      check_counter_writes();
     endtask
 
     // No traffic and no commands after a few reads
@@ -693,6 +766,164 @@ package bench_pkg;
       wait_verdicts();
       settle();
       check_everything();
+
+      carry_step();
+      site_switch_sweep();
+    endtask
+
+    function int value_in_bin(int bin);
+      return rng.range((bin * 1024 + HIST_BINS - 1) / HIST_BINS, ((bin + 1) * 1024 + HIST_BINS - 1) / HIST_BINS - 1);
+    endfunction
+
+    function void add_pair(ref pixel_queue_t pixels, ref int counts[HIST_BINS], input int even_bin, input int odd_bin);
+      pixels.push_back(10'(value_in_bin(even_bin)));
+      pixels.push_back(10'(value_in_bin(odd_bin)));
+      counts[even_bin]++;
+      counts[odd_bin]++;
+    endfunction
+
+    // Pixels that take every third histogram bin past 4,096 counts. Near the carry a bin steps by 1
+    // and 2 in one of three patterns, which pass 4,093 and wrap from 4,094 by 2, from 4,095 by 2
+    // and from 4,095 by 1. A step of 1 pairs the pixel with one of the opposite bin.
+    function void carry_pixels(int total, ref pixel_queue_t pixels);
+      int counts[HIST_BINS];
+      int steps[$];
+      int filler;
+      foreach (counts[b]) counts[b] = 0;
+      pixels.delete();
+      for (int b = 0; b < HIST_BINS; b += 3) begin
+        filler = (b + HIST_BINS / 2) % HIST_BINS;
+        while (counts[b] <= 4088) add_pair(pixels, counts, b, b);
+        if (counts[b] == 4089) add_pair(pixels, counts, b, filler);
+        case ((b / 3) % 3)
+          0: steps = '{1, 2, 2, 2, 1, 2};
+          1: steps = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+          default: steps = '{2, 1, 1, 2, 2, 2};
+        endcase
+        foreach (steps[i]) begin
+          if (steps[i] == 2) add_pair(pixels, counts, b, b);
+          else if (i % 2 == 0) add_pair(pixels, counts, b, filler);
+          else add_pair(pixels, counts, filler, b);
+        end
+      end
+      if (pixels.size() > total) fail($sformatf("carry pixels need %0d pixels, the frames hold %0d", pixels.size(), total));
+      while (pixels.size() < total) pixels.push_back(10'(rng.range(0, 1023)));
+    endfunction
+
+    // Every lane on site 0 for three long frames, with thresholds anywhere in their range and the
+    // hot and dead limits at or one below the counts that they give. The receive clock runs
+    // faster so that the lanes, not the site, set the pace.
+    task carry_step();
+      pixel_queue_t pixels;
+      pixel_queue_t line;
+      int frames;
+      int lines;
+      int width;
+      int hot_threshold;
+      int dead_threshold;
+      int hot;
+      int dead;
+      $display("case: histogram carries on every lane");
+      frames = 3;
+      lines = 10;
+      width = 2000;
+      carry_pixels(frames * lines * width, pixels);
+      for (int n = 0; n < LANES; n++) begin
+        hot_threshold = rng.range(0, 1023);
+        dead_threshold = rng.range(0, 1023);
+        hot = 0;
+        dead = 0;
+        foreach (pixels[i]) begin
+          if (int'(pixels[i]) >= hot_threshold) hot++;
+          if (int'(pixels[i]) <= dead_threshold) dead++;
+        end
+        $display("lane %0d: hot at %0d gives %0d, dead at %0d gives %0d", n, hot_threshold, hot, dead_threshold, dead);
+        set_limits(n, hot_threshold, dead_threshold, (hot > 0) ? hot - n % 2 : 0, (dead > 0) ? dead - n / 2 : 0,
+                   0, 'hFFFFFF);
+      end
+      rx_period = core_period * 1.7;
+      command(make_command(4'hF, 0, 0, 0, 0, frames));
+      for (int f = 0; f < frames; f++) begin
+        send_short(0, DT_FRAME_START);
+        for (int l = 0; l < lines; l++) begin
+          line = pixels[(f * lines + l) * width : (f * lines + l + 1) * width - 1];
+          send_pixels(0, line);
+        end
+        send_short(0, DT_FRAME_END);
+      end
+      wait_verdicts(250000);
+      settle();
+      rx_period = core_period * 15.037 / 7.518;
+      check_everything();
+    endtask
+
+    // Stream hot pixels on a site in one long open frame
+    task stream_hot(int site);
+      pixel_queue_t pixels;
+      send_short(site, DT_FRAME_START);
+      while (streaming) begin
+        if (slots[site].size() < 300) begin
+          pixels.delete();
+          for (int i = 0; i < 1024; i++) pixels.push_back(10'(rng.range(1000, 1023)));
+          send_pixels(site, pixels);
+        end
+        wait_cycles(20);
+      end
+      send_short(site, DT_FRAME_END);
+    endtask
+
+    // Lane 1 goes from site 1 to site 2 and back in two commands on consecutive edges, at a sweep
+    // of delays after a frame start of site 1. A site 1 frame start still in the lane's queue
+    // then begins the step, and the one hot event of site 2 that passed in between must be
+    // dropped. The model always takes the first frame and the lane may take the second, which
+    // holds the same pixels.
+    task site_switch_sweep();
+      pixel_queue_t pixels;
+      int previous_start;
+      $display("case: lane moved between sites with frame starts in flight");
+      set_limits(1, 1000, 0, 0, 'hFFFFFF, 0, 'hFFFFFF);
+      pixels = make_pixels(8, 1);
+      command(make_command(4'b0010, 0, 1, 0, 0, 1));
+      send_short(1, DT_FRAME_START);
+      send_pixels(1, pixels);
+      send_short(1, DT_FRAME_END);
+      wait_verdicts();
+      settle(200);
+      model.lanes[1].drained_known = 1'b0;
+      model.parsers[1].counter_known[SITE_DRAINED] = 1'b0;
+      model.parsers[2].counter_known[SITE_DRAINED] = 1'b0;
+      streaming = 1'b1;
+      fork
+        stream_hot(2);
+      join_none
+      wait_cycles(600);
+      for (int delay = 0; delay < 48; delay++) begin
+        previous_start = last_fs_cycle[1];
+        hold_delivery = 1'b1;
+        send_short(1, DT_FRAME_START);
+        send_pixels(1, pixels);
+        send_short(1, DT_FRAME_END);
+        while (last_fs_cycle[1] == previous_start) wait_cycles(1);
+        wait_cycles(delay);
+        command_queue.push_back(make_command(4'b0010, 0, 2, 0, 0, 1));
+        command(make_command(4'b0010, 0, 1, 0, 0, 1), 1'b0);
+        hold_delivery = 1'b0;
+        send_short(1, DT_FRAME_START);
+        send_pixels(1, pixels);
+        send_short(1, DT_FRAME_END);
+        wait_verdicts(5000);
+        while (slots[1].size() > 0) wait_cycles(1);
+        wait_cycles(60);
+        check_register(lane_address(1, HOT_COUNT));
+        check_register(lane_address(1, PIXEL_COUNT));
+        check_register(lane_address(1, FRAME_SIZE));
+      end
+      streaming = 1'b0;
+      wait_cycles(40);
+      settle();
+      write_register(lane_address(1, DRAINED_FRAMES), 32'd0);
+      for (int s = 0; s < SITES; s++) clear_site_counters(s);
+      check_everything();
     endtask
 
     // Packets for the error cases
@@ -708,164 +939,195 @@ package bench_pkg;
       send_bytes(site, packet, gap, 0, frame_start);
     endfunction
 
+    // Every lane on its own site, so that each case runs through all four parsers
     task one_frame_step(int frames = 1);
-      command(make_command(4'b0001, 0, 1, 2, 3, frames));
+      command(make_command(4'hF, 0, 1, 2, 3, frames));
     endtask
 
+    // Read every lane's counts and one lane in full, in turn
     task finish_step();
       wait_verdicts();
-      check_lane(0);
+      for (int n = 0; n < LANES; n++) begin
+        if (n == full_check_lane) begin
+          check_lane(n);
+        end else begin
+          for (int k = STATUS; k <= FRAME_SIZE; k++) check_register(lane_address(n, k));
+          if (model.lanes[n].stats_known) for (int k = 0; k < 4; k++) check_register(lane_address(n, FAIL_ENTRY + k));
+        end
+      end
+      full_check_lane = (full_check_lane + 1) % LANES;
     endtask
 
-    // Header, CRC, data type and word count errors on site 0
+    // Header, CRC, data type and word count errors on every site
     task test_link_errors();
       byte_queue_t packet;
       byte_queue_t payload;
       pixel_queue_t pixels;
       int first_bit;
       int second_bit;
-      set_limits(0, 1010, 12, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
+      for (int n = 0; n < LANES; n++) set_limits(n, 1010 - 3 * n, 12 + n, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
 
       // corrected headers: ECC byte, word count and data identifier bits
       $display("case: corrected headers");
       one_frame_step();
-      packet = short_packet(2'd0, DT_FRAME_START, 16'd1);
-      flip_header_bits(packet, 26);
-      send_packet(0, packet, 1'b1);
-      packet = raw10_line(64);
-      flip_header_bits(packet, 10);
-      send_packet(0, packet);
-      packet = raw10_line(64);
-      flip_header_bits(packet, 3);
-      send_packet(0, packet);
-      send_line(0, 64);
-      packet = short_packet(2'd0, DT_FRAME_END, 16'd1);
-      flip_header_bits(packet, 17);
-      send_packet(0, packet);
+      for (int s = 0; s < SITES; s++) begin
+        packet = short_packet(2'd0, DT_FRAME_START, 16'd1);
+        flip_header_bits(packet, 26 + s);
+        send_packet(s, packet, 1'b1);
+        packet = raw10_line(64);
+        flip_header_bits(packet, 10 + s);
+        send_packet(s, packet);
+        packet = raw10_line(64);
+        flip_header_bits(packet, 3 + s);
+        send_packet(s, packet);
+        send_line(s, 64);
+        packet = short_packet(2'd0, DT_FRAME_END, 16'd1);
+        flip_header_bits(packet, 17 + s);
+        send_packet(s, packet);
+      end
       finish_step();
 
       // uncorrectable header in the middle of a frame
       $display("case: uncorrectable header on line 2");
       one_frame_step();
-      send_short(0, DT_FRAME_START);
-      send_line(0, 64);
-      send_line(0, 64);
-      packet = raw10_line(64);
-      uncorrectable_pair(3, first_bit, second_bit);
-      flip_header_bits(packet, first_bit, second_bit);
-      send_packet(0, packet);
-      send_line(0, 64);
-      send_short(0, DT_FRAME_END);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        send_line(s, 64);
+        send_line(s, 64);
+        packet = raw10_line(64);
+        uncorrectable_pair(3 + 5 * s, first_bit, second_bit);
+        flip_header_bits(packet, first_bit, second_bit);
+        send_packet(s, packet);
+        send_line(s, 64);
+        send_short(s, DT_FRAME_END);
+      end
       finish_step();
 
       // CRC error: the pixels still count
       $display("case: CRC error");
       one_frame_step();
-      send_short(0, DT_FRAME_START);
-      send_line(0, 64);
-      pixels = make_pixels(64, 0);
-      payload = raw10_pack(pixels);
-      packet = long_packet(2'd0, DT_RAW10, payload, 1'b1);
-      send_packet(0, packet);
-      send_line(0, 64);
-      send_short(0, DT_FRAME_END);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        send_line(s, 64);
+        pixels = make_pixels(64, 0);
+        payload = raw10_pack(pixels);
+        packet = long_packet(2'd0, DT_RAW10, payload, 1'b1);
+        send_packet(s, packet);
+        send_line(s, 64);
+        send_short(s, DT_FRAME_END);
+      end
       finish_step();
 
       // uncorrectable header on line 0, then good packets and good frames
       $display("case: uncorrectable header on line 0");
       one_frame_step();
-      send_short(0, DT_FRAME_START);
-      packet = raw10_line(64);
-      uncorrectable_pair(11, first_bit, second_bit);
-      flip_header_bits(packet, first_bit, second_bit);
-      send_packet(0, packet);
-      for (int l = 0; l < 3; l++) send_line(0, 64);
-      send_short(0, DT_FRAME_END);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        packet = raw10_line(64);
+        uncorrectable_pair(11 + 3 * s, first_bit, second_bit);
+        flip_header_bits(packet, first_bit, second_bit);
+        send_packet(s, packet);
+        for (int l = 0; l < 3; l++) send_line(s, 64);
+        send_short(s, DT_FRAME_END);
+      end
       finish_step();
       one_frame_step(2);
-      for (int f = 0; f < 2; f++) send_frame(0, 64, 4);
+      for (int s = 0; s < SITES; s++)
+        for (int f = 0; f < 2; f++) send_frame(s, 64, 4);
       finish_step();
 
       // unknown data types and virtual channels inside a good frame
       $display("case: unknown types and channels");
       one_frame_step();
-      send_short(0, DT_FRAME_START);
-      send_line(0, 64);
-      send_short(0, 6'h08);
-      payload.delete();
-      for (int i = 0; i < 40; i++) payload.push_back(8'(rng.next()));
-      packet = long_packet(2'd0, 6'h12, payload);
-      send_packet(0, packet);
-      pixels = make_pixels(32, 0);
-      payload = raw10_pack(pixels);
-      packet = long_packet(2'd1, DT_RAW10, payload);
-      send_packet(0, packet);
-      send_short(0, DT_FRAME_START, 2, 0, 2'd1);
-      send_short(0, DT_FRAME_END, 2, 0, 2'd2);
-      send_line(0, 64);
-      packet = long_packet(2'd0, 6'h2A, payload);
-      send_packet(0, packet);
-      send_line(0, 64);
-      send_short(0, DT_FRAME_END);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        send_line(s, 64);
+        send_short(s, 6'h08 + 6'(s));
+        payload.delete();
+        for (int i = 0; i < 40; i++) payload.push_back(8'(rng.next()));
+        packet = long_packet(2'd0, 6'h12, payload);
+        send_packet(s, packet);
+        pixels = make_pixels(32, 0);
+        payload = raw10_pack(pixels);
+        packet = long_packet(2'(1 + s % 3), DT_RAW10, payload);
+        send_packet(s, packet);
+        send_short(s, DT_FRAME_START, 2, 0, 2'(1 + (s + 1) % 3));
+        send_short(s, DT_FRAME_END, 2, 0, 2'(1 + (s + 2) % 3));
+        send_line(s, 64);
+        packet = long_packet(2'd0, 6'h2A, payload);
+        send_packet(s, packet);
+        send_line(s, 64);
+        send_short(s, DT_FRAME_END);
+      end
       finish_step();
 
       // word count not a multiple of 5 on the last line, which gives no pixels
       $display("case: word count not a multiple of 5");
       one_frame_step();
-      send_short(0, DT_FRAME_START);
-      for (int l = 0; l < 3; l++) send_line(0, 64);
-      payload.delete();
-      for (int i = 0; i < 81; i++) payload.push_back(8'(rng.next()));
-      packet = long_packet(2'd0, DT_RAW10, payload);
-      send_packet(0, packet);
-      send_short(0, DT_FRAME_END);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        for (int l = 0; l < 3; l++) send_line(s, 64);
+        payload.delete();
+        for (int i = 0; i < 81 + s; i++) payload.push_back(8'(rng.next()));
+        packet = long_packet(2'd0, DT_RAW10, payload);
+        send_packet(s, packet);
+        send_short(s, DT_FRAME_END);
+      end
       finish_step();
 
       // a line with another word count
       $display("case: line with a different word count");
       one_frame_step();
-      send_short(0, DT_FRAME_START);
-      send_line(0, 64);
-      send_line(0, 64);
-      send_line(0, 60);
-      send_line(0, 64);
-      send_short(0, DT_FRAME_END);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        send_line(s, 64);
+        send_line(s, 64);
+        send_line(s, (s % 2 == 0) ? 60 : 68);
+        send_line(s, 64);
+        send_short(s, DT_FRAME_END);
+      end
       finish_step();
 
       // word count 0 on the last line
       $display("case: empty line");
       one_frame_step();
-      send_short(0, DT_FRAME_START);
-      send_line(0, 64);
-      payload.delete();
-      packet = long_packet(2'd0, DT_RAW10, payload);
-      send_packet(0, packet);
-      send_short(0, DT_FRAME_END);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        send_line(s, 64);
+        payload.delete();
+        packet = long_packet(2'd0, DT_RAW10, payload);
+        send_packet(s, packet);
+        send_short(s, DT_FRAME_END);
+      end
       finish_step();
 
       // a line and a frame end outside any frame, then a good frame
       $display("case: packets outside a frame");
       one_frame_step();
-      send_line(0, 64);
-      send_short(0, DT_FRAME_END);
-      send_frame(0, 64, 3);
+      for (int s = 0; s < SITES; s++) begin
+        send_line(s, 64);
+        send_short(s, DT_FRAME_END);
+        send_frame(s, 64, 3);
+      end
       finish_step();
 
       // frame start in an open frame
       $display("case: frame start in an open frame");
       one_frame_step(2);
-      send_short(0, DT_FRAME_START);
-      send_line(0, 64);
-      send_line(0, 64);
-      send_short(0, DT_FRAME_START);
-      send_line(0, 64);
-      send_short(0, DT_FRAME_END);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        send_line(s, 64);
+        send_line(s, 64);
+        send_short(s, DT_FRAME_START);
+        send_line(s, 64);
+        send_short(s, DT_FRAME_END);
+      end
       finish_step();
 
       // a good frame after all of them
       $display("case: good frame");
       one_frame_step();
-      send_frame(0, 64, 4);
+      for (int s = 0; s < SITES; s++) send_frame(s, 64, 4);
       finish_step();
       settle();
       check_everything();
@@ -873,12 +1135,14 @@ package bench_pkg;
 
     // Lane skew at its tolerance
     task test_skew();
+      for (int n = 0; n < LANES; n++) random_full_limits(n);
       command(make_command(4'hF, 0, 1, 2, 3, 3));
       for (int s = 0; s < SITES; s++)
         for (int f = 0; f < 3; f++) send_frame(s, 128, 6, 0, 2 + f % 2, 4, 2 + 5 * s);
       wait_verdicts();
       settle();
       check_everything();
+      for (int n = 0; n < LANES; n++) random_full_limits(n);
       command(make_command(4'hF, 1, 2, 3, 0, 2));
       for (int s = 0; s < SITES; s++)
         for (int f = 0; f < 2; f++) send_frame(s, 252, 4, 0, 2, 4);
@@ -954,19 +1218,55 @@ package bench_pkg;
       wait_verdicts();
       settle(3000);
       check_everything();
+
+      // A receive reset starts each buffer at entry 0, and each filler packet moves the marker by
+      // one entry. The clock phase can move it by one more, so eight rounds are needed to place a
+      // marker at each position of the four-entry read queue on every site.
+      for (int round = 0; round < 8; round++) begin
+        $display("case: overflow marker moved by %0d words", round);
+        assert_rx_reset();
+        wait_cycles(20);
+        release_rx_reset();
+        wait_cycles(40);
+        command(make_command(4'hF, 0, 1, 2, 3, 1));
+        for (int s = 0; s < SITES; s++) begin
+          send_short(s, DT_FRAME_START);
+          for (int k = 0; k < (round + s) % 8; k++) send_short(s, 6'h08);
+          send_line(s, 2048, 0, 2, 0, 1'b1);
+          send_short(s, DT_FRAME_END);
+        end
+        wait_verdicts();
+        settle(1000);
+        check_register(16'h0002);
+        for (int s = 0; s < SITES; s++) expect_overflow_count(s);
+        write_register(16'h0002, 32'hF);
+        for (int s = 0; s < SITES; s++) begin
+          write_register(16'('h010 + 8 * s + SITE_LINES), 32'd0);
+          write_register(16'('h010 + 8 * s + SITE_OVERFLOWS), 32'd0);
+        end
+      end
+      check_everything();
     endtask
 
     // Largest and smallest sizes
     task test_sizes();
-      // one frame each: 2,048 columns, 2,056-pixel lines, 2,044 columns, 4,097 lines
+      // 4,097 lines on every site at once
+      $display("case: line numbers from 4,096");
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int s = 0; s < SITES; s++) send_frame(s, 4 + 4 * (s % 2), 4097);
+      wait_verdicts(120000);
+      settle();
+      check_everything();
+
+      // one frame each: 2,048 columns, 2,056-pixel lines, 2,044 columns, 2,040 columns
       $display("case: size limits");
       set_limits(2, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 0, 2000);
       command(make_command(4'hF, 0, 1, 2, 3, 1));
       send_frame(0, 2048, 3);
       send_frame(1, 2056, 2);
       send_frame(2, 2044, 4, 1);
-      send_frame(3, 4, 4097);
-      wait_verdicts(120000);
+      send_frame(3, 2040, 2, 2);
+      wait_verdicts();
       settle();
       check_everything();
 
@@ -1000,6 +1300,89 @@ package bench_pkg;
       check_everything();
     endtask
 
+    // Line with failing pixels at the given pairs: kind 1 the even pixel, 2 the odd one, 3 both
+    function pixel_queue_t failing_line(int width, int positions[$], int kinds[$], int hot, int dead);
+      pixel_queue_t pixels;
+      for (int i = 0; i < width; i++) pixels.push_back(10'(rng.range(dead + 1, hot - 1)));
+      foreach (positions[j]) begin
+        for (int side = 0; side < 2; side++) begin
+          if (!kinds[j][side]) continue;
+          pixels[2 * positions[j] + side] = (rng.range(0, 1) == 0) ? 10'(rng.range(hot, 1023)) : 10'(rng.range(0, dead));
+        end
+      end
+      return pixels;
+    endfunction
+
+    // Line of eight-column groups with the given numbers of failing columns, low or high
+    function pixel_queue_t failing_groups(int counts[$], int low, int high);
+      pixel_queue_t pixels;
+      int order[8];
+      foreach (counts[g]) begin
+        for (int c = 0; c < 8; c++) order[c] = c;
+        for (int c = 7; c > 0; c--) begin
+          int other;
+          int held;
+          other = rng.range(0, c);
+          held = order[c];
+          order[c] = order[other];
+          order[other] = held;
+        end
+        for (int c = 0; c < 8; c++) pixels.push_back(10'(rng.range(low + 20, high - 20)));
+        for (int k = 0; k < counts[g]; k++)
+          pixels[8 * g + order[k]] = (rng.range(0, 1) == 0) ? 10'(rng.range(60, low - 1)) : 10'(rng.range(high + 1, 1000));
+      end
+      return pixels;
+    endfunction
+
+    // Fail log entries on every lane: pairs with two failing pixels after an even and an odd
+    // number of entries, then column groups with every count of failing columns
+    task test_fail_log();
+      pixel_queue_t pixels;
+      int positions[$];
+      int kinds[$];
+      int counts[$];
+      int pattern[$];
+      for (int variant = 0; variant < 5; variant++) begin
+        $display("case: fail log, variant %0d", variant);
+        for (int n = 0; n < LANES; n++) begin
+          case (variant)
+            0, 1: set_limits(n, 900, 100, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
+            2, 3: set_limits(n, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 400, 700);
+            default: set_limits(n, 300 + 40 * n, 450 + 40 * n, rng.range(0, 200), rng.range(0, 200), 0, 'hFFFFFF);
+          endcase
+        end
+        one_frame_step();
+        for (int s = 0; s < SITES; s++) begin
+          send_short(s, DT_FRAME_START);
+          case (variant)
+            0, 1: begin
+              positions = '{2, 9, 15, 21, 28};
+              foreach (positions[j]) positions[j] += s % 2;
+              kinds = '{3, 3, 3, 3, 3};
+              if (variant == 1) kinds[0] = 1 + s % 2;
+              pixels = failing_line(64, positions, kinds, 900, 100);
+              send_pixels(s, pixels);
+              send_line(s, 64, 1);
+            end
+            2, 3: begin
+              pattern = (variant == 2) ? '{2, 3, 6, 7, 8, 1, 4, 5} : '{5, 4, 1, 8, 7, 6, 3, 2};
+              counts.delete();
+              for (int g = 0; g < 8; g++) counts.push_back(pattern[(g + s) % 8]);
+              pixels = failing_groups(counts, 400, 700);
+              send_pixels(s, pixels);
+            end
+            default: begin
+              send_line(s, 64);
+              send_line(s, 64);
+            end
+          endcase
+          send_short(s, DT_FRAME_END);
+        end
+        wait_verdicts();
+        for (int n = 0; n < LANES; n++) check_lane(n);
+      end
+    endtask
+
     // Register decode, limits and reads around a step
     task test_registers();
       bit [31:0] value;
@@ -1013,19 +1396,28 @@ package bench_pkg;
       // reset values
       check_everything();
 
-      // unused addresses read 0 and ignore writes
+      // unused addresses read 0 and ignore writes, and the limits keep their values
+      for (int n = 0; n < LANES; n++) random_full_limits(n);
       unused = '{16'h0005, 16'h000F, 16'h0030, 16'h0FFF, 16'h5000, 16'h8123, 16'hF000};
       for (int n = 0; n < LANES; n++) begin
         unused.push_back(lane_address(n, 'h006));
+        unused.push_back(lane_address(n, 'h007));
+        unused.push_back(lane_address(n, 'h00E));
         unused.push_back(lane_address(n, 'h00F));
         unused.push_back(lane_address(n, 'h017));
+        unused.push_back(lane_address(n, 'h01F));
         unused.push_back(lane_address(n, 'h030));
         unused.push_back(lane_address(n, HISTOGRAM + HIST_BINS));
+        unused.push_back(lane_address(n, HISTOGRAM + 63));
         unused.push_back(lane_address(n, 'h7FF));
       end
       foreach (unused[i]) begin
         write_register(unused[i], rng.next());
         check_register(unused[i]);
+      end
+      for (int n = 0; n < LANES; n++) begin
+        for (int k = 0; k <= COLUMN_MAX; k++) check_register(lane_address(n, k));
+        write_then_read(n);
       end
 
       // read-only registers ignore writes
@@ -1053,14 +1445,15 @@ package bench_pkg;
         end
       for (int n = 0; n < LANES; n++) default_limits(n);
 
-      // a step with reads and shadow writes while it runs
+      // a step with reads and shadow writes while it runs, on every lane
       $display("case: register traffic during a step");
       set_limits(0, 1000, 10, 40, 1000, 0, 'hFFFFFF);
-      command(make_command(4'b0001, 0, 1, 2, 3, 3));
-      for (int f = 0; f < 3; f++) send_frame(0, 1024, 4, 0, 2, 0, 400);
-      send_frame(1, 128, 2);
+      for (int n = 1; n < LANES; n++) set_limits(n, 990 - n, 8 + n, 'hFFFFFF, 500 + n, 0, 'hFFFFFF);
+      command(make_command(4'hF, 0, 1, 2, 3, 3));
+      for (int s = 0; s < SITES; s++)
+        for (int f = 0; f < 3; f++) send_frame(s, 1024, 4, 0, 2, 0, 400);
       wait_cycles(1500);
-      set_limits(0, 900, 30, 5, 7, 100, 200);
+      for (int n = 0; n < LANES; n++) set_limits(n, 900 - n, 30 + n, 5 + n, 7 + n, 100 + n, 200 + n);
       previous_hot = 0;
       previous_pixels = 0;
       while (model.lanes[0].state == LANE_ARMED || model.lanes[0].state == LANE_RUNNING) begin
@@ -1070,8 +1463,10 @@ package bench_pkg;
         pixel_reads.push_back(value);
         read_register(lane_address(0, STATUS), value);
         if (value[1:0] == 2'd0 && model.lanes[0].state == LANE_RUNNING) fail("STATUS idle during a step");
-        for (int k = 0; k <= 5; k++) check_register(lane_address(0, ACTIVE_BASE + k));
+        for (int n = 0; n < LANES; n++)
+          for (int k = 0; k <= 5; k++) check_register(lane_address(n, ACTIVE_BASE + k));
         check_register(lane_address(0, HOT_THRESHOLD));
+        write_then_read(0);
         wait_cycles(rng.range(50, 400));
       end
       wait_verdicts();
@@ -1084,7 +1479,7 @@ package bench_pkg;
         previous_pixels = pixel_reads[i];
       end
       $display("%0d count reads during the step", hot_reads.size());
-      check_lane(0);
+      for (int n = 0; n < LANES; n++) check_lane(n);
 
       // statistics held between the verdict and the next step
       $display("case: statistics held until the next step");
@@ -1097,6 +1492,9 @@ package bench_pkg;
       wait_verdicts();
       settle();
       check_everything();
+
+      test_fail_log();
+      check_counter_writes();
 
       // counters cleared by writes
       $display("case: counters cleared by writes");
