@@ -22,8 +22,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Gate register enables with the test-enable gate
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+# Gate register enables with the test-enable gate, in sets of the block's sizes
+set gating_bits [list -min_bits $env(SYNTH_GATE_MIN_BITS)]
+if {[info exists env(SYNTH_GATE_MAX_BITS)] && $env(SYNTH_GATE_MAX_BITS) ne ""} {
+  lappend gating_bits -max_bits $env(SYNTH_GATE_MAX_BITS)
+}
+set_clock_gating -cells sg13g2_slgcp_1 {*}$gating_bits
 
 # Read the design
 set boxes {}
