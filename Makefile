@@ -45,15 +45,23 @@ endef
 # Synthesis of the lane
 LANE := $(BUILD)/stats_lane
 LANE_SYNTH_SDC := constraints/stats_lane.func.sdc
+# Leaf gates of up to eight registers, the fanout limit, leave few enough sinks for three
+# buffer levels under the root gate
+LANE_GATE_MIN_BITS ?= 4
+LANE_GATE_MAX_BITS ?= 8
 
+# Put the gate sizes into the stamp, so that a change of them reruns synthesis
 $(LANE)/synth.md5: $(LANE_RTL) $(LANE_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(stamp)
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo "clock gates: $(LANE_GATE_MIN_BITS) $(LANE_GATE_MAX_BITS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LANE)/synth.v: $(LANE)/synth.md5
 	@echo "synthesis of stats_lane"
 	@SYNTH_TOP=stats_lane SYNTH_OUT=$(LANE) SYNTH_SDC=$(LANE_SYNTH_SDC) SYNTH_FILES="$(LANE_RTL)" \
 	SYNTH_BLACKBOXES="" SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib" \
 	SYNTH_LEFS="$(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_GATE_MIN_BITS=$(LANE_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(LANE_GATE_MAX_BITS) \
 	SYNTH_THREADS=$(SYNTH_THREADS) $(call synth,$(LANE)/synth.log)
 	@cat $(LANE)/synth.counts
 
@@ -71,7 +79,7 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 	@SYNTH_TOP=concentrator SYNTH_OUT=$(TOP) SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_FILES="$(TOP_RTL)" \
 	SYNTH_BLACKBOXES="stats_lane" SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib" \
 	SYNTH_LEFS="$(CELL_LEF) $(SRAM_DIR)/lef/$(BUFFER).lef" SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_THREADS=$(SYNTH_THREADS) $(call synth,$(TOP)/synth.log)
+	SYNTH_GATE_MIN_BITS=4 SYNTH_THREADS=$(SYNTH_THREADS) $(call synth,$(TOP)/synth.log)
 	@cat $(TOP)/synth.counts
 
 synth-top: $(TOP)/synth.v
@@ -83,7 +91,7 @@ LANE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_
 LANE_ENV = BLOCK=stats_lane BLOCK_DIR=$(LANE) NETLIST=$(LANE)/synth.v FLOW_SDC=$(LANE_FLOW_SDC) \
 	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" SLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib" \
 	TYP_LIBS="$(LANE_TYP_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS)" PNR_THREADS=$(PNR_THREADS)
-LANE_COMMON := flow/lib/common.tcl flow/stats_lane/setup.tcl $(LANE_FLOW_SDC) tools/tools.mk tools/pnr/stats_lane.tcl
+LANE_COMMON := flow/lib/common.tcl flow/stats_lane/setup.tcl $(LANE_FLOW_SDC) tools/tools.mk
 
 # $(call lane_stage,STAGE,INPUT,SCRIPT,EXTRA INPUTS)
 define lane_stage
@@ -103,15 +111,12 @@ $(eval $(call lane_stage,4_gplace,$(LANE)/3_grid.odb,global_place,))
 $(eval $(call lane_stage,5_stitch,$(LANE)/4_gplace.odb,scan_stitch,))
 $(eval $(call lane_stage,6_repair,$(LANE)/5_stitch.odb,repair,))
 $(eval $(call lane_stage,7_place,$(LANE)/6_repair.odb,place,))
-$(eval $(call lane_stage,8_clock,$(LANE)/7_place.odb,clock,flow/stats_lane/clock.tcl))
+$(eval $(call lane_stage,8_clock,$(LANE)/7_place.odb,clock,flow/stats_lane/clock.tcl flow/stats_lane/clock_tree.tcl))
 $(eval $(call lane_stage,9_groute,$(LANE)/8_clock.odb,global_route,))
 $(eval $(call lane_stage,10_route,$(LANE)/9_groute.odb,detailed_route,))
 $(eval $(call lane_stage,11_final,$(LANE)/10_route.odb,final,))
-$(eval $(call lane_stage,12_eco,$(LANE)/11_final.odb,eco,flow/stats_lane/eco.tcl))
+$(eval $(call lane_stage,12_eco,$(LANE)/11_final.odb,eco,flow/stats_lane/eco.tcl flow/stats_lane/clock_tree.tcl))
 LANE_FINAL := 12_eco
-
-# Routing stages are most of the lane's run time
-$(LANE)/10_route.odb $(LANE)/12_eco.odb: PNR_THREADS = 8
 
 # Pictures of the placed and the routed lane
 $(LANE)/place.png: $(LANE)/7_place.odb flow/lib/picture.tcl

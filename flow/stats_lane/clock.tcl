@@ -1,23 +1,69 @@
 # Statistics lane clock tree
 
+source [file dirname [info script]]/clock_tree.tcl
+set block_db [ord::get_db_block]
+set dbu [$block_db getDbUnitsPerMicron]
+set tree_cells {}
+
 # Count the clock gates, so that a copy of the root gate or of a leaf gate shows
 set gates_before [llength [instances_of sg13g2_slgcp_1]]
 
-# Build one tree from core_clk through the root gate to the leaf gates, registers and banks.
-# Liberty's fanout limit of 8 binds the clock nets too, so clusters take at most 8 sinks. The
-# strongest buffer at the root gave about 0.1 ns less insertion than the stock choice. The
-# router's own bounds on skew and slew come from the tool settings.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size {*}$cts_options
-
-# Check that the root gate still stands between core_clk and every gated sink
-set root [[ord::get_db_block] findInst $root_gate]
+# Put the root gate beside the clock pin, so that the port drives it directly, and the top of the
+# lane tree beside it. The tool's tree builder put two buffers ahead of the root gate and four
+# levels below it.
+set root [$block_db findInst $root_gate]
 if {$root eq "NULL"} {
   error "root clock gate $root_gate is gone"
 }
+set port_net [$block_db findNet core_clk]
+lassign [centre_of [$port_net getBTerms]] pin_x pin_y
+$root setLocation $pin_x $pin_y
+set lane_net [[$root findITerm GCLK] getNet]
+set top [build_tree clock_lane $lane_net]
+$top setLocation [expr {$pin_x + [[$root getMaster] getWidth]}] $pin_y
+
+# Build the registers ahead of the root gate a tree of their own. They compute its enable and
+# include port registers, whose clock must stay near the mean.
+set early_net [odb::dbNet_create $block_db clock_early_net]
+$early_net setSigType CLOCK
+foreach load [net_loads $port_net] {
+  if {[$load getInst] ne $root} {
+    $load disconnect
+    $load connect $early_net
+  }
+}
+set early_top [build_tree clock_early $early_net]
+[input_of $early_top] disconnect
+[input_of $early_top] connect $port_net
+odb::dbNet_destroy $early_net
+
+# Delay the early tree one buffer at a time until it reaches the lane tree's mean
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set lane_pins [register_pins $lane_net]
+set early_pins [register_pins [output_net $early_top]]
+set stages 0
+while {[mean_arrival $early_pins] < [mean_arrival $lane_pins] - $clock_early_window && $stages < 12} {
+  set input [input_of $early_top]
+  lassign [centre_of [list $early_top]] x y
+  clock_cell $clock_flop_buffer clock_early_delay_$stages [$input getNet] [list $input] $x $y
+  estimate_parasitics -placement
+  incr stages
+}
+puts [format "lane clock: %d registers ahead of the root gate, %d delay stages, mean %.3f ns against %.3f ns" \
+  [llength $early_pins] $stages [mean_arrival $early_pins] [mean_arrival $lane_pins]]
+
+# Legalise the new cells, and keep repair from resizing or moving what was built here
+detailed_placement
+foreach inst $tree_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+set_dont_touch [get_cells $root_gate]
+
+# Check that the tree left the clock gates as they were
 set gates_after [llength [instances_of sg13g2_slgcp_1]]
 if {$gates_after != $gates_before} {
   error "the tree changed the clock gates from $gates_before to $gates_after"
 }
-set root_input [[[$root findITerm CLK] getNet] getName]
-puts "lane clock: root gate $root_gate on $root_input, $gates_after clock gates kept"
+puts [format "lane clock: root gate %s at %.1f %.1f um, %d tree cells" $root_gate [expr {$pin_x / double($dbu)}] \
+  [expr {$pin_y / double($dbu)}] [llength $tree_cells]]

@@ -1,12 +1,23 @@
 # Statistics lane timing ECO
 
-# Repair slew and load, then setup and hold where they fail, on extracted wires. Setup repair on a
-# lane that met setup resized clock buffers too, and hold repair to the full margin took 243
-# buffers for 11 ps, which put utilization over 55%.
+source [file dirname [info script]]/clock_tree.tcl
+
+# Repair slew and load, then setup where it fails, on extracted wires. Setup repair on a lane that
+# met setup resized clock buffers too.
 repair_design
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.0
 }
-if {[sta::worst_slack -min] < 0} {
+
+# Time the routed wires again, because once the incremental route has started repair reads the
+# rest on placement estimates, which put hold at the banks' inputs above what extraction gives
+stage_parasitics
+
+# Split leaf gates whose edge at their registers is slow on the extracted wires
+puts "eco: [split_slow_gates $clock_gate_slew] leaf gates with slow edges split"
+
+# Repair hold up to the margin. A margin of 0.1 ns on every end took 243 buffers for 11 ps on a
+# wider die, so only the ends under the margin are padded.
+if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }

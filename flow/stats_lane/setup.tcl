@@ -4,7 +4,8 @@
 set bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set aspect 1.5
 set target_utilization 0.54
-# Clock tree, hold buffers and repair added 9.7% to the scan netlist's cell area on the routed lane.
+# Clock tree, hold buffers and repair added 12.1% to the scan netlist's cell area on the routed lane.
+# Any growth from 1.07 to 1.15 rounds to the same 45 strap pitches of width.
 set growth 1.10
 # Keep the outer rails and the pins clear of the die edge by two sites and one row.
 set core_margin_x 0.96
@@ -55,9 +56,19 @@ set bounded_inputs {core_rst_n}
 
 # Clock tree
 set root_gate u_root_gate.u_cell
-set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
+# Leaf clusters take buf_8 and the levels above buf_16.
+set clock_level_cells {sg13g2_buf_8 sg13g2_buf_16}
+# A buf_2 before up to eight flops has about the delay of a leaf gate before its registers.
+set clock_flop_buffer sg13g2_buf_2
+set clock_group_span 120
+# A leaf gate gets a buf_4 for each near group of its registers where they span more than the gate
+# span, and two where its edge at the routed registers is slower than the gate slew. 0.21 ns at the
+# slow corner is about 0.14 ns at the typical one.
+set clock_spread_buffer sg13g2_buf_4
+set clock_gate_span 150
+set clock_gate_slew 0.21
+set clock_early_window 0.1
 # Hold into the banks needs a margin, which the tree and the banks' early read edges eat.
 set hold_margin 0.1
 
