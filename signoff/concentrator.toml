@@ -78,6 +78,20 @@ from = ["core_rst_n", "rx_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronisers so that scan controls every reset"
 
+# Reorder buffer pointers: each side passes its Gray-coded pointer to the other through two-stage
+# synchronisers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_site*.u_buffer.read_gray", "u_site*.u_buffer.write_gray"]
+reason = "Gray-coded reorder buffer pointers, each through a two-stage synchroniser into the other clock's domain"
+
+# End-of-burst bits beside each reorder buffer, written on rx_clk and read on core_clk
+[[crossing]]
+scheme = "qualified"
+from = ["u_site*.u_buffer.tag_group"]
+to = ["u_site*.u_buffer.issued_tag"]
+reason = "end-of-burst bits held in flops beside the buffer; the read side selects an entry only once the synchronised write pointer has passed it, so the bit is stable when read"
+
 # Deliberate fault that the project's own latency check must catch
 [[fault]]
 name = "step_stage_added"
@@ -100,17 +114,3 @@ build = "tclsh tests/faults/lane_hold_buffers_out.tcl build/signoff/stats_lane/l
 command = "make check-flat-timing"
 says = "hold slack"
 needs = ["build/signoff/stats_lane/layout/final.v", "build/signoff/stats_lane/parasitics/slow_1p08V_125C.spef", "build/signoff/stats_lane/parasitics/fast_1p32V_m40C.spef", "build/signoff/concentrator/layout/final.v", "build/signoff/concentrator/parasitics/slow_1p08V_125C.spef", "build/signoff/concentrator/parasitics/fast_1p32V_m40C.spef"]
-
-# Reorder buffer pointers: each side passes its Gray-coded pointer to the other through two-stage
-# synchronisers
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_site*.u_buffer.read_gray", "u_site*.u_buffer.write_gray"]
-reason = "Gray-coded reorder buffer pointers, each through a two-stage synchroniser into the other clock's domain"
-
-# End-of-burst bits beside each reorder buffer, written on rx_clk and read on core_clk
-[[crossing]]
-scheme = "qualified"
-from = ["u_site*.u_buffer.tag_group"]
-to = ["u_site*.u_buffer.issued_tag"]
-reason = "end-of-burst bits held in flops beside the buffer; the read side selects an entry only once the synchronised write pointer has passed it, so the bit is stable when read"

@@ -139,6 +139,30 @@ foreach name $lanes {
   set box [[$block_db findInst $name] getBBox]
   create_blockage -region [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
+# Half-density strips in front of the lanes' pins
+# Every lane signal leaves its lane through the pins along the spine-facing edge, where the spine's
+# horizontal tracks also carry the crossbar and the register bus. Cells packed against the pins left
+# the global route short of tracks in front of the northern lanes.
+foreach name $lanes {
+  set inst [$block_db findInst $name]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set edge [microns [$box yMin]]
+    set strip [list [expr {$edge - $pin_front_depth}] $edge]
+  } else {
+    set edge [microns [$box yMax]]
+    set strip [list $edge [expr {$edge + $pin_front_depth}]]
+  }
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend pin_x [microns [[$iterm getBBox] xMin]]
+    }
+  }
+  set left [expr {[tcl::mathfunc::min {*}$pin_x] - $pin_front_reach}]
+  set right [expr {[tcl::mathfunc::max {*}$pin_x] + $pin_front_reach}]
+  create_blockage -region [list $left [lindex $strip 0] $right [lindex $strip 1]] -max_density $pin_front_density
+}
 create_blockage -region [list 0 0 $die_width $core_bottom]
 create_blockage -region [list 0 $core_top $die_width $die_height]
 

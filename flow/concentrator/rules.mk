@@ -1,6 +1,6 @@
 # Concentrator layout
 
-.PHONY: floorplan-top place-top clock-top
+.PHONY: floorplan-top place-top clock-top route-top eco-top
 
 # Views: the kit's, the reorder buffer's and the lane's abstract
 TOP_FLOW_SDC := constraints/concentrator.func.sdc
@@ -36,21 +36,50 @@ $(eval $(call top_stage,5_stitch,$(TOP)/4_gplace.odb,scan_stitch,))
 $(eval $(call top_stage,6_repair,$(TOP)/5_stitch.odb,repair,))
 $(eval $(call top_stage,7_place,$(TOP)/6_repair.odb,place,))
 $(eval $(call top_stage,8_clock,$(TOP)/7_place.odb,clock,flow/concentrator/clock.tcl))
+$(eval $(call top_stage,9_groute,$(TOP)/8_clock.odb,global_route,flow/concentrator/route.tcl))
+$(eval $(call top_stage,10_route,$(TOP)/9_groute.odb,detailed_route,))
+$(eval $(call top_stage,11_final,$(TOP)/10_route.odb,final,))
+$(eval $(call top_stage,12_eco,$(TOP)/11_final.odb,eco,flow/concentrator/eco.tcl))
 
-# Picture of the placed top
+# Routing stages are most of the top's run time
+$(TOP)/9_groute.odb $(TOP)/10_route.odb $(TOP)/11_final.odb $(TOP)/12_eco.odb: PNR_THREADS = 8
+
+# Pictures of the placed and the routed top
 $(TOP)/place.png: $(TOP)/7_place.odb flow/lib/picture.tcl
-	@echo "concentrator: picture"
+$(TOP)/route.png: $(TOP)/12_eco.odb flow/lib/picture.tcl
+$(TOP)/place.png $(TOP)/route.png:
+	@echo "concentrator: picture $(@F)"
 	@cd $(TOP) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-	MACRO_LEFS="$(abspath $(TOP_MACRO_LEFS))" DEF=7_place.def IMAGE=place.png \
-	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > picture.log 2>&1 || { tail -n 20 picture.log; exit 1; }
+	MACRO_LEFS="$(abspath $(TOP_MACRO_LEFS))" DEF=$(basename $(<F)).def IMAGE=$(@F) \
+	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(basename $(@F)).log 2>&1 \
+	|| { tail -n 20 $(basename $(@F)).log; exit 1; }
 
-# Clock insertion and sequencer port report of the first tree
-$(TOP)/8_clock.ports.rpt: $(TOP)/8_clock.odb scripts/report_top_clock.tcl
-	@echo "concentrator: clock and sequencer port report"
-	@$(TOP_LAYOUT_ENV) REPORT_STAGE=8_clock REPORT_FILE=$@.new $(call pnr,scripts/report_top_clock.tcl,$(TOP)/8_clock.ports.log)
+# Final DEF and merged GDS, with the kit's cells, the reorder buffer and the routed lane
+TOP_FINAL := 12_eco
+TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(BUFFER).gds \
+	$(LANE)/stats_lane.gds
+
+$(TOP)/final.def: $(TOP)/$(TOP_FINAL).odb
+	@cp $(TOP)/$(TOP_FINAL).def $@
+
+# KLayout looks for a relative LEF path beside the DEF and skips it silently when it is not there,
+# which left the mirrored lanes a lane height too low. Every path it gets is absolute.
+$(TOP)/final.gds: $(TOP)/final.def flow/lib/merge_gds.py $(LANE)/stats_lane.gds
+	@echo "concentrator: gds from $(TOP_FINAL)"
+	@BLOCK=concentrator DEF=$(TOP)/final.def GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	MACRO_LEFS="$(abspath $(TOP_MACRO_LEFS))" CELL_GDS="$(abspath $(TOP_GDS_CELLS))" \
+	$(KLAYOUT) -b -r flow/lib/merge_gds.py > $(TOP)/gds.log 2>&1 || { tail -n 20 $(TOP)/gds.log; exit 1; }
+	@grep '^concentrator' $(TOP)/gds.log
+
+# Clock insertion and sequencer port report of a stage
+$(TOP)/%.ports.rpt: $(TOP)/%.odb scripts/report_top_clock.tcl
+	@echo "concentrator: clock and sequencer port report of $*"
+	@$(TOP_LAYOUT_ENV) REPORT_STAGE=$* REPORT_FILE=$@.new $(call pnr,scripts/report_top_clock.tcl,$(TOP)/$*.ports.log)
 	@cat $@.new
 	@mv $@.new $@
 
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/7_place.odb $(TOP)/place.png
 clock-top: $(TOP)/8_clock.odb $(TOP)/8_clock.ports.rpt
+route-top: $(TOP)/11_final.odb
+eco-top: $(TOP)/12_eco.odb $(TOP)/12_eco.ports.rpt $(TOP)/final.def $(TOP)/final.gds $(TOP)/route.png

@@ -41,13 +41,36 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_leaf_buffer sg13g2_buf_8
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Repeaters of the early branch stand about this far apart, in microns.
-set early_hop 450.0
+set early_hop 650.0
+# The channel trunk, the spine net and the early branch run on the upper layers
+set trunk_layers Metal5-TopMetal1
 
 # Routing
 set signal_layers Metal2-TopMetal1
+# Tracks kept in hand for pin access. Metal3, the spine's main horizontal layer, keeps a quarter:
+# with 0.65, 0.5 and 0.15 the first trial left 102 tracks over in the spine west of the channel.
+set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+# Fill cells alone, because the kit's decap cells break rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Keep nets on a range of layers where the router can. OpenROAD has no such setting for one net,
+# so this does nothing unless the router's options define it.
+proc keep_on_layers {nets layers} {}
 
 # Placement
 set place_density 0.60
+# Strips in front of the lanes' pins, reaching this far past the outer pins, in microns, and placed
+# at this percentage at most. Strips of 20 um over the whole lane width still left one gcell edge
+# over in front of lane 0.
+set pin_front_depth 40.0
+set pin_front_reach 20.0
+set pin_front_density 50
+
+# ECO
+# Repair after routing keeps some setup slack in hand for the wires that it routes again
+set eco_setup_margin 0.05
 
 # Scan
 set scan_chains 8

@@ -8,6 +8,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Add what the block needs before its first route
+if {[file exists $flow_dir/$block/route.tcl]} {
+  source $flow_dir/$block/route.tcl
+}
+
 # Route, and judge overflow here, before the detailed router spends its time
 global_route -congestion_report_file $block_dir/9_groute.congestion.rpt -verbose
 mark_stage globally_routed
