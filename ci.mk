@@ -17,9 +17,9 @@ PYTHON ?= python3
 YOSYS ?= yosys
 SIGNOFF ?= signoff
 
-# Sign-off checks on the sources. Mutants join once both levels pass them or list them in
-# signoff/pending, and coverage at RTL freeze.
-CI_MUTANTS ?= 0
+# Sign-off checks on the sources: mutants, which both levels pass or list in signoff/pending,
+# and coverage from RTL freeze on
+CI_MUTANTS ?= 1
 CI_COVERAGE ?= 0
 CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
