@@ -4,6 +4,8 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from whole runs
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-scan check-gating check-latency check-scan-shift check-xprop \
 	check-power check-flat-timing
 
@@ -12,7 +14,7 @@ OWN_CHECKS := check-floorplan check-scan check-gating check-latency check-scan-s
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $(1)"
-	@$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	@$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	echo $$? > $(SIGNOFF_OUT)/$(1).exit; tail -n 1 $(SIGNOFF_OUT)/$(1).log
 endef
 

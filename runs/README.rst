@@ -100,3 +100,33 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      -
      -
+   * - 9
+     - :doc:`06-lane-clock-signoff`
+     - f0ff984
+     - lane sign-off, whole
+     - +0.198
+     - 0
+     - +0.118
+     -
+     - 0
+     -
+   * - 10
+     - :doc:`07-top-route-signoff`
+     - 828623d
+     - top routed, sign-off timing and layout
+     - +0.104
+     - 0
+     - +0.015
+     -
+     - not judged
+     -
+   * - 11
+     - :doc:`08-mutants`
+     - 6fdb3c4
+     - mutants at both levels
+     -
+     -
+     -
+     -
+     -
+     -

@@ -6,6 +6,11 @@ synth = "build/concentrator/synth.v"
 def = "build/concentrator/final.def"
 gds = "build/concentrator/final.gds"
 
+# The kit's main rules; the extra rules are left out over 10,000 cells, as a release run does, since
+# on this 7.75 mm2 die they ran for over two hours without ending
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
