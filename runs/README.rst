@@ -130,3 +130,23 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      -
      -
+   * - 12
+     - :doc:`09-clean-rebuild-and-fixes`
+     - 279671e
+     - both levels rebuilt, whole sign-off
+     - +0.104
+     - 0
+     - +0.015
+     -
+     - 224
+     - 835,960
+   * - 13
+     - :doc:`09-clean-rebuild-and-fixes`
+     - this record's commit
+     - wider lane pins, buffer halo, whole sign-off
+     - -0.023
+     - -0.023
+     - +0.022
+     -
+     - 10
+     - 829,630

@@ -132,7 +132,10 @@ foreach inst $buffers {
 # A micron of halo keeps the Metal1 rails off the macros' Metal1 obstruction. Pieces shorter than a
 # strap pitch go too, because a strap of each rail crosses only longer ones. That clears the channel
 # between the lanes and the strip beside each buffer.
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width $strap_pitch
+# Beside a buffer's east edge the halo is 4 um, because the wells of cells placed 1.1 um away broke
+# the kit's well and buried-layer spacing rules (NW.b1, NBL.c and NBL.d, up to 3.2 um) against the
+# buffer's own.
+cut_rows -halo_width_x 4.0 -halo_width_y 1.0 -row_min_width $strap_pitch
 
 # Placement blockages over the lanes and the power bands
 foreach name $lanes {

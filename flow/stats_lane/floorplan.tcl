@@ -137,9 +137,13 @@ set before [llength [lindex $ordered 0]]
 set middle [llength [lindex $ordered 1]]
 set x [expr {$die_width / 2 - ($before + $middle / 2.0) * $pin_pitch - $pin_group_gap}]
 set x [expr {round($x / $site) * $site}]
+
+# Draw the pins 0.3 um wide
+# The top's router lands on a pin with a 0.21 um via pad centred on it, and on a pin of the minimum
+# 0.2 um width the pad's 5 nm overhang left Metal2 notches (M2.b) beside the jog into the pin.
 foreach names $ordered {
   foreach name $names {
-    place_pin -pin_name $name -layer $pin_layer -location [list $x 0.5] -pin_size {0.2 1.0} -force_to_die_boundary
+    place_pin -pin_name $name -layer $pin_layer -location [list $x 0.5] -pin_size {0.3 1.0} -force_to_die_boundary
     set x [expr {$x + $pin_pitch}]
   }
   set x [expr {$x + $pin_group_gap}]

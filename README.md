@@ -13,9 +13,10 @@ control paths; the partition `stats_lane` is hardened once and placed four times
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are routed to GDS by make. The lane's
-whole `signoff run` passes 26 checks and fails 4; the top's timing, layout and logic
-groups pass, and its decks are not finished. Every miss stands in
+The design is **not signed off**. Both levels are rebuilt from a clean checkout to GDS
+and judged whole by `make signoff` (run 13). The lane's `signoff run` is OPEN with 27
+checks passed and its mutants and faults open. The top's run fails setup by 0.023 ns on
+one path and one antenna ratio, with 10 DRC markers left of the main rules. Every miss stands in
 [signoff/pending](signoff/pending). Figures name their run in [runs/](runs/README.rst)
 and the commit that produced them. Figures from the placed or clock-tree top, or from
 shortened runs, are marked as estimates.
@@ -24,18 +25,18 @@ shortened runs, are marked as estimates.
 |---|---|---|---|
 | lane setup, slow, func | >= 0 | +0.198 ns | lane sign-off, run 9, f0ff984 |
 | lane hold, fast | >= 0 | +0.118 ns | lane sign-off, run 9, f0ff984 |
-| top setup, slow, func | >= 0 | +0.104 ns | top sign-off timing, run 10, 828623d |
-| top hold, all modes and corners | >= 0 | +0.015 ns (shift, fast) | top sign-off timing, run 10, 828623d |
+| top setup, slow, func | >= 0 | -0.023 ns (one endpoint) | top whole sign-off, run 13 |
+| top hold, all modes and corners | >= 0 | +0.022 ns | top whole sign-off, run 13 |
 | port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off sdc and slack pass | run 10, 828623d |
 | step and verdict latency | <= 4 cycles | 3 and 3 (netlist check and RTL assertions) | CI check-latency, 63c0fe3 |
 | site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | bench workload, 6fdb3c4 |
 | lane outline | 1.5:1, 54% +- 1 | 1,340.64 x 893.76 um, 54.91% | run 9, f0ff984 |
 | channels between lanes | <= 30 um | 20.16 um | run 10, 828623d |
 | flip-flops behind clock gates | > 92% | 92.05% behind leaf gates (lane 93.7%, top 89.2%) | CI check-gating, 63c0fe3 |
-| idle and one-site power | <= 15%, <= 40% | 10.6%, 33.7% (estimate: top at its clock tree, shortened runs) | check-power, d89dde9 |
+| idle and one-site power | <= 15%, <= 40% | 11.7%, 33.4% (routed netlists) | check-power, run 13 |
 | IR drop, top and lane | 1.0%, 0.6% | 0.25%, 0.029% | runs 9 and 10 |
-| IR drop at 1.25x power, levels added | <= 2% per rail | 0.35% | from runs 9 and 10 |
-| DRC and LVS | clean | lane clean; top DRC not finished, LVS waits on the lane's run | runs 5, 10 |
+| IR drop at 1.25x power, levels added | <= 2% per rail | 0.365% | check-power, run 13 |
+| DRC and LVS | clean | lane clean; top LVS clean, DRC main rules 10 markers (M2.b) | run 13 |
 | coverage | 90% lines and branches | 98.7% lines, 97.3% branches | lane sign-off, run 9 |
 | mutants | 85%, control 70% | top 83.3% and 95%; lane 53.3% and 70% | run 11, 6fdb3c4 |
 | lane clock insertion (plan) | <= 0.8 ns | 1.296 ns | run 9, f0ff984 |
@@ -48,11 +49,13 @@ specification asks for: the 2-bit tags of the 1,024 reorder-buffer entries
 largest accepted count, and the lane still comes to 14,612 cells.
 
 Closed: the RTL of every unit and all 20 SRAMs, the testbench (eleven runs pass in
-Verilator and in the team's simulator), both levels routed with no router or antenna
-violation, the lane's DRC and LVS, timing of both levels at every corner and mode, IR
-drop, and CI. Open: the mutation scores, the top's DRC and LVS, the plan's clock
-insertion budgets, a clean whole run of each level recorded in `runs/signoff.csv`, and
-RTL freeze, which is not declared yet.
+Verilator and in the team's simulator), the lane's layout with DRC, LVS, timing and its
+gate-level runs, the top's LVS and IR drop, the power ratios on the routed netlists, and
+whole runs of both levels recorded in `runs/signoff.csv` (run 13). Open, each in
+[signoff/pending](signoff/pending): the mutation scores, the faults of the own checks
+that read sign-off's folder, the top's last setup path, antenna net and ten DRC markers,
+the top's hand-off abstract, the plan's clock insertion budgets, and RTL freeze, which is
+not declared yet.
 
 ## Building
 
