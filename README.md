@@ -34,7 +34,7 @@ shortened runs, are marked as estimates.
 | channels between lanes | <= 30 um | 20.16 um | run 10, 828623d |
 | flip-flops behind clock gates | > 92% | 92.05% behind leaf gates (lane 93.7%, top 89.2%) | CI check-gating, 63c0fe3 |
 | idle and one-site power | <= 15%, <= 40% | 11.7%, 33.4% (routed netlists) | check-power, run 13 |
-| IR drop, top and lane | 1.0%, 0.6% | 0.25%, 0.029% | runs 9 and 10 |
+| IR drop, top and lane | 1.0%, 0.6% | 0.27%, 0.029% | run 13 |
 | IR drop at 1.25x power, levels added | <= 2% per rail | 0.365% | check-power, run 13 |
 | DRC and LVS | clean | lane clean; top LVS clean, DRC main rules 10 markers (M2.b) | run 13 |
 | coverage | 90% lines and branches | 98.7% lines, 97.3% branches | lane sign-off, run 9 |
