@@ -75,3 +75,43 @@ sim-all-poppy:
 		printf '%-12s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
 		echo "$$result" | grep -q '^BENCH PASS' || failed=1; \
 	done; exit $$failed
+
+# Lane bench: the partition alone, with its own runs
+SIM_LANE_TOP := stats_lane_tb
+SIM_LANE_TESTS ?= histogram control
+SIM_LANE_RTL ?= $(SIM_PACKAGE) $(filter-out $(SIM_PACKAGE),$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/lane/*.sv))
+SIM_LANE_BENCH ?= model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/lane/stats_lane_tb.sv
+SIM_LANE_FILES = $(SIM_LANE_RTL) $(SIM_LANE_BENCH)
+SIM_LANE_LIBS = $(addprefix -v ,$(SIM_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(SIM_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SIM_CELL_MODELS))
+
+.PHONY: sim-lane sim-lane-poppy
+
+$(SIM_BUILD)/lane/V$(SIM_LANE_TOP): $(SIM_LANE_FILES)
+	@mkdir -p $(SIM_BUILD)/lane
+	$(VERILATOR) $(subst --top-module $(SIM_TOP),--top-module $(SIM_LANE_TOP),$(VERILATOR_FLAGS)) -Mdir $(SIM_BUILD)/lane \
+		$(SIM_LANE_LIBS) $(SIM_LANE_FILES) > $(SIM_BUILD)/lane/build.log 2>&1 \
+		|| { tail -n 40 $(SIM_BUILD)/lane/build.log; exit 1; }
+
+sim-lane: $(SIM_BUILD)/lane/V$(SIM_LANE_TOP)
+	@mkdir -p $(SIM_BUILD)/logs
+	@failed=0; for test in $(SIM_LANE_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(SIM_BUILD)/lane/V$(SIM_LANE_TOP) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/logs/lane_$$test.log 2>&1; \
+		end=$$(date +%s.%N); \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/logs/lane_$$test.log | tail -n 1); \
+		printf 'lane %-12s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
+		echo "$$result" | grep -q '^BENCH PASS' || failed=1; \
+	done; exit $$failed
+
+sim-lane-poppy:
+	@mkdir -p $(SIM_BUILD)/logs
+	@failed=0; for test in $(SIM_LANE_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(POPPY) sim --top $(SIM_LANE_TOP) --build-threads $(SIM_THREADS) $(SIM_LANE_LIBS) $(SIM_LANE_FILES) \
+			+test=$$test +period_ns=$(SIM_PERIOD_NS) > $(SIM_BUILD)/logs/lane_$$test.poppy.log 2>&1; \
+		end=$$(date +%s.%N); \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/logs/lane_$$test.poppy.log | tail -n 1); \
+		printf 'lane %-12s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
+		echo "$$result" | grep -q '^BENCH PASS' || failed=1; \
+	done; exit $$failed
