@@ -46,6 +46,11 @@ package okanagan_model_pkg;
     return (value > limit) ? limit : value;
   endfunction
 
+  // Histogram bin of a pixel value
+  function automatic int histogram_bin(int value);
+    return (value * HIST_BINS) >> 10;
+  endfunction
+
   function automatic bit [23:0] limit_reset(int offset);
     case (offset)
       HOT_THRESHOLD: return 24'h3FF;

@@ -1651,6 +1651,85 @@ package bench_pkg;
       check_everything();
     endtask
 
+    // Core reset while lane 0 reads its banks in the column check, then a step checked in full
+    task core_reset_in_check();
+      bit [31:0] status;
+      $display("case: core reset in a column check");
+      settle(200);
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int s = 0; s < SITES; s++) send_frame(s, 2048, 2, 0, 2, 0, 2 + 20 * s);
+      do read_register(lane_address(0, STATUS), status); while (status[1:0] != 2'd3);
+      $display("cycle %0d: lane 0 checking, core reset", cycle);
+      assert_core_reset();
+      wait_cycles(6);
+      release_core_reset();
+      wait_cycles(10);
+      for (int n = 0; n < LANES; n++) check_register(lane_address(n, STATUS));
+      command(make_command(4'hF, 0, 1, 2, 3, 2));
+      for (int s = 0; s < SITES; s++)
+        for (int f = 0; f < 2; f++) send_frame(s, 1024 - 8 * s, 3, 1);
+      wait_verdicts();
+      settle();
+      check_everything();
+    endtask
+
+    // Every site sends a dark frame, whose payload words are all zero and so read as good frame
+    // start headers, and one reset is pulsed in the payload of its third line. A command follows
+    // at the first edge that takes it, and its step must begin at the next real frame start.
+    task dark_line_reset(bit receive);
+      pixel_queue_t dark;
+      int line_id[SITES];
+      bit started;
+      if (receive) $display("case: receive reset in the payload of a dark line");
+      else $display("case: core reset in the payload of a dark line");
+      settle(200);
+      for (int i = 0; i < 2048; i++) dark.push_back(10'd0);
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START, 2 + 40 * s);
+        for (int l = 0; l < 6; l++) begin
+          if (l == 2) line_id[s] = next_burst;
+          // a long gap before line 4 lets the receive side align on a line of the cut frame
+          send_pixels(s, dark, (l == 4) ? 30 : 2);
+        end
+        send_short(s, DT_FRAME_END);
+      end
+
+      // wait until every site is in the payload of its third line
+      do begin
+        wait_cycles(1);
+        started = 1'b1;
+        for (int s = 0; s < SITES; s++)
+          if (bursts.exists(line_id[s]) && !bursts[line_id[s]].started) started = 1'b0;
+      end while (!started);
+      wait_cycles(60);
+
+      if (receive) assert_rx_reset();
+      else assert_core_reset();
+      wait_cycles(20);
+      for (int s = 0; s < SITES; s++)
+        if (!bursts.exists(line_id[s])) fail($sformatf("site %0d line ended before the reset was released", s));
+      if (receive) begin
+        release_rx_reset();
+        command_queue.push_back(make_command(4'hF, 0, 1, 2, 3, 1));
+      end else begin
+        release_core_reset();
+        command_queue.push_back(make_command(4'hF, 3, 2, 1, 0, 2));
+        command_queue.push_back(make_command(4'b0101, 1, 1, 1, 1, 4));
+        command_queue.push_back(make_command(4'hF, 0, 1, 2, 3, 1));
+      end
+      wait_cycles(4);
+      for (int s = 0; s < SITES; s++)
+        if (!bursts.exists(line_id[s])) fail($sformatf("site %0d line ended before the command", s));
+      check_register(16'h0003);
+
+      // the next whole frame is the step's frame
+      for (int s = 0; s < SITES; s++) send_frame(s, 256, 4, 1, 2, 0, 40);
+      wait_verdicts();
+      settle();
+      if (receive) for (int s = 0; s < SITES; s++) clear_site_counters(s);
+      check_everything();
+    endtask
+
     // Each reset alone in mid-traffic
     task test_resets();
       bit [31:0] value;
@@ -1677,6 +1756,10 @@ package bench_pkg;
       settle();
       for (int s = 0; s < SITES; s++) clear_site_counters(s);
       check_everything();
+
+      core_reset_in_check();
+      dark_line_reset(1'b0);
+      dark_line_reset(1'b1);
     endtask
 
     function new(virtual concentrator_if bench_if);
