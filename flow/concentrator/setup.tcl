@@ -51,7 +51,9 @@ set signal_layers Metal2-TopMetal1
 # with 0.65, 0.5 and 0.15 the first trial left 102 tracks over in the spine west of the channel.
 set layer_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
-set antenna_margin 10
+# The router passed at a 10% margin a net into a lane that sign-off read at a ratio of 218.76
+# against 200 on Metal3 (run 13): its view of a lane pin counts less than the layout holds.
+set antenna_margin 30
 # Fill cells alone, because the kit's decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -47,12 +47,44 @@ proc tree_built {} {
   return [stage_marked clock_tree_built]
 }
 
+# Give every cut layer the resistance of the kit's technology LEF. The platform's wire settings,
+# read with the constraints, put 2 ohm on each via for estimates, a tenth of the kit's 20 ohm (22
+# on contacts), and extraction takes the layer's value: slack then read up to 0.09 ns better than
+# on the kit's values, which sign-off extracts with.
+proc kit_cut_resistances {} {
+  set channel [open $::env(TECH_LEF) r]
+  set layer ""
+  set type ""
+  set cuts [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type]} {
+    } elseif {$layer ne "" && $type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    }
+  }
+  close $channel
+  if {![dict size $cuts]} {
+    error "no cut layer resistance in $::env(TECH_LEF)"
+  }
+  set tech [ord::get_db_tech]
+  dict for {name ohms} $cuts {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  return $cuts
+}
+
 # Estimate wires from places or global routes, or extract them once routed. Extracted values go
 # through a SPEF file, as sign-off reads them: the router's own view of freshly extracted wires also
 # counts coupling, and read hold at the banks 0.6 ns worse.
 proc stage_parasitics {} {
   if {[stage_marked routed]} {
     set spef $::block_dir/[pid].spef
+    kit_cut_resistances
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
