@@ -18,14 +18,14 @@ YOSYS ?= yosys
 SIGNOFF ?= signoff
 
 # Sign-off checks on the sources: mutants, which both levels pass or list in signoff/pending,
-# and coverage from RTL freeze on
+# and coverage, on since RTL freeze
 CI_MUTANTS ?= 1
-CI_COVERAGE ?= 0
+CI_COVERAGE ?= 1
 CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # Steps in the order that CI runs them
 CI_STEPS := signoff-top signoff-lane flow-lane flow-top lec-lane early-lane early-top \
-	check-floorplan check-scan check-gating check-latency
+	check-floorplan check-scan check-gating check-latency check-ir-cases check-clock-cases
 
 # Run every step, even after a failure, and count the results. A failing structural check that
 # signoff/pending lists under its target name is open and does not fail the run. Sign-off keeps

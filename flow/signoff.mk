@@ -7,7 +7,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from whole runs
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-scan check-gating check-latency check-scan-shift check-xprop \
-	check-power check-flat-timing
+	check-power check-ir check-clock check-flat-timing
 
 # Run one level's whole sign-off and keep its verdict, so that the other level and the checks
 # still run after a failure: $(call signoff_level,NAME)
@@ -18,14 +18,14 @@ define signoff_level
 	echo $$? > $(SIGNOFF_OUT)/$(1).exit; tail -n 1 $(SIGNOFF_OUT)/$(1).log
 endef
 
-signoff-lane: eco-lane abstract-lane
+signoff-lane: eco-lane abstract-lane $(LANE_VIEWS_DIR)/stats_lane.v
 	$(call signoff_level,stats_lane)
 
-signoff-top: signoff-lane eco-top
+signoff-top: signoff-lane eco-top $(TOP_VIEWS_DIR)/concentrator.v
 	$(call signoff_level,concentrator)
 
 # Run every own check, and fail at the end if any failed
-own-checks: signoff-top
+own-checks: signoff-top check-views
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \

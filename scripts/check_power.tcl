@@ -1,12 +1,8 @@
-# Power ratios and IR drop at full load
+# Power ratios of the idle and one-site runs against full load
 
-package require json
-
-lassign $argv report_dir log_dir lane_signoff top_signoff
+lassign $argv report_dir log_dir
 set idle_limit_pct 15.0
 set one_site_limit_pct 40.0
-set ir_scale 1.25
-set ir_limit_pct 2.0
 set coverage_limit_pct 95.0
 set failures 0
 
@@ -85,44 +81,6 @@ foreach {workload limit} [list idle $idle_limit_pct one_site $one_site_limit_pct
   puts [format "power %-9s %5.1f%% of full load, limit %.0f%%" $workload $share $limit]
   if {$share > $limit} {
     fail [format "%s power is %.1f%% of full load" $workload $share]
-  }
-}
-
-# Add each level's drop at 1.25 times its sign-off power, rail by rail, since static drop scales with
-# current. A level whose report names no rails counts its worst figure on both.
-set rails [dict create VDD 0.0 VSS 0.0]
-foreach {level folder} [list stats_lane $lane_signoff concentrator $top_signoff] {
-  set file $folder/report.json
-  if {![file exists $file]} {
-    fail "ir: no sign-off report $file for $level"
-    continue
-  }
-  set channel [open $file r]
-  set report [json::json2dict [read $channel]]
-  close $channel
-  if {![dict exists $report figures ir_drop_pct]} {
-    fail "ir: $file gives no ir_drop_pct for $level"
-    continue
-  }
-  set worst [dict get $report figures ir_drop_pct]
-  set drops [dict create VDD $worst VSS $worst]
-  if {[dict exists $report checks ir items]} {
-    foreach item [dict get $report checks ir items] {
-      if {[regexp {^drop/(\S+)$} [dict get $item name] -> rail] && [regexp {^([0-9.eE+-]+) %} [dict get $item text] -> drop]} {
-        dict set drops $rail $drop
-      }
-    }
-  }
-  dict for {rail drop} $drops {
-    dict set rails $rail [expr {[dict get $rails $rail] + $ir_scale * $drop}]
-    puts [format "ir %-12s %-4s %.3f%% at the workload's power, %.3f%% at %.2f times" $level $rail $drop \
-      [expr {$ir_scale * $drop}] $ir_scale]
-  }
-}
-dict for {rail total} $rails {
-  puts [format "ir both levels %-4s %.3f%% at %.2f times full-load power, limit %.1f%%" $rail $total $ir_scale $ir_limit_pct]
-  if {$total > $ir_limit_pct} {
-    fail [format "ir drop of both levels on %s is %.3f%%" $rail $total]
   }
 }
 

@@ -2,25 +2,45 @@
 
 include tools/checks.mk
 
-.PHONY: check-scan-shift check-xprop check-power check-flat-timing
+.PHONY: check-scan-shift check-xprop check-power check-ir check-ir-cases check-clock check-clock-cases check-flat-timing
 
 CHECKS ?= $(BUILD)/checks
 POWER_DIR ?= $(BUILD)/power
 CHECK_LEVELS ?= stats_lane concentrator
 
-# Routed netlists and parasitics of each level, as sign-off writes them
+# Routed views of each level, exported by the flow from its final stage: the netlist and the
+# extracted wires, which serve every corner as sign-off's do. The checks read these and never the sign-off folder, which every
+# sign-off run empties before it plants its faults.
 LANE_SIGNOFF ?= $(BUILD)/signoff/stats_lane
 TOP_SIGNOFF ?= $(BUILD)/signoff/concentrator
-LANE_CHECK_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
-lane_check_spef = $(LANE_SIGNOFF)/parasitics/$(CORNER_CELLS_$(1)).spef
+LANE_VIEWS_DIR := $(LANE)/views
+TOP_VIEWS_DIR := $(TOP)/views
+LANE_CHECK_NETLIST ?= $(LANE_VIEWS_DIR)/stats_lane.v
+lane_check_spef = $(LANE_VIEWS_DIR)/stats_lane.spef
+
+# $(call export_views,ENVIRONMENT,STAGE,FOLDER,LOG)
+export_views = $(1) EXPORT_STAGE=$(2) EXPORT_DIR=$(3) $(call pnr,scripts/export_views.tcl,$(4))
+
+$(LANE_VIEWS_DIR)/stats_lane.v: $(LANE)/$(LANE_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
+	@echo "stats_lane: views of $(LANE_FINAL) for the own checks"
+	@mkdir -p $(@D)
+	@$(call export_views,$(LANE_ENV),$(LANE_FINAL),$(@D),$(@D)/export.log)
+
+$(TOP_VIEWS_DIR)/concentrator.v: $(TOP)/$(TOP_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
+	@echo "concentrator: views of $(TOP_FINAL) for the own checks"
+	@mkdir -p $(@D)
+	@$(call export_views,$(TOP_LAYOUT_ENV),$(TOP_FINAL),$(@D),$(@D)/export.log)
+
+.PHONY: check-views
+check-views: $(LANE_VIEWS_DIR)/stats_lane.v $(TOP_VIEWS_DIR)/concentrator.v
 
 # Until the top is routed, TOP_STAGE names one of its layout stages (8_clock, say), whose netlist
 # and placement estimate of the wires stand in for the final views. The checks read that database
 # as it is and never remake a layout stage.
 TOP_STAGE ?=
 ifeq ($(TOP_STAGE),)
-TOP_CHECK_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
-top_check_spef = $(TOP_SIGNOFF)/parasitics/$(CORNER_CELLS_$(1)).spef
+TOP_CHECK_NETLIST ?= $(TOP_VIEWS_DIR)/concentrator.v
+top_check_spef = $(TOP_VIEWS_DIR)/concentrator.spef
 top_stage_views = true
 else
 TOP_CHECK_NETLIST ?= $(CHECKS)/$(TOP_STAGE).netlist.v
@@ -137,7 +157,7 @@ check-power:
 	  LANE_SPEF=$(call lane_check_spef,typ) TOP_SPEF=$(call top_check_spef,typ) POWER_SCOPE=concentrator_tb/dut; \
 	$(foreach workload,$(POWER_WORKLOADS),$(call power_report,$(workload))) wait
 	@grep -h '^activity' $(foreach workload,$(POWER_WORKLOADS),$(CHECKS)/power_$(workload).log) || true
-	@tclsh scripts/check_power.tcl $(POWER_DIR) $(CHECKS) $(LANE_SIGNOFF) $(TOP_SIGNOFF)
+	@tclsh scripts/check_power.tcl $(POWER_DIR) $(CHECKS)
 
 # Flat timing of the top with every lane's netlist and parasitics, in each mode at both corners
 FLAT_MODES := func shift
@@ -164,3 +184,50 @@ check-flat-timing:
 	echo "flat timing: sessions took $(elapsed)"
 	@tclsh scripts/check_flat_timing.tcl $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(CHECKS)/flat_$(mode)_$(corner).rpt))
+
+# IR drop of both levels at 1.25 times full-load power, from the reports of the last whole sign-off
+# run of each level
+IR_LANE_REPORT ?= $(LANE_SIGNOFF)/report.json
+IR_TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
+
+check-ir:
+	@tclsh scripts/check_ir.tcl $(IR_LANE_REPORT) $(IR_TOP_REPORT)
+
+# The IR check on written reports: it passes on drops within the limit and fails on a drop over it,
+# a report without the figure and a missing report
+IR_CASES := tests/cases/ir
+
+check-ir-cases:
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/check_ir.tcl $(IR_CASES)/lane_within.json $(IR_CASES)/top_within.json > $(CHECKS)/ir_cases.log 2>&1 \
+	  || { cat $(CHECKS)/ir_cases.log; echo "ir cases: reports within the limit failed"; exit 1; }
+	@echo "ir cases: reports within the limit pass"
+	@for bad in top_over.json top_without_figure.json missing.json; do \
+	  if tclsh scripts/check_ir.tcl $(IR_CASES)/lane_within.json $(IR_CASES)/$$bad > $(CHECKS)/ir_cases.log 2>&1; then \
+	    cat $(CHECKS)/ir_cases.log; echo "ir cases: $$bad passed"; exit 1; \
+	  fi; \
+	  echo "ir cases: $$bad fails: $$(grep -m 1 '^FAIL' $(CHECKS)/ir_cases.log)"; \
+	done
+
+# Clock insertion and skew of both levels, from the flow's tree reports of the final stages
+CLOCK_LANE_REPORT ?= $(LANE)/$(LANE_FINAL).clock.rpt
+CLOCK_TOP_REPORT ?= $(TOP)/$(TOP_FINAL).ports.rpt
+
+check-clock:
+	@tclsh scripts/check_clock.tcl $(CLOCK_LANE_REPORT) $(CLOCK_TOP_REPORT)
+
+# The clock check on written reports: within the budgets it passes; a lane or a top over its
+# budget, and a report without the slow corner, fail
+CLOCK_CASES := tests/cases/clock
+
+check-clock-cases:
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/check_clock.tcl $(CLOCK_CASES)/lane_within.rpt $(CLOCK_CASES)/top_within.rpt > $(CHECKS)/clock_cases.log 2>&1 \
+	  || { cat $(CHECKS)/clock_cases.log; echo "clock cases: reports within the budgets failed"; exit 1; }
+	@echo "clock cases: reports within the budgets pass"
+	@for pair in lane_over.rpt:top_within.rpt lane_within.rpt:top_over.rpt lane_within.rpt:top_fast_only.rpt; do \
+	  if tclsh scripts/check_clock.tcl $(CLOCK_CASES)/$${pair%%:*} $(CLOCK_CASES)/$${pair##*:} > $(CHECKS)/clock_cases.log 2>&1; then \
+	    cat $(CHECKS)/clock_cases.log; echo "clock cases: $$pair passed"; exit 1; \
+	  fi; \
+	  echo "clock cases: $$pair fails: $$(grep -m 1 '^FAIL' $(CHECKS)/clock_cases.log)"; \
+	done

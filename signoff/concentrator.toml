@@ -105,17 +105,18 @@ build = "make build/concentrator/synth.v"
 command = "make check-latency"
 says = "step_valid: 3 registers, 2 expected"
 
-# Deliberate faults of the power and flat timing checks, planted in the lane's routed netlist
+# Deliberate faults of the power and flat timing checks, planted in the lane's routed netlist that
+# the flow exports for the own checks
 [[fault]]
 name = "lane_root_gate_open"
-build = "tclsh tests/faults/lane_root_gate_on.tcl build/signoff/stats_lane/layout/final.v"
+build = "tclsh tests/faults/lane_root_gate_on.tcl build/stats_lane/views/stats_lane.v"
 command = "make check-power"
 says = "idle power is"
-needs = ["build/signoff/stats_lane/layout/final.v", "build/signoff/stats_lane/parasitics/typ_1p20V_25C.spef", "build/signoff/stats_lane/report.json", "build/signoff/concentrator/layout/final.v", "build/signoff/concentrator/parasitics/typ_1p20V_25C.spef", "build/signoff/concentrator/report.json"]
+needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator.spef"]
 
 [[fault]]
 name = "lane_hold_cells_swapped"
-build = "tclsh tests/faults/lane_hold_buffers_out.tcl build/signoff/stats_lane/layout/final.v"
+build = "tclsh tests/faults/lane_hold_buffers_out.tcl build/stats_lane/views/stats_lane.v"
 command = "make check-flat-timing"
 says = "hold slack"
-needs = ["build/signoff/stats_lane/layout/final.v", "build/signoff/stats_lane/parasitics/slow_1p08V_125C.spef", "build/signoff/stats_lane/parasitics/fast_1p32V_m40C.spef", "build/signoff/concentrator/layout/final.v", "build/signoff/concentrator/parasitics/slow_1p08V_125C.spef", "build/signoff/concentrator/parasitics/fast_1p32V_m40C.spef"]
+needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator.spef"]

@@ -99,16 +99,17 @@ command = "make lec-lane"
 says = "equivalence exit 1"
 
 # Deliberate faults of the scan shift and four-state reset checks, planted in the routed netlist
+# that the flow exports for the own checks
 [[fault]]
 name = "scan_chain_cut"
-build = "tclsh tests/faults/cut_scan_chain.tcl build/signoff/stats_lane/layout/final.v"
+build = "tclsh tests/faults/cut_scan_chain.tcl build/stats_lane/views/stats_lane.v"
 command = "make check-scan-shift CHECK_LEVELS=stats_lane"
 says = "pattern never seen at scan_out"
-needs = ["build/signoff/stats_lane/layout/final.v"]
+needs = ["build/stats_lane/views/stats_lane.v"]
 
 [[fault]]
 name = "queue_count_without_reset"
-build = "tclsh tests/faults/drop_queue_reset.tcl build/signoff/stats_lane/layout/final.v"
+build = "tclsh tests/faults/drop_queue_reset.tcl build/stats_lane/views/stats_lane.v"
 command = "make check-xprop CHECK_LEVELS=stats_lane"
 says = "pix_ready: unknown in"
-needs = ["build/signoff/stats_lane/layout/final.v"]
+needs = ["build/stats_lane/views/stats_lane.v"]
