@@ -5,7 +5,7 @@ POPPY ?= poppy
 SIM_BUILD ?= build/sim
 SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 7.518
-SIM_TESTS ?= workload idle one_site multicast link_errors skew overflow sizes registers steps resets
+SIM_TESTS ?= workload idle one_site multicast link_errors skew overflow sizes registers steps resets lane_stress
 SIM_TOP := concentrator_tb
 
 # Design, model and bench, package first
