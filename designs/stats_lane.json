@@ -68,7 +68,8 @@
       "+test=sizes",
       "+test=registers",
       "+test=steps",
-      "+test=resets"
+      "+test=resets",
+      "+test=lane_stress"
     ],
     "timescale": "1ns/1ps"
   },

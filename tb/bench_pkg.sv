@@ -1762,6 +1762,160 @@ package bench_pkg;
       dark_line_reset(1'b1);
     endtask
 
+    // Lane n takes every fourth histogram bin from bin n, and fills its pairs from a middle bin
+    // that is neither in its share nor hot or dead
+    function int stress_filler(int lane);
+      return HIST_BINS / 2 + (lane + 1) % LANES;
+    endfunction
+
+    function int stress_top_bin(int lane);
+      return lane + LANES * ((HIST_BINS - 1 - lane) / LANES);
+    endfunction
+
+    // One round of a lane's share: each bin is brought to 5 below the round's multiple of 4,096
+    // and stepped across the wrap of its low half by 0, 1 or 2 pixels a pair. Over four rounds
+    // every bin meets all four patterns, which set the near and full flags in each way, hold
+    // them over idle pairs and wrap from 4,094 by 2, from 4,095 by 1 and from 4,095 by 2.
+    function void stress_round(int lane, int round, ref int counts[HIST_BINS], ref pixel_queue_t pixels);
+      int steps[$];
+      int filler;
+      int target;
+      int ones;
+      filler = stress_filler(lane);
+      for (int b = lane; b < HIST_BINS; b += LANES) begin
+        target = round * 4096 - 5;
+        while (counts[b] + 2 <= target) add_pair(pixels, counts, b, b);
+        if (counts[b] < target) add_pair(pixels, counts, filler, b);
+        case ((b / LANES + round) % 4)
+          0: steps = '{1, 0, 2, 0, 2};
+          1: steps = '{2, 0, 2, 0, 1};
+          2: steps = '{1, 1, 1, 1, 2};
+          default: steps = '{2, 1, 0, 1, 0, 2};
+        endcase
+        ones = 0;
+        foreach (steps[i]) begin
+          case (steps[i])
+            0: add_pair(pixels, counts, filler, filler);
+            1: begin
+              if (ones % 2 == 0) add_pair(pixels, counts, b, filler);
+              else add_pair(pixels, counts, filler, b);
+              ones++;
+            end
+            default: add_pair(pixels, counts, b, b);
+          endcase
+        end
+      end
+    endfunction
+
+    // Four frames on every site, one round each, with lane n on site n. The dead threshold
+    // takes in bin n alone and the hot threshold the lane's top bin alone, so the hot and dead
+    // counts step across their wraps as those bins do. Lane 3 counts every pixel as dead instead,
+    // which takes its fail count to saturation. The limits sit at or one below the counts.
+    task stress_wraps();
+      localparam int ROUNDS = 4;
+      localparam int WIDTH = 2048;
+      pixel_queue_t frames[LANES][ROUNDS];
+      pixel_queue_t line;
+      int counts[HIST_BINS];
+      int hot_threshold;
+      int dead_threshold;
+      int hot;
+      int dead;
+      int lines;
+      int filler;
+
+      $display("case: histogram, hot and dead counts across four wraps on every lane");
+      for (int n = 0; n < LANES; n++) begin
+        foreach (counts[b]) counts[b] = 0;
+        filler = stress_filler(n);
+        for (int r = 0; r < ROUNDS; r++) begin
+          stress_round(n, r + 1, counts, frames[n][r]);
+          while (frames[n][r].size() % WIDTH != 0) add_pair(frames[n][r], counts, filler, filler);
+        end
+        hot_threshold = (stress_top_bin(n) * 1024 + HIST_BINS - 1) / HIST_BINS;
+        dead_threshold = (n == LANES - 1) ? 1023 : ((n + 1) * 1024 + HIST_BINS - 1) / HIST_BINS - 1;
+        hot = 0;
+        dead = 0;
+        lines = 0;
+        for (int r = 0; r < ROUNDS; r++) begin
+          lines += frames[n][r].size() / WIDTH;
+          foreach (frames[n][r][i]) begin
+            if (int'(frames[n][r][i]) >= hot_threshold) hot++;
+            if (int'(frames[n][r][i]) <= dead_threshold) dead++;
+          end
+        end
+        $display("lane %0d: %0d lines, hot at %0d gives %0d, dead at %0d gives %0d", n, lines, hot_threshold, hot,
+                 dead_threshold, dead);
+        set_limits(n, hot_threshold, dead_threshold, hot - n % 2, dead - n / 2, 0, 'hFFFFFF);
+      end
+
+      // the lanes, not the sites, set the pace
+      rx_period = core_period * 1.7;
+      command(make_command(4'hF, 0, 1, 2, 3, ROUNDS));
+      for (int s = 0; s < SITES; s++)
+        for (int r = 0; r < ROUNDS; r++) begin
+          send_short(s, DT_FRAME_START);
+          for (int start = 0; start < frames[s][r].size(); start += WIDTH) begin
+            line = frames[s][r][start : start + WIDTH - 1];
+            send_pixels(s, line);
+          end
+          send_short(s, DT_FRAME_END);
+        end
+      wait_verdicts(150000);
+      settle();
+      rx_period = core_period * 15.037 / 7.518;
+      check_everything();
+    endtask
+
+    // A core reset while every lane holds counts past 4,096 returns them all to 0
+    task stress_reset();
+      $display("case: core reset with every count past 4,096");
+      assert_core_reset();
+      wait_cycles(5);
+      release_core_reset();
+      wait_cycles(10);
+      check_everything();
+    endtask
+
+    // Every lane is rearmed while it checks a frame whose columns all fail, and its fail count
+    // must stop with the check
+    task stress_abort();
+      bit [31:0] status;
+      bit [31:0] first[LANES];
+      bit [31:0] second;
+      $display("case: command during the column check on every lane");
+      for (int n = 0; n < LANES; n++) set_limits(n, 'h3FF, 0, 'hFFFFFF, 'hFFFFFF, 'hFFFFFF, 'hFFFFFF);
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int s = 0; s < SITES; s++) send_frame(s, MAX_COLUMNS, 2, 1);
+      for (int n = 0; n < LANES; n++) default_limits(n);
+      do read_register(lane_address(0, STATUS), status); while (status[1:0] != 2'd3);
+      wait_cycles(40);
+      command(make_command(4'hF, 0, 1, 2, 3, 1), 1'b0);
+      wait_cycles(8);
+      for (int n = 0; n < LANES; n++) read_register(lane_address(n, FAIL_COUNT), first[n]);
+      $display("cycle %0d: lane 0 stopped at %0d failing columns", cycle, first[0]);
+      if (first[0] == 0 || first[0] >= MAX_COLUMNS) fail($sformatf("lane 0 not stopped in its check (%0d)", first[0]));
+      wait_cycles(MAX_COLUMNS / 8 + 64);
+      for (int n = 0; n < LANES; n++) begin
+        read_register(lane_address(n, FAIL_COUNT), second);
+        if (second != first[n]) fail($sformatf("lane %0d fail count %0d after the command, %0d later", n, first[n], second));
+        check_register(lane_address(n, STATUS));
+      end
+
+      // the rearmed step takes the next frames
+      for (int s = 0; s < SITES; s++) send_frame(s, 256, 3);
+      wait_verdicts();
+      settle();
+      check_everything();
+    endtask
+
+    // Lane counters across their wraps and into saturation, a reset and an abort, on every lane
+    task test_lane_stress();
+      stress_wraps();
+      stress_reset();
+      stress_abort();
+    endtask
+
     function new(virtual concentrator_if bench_if);
       vif = bench_if;
       model = new();

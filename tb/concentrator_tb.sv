@@ -112,6 +112,7 @@ module concentrator_tb;
       "registers": bench.test_registers();
       "steps": bench.test_steps();
       "resets": bench.test_resets();
+      "lane_stress": bench.test_lane_stress();
       default: bench.fail({"unknown test ", bench.test_name});
     endcase
     bench.finish_run();
