@@ -9,14 +9,14 @@ POWER_DIR ?= $(BUILD)/power
 CHECK_LEVELS ?= stats_lane concentrator
 
 # Routed views of each level, exported by the flow from its final stage: the netlist and the
-# extracted wires, which serve every corner as sign-off's do. The checks read these and never the sign-off folder, which every
+# extracted wires of each corner. The checks read these and never the sign-off folder, which every
 # sign-off run empties before it plants its faults.
 LANE_SIGNOFF ?= $(BUILD)/signoff/stats_lane
 TOP_SIGNOFF ?= $(BUILD)/signoff/concentrator
 LANE_VIEWS_DIR := $(LANE)/views
 TOP_VIEWS_DIR := $(TOP)/views
 LANE_CHECK_NETLIST ?= $(LANE_VIEWS_DIR)/stats_lane.v
-lane_check_spef = $(LANE_VIEWS_DIR)/stats_lane.spef
+lane_check_spef = $(LANE_VIEWS_DIR)/stats_lane_$(1).spef
 
 # $(call export_views,ENVIRONMENT,STAGE,FOLDER,LOG)
 export_views = $(1) EXPORT_STAGE=$(2) EXPORT_DIR=$(3) $(call pnr,scripts/export_views.tcl,$(4))
@@ -40,7 +40,7 @@ check-views: $(LANE_VIEWS_DIR)/stats_lane.v $(TOP_VIEWS_DIR)/concentrator.v
 TOP_STAGE ?=
 ifeq ($(TOP_STAGE),)
 TOP_CHECK_NETLIST ?= $(TOP_VIEWS_DIR)/concentrator.v
-top_check_spef = $(TOP_VIEWS_DIR)/concentrator.spef
+top_check_spef = $(TOP_VIEWS_DIR)/concentrator_$(1).spef
 top_stage_views = true
 else
 TOP_CHECK_NETLIST ?= $(CHECKS)/$(TOP_STAGE).netlist.v

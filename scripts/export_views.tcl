@@ -1,5 +1,6 @@
 # Routed views of one level for the project's own checks: the netlist without physical cells, and
-# the wires extracted with the kit's rules and via resistances, which serve every corner. The checks read these files,
+# the wires extracted with the kit's rules and via resistances, scaled for each corner as sign-off
+# scales them. The checks read these files,
 # which a sign-off run leaves alone, and never the sign-off folder.
 
 source [file dirname [info script]]/../flow/lib/common.tcl
@@ -25,9 +26,12 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/$block.v.new
 file rename -force $out/$block.v.new $out/$block.v
 
-# Extract with the kit's rules and cut resistances
+# Extract once with the kit's rules and cut resistances, and write each corner's copy
 kit_cut_resistances
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$block.spef.new
-file rename -force $out/$block.spef.new $out/$block.spef
+write_spef $out/$block.nominal.spef
+dict for {corner scale} $wire_cap_scale {
+  scale_spef $out/$block.nominal.spef $out/${block}_$corner.spef $scale
+}
+file delete $out/$block.nominal.spef
 puts "$block: views of $::env(EXPORT_STAGE) written to $out"

@@ -112,11 +112,11 @@ name = "lane_root_gate_open"
 build = "tclsh tests/faults/lane_root_gate_on.tcl build/stats_lane/views/stats_lane.v"
 command = "make check-power"
 says = "idle power is"
-needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator.spef"]
+needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane_typ.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator_typ.spef"]
 
 [[fault]]
 name = "lane_hold_cells_swapped"
 build = "tclsh tests/faults/lane_hold_buffers_out.tcl build/stats_lane/views/stats_lane.v"
 command = "make check-flat-timing"
 says = "hold slack"
-needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator.spef"]
+needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane_slow.spef", "build/stats_lane/views/stats_lane_fast.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator_slow.spef", "build/concentrator/views/concentrator_fast.spef"]

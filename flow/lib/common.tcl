@@ -78,16 +78,52 @@ proc kit_cut_resistances {} {
   return $cuts
 }
 
+# Copy a SPEF file with every capacitance scaled
+proc scale_spef {source target scale} {
+  set in [open $source r]
+  set out [open $target w]
+  set in_caps 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set fields [split $line]
+      set line [join [lreplace $fields end end [expr {[lindex $fields end] * $scale}]]]
+    } elseif {[string match {\*CAP*} $line]} {
+      set in_caps 1
+    } elseif {[string match {\**} $line]} {
+      set in_caps 0
+    } elseif {$in_caps && $line ne ""} {
+      set fields [split $line]
+      set line [join [lreplace $fields end end [expr {[lindex $fields end] * $scale}]]]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
+# Wire capacitance of each corner against the kit's nominal extraction rules, as sign-off times
+# it: its wire capacitance reads 1.12 times the typical at the slow corner and 0.88 times at the
+# fast one, from one extraction
+set wire_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+
 # Estimate wires from places or global routes, or extract them once routed. Extracted values go
-# through a SPEF file, as sign-off reads them: the router's own view of freshly extracted wires also
-# counts coupling, and read hold at the banks 0.6 ns worse.
+# through a SPEF file for each loaded corner, scaled as sign-off scales them: the router's own
+# view of freshly extracted wires also counts coupling, and read hold at the banks 0.6 ns worse.
 proc stage_parasitics {} {
   if {[stage_marked routed]} {
     set spef $::block_dir/[pid].spef
     kit_cut_resistances
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    foreach corner $::corners {
+      scale_spef $spef $spef.$corner [dict get $::wire_cap_scale $corner]
+      if {[llength $::corners] > 1} {
+        read_spef -corner $corner $spef.$corner
+      } else {
+        read_spef $spef.$corner
+      }
+      file delete $spef.$corner
+    }
     file delete $spef
   } elseif {[stage_marked globally_routed]} {
     estimate_parasitics -global_routing
