@@ -11,6 +11,9 @@ module stats_lane_tb;
   localparam int SUM_ACK_LIMIT = 590;
   localparam int QUIET_CYCLES = 24;
   localparam int CHECK_CYCLES = MAX_COLUMNS / 8 + 64;
+  localparam int SWEEP_COLUMNS = 256;
+  localparam int SWEEP_COLUMN_MIN = 1000;
+  localparam int SWEEP_COLUMN_MAX = 1500;
 
   // A frame as the lane receives it, with the flag of its frame-end event
   class LaneFrame extends FrameRecord;
@@ -88,6 +91,7 @@ module stats_lane_tb;
   int last_command_cycle;
   int last_pair_cycle;
   int last_end_cycle;
+  int last_verdict_cycle;
 
   // Pixel stream
   LaneFrame frame_queue[$];
@@ -109,6 +113,8 @@ module stats_lane_tb;
   // Step and register ports
   bit [15:0] command_queue[$];
   int commands_sent;
+  int command_delay;
+  int command_due;
   bit request_write[$];
   int request_offset[$];
   bit [31:0] request_data[$];
@@ -215,6 +221,7 @@ module stats_lane_tb;
       word = 16'(verdict_code) << (4 * lane.step_site);
       if (model.bin_word(word, message) != 0) fail($sformatf("verdict %0d:%s", verdict_code, message));
       else $display("cycle %0d: verdict %0d", cycle, verdict_code);
+      last_verdict_cycle = cycle;
     end
 
     if (cfg_ack === 1'b1) begin
@@ -338,6 +345,11 @@ module stats_lane_tb;
       default: begin
         clear_partial();
         last_end_cycle = cycle;
+        // Release a held command a set number of edges after this frame end
+        if (command_delay >= 0) begin
+          command_due = cycle + command_delay;
+          command_delay = -1;
+        end
         model.frame_close(sending);
         sending = null;
       end
@@ -368,7 +380,7 @@ module stats_lane_tb;
   function automatic void drive_command_port();
     step_valid = 1'b0;
     {step_arm, step_site, step_frames} = 7'(rng.next());
-    if (command_queue.size() == 0 || in_reset()) return;
+    if (command_queue.size() == 0 || in_reset() || command_delay >= 0 || cycle < command_due) return;
     {step_site, step_arm, step_frames} = {command_queue[0][9:8], command_queue[0][4], command_queue[0][3:0]};
     model.command(command_queue.pop_front());
     commands_sent++;
@@ -798,6 +810,160 @@ module stats_lane_tb;
     check_lane();
   endtask
 
+  // Two lines whose column sums pass (pattern 0), fail low (1), or fail low and high in every group (2)
+  function automatic LaneFrame sweep_frame(int site, int pattern);
+    LaneFrame frame;
+    pixel_queue_t pixels;
+    int kind;
+    frame = new_frame(site);
+    for (int l = 0; l < 2; l++) begin
+      pixels.delete();
+      for (int c = 0; c < SWEEP_COLUMNS; c++) begin
+        if (pattern == 2) kind = (c % 4 == 3) ? 0 : (((c % 8 < 4) == ((c / 8) % 2 == 0)) ? 1 : 2);
+        else kind = pattern;
+        case (kind)
+          0: pixels.push_back(10'(rng.range(500, 740)));
+          1: pixels.push_back(10'(rng.range(1, 200)));
+          default: pixels.push_back(10'(rng.range(800, 1000)));
+        endcase
+      end
+      add_line(frame, pixels);
+    end
+    return frame;
+  endfunction
+
+  // Failing columns of each group and the log entries of a complete check
+  function automatic void full_check(LaneFrame frame, ref int failing[$], ref bit [31:0] entry_a[$],
+                                     ref bit [31:0] entry_b[$]);
+    int sum;
+    int first;
+    bit [2:0] cause;
+    failing.delete();
+    entry_a.delete();
+    entry_b.delete();
+    for (int g = 0; g < SWEEP_COLUMNS / 8; g++) begin
+      failing.push_back(0);
+      first = -1;
+      for (int c = 8 * g; c < 8 * g + 8; c++) begin
+        sum = int'(frame.lines[0].pixels[c]) + int'(frame.lines[1].pixels[c]);
+        if (sum >= SWEEP_COLUMN_MIN && sum <= SWEEP_COLUMN_MAX) continue;
+        failing[g]++;
+        if (first < 0) begin
+          first = c;
+          cause = (sum < SWEEP_COLUMN_MIN) ? 3'd3 : 3'd4;
+        end
+      end
+      if (first >= 0) begin
+        sum = int'(frame.lines[0].pixels[first]) + int'(frame.lines[1].pixels[first]);
+        entry_a.push_back({1'b1, cause, 4'd0, 12'd0, 1'b0, 11'(first)});
+        entry_b.push_back({4'd0, 4'(failing[g]), 24'(sum)});
+      end
+    end
+  endfunction
+
+  // A command ends a step at every edge from its frame end to the verdict, which must not come. The
+  // step shows as aborted with the code of the last verdict launched, its fail count and log hold the
+  // groups compared in rising order up to the command, and the next step bins its own frame only.
+  task automatic abort_sweep_case(bit rearm, int pattern);
+    LaneFrame frame;
+    int site;
+    int groups;
+    int last_delay;
+    int compared;
+    int logged;
+    int seen_min;
+    int seen_max;
+    int failing[$];
+    bit [31:0] entry_a[$];
+    bit [31:0] entry_b[$];
+    bit [31:0] status;
+    bit [31:0] count;
+    bit [31:0] later;
+    bit [31:0] entry[16];
+    bit [31:0] expected;
+    string trace;
+
+    $display("case: command at each edge of the column check, rearm %0d, pattern %0d", rearm, pattern);
+    site = rearm ? 1 : 3;
+    groups = SWEEP_COLUMNS / 8;
+    set_limits('h3FF, 0, 'hFFFFFF, 'hFFFFFF, SWEEP_COLUMN_MIN, SWEEP_COLUMN_MAX);
+
+    // Time a passing step of the same size
+    command(1'b1, site, 1);
+    send(sweep_frame(site, 0));
+    wait_verdict();
+    last_delay = last_verdict_cycle - last_end_cycle - 3;
+    $display("cycle %0d: verdict %0d edges after the frame end", cycle, last_verdict_cycle - last_end_cycle - 2);
+
+    seen_min = groups + 1;
+    seen_max = -1;
+    trace = "";
+    for (int delay = 0; delay <= last_delay; delay++) begin
+      command(1'b1, site, 1);
+      frame = sweep_frame(site, pattern);
+      full_check(frame, failing, entry_a, entry_b);
+      send(frame);
+      command_delay = delay;
+      command(rearm, site, 1);
+      if (last_command_cycle - last_end_cycle - 1 != delay)
+        fail($sformatf("command %0d edges after the frame end, meant %0d", last_command_cycle - last_end_cycle - 1, delay));
+
+      // Read the step's results before another frame starts
+      wait_cycles(8);
+      read_register(STATUS, status);
+      read_register(FAIL_COUNT, count);
+      for (int k = 0; k < 16; k++) read_register(FAIL_ENTRY + k, entry[k]);
+      wait_cycles(groups + 16);
+      read_register(FAIL_COUNT, later);
+
+      if (status[16] !== 1'b1) fail($sformatf("delay %0d: STATUS %08h not aborted", delay, status));
+      if (status[15:12] !== BIN_PASS)
+        fail($sformatf("delay %0d: STATUS code %0d, last verdict launched was %0d", delay, status[15:12], BIN_PASS));
+      if (status[1:0] !== (rearm ? 2'd1 : 2'd0)) fail($sformatf("delay %0d: STATUS state %0d", delay, status[1:0]));
+      if (status[3:2] !== 2'(site)) fail($sformatf("delay %0d: STATUS site %0d", delay, status[3:2]));
+      if (rearm && status[8:4] !== 5'd0) fail($sformatf("delay %0d: STATUS frames %0d after arming", delay, status[8:4]));
+      if (later !== count) fail($sformatf("delay %0d: fail count %0d after the abort, %0d later", delay, count, later));
+
+      // Match the fail count to a leading run of groups
+      compared = -1;
+      logged = 0;
+      expected = 0;
+      for (int g = 0; g <= groups; g++) begin
+        if (expected == count) begin
+          compared = g;
+          break;
+        end
+        if (g < groups) begin
+          expected += failing[g];
+          if (failing[g] > 0) logged++;
+        end
+      end
+      if (compared < 0) begin
+        fail($sformatf("delay %0d: fail count %0d is no leading run of groups", delay, count));
+        continue;
+      end
+      for (int e = 0; e < 8; e++) begin
+        if (entry[2 * e] !== ((e < logged) ? entry_a[e] : 32'd0) || entry[2 * e + 1] !== ((e < logged) ? entry_b[e] : 32'd0))
+          fail($sformatf("delay %0d: fail entry %0d %08h %08h after %0d groups", delay, e, entry[2 * e], entry[2 * e + 1],
+                         compared));
+      end
+      if (compared < seen_min) seen_min = compared;
+      if (compared > seen_max) seen_max = compared;
+      trace = {trace, $sformatf(" %0d", compared)};
+
+      // The next step bins its own frame
+      if (!rearm) command(1'b1, site, 1);
+      send(sweep_frame(site, 0));
+      wait_verdict();
+      wait_cycles(8);
+      check_register(STATUS);
+    end
+    $display("cycle %0d: groups compared by delay:%s", cycle, trace);
+    if (seen_min != 0 || seen_max != groups)
+      fail($sformatf("sweep compared %0d to %0d groups, not the whole check", seen_min, seen_max));
+    check_lane(1'b1);
+  endtask
+
   // A reset in mid-frame with a read outstanding, and one during the column check
   task automatic reset_mid_step_case(bit in_check);
     $display("case: reset during a step, in check %0d", in_check);
@@ -865,6 +1031,8 @@ module stats_lane_tb;
     verdict_case();
     abort_check_case(1'b0);
     abort_check_case(1'b1);
+    abort_sweep_case(1'b1, 1);
+    abort_sweep_case(1'b0, 2);
     reset_mid_step_case(1'b0);
     reset_mid_step_case(1'b1);
     fail_count_case();
@@ -880,6 +1048,9 @@ module stats_lane_tb;
     last_command_cycle = -1000;
     last_pair_cycle = -1000;
     last_end_cycle = -1000;
+    last_verdict_cycle = -1000;
+    command_delay = -1;
+    command_due = -1000;
     #1;
     edge_zero = 32'h3FFF_FFFF;
     assert_reset();
