@@ -142,7 +142,7 @@ gives the reports it rests on, the cause of what failed and the fix.
      - 835,960
    * - 13
      - :doc:`09-clean-rebuild-and-fixes`
-     - this record's commit
+     - 83db10f
      - wider lane pins, buffer halo, whole sign-off
      - -0.023
      - -0.023
@@ -150,3 +150,23 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 10
      - 829,630
+   * - 14
+     - :doc:`10-signoff-wires-and-views`
+     - 48414cc
+     - kit via resistances, pin band closed between pins, top whole sign-off
+     - -0.435
+     - -3.499
+     - +0.036
+     -
+     - 0
+     - 832,478
+   * - 15
+     - :doc:`10-signoff-wires-and-views`
+     - 2844e27
+     - wire capacitance scaled per corner, top whole sign-off
+     - +0.025
+     - 0
+     - +0.028
+     -
+     - 0
+     - 833,637
