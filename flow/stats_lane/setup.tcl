@@ -69,8 +69,10 @@ set clock_spread_buffer sg13g2_buf_4
 set clock_gate_span 150
 set clock_gate_slew 0.21
 set clock_early_window 0.1
-# Hold into the banks needs a margin, which the tree and the banks' early read edges eat.
-set hold_margin 0.1
+# Hold into the banks needs a margin, which the tree and the banks' early read edges eat. At
+# 0.1 ns sign-off read the worst hold at +0.133 ns, and the hold cells put the routed lane at
+# 55.06% utilization, over the 55% bound (run 15).
+set hold_margin 0.07
 
 # Abstract
 # The level above sees Metal1 to Metal5 closed. Pins reach 1 um into the lane, and the Metal2
