@@ -94,21 +94,25 @@ the plan, and their fixes changed the plan before the RTL was written.
      - high
      - Each lane's tree and each site's branch has a root clock gate, enabled only
        while work is in progress.
-     - idle and one-site power ratios on the routed netlists (first full pass)
+     - idle and one-site power ratios on the routed netlists (check-power): 11.6% and
+       33.2% of full load, limits 15% and 40% (run 16)
    * - R12
      - The VDD and VSS edge buses on TopMetal1 crossed the other rail's TopMetal1
        straps, a short. A Metal5 bus dropped 1.5% on its own.
      - high
      - Both buses lie in a band outside the lane outlines on TopMetal1, at least
        20 um wide, and the outer rail's straps pass under the inner bus on Metal5.
-     - top-level routing, grid and IR checks with the six taps per rail
+     - top-level routing, grid and IR checks with the six taps per rail as the power
+       sources: all pass, IR drop 0.273% against 1% (run 16)
    * - R13
      - With a balanced top tree of 1.6 ns, the sequencer output kept 0.08 ns of its
        budget.
      - medium
      - The command capture and bin output registers lie near the east edge on an
        early clock branch, listed as registers clocked apart for pin timing.
-     - sign-off timing of the sequencer port, slow and fast, both modes
+     - sign-off timing of the sequencer port, slow and fast, both modes: every port
+       budget met, output hold at seq_bin +0.033 ns in shift at the fast corner, early
+       branch at 0.77 ns against 1.87 ns for the other registers (run 16)
    * - S1
      - A header error in a line that yields no pixels never reached the lane, so a
        damaged frame could bin as pass. Line 4,096 of a 4,097-line frame did the

@@ -69,3 +69,27 @@ Own checks of run 15 on the exported views:
 
 The lane's ECO added 455 hold cells at its 0.1 ns margin and split 232 leaf gates once it
 read sign-off's wire values, 1,800 um2 more than in run 13.
+
+Run 16 (commit 15932c2) held the lane's ECO to a 0.07 ns hold margin, where sign-off had
+read +0.133 ns at 0.1 ns, and let the top's ECO repair setup whenever it fell short of its
+0.05 ns margin: the new lane views gave the top a route at +0.008 ns, which the ECO had left
+alone. The lane's ECO added 290 hold cells in place of 455.
+
+.. code-block:: text
+
+   stats_lane    SIGNOFF OPEN  28 passed; open: mutants
+                 setup +0.270 ns, hold +0.101 ns, utilization 54.83%, IR 0.030%
+   concentrator  SIGNOFF OPEN  29 passed; open: mutants, levels
+                 setup +0.030 ns (scan_out[3] at the port), +0.218 ns inside; hold +0.033 ns
+                 drc 0, antenna 0, LVS clean, IR 0.273%, power 93.6 mW
+   own checks    all pass but check-clock: idle 11.6%, one site 33.2%, IR at 1.25 times
+                 0.376% VDD and 0.340% VSS, flat func slow +0.170 ns and fast hold +0.039 ns,
+                 lane utilization 54.83%; mean insertion lane 1.369 ns, top 1.872 ns (core_clk)
+                 and 1.688 ns (rx_clk)
+
+Both levels now miss only their mutation scores (25 of 30 each, bar 26), whose survivors
+change no port, and the top's verdict on the lane follows the lane's. The clock insertion
+budgets of the plan stay missed.
+
+The CI script ran in a clean clone with an empty home folder at commit 4d1098e: 13 steps
+passed in 1,329 s, beside a whole sign-off run on the same machine.

@@ -170,3 +170,13 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 833,637
+   * - 16
+     - :doc:`10-signoff-wires-and-views`
+     - 15932c2
+     - lane hold margin 0.07 ns, top ECO to its margin, both levels whole sign-off
+     - +0.030
+     - 0
+     - +0.033
+     -
+     - 0
+     - 829,736

@@ -1,31 +1,31 @@
 name,figure,value
 concentrator,bench_cycles,37525
 concentrator,bench_site_mpixels_per_s,208
-concentrator,cell_area_um2,829633
+concentrator,cell_area_um2,829736
 concentrator,core_area_um2,7.34919e+06
 concentrator,die_area_um2,7.75011e+06
 concentrator,excepted_endpoints,15704
 concentrator,exceptions,15
-concentrator,hold_slack_ns,0.021785
+concentrator,hold_slack_ns,0.033294
 concentrator,max_delays_ns,62.555
 concentrator,period_ns,7.518
-concentrator,power_mw,93.439
-concentrator,setup_slack_ns,-0.023449
+concentrator,power_mw,93.6013
+concentrator,setup_slack_ns,0.029653
 concentrator,synth_cells,34917
 concentrator,timed_endpoints,48588
-concentrator,wire_length_um,2.83795e+06
+concentrator,wire_length_um,2.85114e+06
 stats_lane,bench_cycles,37525
 stats_lane,bench_site_mpixels_per_s,208
-stats_lane,cell_area_um2,366823
+stats_lane,cell_area_um2,365798
 stats_lane,core_area_um2,1.18412e+06
 stats_lane,die_area_um2,1.19821e+06
 stats_lane,excepted_endpoints,6776
 stats_lane,exceptions,6
-stats_lane,hold_slack_ns,0.118366
+stats_lane,hold_slack_ns,0.100691
 stats_lane,max_delays_ns,47.518
 stats_lane,period_ns,7.518
-stats_lane,power_mw,10.9995
-stats_lane,setup_slack_ns,0.197541
+stats_lane,power_mw,11.0507
+stats_lane,setup_slack_ns,0.270466
 stats_lane,synth_cells,14400
 stats_lane,timed_endpoints,21753
-stats_lane,wire_length_um,1.11116e+06
+stats_lane,wire_length_um,1.11178e+06

@@ -14,48 +14,54 @@ control paths; the partition `stats_lane` is hardened once and placed four times
 ## Targets and results
 
 The design is **not signed off**. Both levels are rebuilt from a clean checkout to GDS
-and judged whole by `make signoff` (run 13). The lane's `signoff run` is OPEN with 27
-checks passed and its mutants and faults open. The top's run fails setup by 0.023 ns on
-one path and one antenna ratio, with 10 DRC markers left of the main rules. Every miss stands in
+and judged whole by `make signoff` (run 16, commit 15932c2). Both runs are SIGNOFF OPEN:
+the lane with 28 checks passed and its mutants open, the top with 29 passed and its
+mutants and the lane's verdict open. Timing, DRC, LVS, antennas, the power grid, IR drop
+and the faults of the own checks pass at both levels. Every miss stands in
 [signoff/pending](signoff/pending). Figures name their run in [runs/](runs/README.rst)
-and the commit that produced them. Figures from the placed or clock-tree top, or from
-shortened runs, are marked as estimates.
+and the commit that produced them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane setup, slow, func | >= 0 | +0.198 ns | lane sign-off, run 9, f0ff984 |
-| lane hold, fast | >= 0 | +0.118 ns | lane sign-off, run 9, f0ff984 |
-| top setup, slow, func | >= 0 | -0.023 ns (one endpoint) | top whole sign-off, run 13 |
-| top hold, all modes and corners | >= 0 | +0.022 ns | top whole sign-off, run 13 |
-| port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off sdc and slack pass | run 10, 828623d |
+| lane setup, slow, func | >= 0 | +0.270 ns | run 16, 15932c2 |
+| lane hold, fast | >= 0 | +0.101 ns | run 16, 15932c2 |
+| top setup, slow, all modes | >= 0 | +0.030 ns (worst at the scan_out ports), +0.218 ns inside | run 16, 15932c2 |
+| top hold, all modes and corners | >= 0 | +0.033 ns | run 16, 15932c2 |
+| port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off sdc and slack pass | run 16, 15932c2 |
 | step and verdict latency | <= 4 cycles | 3 and 3 (netlist check and RTL assertions) | CI check-latency, 63c0fe3 |
-| site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | bench workload, 6fdb3c4 |
-| lane outline | 1.5:1, 54% +- 1 | 1,340.64 x 893.76 um, 54.91% | run 9, f0ff984 |
-| channels between lanes | <= 30 um | 20.16 um | run 10, 828623d |
-| flip-flops behind clock gates | > 92% | 92.05% behind leaf gates (lane 93.7%, top 89.2%) | CI check-gating, 63c0fe3 |
-| idle and one-site power | <= 15%, <= 40% | 11.7%, 33.4% (routed netlists) | check-power, run 13 |
-| IR drop, top and lane | 1.0%, 0.6% | 0.27%, 0.029% | run 13 |
-| IR drop at 1.25x power, levels added | <= 2% per rail | 0.365% | check-power, run 13 |
-| DRC and LVS | clean | lane clean; top LVS clean, DRC main rules 10 markers (M2.b) | run 13 |
-| coverage | 90% lines and branches | 98.7% lines, 97.3% branches | lane sign-off, run 9 |
-| mutants | 85%, control 70% | top 83.3% and 95%; lane 53.3% and 70% | run 11, 6fdb3c4 |
-| lane clock insertion (plan) | <= 0.8 ns | 1.296 ns | run 9, f0ff984 |
-| top mean clock insertion (plan) | <= 1.4 ns | 1.77 ns | run 10, 828623d |
-| cells | about 16,000 a lane and at the top | 14,612 a lane, 34,917 at the top | synthesis, 828623d |
+| site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | bench workload, run 16 |
+| lane outline | 1.5:1, 54% +- 1 | 1,340.64 x 893.76 um (1,198,205 um2), 54.83% routed | check-floorplan, run 16 |
+| channels between lanes | <= 30 um | 20.16 um | check-floorplan, run 16 |
+| flip-flops behind clock gates | > 92% | 92.05% behind leaf gates (lane 93.7%, top 89.2%) | check-gating, run 16 |
+| idle and one-site power | <= 15%, <= 40% | 11.6%, 33.2% (routed netlists) | check-power, run 16 |
+| IR drop, top and lane | 1.0%, 0.6% | 0.273%, 0.030% | run 16, 15932c2 |
+| IR drop at 1.25x power, levels added | <= 2% per rail | 0.376% VDD, 0.340% VSS | check-ir, run 16 |
+| DRC and LVS | clean | clean at both levels (the kit's main rules at the top) | run 16, 15932c2 |
+| antennas | ratio <= 200 | no net over at either level | run 16, 15932c2 |
+| coverage | 90% lines and branches | top 98.1% and 97.7%; lane 99.1% and 97.9% | run 16, 15932c2 |
+| mutants | 85%, control 70% | top 83.3% and 95%; lane 83.3% and 95% with its own bench, 76.7% and 95% by the top's bench | run 16, 15932c2 |
+| lane clock insertion (plan) | <= 0.8 ns | 1.369 ns mean | check-clock, run 16 |
+| top mean clock insertion (plan) | <= 1.4 ns | 1.872 ns core_clk, 1.688 ns rx_clk | check-clock, run 16 |
+| cells | about 16,000 a lane and at the top | 14,400 a lane, 34,917 at the top (sign-off's synth_cells) | run 16, 15932c2 |
 
 The top synthesizes to about twice its estimate. The difference is function that the
 specification asks for: the 2-bit tags of the 1,024 reorder-buffer entries
 (2,048 flip-flops) and the de-skew queues (1,596 flip-flops). `HIST_BINS` is 40, the
-largest accepted count, and the lane still comes to 14,612 cells.
+largest accepted count, and the lane still comes to 14,400 cells.
 
-Closed: the RTL of every unit and all 20 SRAMs, the testbench (eleven runs pass in
-Verilator and in the team's simulator), the lane's layout with DRC, LVS, timing and its
-gate-level runs, the top's LVS and IR drop, the power ratios on the routed netlists, and
-whole runs of both levels recorded in `runs/signoff.csv` (run 13). Open, each in
-[signoff/pending](signoff/pending): the mutation scores, the faults of the own checks
-that read sign-off's folder, the top's last setup path, antenna net and ten DRC markers,
-the top's hand-off abstract, the plan's clock insertion budgets, and RTL freeze, which is
-not declared yet.
+**RTL freeze** is declared at commit 6e94cad: `rtl/` is as that commit left it, and CI
+measures coverage from it on. A later RTL change needs a reason from a report, a review
+or a failing test, written in its commit. The lane's outline from 54% utilization is
+1,340.64 x 893.76 um, 1,198,205 um2.
+
+Closed: the RTL of every unit and all 20 SRAMs, the testbench (twelve runs pass in
+Verilator and in the team's simulator, and the lane's own bench two more), timing, DRC,
+LVS, antennas and IR drop of both levels, the power ratios on the routed netlists, the
+hand-off views (`make handoff`), and the own checks, each seen to fail on a bad input.
+Open, each in [signoff/pending](signoff/pending): the mutation scores of both levels
+(83.3% against 85%; the survivors change no port), the top's verdict on the lane, which
+follows the lane's mutants, and the plan's clock insertion budgets, which the trees miss
+by 0.5 to 0.6 ns.
 
 ## Building
 
@@ -65,11 +71,12 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 
 | command | what it does |
 |---|---|
-| `make -f tools/sim.mk sim-all` | the eleven testbench runs in Verilator |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, about 25 minutes) |
+| `make -f tools/sim.mk sim-all` | the twelve testbench runs in Verilator |
+| `make -f tools/sim.mk sim-lane` | the lane's own bench, two runs |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, about 22 minutes) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
-| `make signoff` | both levels from a clean checkout, their whole sign-off, the own checks and the hand-off views |
+| `make signoff` | both levels from a clean checkout, their whole sign-off, the own checks and the hand-off views (about 30 minutes) |
 
 ## Repository
 
