@@ -231,3 +231,20 @@ check-clock-cases:
 	  fi; \
 	  echo "clock cases: $$pair fails: $$(grep -m 1 '^FAIL' $(CHECKS)/clock_cases.log)"; \
 	done
+
+# Equivalence of the surviving mutant of the limit write decode, which sign-off's own proof
+# leaves undecided: the compare with bit 0 inverted equals the design's for every address, and
+# the same proof fails with bit 1 inverted
+MUTANT_PROOF := tests/cases/mutants/limit_compare.sv
+
+.PHONY: check-mutant-proof
+check-mutant-proof:
+	@mkdir -p $(CHECKS)
+	@$(YOSYS) -q -l $(CHECKS)/mutant_proof.log -p "read_verilog -sv $(MUTANT_PROOF); prep -top limit_compare_bit0; \
+	  sat -prove same 1 -verify" > /dev/null || { tail -n 5 $(CHECKS)/mutant_proof.log; echo "mutant proof: bit 0 not proved"; exit 1; }
+	@echo "mutant proof: limit compare with bit 0 inverted equals the design's for all 16 addresses"
+	@if $(YOSYS) -q -l $(CHECKS)/mutant_proof_bad.log -p "read_verilog -sv $(MUTANT_PROOF); prep -top limit_compare_bit1; \
+	  sat -prove same 1 -verify" > /dev/null 2>&1; then echo "mutant proof: bit 1 proved, which it must not be"; exit 1; fi
+	@grep -q 'proof did fail' $(CHECKS)/mutant_proof_bad.log \
+	  || { tail -n 5 $(CHECKS)/mutant_proof_bad.log; echo "mutant proof: bit 1 stopped without a failed proof"; exit 1; }
+	@echo "mutant proof: with bit 1 inverted the proof fails, as it must"
