@@ -61,7 +61,9 @@ hand-off views (`make handoff`), and the own checks, each seen to fail on a bad 
 Open, each in [signoff/pending](signoff/pending): the mutation scores of both levels
 (83.3% against 85%; the survivors change no port), the top's verdict on the lane, which
 follows the lane's mutants, and the plan's clock insertion budgets, which the trees miss
-by 0.5 to 0.6 ns.
+by 0.5 to 0.6 ns. At the top, one surviving mutant is equivalent but left undecided by
+sign-off's proof; its row is a tool item, and `make check-mutant-proof` (in CI) stands in
+with a proof of its equivalence over every address.
 
 ## Building
 
