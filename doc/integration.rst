@@ -25,10 +25,11 @@ one folder a level. The lane's views are included so that you can run flat timin
      - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written
        with only its own corner loaded
    * - ``NAME.v``
-     - the final netlist, with scan and the clock trees
-   * - ``NAME_CORNER.spef``
-     - parasitics extracted from the final layout, slow with maximum RC and fast
-       with minimum RC
+     - the routed netlist, with scan and the clock trees, without fill and tap cells
+   * - ``NAME_slow.spef``, ``_typ``, ``_fast``
+     - parasitics extracted from the final layout with the kit's rules and via
+       resistances, with the wire capacitance at 1.12 times the typical at the slow
+       corner and 0.88 times at the fast one, as the sign-off timing reads it
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - constraints of the two modes
    * - power reports

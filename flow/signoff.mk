@@ -67,27 +67,25 @@ $(TOP_ABSTRACT)/concentrator_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP_ABSTRACT)/conc
 
 abstract-top: $(TOP_VIEWS)
 
-# Hand-off views of each level: GDS, LEF, Liberty, the final netlist and parasitics that
-# sign-off wrote, constraints, power reports and the scan chains
+# Hand-off views of each level: GDS, LEF, Liberty, the routed netlist and each corner's
+# parasitics that the flow exports, constraints, power reports and the scan chains
 HANDOFF := $(BUILD)/handoff
-SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# $(call handoff_level,NAME,GDS,ABSTRACT FOLDER)
+# $(call handoff_level,NAME,GDS,ABSTRACT FOLDER,VIEWS FOLDER)
 define handoff_level
-	@mkdir -p $(HANDOFF)/$(1)
+	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 	@cp $(2) $(HANDOFF)/$(1)/$(1).gds
 	@cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
-	@cp $(SIGNOFF_OUT)/$(1)/layout/final.v $(HANDOFF)/$(1)/$(1).v
-	@for corner in $(SIGNOFF_CORNERS); do \
-	  cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
-	done
+	@cp $(4)/$(1).v $(HANDOFF)/$(1)/$(1).v
+	@for corner in slow typ fast; do cp $(4)/$(1)_$$corner.spef $(HANDOFF)/$(1)/ || exit 1; done
 	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
 endef
 
-handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE)/stats_lane.gds $(TOP)/final.gds
-	$(call handoff_level,stats_lane,$(LANE)/stats_lane.gds,$(LANE_ABSTRACT))
-	$(call handoff_level,concentrator,$(TOP)/final.gds,$(TOP_ABSTRACT))
+handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE)/stats_lane.gds $(TOP)/final.gds $(LANE_VIEWS_DIR)/stats_lane.v \
+		$(TOP_VIEWS_DIR)/concentrator.v
+	$(call handoff_level,stats_lane,$(LANE)/stats_lane.gds,$(LANE_ABSTRACT),$(LANE_VIEWS_DIR))
+	$(call handoff_level,concentrator,$(TOP)/final.gds,$(TOP_ABSTRACT),$(TOP_VIEWS_DIR))
 	@cp $(BUILD)/power/*.rpt $(HANDOFF)/concentrator/ 2>/dev/null || echo "handoff: no power reports yet (make check-power)"
 	@grep -h '^scan chain' $(LANE)/5_stitch.log > $(HANDOFF)/stats_lane/scan_chains.txt
 	@grep -h '^scan chain' $(TOP)/5_stitch.log > $(HANDOFF)/concentrator/scan_chains.txt
