@@ -91,5 +91,11 @@ Both levels now miss only their mutation scores (25 of 30 each, bar 26), whose s
 change no port, and the top's verdict on the lane follows the lane's. The clock insertion
 budgets of the plan stay missed.
 
-The CI script ran in a clean clone with an empty home folder at commit 4d1098e: 13 steps
-passed in 1,329 s, beside a whole sign-off run on the same machine.
+The CI script ran in a clean clone with an empty home folder at commit 4d1098e (13 steps
+passed in 1,329 s) and at cb043ae (14 steps, with the mutant proof, passed in 1,357 s), each
+beside a whole sign-off run on the same machine.
+
+A second clean clone at cb043ae ran ``make -j2 signoff`` into an empty build folder, without
+recording: both levels came out SIGNOFF OPEN on their mutants alone, with the record check
+passing (every main figure within 2% of run 16's in ``runs/signoff.csv``), and the own checks
+as in run 16. Run 16's results rebuild from the committed files.
