@@ -1,6 +1,6 @@
 # Continuous integration and structural checks
 
-.PHONY: ci ci-signoff-top ci-signoff-lane ci-flow-lane ci-flow-top ci-early-lane ci-early-top \
+.PHONY: ci ci-signoff ci-signoff-top ci-signoff-lane ci-flow-lane ci-flow-top ci-early-lane ci-early-top \
 	check-floorplan check-scan check-gating check-latency
 
 comma := ,
@@ -24,7 +24,7 @@ CI_COVERAGE ?= 1
 CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # Steps in the order that CI runs them
-CI_STEPS := signoff-top signoff-lane flow-lane flow-top lec-lane early-lane early-top \
+CI_STEPS := signoff flow-lane flow-top lec-lane early-lane early-top \
 	check-floorplan check-scan check-gating check-latency check-ir-cases check-clock-cases check-mutant-proof
 
 # Run every step, even after a failure, and count the results. A failing structural check that
@@ -66,6 +66,11 @@ ci-signoff-top:
 ci-signoff-lane:
 	@mkdir -p $(CI_OUT)
 	$(call ci_signoff,signoff/stats_lane.toml,--only lock$(comma)design$(CI_SOURCE_CHECKS),$(CI_OUT)/stats_lane)
+
+# Both levels side by side, each on CI_THREADS threads, their outputs kept apart: together they
+# are most of the CI run
+ci-signoff:
+	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-signoff-top ci-signoff-lane
 
 # Run a check script in the router and show what it measured: $(call ci_script,ENVIRONMENT,SCRIPT,LOG,LINES)
 define ci_script
