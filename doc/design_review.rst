@@ -23,7 +23,7 @@ the plan, and their fixes changed the plan before the RTL was written.
      - The command arms the lane. The step starts at the next frame start of its
        site, where statistics are cleared.
      - ``test=steps``: commands at random lines and in each phase of the check,
-       unaligned sites
+       unaligned sites; passes on the RTL and on the routed netlists (run 16)
    * - R2
      - One bin word carries four sites without a valid per site. Waiting for all
        four breaks the four-cycle budget, and silent lanes never answer.
@@ -31,7 +31,7 @@ the plan, and their fixes changed the plan before the RTL was written.
      - A bin word is sent three cycles after any cycle with a verdict. Code 0 marks
        a site without one.
      - ``test=one_site``, unaligned sites in ``test=steps``, latency assertion in
-       ``bin_merge``
+       ``bin_merge``; passes on the RTL and on the routed netlists (run 16)
    * - R3
      - At a line change of a 2,044-column line the next line restarts in bank 0
        two slots early, and a read meets the pending write of the single-port bank.
@@ -39,7 +39,7 @@ the plan, and their fixes changed the plan before the RTL was written.
      - medium
      - A pair is held while its bank has a write pending.
      - ``test=sizes``: widths of 8k+4 columns back to back and with one idle
-       cycle, lines of two and four pairs; interlock assertion in ``column_sum``
+       cycle, lines of two and four pairs; interlock assertion in ``column_sum``; passes on the RTL and on the routed netlists (run 16)
    * - R4
      - Per-frame counts were cleared before the host could read them, or wrapped
        after two frames of a dark sensor.
@@ -47,47 +47,47 @@ the plan, and their fixes changed the plan before the RTL was written.
      - Counts accumulate over the step, saturate and are held until the next step
        begins. Frames outside a step are drained and counted.
      - ``test=registers``: reads between a verdict and the next step; saturation
-       assertions in the counters
+       assertions in the counters; passes on the RTL and on the routed netlists (run 16)
    * - R5
      - The lane outline arithmetic was wrong, so the first outline gave 55.4%
        utilization, outside 54% within one point.
      - medium
      - The outline is derived from the synthesized area of the bin count built.
-     - the floorplan check on the routed lane
+     - the floorplan check on the routed lane: 54.83% utilization, aspect 1.5 (check-floorplan, run 16)
    * - R6
      - A link error was found after its pixels had reached the statistics: a CRC
        error at the end of a line, an overflow in mid-line, a skipped line 0.
      - medium
      - Line and frame error flags travel with the pixel stream. A frame with its
        flag set bins as link error, above every statistic.
-     - ``test=link_errors``, ``test=overflow``
+     - ``test=link_errors``, ``test=overflow``; passes on the RTL and on the routed netlists (run 16)
    * - R7
      - After an uncorrectable header the parser could not find the next packet,
        because every buffer bit is data.
      - medium
      - Each buffer entry has a tag in flip-flops beside the macro that marks the
        last word of a burst.
-     - ``test=link_errors``: uncorrectable header, then good frames
+     - ``test=link_errors``: uncorrectable header, then good frames; passes on the RTL and on the routed netlists (run 16)
    * - R8
      - A fixed 256-cycle check on every frame used up the headroom, and narrow
        frames overflowed the buffer. Pairs outside a narrow frame were checked
        against stale sums.
      - medium
      - The check reads only the frame's own pairs, W/8 cycles.
-     - ``test=sizes``: 2,048 x 2 frames and narrow frames back to back
+     - ``test=sizes``: 2,048 x 2 frames and narrow frames back to back; passes on the RTL and on the routed netlists (run 16)
    * - R9
      - Back-to-back commands had no defined outcome, and a lane moved to another
        site joined it in mid-frame.
      - medium
      - A command aborts every step whose verdict has not been sent. Site changes
        take effect at a frame start.
-     - ``test=steps``: back-to-back commands, a command before the bin word
+     - ``test=steps``: back-to-back commands, a command before the bin word; passes on the RTL and on the routed netlists (run 16)
    * - R10
      - A 2,056-pixel line wrapped to address 0 and doubled columns 0 to 7. Line
        4,096 wrapped to a first line and overwrote every sum.
      - medium
      - Columns from 2,048 and lines from 4,096 are dropped, counted and flagged.
-     - ``test=sizes``: a 2,056-pixel line and a 4,097-line frame
+     - ``test=sizes``: a 2,056-pixel line and a 4,097-line frame; passes on the RTL and on the routed netlists (run 16)
    * - R11
      - Leaf clock gates alone leave the tree above them running, so idle power came
        to 21% to 30% of full load and one site to about 44%.
@@ -121,7 +121,7 @@ the plan, and their fixes changed the plan before the RTL was written.
      - The parser keeps an error flag per frame, set by any header, CRC, format,
        overflow or range error, and sends it with an explicit frame-end event in
        order with the pixels.
-     - ``test=link_errors``, ``test=sizes``
+     - ``test=link_errors``, ``test=sizes``; passes on the RTL and on the routed netlists (run 16)
    * - S2
      - Limits were copied at the frame start, so shadow writes made after the
        command changed the step already ordered, and unaligned lanes could use
@@ -129,14 +129,14 @@ the plan, and their fixes changed the plan before the RTL was written.
      - high
      - The shadow set is copied when the command arms the lane. A write is
        acknowledged only once the lane holds it.
-     - ``test=registers``: shadow writes between the command and the first frame
+     - ``test=registers``: shadow writes between the command and the first frame; passes on the RTL and on the routed netlists (run 16)
    * - S3
      - A verdict launched just before the lane saw a new command appeared as the new
        step's result.
      - high
      - The bin output register is cleared in the edge that captures a command, and
        the verdict pipeline discards what lanes launched before they saw it.
-     - ``test=steps``: a command racing a verdict
+     - ``test=steps``: a command racing a verdict; passes on the RTL and on the routed netlists (run 16)
    * - S4
      - A reorder-buffer overflow dropped the end-of-burst word, and the parser then
        consumed the frame-end packet as a CRC, so the step never ended.
@@ -144,7 +144,7 @@ the plan, and their fixes changed the plan before the RTL was written.
      - An overflow marker takes the last free entry, later bursts are discarded
        until space returns, and at the marker the parser closes the open frame
        with an error.
-     - ``test=overflow``: an overflow that hides a frame end
+     - ``test=overflow``: an overflow that hides a frame end; passes on the RTL and on the routed netlists (run 16)
    * - S5
      - After a core reset in mid-burst, a dark payload word of zeros decoded as a
        good frame start.
@@ -152,10 +152,10 @@ the plan, and their fixes changed the plan before the RTL was written.
      - After a core reset the buffer resumes writing at the first word of a burst.
        After a receive reset, alignment waits until all four lanes have been idle
        for 8 cycles.
-     - ``test=resets``
+     - ``test=resets``; passes on the RTL and on the routed netlists (run 16)
    * - S6
      - No rule merged the verdicts of several lanes on one site.
      - medium
      - Codes are ranked by priority, link error first, and lanes on one site are
        merged by taking the highest code.
-     - ``test=multicast``
+     - ``test=multicast``; passes on the RTL and on the routed netlists (run 16)
