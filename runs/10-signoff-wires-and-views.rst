@@ -93,7 +93,8 @@ budgets of the plan stay missed.
 
 The CI script ran in a clean clone with an empty home folder at commit 4d1098e (13 steps
 passed in 1,329 s) and at cb043ae (14 steps, with the mutant proof, passed in 1,357 s), each
-beside a whole sign-off run on the same machine.
+beside a whole sign-off run on the same machine. With the two levels' sign-off steps side by
+side (commit 532ed3c), it passed 13 steps in 682 s.
 
 A second clean clone at cb043ae ran ``make -j2 signoff`` into an empty build folder, without
 recording: both levels came out SIGNOFF OPEN on their mutants alone, with the record check

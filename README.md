@@ -75,7 +75,7 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 |---|---|
 | `make -f tools/sim.mk sim-all` | the twelve testbench runs in Verilator |
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, two runs |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, about 22 minutes) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, about 12 minutes) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
 | `make signoff` | both levels from a clean checkout, their whole sign-off, the own checks and the hand-off views (about 30 minutes) |
