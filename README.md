@@ -55,7 +55,7 @@ or a failing test, written in its commit. The lane's outline from 54% utilizatio
 1,340.64 x 893.76 um, 1,198,205 um2.
 
 Closed: the RTL of every unit and all 20 SRAMs, the testbench (twelve runs pass in
-Verilator and in the team's simulator, and the lane's own bench two more), timing, DRC,
+Verilator and in the team's simulator, as do the lane's own bench's two), timing, DRC,
 LVS, antennas and IR drop of both levels, the power ratios on the routed netlists, the
 hand-off views (`make handoff`), and the own checks, each seen to fail on a bad input.
 Open, each in [signoff/pending](signoff/pending): the mutation scores of both levels
