@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Lane outline frozen with the RTL: 1,340.64 x 893.76 um, a 1.5:1 rectangle at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1199000
