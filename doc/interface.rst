@@ -599,6 +599,22 @@ group of eight with failing columns makes one event, logged with cause 3 (low) o
 ``FAIL_COUNT`` counts failing pixels and failing columns one by one. Entries that the
 step has not filled read as 0.
 
+Command during the column check. A command stops the check at the edge where the lane
+acts on it, and the groups whose results were registered before that edge still count
+in ``FAIL_COUNT`` and the fail log. At the lane's ports (see the specification, Lane
+boundary), let the frame-end event be sampled at edge F and the command at edge F+d,
+and let G be the frame's number of groups, the pair count of its first line divided
+by 4 and rounded up. The first ``max(0, min(G, d - 8))`` groups of the frame then
+count, and no later group does. This follows from the check pipeline: the frame end
+leaves the event queue at edge F+2, the check issues group g at edge F+5+g, and the
+group's result enters the fail register at edge F+9+g. The lane's port register holds
+the command from edge F+d and clears every stage of the check, the fail register
+included, from the next edge on. A command sampled at edge C on the sequencer port is
+sampled at the lane's step port at edge C+2, so there d is C+2-F. The count holds when
+the frame-end event finds the lane's event queue empty and no pair in its pipeline. A
+frame end that waits behind earlier events delays every group by the edges that it
+waits, so then no more groups count than the rule gives.
+
 Throughput figure
 -----------------
 

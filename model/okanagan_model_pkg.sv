@@ -51,6 +51,17 @@ package okanagan_model_pkg;
     return (value * HIST_BINS) >> 10;
   endfunction
 
+  // Column-check groups that count before a command
+  // Group g reaches the fail register 9 + g edges after the lane samples the frame end, and a
+  // command sampled at the step port clears that register from the next edge, so a command up to
+  // this many edges after the frame end counts no group.
+  localparam int ABORT_GROUP_OFFSET = 8;
+
+  function automatic int groups_before_command(int groups, int delay);
+    if (delay <= ABORT_GROUP_OFFSET) return 0;
+    return saturate(delay - ABORT_GROUP_OFFSET, groups);
+  endfunction
+
   function automatic bit [23:0] limit_reset(int offset);
     case (offset)
       HOT_THRESHOLD: return 24'h3FF;

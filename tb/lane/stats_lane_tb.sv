@@ -862,13 +862,15 @@ module stats_lane_tb;
   endfunction
 
   // A command ends a step at every edge from its frame end to the verdict, which must not come. The
-  // step shows as aborted with the code of the last verdict launched, its fail count and log hold the
-  // groups compared in rising order up to the command, and the next step bins its own frame only.
+  // step shows as aborted with the code of the last verdict launched, its fail count and log hold
+  // exactly the groups that the model counts before the command, and the next step bins its own
+  // frame only.
   task automatic abort_sweep_case(bit rearm, int pattern);
     LaneFrame frame;
     int site;
     int groups;
     int last_delay;
+    int counted;
     int compared;
     int logged;
     int seen_min;
@@ -924,32 +926,32 @@ module stats_lane_tb;
       if (rearm && status[8:4] !== 5'd0) fail($sformatf("delay %0d: STATUS frames %0d after arming", delay, status[8:4]));
       if (later !== count) fail($sformatf("delay %0d: fail count %0d after the abort, %0d later", delay, count, later));
 
-      // Match the fail count to a leading run of groups
-      compared = -1;
+      // Hold the count and the log to the groups before the command
+      counted = groups_before_command(groups, delay);
       logged = 0;
       expected = 0;
-      for (int g = 0; g <= groups; g++) begin
-        if (expected == count) begin
-          compared = g;
-          break;
-        end
-        if (g < groups) begin
-          expected += failing[g];
-          if (failing[g] > 0) logged++;
-        end
+      for (int g = 0; g < counted; g++) begin
+        expected += failing[g];
+        if (failing[g] > 0) logged++;
       end
-      if (compared < 0) begin
-        fail($sformatf("delay %0d: fail count %0d is no leading run of groups", delay, count));
-        continue;
-      end
+      if (count !== expected)
+        fail($sformatf("delay %0d: fail count %0d, expected %0d from %0d groups", delay, count, expected, counted));
       for (int e = 0; e < 8; e++) begin
         if (entry[2 * e] !== ((e < logged) ? entry_a[e] : 32'd0) || entry[2 * e + 1] !== ((e < logged) ? entry_b[e] : 32'd0))
           fail($sformatf("delay %0d: fail entry %0d %08h %08h after %0d groups", delay, e, entry[2 * e], entry[2 * e + 1],
-                         compared));
+                         counted));
+      end
+
+      // Trace the groups that the count covers
+      compared = -1;
+      expected = 0;
+      for (int g = 0; g <= groups && compared < 0; g++) begin
+        if (expected == count) compared = g;
+        else if (g < groups) expected += failing[g];
       end
       if (compared < seen_min) seen_min = compared;
       if (compared > seen_max) seen_max = compared;
-      trace = {trace, $sformatf(" %0d", compared)};
+      trace = {trace, (compared < 0) ? " ?" : $sformatf(" %0d", compared)};
 
       // The next step bins its own frame
       if (!rearm) command(1'b1, site, 1);
