@@ -115,3 +115,31 @@ sim-lane-poppy:
 		printf 'lane %-12s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$$result"; \
 		echo "$$result" | grep -q '^BENCH PASS' || failed=1; \
 	done; exit $$failed
+
+# Lane bench against a column check that counts one more group after a command, patched into a
+# copy of the lane: the control run must end in the abort sweep's failure
+SIM_ABORT_CASE ?= tests/cases/abort/column_sum_late_cancel.patch
+SIM_ABORT_BUILD = $(SIM_BUILD)/abort_case
+SIM_ABORT_FILES = $(SIM_PACKAGE) $(filter-out $(SIM_PACKAGE),$(sort $(wildcard rtl/common/*.sv))) \
+	$(patsubst rtl/lane/%,$(SIM_ABORT_BUILD)/rtl/lane/%,$(sort $(wildcard rtl/lane/*.sv))) $(SIM_LANE_BENCH)
+
+.PHONY: sim-lane-abort-case
+
+sim-lane-abort-case:
+	@rm -rf $(SIM_ABORT_BUILD)
+	@mkdir -p $(SIM_ABORT_BUILD)/rtl
+	@cp -r rtl/lane $(SIM_ABORT_BUILD)/rtl/
+	@patch -s -p1 -d $(SIM_ABORT_BUILD) < $(SIM_ABORT_CASE)
+	@echo "abort case: $(SIM_ABORT_CASE) applied to a copy of the lane"
+	@$(VERILATOR) $(subst --top-module $(SIM_TOP),--top-module $(SIM_LANE_TOP),$(VERILATOR_FLAGS)) -Mdir $(SIM_ABORT_BUILD)/obj \
+		$(SIM_LANE_LIBS) $(SIM_ABORT_FILES) > $(SIM_ABORT_BUILD)/build.log 2>&1 \
+		|| { tail -n 40 $(SIM_ABORT_BUILD)/build.log; exit 1; }
+	@echo "abort case: running the control test"
+	@$(SIM_ABORT_BUILD)/obj/V$(SIM_LANE_TOP) +test=control +period_ns=$(SIM_PERIOD_NS) > $(SIM_ABORT_BUILD)/lane_control.log 2>&1; \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_ABORT_BUILD)/lane_control.log | tail -n 1); \
+		first=$$(grep -m 1 '^ERROR' $(SIM_ABORT_BUILD)/lane_control.log); \
+		echo "abort case: $$result"; \
+		echo "abort case: first error: $$first"; \
+		echo "$$result" | grep -q '^BENCH FAIL' && echo "$$first" | grep -qE ': delay [0-9]+: fail count [0-9]+, expected [0-9]+' \
+			|| { echo "abort case: the control run did not fail in the abort sweep"; exit 1; }; \
+		echo "abort case: the control run fails in the abort sweep, as it must"
