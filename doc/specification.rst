@@ -170,6 +170,8 @@ a register.
        ``step_arm`` (the lane is in the mask), ``step_site`` and ``step_frames``.
        The port register captures it at edge C+2 and the lane acts at edge C+3.
        The lane launches no verdict at that edge, nor later for an aborted step.
+       The groups of a running column check that still count are given in
+       :doc:`interface` (command during the column check).
    * - ``verdict_*``
      - ``verdict_valid`` is high for one cycle with ``verdict_code``.
    * - ``cfg_*``
@@ -286,12 +288,71 @@ insertion, and the top clocks the lane pins early by that amount.
 Clock plan
 ----------
 
-Each clock has a tree of the kit's buffers with at most eight loads per driver. The
-budgets at the slow corner are 0.8 ns of insertion inside a lane and 1.4 ns mean
-insertion at the top's registers. ``core_clk`` enters at the south edge in the
-channel between the two southern lanes, rises up the channel on a buffered trunk to
-the spine and spreads from there. ``rx_clk`` enters at the west edge beside the
-receive pins.
+Each clock has a tree of the kit's buffers with at most eight loads per driver.
+``core_clk`` enters at the south edge in the channel between the two southern lanes.
+A buffer beside the pin drives a trunk up the channel on TopMetal1 to a second one at
+the spine, which drives one tap for the head, one for each half of the spine and one
+for each column of lanes. ``rx_clk`` enters at the west edge beside the receive pins.
+
+Insertion budgets are derived from the stages of each tree's longest planned branch,
+with these delays at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - stage
+     - delay
+     - example
+   * - clock port input
+     - 0.06 ns
+     - ``core_clk``, ``rx_clk``, a lane's ``core_clk`` pin
+   * - trunk buffer, up to 2.6 mm of upper metal
+     - 0.30 ns
+     - entry, spine and tap buffers
+   * - tree buffer, up to eight loads in its cluster
+     - 0.23 ns
+     - levels of a tree, the buffer behind a gate
+   * - clock gate
+     - 0.30 ns
+     - ``sg13g2_slgcp_1``, root or leaf
+
+Eight loads per driver give three buffer levels for up to 512 loads and four for up
+to 4,096. The mean insertion at the slow corner must stay within the budget of each
+tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - tree
+     - longest branch
+     - budget
+   * - inside a lane, from its pin
+     - port, root gate, three levels to about 500 leaf gates and register clusters,
+       leaf gate, the buffer that splits a gate's registers into eights
+     - 1.58 ns
+   * - top, at the lanes' clock pins
+     - port, entry, spine and lane tap buffers
+     - 0.96 ns
+   * - top, ``core_clk`` registers
+     - the lanes' trunk, a site's root gate, its buffer, three levels
+     - 2.18 ns
+   * - top, ``rx_clk`` registers
+     - port, root buffer, a level to the sites, the site's receive gate, its
+       buffer, four levels to about 950 registers
+     - 1.97 ns
+   * - top, sequencer port branch
+     - the 2.39 ns of the sequencer budget less the output register's
+       clock-to-output and path to the pin, 1.58 ns in run 16
+     - 0.80 ns
+
+A lane's port registers are clocked from its pin on a
+branch of their own, delayed to the mean of its gated tree, so the top's registers
+that launch into a lane and capture from it see the lane's mean insertion on top of
+its pin's. That skew is reported by the clock check and taken by the spine's paths.
+The earlier budgets of 0.8 ns inside a lane and 1.4 ns at the top's registers left
+out the root gates and the trunk's three buffers.
 
 More than 92% of the flip-flops are behind leaf clock gates inferred by synthesis,
 whose test enable is ``scan_en``. Leaf gates alone leave the tree above them running

@@ -165,9 +165,12 @@ FLAT_CORNERS := slow fast
 FLAT_VIEWS = $(CHECK_NETLISTS_concentrator) $(foreach corner,$(FLAT_CORNERS),$(call top_check_spef,$(corner)) \
 	$(call lane_check_spef,$(corner)))
 
-# One session: $(call flat_session,MODE,CORNER)
+# One session, which in the functional mode also writes the clock arrivals on both sides of the lane
+# ports: $(call flat_session,MODE,CORNER)
+flat_clock_report = $(CHECKS)/flat_clock_$(1).rpt
 define flat_session
 ( FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call corner_libs,$(2))" FLAT_REPORT=$(CHECKS)/flat_$(1)_$(2).rpt \
+  FLAT_CLOCK_REPORT=$(if $(filter func,$(1)),$(call flat_clock_report,$(2))) \
   TOP_SPEF=$(call top_check_spef,$(2)) LANE_SPEF=$(call lane_check_spef,$(2)) \
   $(call pnr,scripts/flat_timing.tcl,$(CHECKS)/flat_$(1)_$(2).log) ) &
 endef
@@ -209,27 +212,35 @@ check-ir-cases:
 	  echo "ir cases: $$bad fails: $$(grep -m 1 '^FAIL' $(CHECKS)/ir_cases.log)"; \
 	done
 
-# Clock insertion and skew of both levels, from the flow's tree reports of the final stages
+# Clock insertion of both levels, from the flow's tree reports of the final stages, and the flat
+# arrivals on both sides of the lane ports, which check-flat-timing writes
 CLOCK_LANE_REPORT ?= $(LANE)/$(LANE_FINAL).clock.rpt
 CLOCK_TOP_REPORT ?= $(TOP)/$(TOP_FINAL).ports.rpt
+CLOCK_FLAT_REPORTS ?= $(call flat_clock_report,slow) $(call flat_clock_report,fast)
 
 check-clock:
-	@tclsh scripts/check_clock.tcl $(CLOCK_LANE_REPORT) $(CLOCK_TOP_REPORT)
+	@tclsh scripts/check_clock.tcl $(CLOCK_LANE_REPORT) $(CLOCK_TOP_REPORT) $(CLOCK_FLAT_REPORTS)
 
 # The clock check on written reports: within the budgets it passes; a lane or a top over its
-# budget, and a report without the slow corner, fail
+# budget, a top report without the slow corner, a flat report without a group and a missing flat
+# report fail
 CLOCK_CASES := tests/cases/clock
+CLOCK_BAD_CASES := lane_over.rpt:top_within.rpt:flat_within.rpt lane_within.rpt:top_over.rpt:flat_within.rpt \
+	lane_within.rpt:top_fast_only.rpt:flat_within.rpt lane_within.rpt:top_within.rpt:flat_without_group.rpt \
+	lane_within.rpt:top_within.rpt:missing.rpt
 
 check-clock-cases:
 	@mkdir -p $(CHECKS)
-	@tclsh scripts/check_clock.tcl $(CLOCK_CASES)/lane_within.rpt $(CLOCK_CASES)/top_within.rpt > $(CHECKS)/clock_cases.log 2>&1 \
+	@tclsh scripts/check_clock.tcl $(addprefix $(CLOCK_CASES)/,lane_within.rpt top_within.rpt flat_within.rpt) \
+	  > $(CHECKS)/clock_cases.log 2>&1 \
 	  || { cat $(CHECKS)/clock_cases.log; echo "clock cases: reports within the budgets failed"; exit 1; }
 	@echo "clock cases: reports within the budgets pass"
-	@for pair in lane_over.rpt:top_within.rpt lane_within.rpt:top_over.rpt lane_within.rpt:top_fast_only.rpt; do \
-	  if tclsh scripts/check_clock.tcl $(CLOCK_CASES)/$${pair%%:*} $(CLOCK_CASES)/$${pair##*:} > $(CHECKS)/clock_cases.log 2>&1; then \
-	    cat $(CHECKS)/clock_cases.log; echo "clock cases: $$pair passed"; exit 1; \
+	@for reports in $(CLOCK_BAD_CASES); do \
+	  if tclsh scripts/check_clock.tcl $$(echo $$reports | tr : '\n' | sed 's|^|$(CLOCK_CASES)/|') \
+	      > $(CHECKS)/clock_cases.log 2>&1; then \
+	    cat $(CHECKS)/clock_cases.log; echo "clock cases: $$reports passed"; exit 1; \
 	  fi; \
-	  echo "clock cases: $$pair fails: $$(grep -m 1 '^FAIL' $(CHECKS)/clock_cases.log)"; \
+	  echo "clock cases: $$reports fails: $$(grep -m 1 '^FAIL' $(CHECKS)/clock_cases.log)"; \
 	done
 
 # Equivalence of the surviving mutant of the limit write decode, which sign-off's own proof

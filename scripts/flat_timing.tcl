@@ -89,3 +89,103 @@ foreach {check ends} [list setup $setup_ends hold $hold_ends] {
 puts [format "flat %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f; ports setup %.3f hold %.3f" $mode $corner \
   [dict get $setup_wns internal] [dict get $setup_tns internal] [dict get $hold_wns internal] [dict get $hold_tns internal] \
   [dict get $setup_wns port] [dict get $hold_wns port]]
+
+# Clock arrival at the registers on both sides of each lane's ports: the top's registers that launch
+# into the lane's inputs and the lane's port registers that capture them, then the lane's registers
+# behind its outputs and the top's registers that capture those
+if {![info exists ::env(FLAT_CLOCK_REPORT)] || $::env(FLAT_CLOCK_REPORT) eq ""} {
+  exit 0
+}
+set arrival_property [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]
+set lane_names [lmap lane $lanes {get_full_name $lane}]
+
+# Map each register to its clock pin
+set clock_pin_of [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  dict set clock_pin_of [string range $name 0 [string last / $name]-1] $pin
+}
+
+# Return the clock pins of the registers that own the given pins, inside one lane or at the top
+proc register_clock_pins {pins scope} {
+  set found [dict create]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set cell [string range $name 0 [string last / $name]-1]
+    if {![dict exists $::clock_pin_of $cell]} {
+      continue
+    }
+    set parent [lindex [split $cell /] 0]
+    set owner [expr {$parent in $::lane_names ? $parent : "top"}]
+    if {$owner eq $scope} {
+      dict set found $cell [dict get $::clock_pin_of $cell]
+    }
+  }
+  return $found
+}
+
+# Return count, min, mean and max of the clock arrivals, with none for a group without any
+proc arrival_figures {pins} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin $::arrival_property]
+    if {[string is double -strict $value] && abs($value) < 1e30} {
+      lappend values $value
+    }
+  }
+  if {![llength $values]} {
+    return {0 none none none}
+  }
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+# Collect the four groups of each lane and of all lanes together
+set groups {{top launch} {lane ports} {lane launch} {top capture}}
+set members [dict create]
+foreach group $groups {
+  dict set members all $group {}
+}
+foreach lane $lane_names {
+  set inputs [get_pins -filter "direction == input" [lmap port {pix_* step_* cfg_*} {string cat $lane / $port}]]
+  set outputs [get_pins [lmap port {pix_ready verdict_* cfg_ack cfg_rdata*} {string cat $lane / $port}]]
+  dict set members $lane {top launch} \
+    [register_clock_pins [get_fanin -to $inputs -startpoints_only -flat] top]
+  dict set members $lane {lane ports} [dict filter $clock_pin_of key $lane/u_ports*]
+  dict set members $lane {lane launch} \
+    [register_clock_pins [get_fanin -to $outputs -startpoints_only -flat] $lane]
+  dict set members $lane {top capture} \
+    [register_clock_pins [get_fanout -from $outputs -endpoints_only -flat] top]
+  foreach group $groups {
+    dict set members all $group [dict merge [dict get $members all $group] [dict get $members $lane $group]]
+  }
+}
+
+# Write the arrivals and the mean skew across each side of the ports
+set report [open $::env(FLAT_CLOCK_REPORT) w]
+puts $report "flat clock, mode $mode, corner $corner, $arrival_property at register clock pins"
+puts $report "lanes $lane_names"
+foreach scope [concat $lane_names all] {
+  foreach group $groups {
+    lassign [arrival_figures [dict values [dict get $members $scope $group]]] count low mean high
+    dict set means $scope $group $mean
+    set figures [lmap value [list $low $mean $high] {
+      if {$value eq "none"} {string cat none} else {format %.3f $value}
+    }]
+    set line [format "arrival %s %-7s %-11s %5d pins: min %s mean %s max %s ns" $corner $scope $group $count {*}$figures]
+    puts $report $line
+    puts "flat clock: $line"
+  }
+  foreach {capture launch} {{lane ports} {top launch} {top capture} {lane launch}} {
+    set capture_mean [dict get $means $scope $capture]
+    set launch_mean [dict get $means $scope $launch]
+    set skew none
+    if {$capture_mean ne "none" && $launch_mean ne "none"} {
+      set skew [format %.3f [expr {$capture_mean - $launch_mean}]]
+    }
+    set line "skew $corner $scope $capture minus $launch: $skew ns"
+    puts $report $line
+    puts "flat clock: $line"
+  }
+}
+close $report
