@@ -357,10 +357,30 @@ out the root gates and the trunk's three buffers.
 More than 92% of the flip-flops are behind leaf clock gates inferred by synthesis,
 whose test enable is ``scan_en``. Leaf gates alone leave the tree above them running
 when idle, which puts idle power near 25% of full load. So each lane's tree and each
-site's branch in the head also has a root ``clock_gate``, enabled only while that
-lane or site has a frame, a step, a check or a register access in progress. Its
-enable comes from the unit's input valids and its own busy state, computed on the
-ungated clock. Idle standard-cell power must be at most 15% of full load and
+site's two branches in the head also have a root ``clock_gate``, whose enable comes
+from the unit's port registers and busy flags on the ungated clock. You can check
+its enable at the unit's own ports, counting edges of the gate's clock from an edge t
+at which an input is sampled. A lane's enable (``u_root_gate``) is high at t+1 after
+every transfer, command and register request, and at t+2 after every transfer. It is
+also high in a step, from the edge after the command that arms the lane to its
+verdict or to the edge after a command that ends it, from a register request to its
+acknowledge, at the verdict's edge and the five edges after it, and while
+``core_rst_n`` is low and for three edges after. Beyond these edges it may stay high
+for at most nine edges after a transfer or command and seven after a verdict, while
+the events left in the lane's queue drain one per edge, and it is low at every other
+edge.
+
+A site's receive enable (``u_rx_gate``) is high at t+1 and t+2 after every
+``rx_clk`` edge with a ``lane_valid`` bit high, and from ``rx_rst_n`` until the
+de-skew logic has counted eight idle edges. Beyond these it may stay high for at most
+four edges after the last byte, while the last word leaves the de-skew queues. The
+site's core enable (``u_core_gate``) is high at every edge with ``event_valid`` or a
+counter event, and while ``rx_reset_core_n`` is low and for one edge after. Beyond
+these it may stay high for at most 280 cycles after the last of them or of a byte at
+the site's pins. That covers the crossing and the skipping of a full reorder buffer
+and the six words read ahead of it, one per cycle, in packets that send no event.
+``make check-gate-rule`` checks this rule at every lane and site in all twelve
+testbench runs. Idle standard-cell power must be at most 15% of full load and
 one-site power at most 40%.
 
 Floorplan

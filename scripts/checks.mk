@@ -259,3 +259,43 @@ check-mutant-proof:
 	@grep -q 'proof did fail' $(CHECKS)/mutant_proof_bad.log \
 	  || { tail -n 5 $(CHECKS)/mutant_proof_bad.log; echo "mutant proof: bit 1 stopped without a failed proof"; exit 1; }
 	@echo "mutant proof: with bit 1 inverted the proof fails, as it must"
+
+# The twelve testbench runs with the root gate rule checked at every lane and site, in a build of
+# their own beside the plain runs
+GATE_SIM_BUILD ?= $(BUILD)/sim
+
+.PHONY: check-gate-rule check-gate-rule-cases
+check-gate-rule:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f tools/sim.mk sim-gate-rule SIM_BUILD=$(GATE_SIM_BUILD); status=$$?; \
+	echo "gate rule: build and runs took $(elapsed)"; exit $$status
+
+# Lane copies whose root gate is held open, one a patch. Each copy must fail every run it gets with
+# the check's message, and the unpatched lane must pass first.
+GATE_CASES := $(sort $(wildcard tests/cases/gate/*.patch))
+GATE_CASE_TESTS ?= idle one_site
+
+check-gate-rule-cases: check-gate-rule
+	@for case in $(GATE_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  copy=$(CHECKS)/gate_cases/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -p1 -d $$copy < $$case || { echo "gate cases: $$name does not apply"; exit 1; }; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f tools/sim.mk sim-gate-rule SIM_GATE_BUILD=$$copy/sim SIM_GATE_RTL_DIR=$$copy/rtl \
+	    SIM_GATE_TESTS="$(GATE_CASE_TESTS)" > $$copy/sim.log 2>&1; then \
+	    cat $$copy/sim.log; echo "gate cases: $$name passed"; exit 1; \
+	  fi; \
+	  for test in $(GATE_CASE_TESTS); do \
+	    first=$$(grep -m 1 'gate rule: .*held open' $$copy/sim/logs/$$test.log 2>/dev/null); \
+	    [ -n "$$first" ] || { cat $$copy/sim.log; echo "gate cases: $$name $$test failed without the check's message"; exit 1; }; \
+	    echo "gate cases: $$name $$test fails: $${first#*gate rule: }"; \
+	  done; \
+	  echo "gate cases: $$name took $(elapsed)"; \
+	done
+
+# The lane bench against a column check that counts one more group after a command: the control
+# run must fail in the abort sweep
+.PHONY: check-abort-case
+check-abort-case:
+	@$(MAKE) --no-print-directory -f tools/sim.mk sim-lane-abort-case SIM_BUILD=$(BUILD)/sim
