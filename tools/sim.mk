@@ -143,3 +143,34 @@ sim-lane-abort-case:
 		echo "$$result" | grep -q '^BENCH FAIL' && echo "$$first" | grep -qE ': delay [0-9]+: fail count [0-9]+, expected [0-9]+' \
 			|| { echo "abort case: the control run did not fail in the abort sweep"; exit 1; }; \
 		echo "abort case: the control run fails in the abort sweep, as it must"
+
+# Testbench runs with the root gate checks bound into every lane and site, in a build of their own.
+# SIM_GATE_RTL_DIR points the build at a copy of rtl/, and SIM_GATE_TESTS picks the runs.
+SIM_GATE_BUILD ?= $(SIM_BUILD)/gate_rule
+SIM_GATE_RTL_DIR ?= rtl
+SIM_GATE_TESTS ?= $(SIM_TESTS)
+SIM_GATE_CHECKS ?= tb/checks/lane_gate_check.sv tb/checks/site_gate_check.sv tb/checks/gate_rule.sv
+SIM_GATE_FILES = $(patsubst rtl/%,$(SIM_GATE_RTL_DIR)/%,$(SIM_RTL)) $(SIM_BENCH) $(SIM_GATE_CHECKS)
+
+.PHONY: sim-gate-rule
+
+$(SIM_GATE_BUILD)/V$(SIM_TOP): $(SIM_GATE_FILES)
+	@mkdir -p $(SIM_GATE_BUILD)
+	@echo "gate rule: building the bench with the checks from $(SIM_GATE_RTL_DIR)"
+	@$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(SIM_GATE_BUILD)/obj $(SIM_LIBS) $(SIM_GATE_FILES) > $(SIM_GATE_BUILD)/build.log 2>&1 \
+		|| { tail -n 40 $(SIM_GATE_BUILD)/build.log; exit 1; }
+	@cp $(SIM_GATE_BUILD)/obj/V$(SIM_TOP) $@
+
+# A run passes with BENCH PASS and no message of the checks
+sim-gate-rule: $(SIM_GATE_BUILD)/V$(SIM_TOP)
+	@mkdir -p $(SIM_GATE_BUILD)/logs
+	@failed=0; for test in $(SIM_GATE_TESTS); do \
+		start=$$(date +%s.%N); \
+		$(SIM_GATE_BUILD)/V$(SIM_TOP) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_BUILD)/logs/$$test.log 2>&1; \
+		end=$$(date +%s.%N); \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_GATE_BUILD)/logs/$$test.log | tail -n 1); \
+		first=$$(grep -m 1 'gate rule: .*\(held open\|closed\)' $(SIM_GATE_BUILD)/logs/$$test.log); \
+		printf 'gate rule: %-12s %6.1f s  %s\n' $$test $$(echo "$$end - $$start" | bc) "$${result:-no result}"; \
+		if [ -n "$$first" ]; then echo "$$first"; failed=1; fi; \
+		echo "$$result" | grep -q '^BENCH PASS' || failed=1; \
+	done; exit $$failed
