@@ -117,10 +117,66 @@ leaves reset in the same cycle as the top when ``core_rst_n`` rises at least 1 n
 away from a rising edge of ``core_clk``.
 
 If ``core_rst_n`` rises between edges E0 and E1 of ``core_clk``, the core logic
-takes its first transfer at edge E3. A step command sampled at E1 or E2 is ignored,
-one sampled at E3 is taken. A register request is never lost: ``reg_req`` is held
-until ``reg_ack``, and the first acknowledge comes no earlier than E4. The same
-holds for ``rx_rst_n`` and the receive logic, counted in ``rx_clk`` edges.
+takes its first transfer at edge E3. If ``rx_rst_n`` rises between edges R0 and R1
+of ``rx_clk``, the receive logic leaves reset at R3 in the same way. The copy of the
+core reset in the ``rx_clk`` domain counts from the ``rx_clk`` edges R0 and R1
+between which ``core_rst_n`` rises, so the write side of the reorder buffers leaves
+reset at R3. These counts hold when the reset rises at least 1 ns away from the edges
+of both clocks. The de-skew logic hands the first word of a burst to the buffer three
+edges after the first byte of the last lane to start. Each port takes its first
+transfer as follows, and a receive reset leaves the register and sequencer ports as
+they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - reset
+     - port
+     - first transfer taken
+     - transfer one cycle earlier
+   * - ``core_rst_n``
+     - register
+     - the request sampled at E3, acknowledged at E5 if it addresses a top register
+     - a request sampled at E2 is not taken but stays on the port, so a request
+       held from E1 or earlier is also acknowledged at E5
+   * - ``core_rst_n``
+     - sequencer
+     - the step command sampled at E3
+     - a command sampled at E2 is ignored
+   * - ``core_rst_n``
+     - receive
+     - a burst whose last lane to start has its first byte sampled at R0
+     - a burst whose last lane starts at the edge before R0 is discarded whole
+   * - ``rx_rst_n``
+     - receive
+     - a burst that starts at R10, all four lanes of its site being low from R3 to R9
+     - a burst that starts at R9 is discarded whole, and the site then waits for
+       8 more idle cycles
+
+Inside the concentrator no lane input is active before E5. A command sampled at E3
+reaches the step port of every lane at E5, and a request taken at E3 raises
+``cfg_valid`` at E5. The next table therefore matters only where you drive a lane on
+its own, as its testbench does. It counts from the edges E0 and E1 of ``core_clk``
+between which the lane's own ``core_rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - lane port
+     - first transfer taken
+     - transfer one cycle earlier
+   * - ``step_*``
+     - the command sampled at E3, which arms the lane at E4
+     - a command sampled at E2 is ignored
+   * - ``cfg_*``
+     - the request sampled at E3, acknowledged at E6 if it reads a register other
+       than ``COLUMN_SUM``
+     - a request sampled at E2 is ignored
+   * - ``pix_*``
+     - the event sampled at E5, because ``pix_ready`` is first high at E4
+     - ``pix_ready`` is low at E3, so no event may come at E4
 
 While ``core_rst_n`` is low:
 
@@ -131,8 +187,8 @@ While ``core_rst_n`` is low:
 - A copy of the core reset, synchronised to ``rx_clk``, holds the write side of
   every reorder buffer empty, so every received word is discarded. The de-skew
   logic keeps running.
-- After the copy is released, writing resumes at the first word of the next burst.
-  A burst that is in progress at the release is discarded whole.
+- After the copy is released, writing resumes at the first word of the next burst
+  to reach the buffers. A burst whose first word came earlier is discarded whole.
 
 While ``rx_rst_n`` is low:
 

@@ -14,6 +14,8 @@ package bench_pkg;
     int site;
     byte_queue_t bytes;
     bit frame_start;
+    int late_offset;
+    int late_cycle;
     bit started;
     bit discard;
     bit overflow_here;
@@ -62,9 +64,12 @@ package bench_pkg;
     longint lane_free[SITES][4];
     Burst bursts[int];
     int next_burst;
-    bit site_blocked[SITES];
-    int idle_run[SITES];
-    int unblock_idle[SITES];
+    bit accepting[SITES];
+    int idle_count[SITES];
+    bit busy_before[SITES];
+    int rx_zero;
+    int core_rx_zero;
+    Burst parked[$];
     int last_fs_cycle[SITES];
     int last_arrival_cycle;
     int first_burst_cycle[SITES];
@@ -142,6 +147,15 @@ package bench_pkg;
       start = (reg_start > core_accept_cycle) ? reg_start : core_accept_cycle;
       latency = cycle - start;
       if (latency > ack_limit(vif.reg_addr)) fail($sformatf("reg_ack for %04h after %0d cycles", vif.reg_addr, latency));
+
+      // a top register answers two cycles after the request is taken, which is E3 after a core reset
+      if ((vif.reg_addr[15:12] == 4'd0 || vif.reg_addr[15:12] > 4'(LANES)) && latency != 2) begin
+        if (reg_start <= core_accept_cycle)
+          fail($sformatf("reg_ack for %04h at E%0d after the core reset, expected E5", vif.reg_addr,
+                         cycle - core_accept_cycle + 3));
+        else
+          fail($sformatf("reg_ack for %04h %0d cycles after the request, expected 2", vif.reg_addr, latency));
+      end
       replies[requests_done + 1] = vif.reg_rdata;
       if (vif.reg_write) begin
         model.write(vif.reg_addr, vif.reg_wdata);
@@ -252,14 +266,26 @@ package bench_pkg;
         busy |= entry[9 * j + 8];
       end
 
-      // receive reset: wait for idle lanes before taking a burst
-      idle_run[s] = busy ? 0 : idle_run[s] + 1;
-      if (site_blocked[s] && vif.rx_rst_n === 1'b1 && vif.core_rst_n === 1'b1 && idle_run[s] >= unblock_idle[s])
-        site_blocked[s] = 1'b0;
+      // receive reset: the de-skew logic leaves reset at R3 and takes bursts once its lanes have been
+      // idle for eight cycles, its reset state counting as the first
+      if (vif.rx_rst_n !== 1'b1 || rx_cycle - rx_zero < 3) begin
+        accepting[s] = 1'b0;
+        idle_count[s] = 0;
+        busy_before[s] = 1'b0;
+      end else begin
+        if (!accepting[s]) begin
+          if (busy_before[s]) idle_count[s] = 0;
+          else if (idle_count[s] == 7) accepting[s] = 1'b1;
+          else idle_count[s]++;
+        end
+        busy_before[s] = busy;
+      end
 
       if (start_id >= 0) begin
         bursts[start_id].started = 1'b1;
-        if (site_blocked[s] || vif.rx_rst_n !== 1'b1 || vif.core_rst_n !== 1'b1) bursts[start_id].discard = 1'b1;
+        bursts[start_id].late_cycle = rx_cycle + bursts[start_id].late_offset;
+        if (!accepting[s] || vif.rx_rst_n !== 1'b1) bursts[start_id].discard = 1'b1;
+        if (bursts[start_id].overflow_here && vif.core_rst_n !== 1'b1) bursts[start_id].discard = 1'b1;
         if (first_burst_cycle[s] < 0) first_burst_cycle[s] = cycle;
 
         // an overflow closes the frame in mid-burst, so the model learns of it at the start
@@ -272,14 +298,22 @@ package bench_pkg;
         Burst burst;
         burst = bursts[end_id];
         bursts.delete(end_id);
-        if (vif.rx_rst_n !== 1'b1 || vif.core_rst_n !== 1'b1) burst.discard = 1'b1;
+        if (vif.rx_rst_n !== 1'b1 || burst.late_cycle < core_rx_zero) burst.discard = 1'b1;
+
+        // core reset: the buffers take a burst whose last lane starts at R0 or later, which is known
+        // only at the release
         if (!burst.discard && !burst.overflow_here) begin
-          delivery.push_back(burst);
-          delivery_due.push_back(cycle + DELIVERY_DELAY);
-          last_arrival_cycle = cycle;
-          if (burst.frame_start) last_fs_cycle[s] = cycle;
+          if (vif.core_rst_n !== 1'b1) parked.push_back(burst);
+          else take_burst(burst);
         end
       end
+    endfunction
+
+    function void take_burst(Burst burst);
+      delivery.push_back(burst);
+      delivery_due.push_back(cycle + DELIVERY_DELAY);
+      last_arrival_cycle = cycle;
+      if (burst.frame_start) last_fs_cycle[burst.site] = cycle;
     endfunction
 
     // Place a packet on the four lanes of a site
@@ -292,6 +326,7 @@ package bench_pkg;
       longint candidate;
       longint first;
       longint last;
+      longint latest;
       longint position;
       int relative;
 
@@ -314,6 +349,7 @@ package bench_pkg;
       end
       first = start + 100;
       last = 0;
+      latest = start;
       for (int j = 0; j < 4; j++) begin
         count = (bytes.size() - j + 3) / 4;
         for (int m = 0; m < count; m++) begin
@@ -327,9 +363,11 @@ package bench_pkg;
           slots[site][relative][9 * j +: 9] = {1'b1, bytes[j + 4 * m]};
         end
         if (start + skews[j] < first) first = start + skews[j];
+        if (start + skews[j] > latest) latest = start + skews[j];
         if (start + skews[j] + count - 1 > last) last = start + skews[j] + count - 1;
         lane_free[site][j] = start + skews[j] + count;
       end
+      burst.late_offset = int'(latest - first);
       relative = int'(first - slot_base[site]);
       slot_start[site][relative] = burst.id;
       relative = int'(last - slot_base[site]);
@@ -593,17 +631,17 @@ package bench_pkg;
     endtask
 
     // Resets
+    // Release the core reset within the rx_clk cycle after edge R0, from which the write side of
+    // the buffers counts, and take the bursts that waited for it
     task release_core_reset();
+      @(posedge vif.rx_clk);
+      core_rx_zero = rx_cycle;
       @(posedge vif.core_clk);
       #(core_period / 4.0);
       vif.core_rst_n = 1'b1;
       core_accept_cycle = cycle + 3;
-      fork
-        begin
-          repeat (5) @(negedge vif.rx_clk);
-          if (vif.rx_rst_n === 1'b1 && vif.core_rst_n === 1'b1) for (int s = 0; s < SITES; s++) site_blocked[s] = 1'b0;
-        end
-      join_none
+      foreach (parked[i]) if (parked[i].late_cycle >= core_rx_zero) take_burst(parked[i]);
+      parked.delete();
     endtask
 
     task assert_core_reset();
@@ -613,10 +651,7 @@ package bench_pkg;
       delivery.delete();
       delivery_due.delete();
       foreach (bursts[id]) if (bursts[id].started) bursts[id].discard = 1'b1;
-      for (int s = 0; s < SITES; s++) begin
-        site_blocked[s] = 1'b1;
-        unblock_idle[s] = 1 << 30;
-      end
+      parked.delete();
     endtask
 
     task assert_rx_reset();
@@ -626,19 +661,76 @@ package bench_pkg;
       delivery_due.delete();
       model.receive_reset();
       foreach (bursts[id]) if (bursts[id].started) bursts[id].discard = 1'b1;
-      for (int s = 0; s < SITES; s++) begin
-        site_blocked[s] = 1'b1;
-        unblock_idle[s] = 1 << 30;
-      end
     endtask
 
     task release_rx_reset();
       @(posedge vif.rx_clk);
+      rx_zero = rx_cycle;
       #(rx_period / 4.0);
       vif.rx_rst_n = 1'b1;
-      for (int s = 0; s < SITES; s++) begin
-        idle_run[s] = 0;
-        unblock_idle[s] = 10;
+    endtask
+
+    // Probe bursts around a release: a short packet of an unused type with a corrected header, which
+    // counts in SITE_CORRECTED and nowhere else. It starts on all four lanes at the next rx_clk edge.
+    function void send_probe(int site);
+      byte_queue_t packet;
+      if (slots[site].size() > 0) fail($sformatf("site %0d busy at its reset probe", site));
+      packet = short_packet(2'd0, 6'h08 + 6'(rng.range(0, 7)), 16'(rng.next()));
+      flip_header_bits(packet, rng.range(0, 29));
+      send_bytes(site, packet, 0);
+    endfunction
+
+    task wait_probe_sites(int first, int second);
+      while (slots[first].size() > 0 || slots[second].size() > 0) @(posedge vif.rx_clk);
+      repeat (3) @(posedge vif.rx_clk);
+    endtask
+
+    // Core reset: the buffers must discard the burst that starts at rx_clk edge R-1 and take the one
+    // that starts at R0
+    task release_core_reset_probed(int early_site, int site);
+      wait_probe_sites(early_site, site);
+      send_probe(early_site);
+      @(posedge vif.rx_clk);
+      send_probe(site);
+      release_core_reset();
+    endtask
+
+    // Receive reset: the de-skew logic must discard the burst that starts at R9 and take the one that
+    // starts at R10
+    task release_rx_reset_probed(int early_site, int site, output int early_count, output int count);
+      bit [31:0] value;
+      read_register(16'('h010 + 8 * early_site + SITE_CORRECTED), value);
+      early_count = int'(value);
+      read_register(16'('h010 + 8 * site + SITE_CORRECTED), value);
+      count = int'(value);
+      wait_probe_sites(early_site, site);
+      release_rx_reset();
+      while (rx_cycle < rx_zero + 8) @(posedge vif.rx_clk);
+      send_probe(early_site);
+      @(posedge vif.rx_clk);
+      send_probe(site);
+    endtask
+
+    task check_probe(int site, int count, bit taken, string edge_name);
+      bit [31:0] value;
+      string outcome;
+      read_register(16'('h010 + 8 * site + SITE_CORRECTED), value);
+      outcome = taken ? "not written" : "written";
+      if (value != 32'(count + taken))
+        fail($sformatf("site %0d: burst at rx_clk edge %s %s (SITE_CORRECTED %0d, was %0d)", site, edge_name,
+                       outcome, value, count));
+    endtask
+
+    // A command sampled at E2 after a core reset would arm a lane that the command sampled at E3,
+    // the first one taken, then aborts
+    task check_first_command(bit [15:0] taken);
+      bit [31:0] value;
+      read_register(16'h0003, value);
+      if (value[16:0] != {1'b1, taken})
+        fail($sformatf("LAST_COMMAND %05h after the core reset, the command sampled at E3 was %04h", value[16:0], taken));
+      for (int n = 0; n < LANES; n++) begin
+        read_register(lane_address(n, STATUS), value);
+        if (value[16]) fail($sformatf("lane %0d aborted after the core reset: a command sampled at E2 was taken", n));
       end
     endtask
 
@@ -647,8 +739,6 @@ package bench_pkg;
       for (int s = 0; s < SITES; s++) begin
         slot_base[s] = 0;
         for (int j = 0; j < 4; j++) lane_free[s][j] = -100;
-        site_blocked[s] = 1'b1;
-        unblock_idle[s] = 1 << 30;
         last_fs_cycle[s] = -100000;
         first_burst_cycle[s] = -1;
         pixels_sent[s] = 0;
@@ -660,7 +750,7 @@ package bench_pkg;
       if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
       self_check_packets();
       repeat (10) @(negedge vif.core_clk);
-      vif.rx_rst_n = 1'b1;
+      release_rx_reset();
       release_core_reset();
       wait_cycles(20);
       $display("cycle %0d: out of reset, test %s", cycle, test_name);
@@ -1164,6 +1254,8 @@ package bench_pkg;
 
     // Reorder-buffer overflow with a receive clock above the core clock
     task test_overflow();
+      int early_count;
+      int count;
       rx_period = core_period * 0.9;
       wait_cycles(50);
 
@@ -1221,13 +1313,16 @@ package bench_pkg;
 
       // A receive reset starts each buffer at entry 0, and each filler packet moves the marker by
       // one entry. The clock phase can move it by one more, so eight rounds are needed to place a
-      // marker at each position of the four-entry read queue on every site.
+      // marker at each position of the four-entry read queue on every site. The probe burst that
+      // site 1 takes at each release moves its markers by one entry in every round.
       for (int round = 0; round < 8; round++) begin
         $display("case: overflow marker moved by %0d words", round);
         assert_rx_reset();
         wait_cycles(20);
-        release_rx_reset();
+        release_rx_reset_probed(0, 1, early_count, count);
         wait_cycles(40);
+        check_probe(0, early_count, 1'b0, "R9 of the receive reset");
+        check_probe(1, count, 1'b1, "R10 of the receive reset");
         command(make_command(4'hF, 0, 1, 2, 3, 1));
         for (int s = 0; s < SITES; s++) begin
           send_short(s, DT_FRAME_START);
@@ -1614,13 +1709,16 @@ package bench_pkg;
       check_everything();
     endtask
 
-    // Request held over the core reset, then commands at the first three edges
+    // Request held over the core reset, then commands at the first three edges. Two sites end their
+    // frames before the reset and carry the probe bursts, the other two are in a line at the release.
     task core_reset_case(bit request_during_reset);
       bit [31:0] value;
       bit [15:0] first;
       bit [15:0] taken;
+      int probe_site;
+      probe_site = request_during_reset ? 2 : 0;
       command(make_command(4'hF, 0, 1, 2, 3, 1));
-      for (int s = 0; s < SITES; s++) send_frame(s, 2048, 6, 0, 2, 0, 2 + 40 * s);
+      for (int s = 0; s < SITES; s++) send_frame(s, 2048, (s / 2 == probe_site / 2) ? 2 : 6, 0, 2, 0, 2 + 40 * s);
       wait_cycles(4000);
       $display("case: core reset, request %s", request_during_reset ? "held over the reset" : "at the first edge");
       assert_core_reset();
@@ -1633,7 +1731,7 @@ package bench_pkg;
       command_queue.push_back(make_command(4'b0010, 2, 2, 2, 2, 2));
       wait_cycles(4);
       if (requests_done != requests_posted) $display("cycle %0d: request waiting over the reset", cycle);
-      release_core_reset();
+      release_core_reset_probed(probe_site, probe_site + 1);
       first = make_command(4'b0100, 1, 1, 1, 1, 3);
       taken = make_command(4'hF, 0, 1, 2, 3, 1);
       command_queue.push_back(first);
@@ -1645,15 +1743,21 @@ package bench_pkg;
       wait_cycles(10);
       if (requests_done != requests_posted) fail("register request lost over the reset");
       check_register(16'h0003);
+      check_first_command(taken);
+      check_probe(probe_site, 0, 1'b0, "R-1 of the core reset");
+      check_probe(probe_site + 1, 0, 1'b1, "R0 of the core reset");
       for (int s = 0; s < SITES; s++) send_frame(s, 256, 4, 0, 2, 0, 30);
       wait_verdicts();
       settle();
       check_everything();
     endtask
 
-    // Core reset while lane 0 reads its banks in the column check, then a step checked in full
+    // Core reset while lane 0 reads its banks in the column check, then a step checked in full. Sites
+    // 0 and 1 carry the probe bursts, and an abort-only command at E3 follows one at E1 and E2.
     task core_reset_in_check();
       bit [31:0] status;
+      bit [31:0] value;
+      bit [15:0] taken;
       $display("case: core reset in a column check");
       settle(200);
       command(make_command(4'hF, 0, 1, 2, 3, 1));
@@ -1662,8 +1766,18 @@ package bench_pkg;
       $display("cycle %0d: lane 0 checking, core reset", cycle);
       assert_core_reset();
       wait_cycles(6);
-      release_core_reset();
+      release_core_reset_probed(0, 1);
+      taken = make_command(4'b0000, 0, 1, 2, 3, 1);
+      command_queue.push_back(make_command(4'b1001, 2, 2, 2, 2, 1));
+      command_queue.push_back(make_command(4'b1001, 2, 2, 2, 2, 1));
+      command_queue.push_back(taken);
+      fork
+        read_register(16'h0001, value);
+      join_none
       wait_cycles(10);
+      check_first_command(taken);
+      check_probe(0, 0, 1'b0, "R-1 of the core reset");
+      check_probe(1, 0, 1'b1, "R0 of the core reset");
       for (int n = 0; n < LANES; n++) check_register(lane_address(n, STATUS));
       command(make_command(4'hF, 0, 1, 2, 3, 2));
       for (int s = 0; s < SITES; s++)
@@ -1673,18 +1787,27 @@ package bench_pkg;
       check_everything();
     endtask
 
-    // Every site sends a dark frame, whose payload words are all zero and so read as good frame
-    // start headers, and one reset is pulsed in the payload of its third line. A command follows
-    // at the first edge that takes it, and its step must begin at the next real frame start.
+    // Two sites send a dark frame, whose payload words are all zero and so read as good frame start
+    // headers, and one reset is pulsed in the payload of its third line. A command follows at the
+    // first edge that takes it, and its step must begin at the next real frame start. The other two
+    // sites carry the probe bursts, so that over both resets every site sends a dark frame.
     task dark_line_reset(bit receive);
       pixel_queue_t dark;
       int line_id[SITES];
+      bit dark_site[SITES];
+      int probe_site;
+      int early_count;
+      int count;
+      bit [31:0] value;
       bit started;
       if (receive) $display("case: receive reset in the payload of a dark line");
       else $display("case: core reset in the payload of a dark line");
       settle(200);
       for (int i = 0; i < 2048; i++) dark.push_back(10'd0);
+      for (int s = 0; s < SITES; s++) dark_site[s] = (s % 2) == int'(receive);
+      probe_site = receive ? 0 : 1;
       for (int s = 0; s < SITES; s++) begin
+        if (!dark_site[s]) continue;
         send_short(s, DT_FRAME_START, 2 + 40 * s);
         for (int l = 0; l < 6; l++) begin
           if (l == 2) line_id[s] = next_burst;
@@ -1699,7 +1822,7 @@ package bench_pkg;
         wait_cycles(1);
         started = 1'b1;
         for (int s = 0; s < SITES; s++)
-          if (bursts.exists(line_id[s]) && !bursts[line_id[s]].started) started = 1'b0;
+          if (dark_site[s] && bursts.exists(line_id[s]) && !bursts[line_id[s]].started) started = 1'b0;
       end while (!started);
       wait_cycles(60);
 
@@ -1707,20 +1830,33 @@ package bench_pkg;
       else assert_core_reset();
       wait_cycles(20);
       for (int s = 0; s < SITES; s++)
-        if (!bursts.exists(line_id[s])) fail($sformatf("site %0d line ended before the reset was released", s));
+        if (dark_site[s] && !bursts.exists(line_id[s]))
+          fail($sformatf("site %0d line ended before the reset was released", s));
       if (receive) begin
-        release_rx_reset();
+        release_rx_reset_probed(probe_site, probe_site + 2, early_count, count);
         command_queue.push_back(make_command(4'hF, 0, 1, 2, 3, 1));
       end else begin
-        release_core_reset();
+        release_core_reset_probed(probe_site, probe_site + 2);
         command_queue.push_back(make_command(4'hF, 3, 2, 1, 0, 2));
         command_queue.push_back(make_command(4'b0101, 1, 1, 1, 1, 4));
         command_queue.push_back(make_command(4'hF, 0, 1, 2, 3, 1));
+        fork
+          read_register(16'h0000, value);
+        join_none
       end
       wait_cycles(4);
       for (int s = 0; s < SITES; s++)
-        if (!bursts.exists(line_id[s])) fail($sformatf("site %0d line ended before the command", s));
+        if (dark_site[s] && !bursts.exists(line_id[s])) fail($sformatf("site %0d line ended before the command", s));
       check_register(16'h0003);
+      if (receive) begin
+        wait_cycles(30);
+        check_probe(probe_site, early_count, 1'b0, "R9 of the receive reset");
+        check_probe(probe_site + 2, count, 1'b1, "R10 of the receive reset");
+      end else begin
+        check_first_command(make_command(4'hF, 0, 1, 2, 3, 1));
+        check_probe(probe_site, 0, 1'b0, "R-1 of the core reset");
+        check_probe(probe_site + 2, 0, 1'b1, "R0 of the core reset");
+      end
 
       // the next whole frame is the step's frame
       for (int s = 0; s < SITES; s++) send_frame(s, 256, 4, 1, 2, 0, 40);
@@ -1733,10 +1869,13 @@ package bench_pkg;
     // Each reset alone in mid-traffic
     task test_resets();
       bit [31:0] value;
+      int early_count;
+      int count;
       core_reset_case(1'b1);
       core_reset_case(1'b0);
 
-      // receive reset: the open frames close with an error
+      // receive reset: the open frames close with an error. The release waits until sites 0 and 1
+      // have sent the rest of their frames, and sites 2 and 3 are still in a line.
       $display("case: receive reset");
       command(make_command(4'hF, 0, 1, 2, 3, 1));
       for (int s = 0; s < SITES; s++) send_frame(s, 2048, 6, 0, 2, 0, 2 + 40 * s);
@@ -1744,7 +1883,7 @@ package bench_pkg;
       assert_rx_reset();
       wait_verdicts(4000);
       wait_cycles(100);
-      release_rx_reset();
+      release_rx_reset_probed(0, 1, early_count, count);
       fork
         read_register(16'h0000, value);
       join_none
@@ -1752,6 +1891,9 @@ package bench_pkg;
       for (int s = 0; s < SITES; s++) send_frame(s, 256, 4, 0, 2, 0, 40);
       wait_cycles(10);
       if (requests_done != requests_posted) fail("register request after the receive reset not acknowledged");
+      wait_cycles(30);
+      check_probe(0, early_count, 1'b0, "R9 of the receive reset");
+      check_probe(1, count, 1'b1, "R10 of the receive reset");
       wait_verdicts();
       settle();
       for (int s = 0; s < SITES; s++) clear_site_counters(s);
@@ -1867,13 +2009,26 @@ package bench_pkg;
       check_everything();
     endtask
 
-    // A core reset while every lane holds counts past 4,096 returns them all to 0
+    // A core reset while every lane holds counts past 4,096 returns them all to 0. Commands at E1 and
+    // E2 would arm lanes 1 and 2, and an abort-only command at E3 is the first taken.
     task stress_reset();
+      bit [31:0] value;
+      bit [15:0] taken;
       $display("case: core reset with every count past 4,096");
       assert_core_reset();
       wait_cycles(5);
-      release_core_reset();
+      release_core_reset_probed(2, 3);
+      taken = make_command(4'b0000, 0, 1, 2, 3, 1);
+      command_queue.push_back(make_command(4'b0110, 0, 0, 0, 0, 1));
+      command_queue.push_back(make_command(4'b0110, 0, 0, 0, 0, 1));
+      command_queue.push_back(taken);
+      fork
+        read_register(16'h0000, value);
+      join_none
       wait_cycles(10);
+      check_first_command(taken);
+      check_probe(2, 0, 1'b0, "R-1 of the core reset");
+      check_probe(3, 0, 1'b1, "R0 of the core reset");
       check_everything();
     endtask
 

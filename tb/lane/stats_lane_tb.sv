@@ -129,6 +129,7 @@ module stats_lane_tb;
   bit open_check;
   int open_cycle;
   bit ack_before;
+  int probe_ack_cycle = -1;
 
   // Direct drive of the ports during the reset cases
   bit direct;
@@ -206,9 +207,14 @@ module stats_lane_tb;
   function automatic void watch_outputs();
     string message;
     bit [15:0] word;
-    // A pix_ready seen at E2 may let a transfer through at E3, the first that the lane takes
+    // pix_ready is first high at E4, so that the first event comes at E5
     if (core_rst_n !== 1'b1 || cycle <= edge_zero + 1) begin
       if (pix_ready !== 1'b0) fail("pix_ready high in reset");
+    end else if (cycle <= edge_zero + 3) begin
+      if (pix_ready !== 1'b0)
+        fail($sformatf("pix_ready high at E%0d after the reset, first expected at E4", cycle - edge_zero));
+    end else if (cycle == edge_zero + 4) begin
+      if (pix_ready !== 1'b1) fail("pix_ready low at E4 after the reset");
     end
     if (core_rst_n !== 1'b1 || cycle <= edge_zero + 3) begin
       if (verdict_valid !== 1'b0) fail("verdict_valid high in reset");
@@ -226,6 +232,9 @@ module stats_lane_tb;
 
     if (cfg_ack === 1'b1) begin
       if (ack_before) fail("cfg_ack longer than one cycle");
+      if (probe_ack_cycle >= 0 && cycle != probe_ack_cycle)
+        fail($sformatf("cfg_ack at E%0d after the reset, expected at E6 for the read taken at E3", cycle - edge_zero));
+      probe_ack_cycle = -1;
       if (!request_open) fail("cfg_ack without a request");
       else complete_request();
     end else if (request_open) begin
@@ -586,15 +595,61 @@ module stats_lane_tb;
     requests_done = requests_posted;
     ready_before = 1'b0;
     request_open = 1'b0;
+    probe_ack_cycle = -1;
   endtask
 
-  // Returns the bench cycle of edge E0
+  // Returns the bench cycle of edge E0. The cycle count moves at rising edges, so it is read at the
+  // falling edge before E0.
   task automatic release_reset();
+    @(negedge core_clk);
+    edge_zero = cycle + 1;
     @(posedge core_clk);
-    edge_zero = cycle;
     #(core_period / 4.0);
     core_rst_n = 1'b1;
     accept_cycle = edge_zero + 3;
+  endtask
+
+  // Release the reset with transfers on every port. A command and a write driven for E2, and for E1
+  // when first is 1, must be ignored. At E3 the lane takes a command for site 3 and a read of the
+  // written offset, acknowledged at E6. pix_ready is first high at E4, so the frame start of a site 3
+  // frame comes at E5 and begins the step.
+  task automatic release_probed(int first, int offset);
+    bit [31:0] status;
+    int target;
+    direct = 1'b1;
+    {pix_valid, step_valid, cfg_valid} = '0;
+    release_reset();
+    for (int e = 1; e <= 2; e++) begin
+      @(negedge core_clk);
+      {step_valid, step_arm, step_site, step_frames} = {1'b0, 7'(rng.next())};
+      {cfg_valid, cfg_write, cfg_addr, cfg_wdata} = {1'b0, 1'(rng.next()), 12'(rng.next()), rng.next()};
+      if (e >= first) begin
+        {step_valid, step_arm, step_site, step_frames} = {1'b1, 1'b1, 2'd2, 4'd0};
+        {cfg_valid, cfg_write, cfg_addr, cfg_wdata} = {1'b1, 1'b1, 12'(offset), 32'h155};
+      end
+    end
+    if (cycle != edge_zero + 1) fail($sformatf("reset case out of step at cycle %0d", cycle));
+
+    // Hand E3 on to the port drivers
+    @(posedge core_clk);
+    command_queue.push_back(command_word(1'b1, 3, 1));
+    post_request(1'b0, offset, '0, 1'b1);
+    target = requests_posted;
+    probe_ack_cycle = edge_zero + 6;
+    send(random_frame(3, 16, 3));
+    direct = 1'b0;
+    wait_requests();
+    if (requests_done == 0 || cycle > edge_zero + 3 + ACK_LIMIT) fail("request at E3 not answered in time");
+    if (replies[target] == 32'h155) fail($sformatf("write to %03h driven for E2 after the reset was taken", offset));
+
+    // A command taken at E2 would have armed the lane on site 2, and the one at E3 would abort it
+    read_register(STATUS, status);
+    if (status[16]) fail($sformatf("STATUS %08h after the reset: the command driven for E2 was taken", status));
+    if (status[3:2] != 2'd3 || status[1:0] == 2'd0)
+      fail($sformatf("STATUS %08h after the reset: the command at E3 was not taken", status));
+    wait_quiet();
+    read_register(STATUS, status);
+    if (status[1:0] == 2'd1) fail("lane still armed: the frame start at E5 after the reset was not taken");
   endtask
 
   // Pixel pairs that count every histogram bin through wraps of its low half
@@ -674,11 +729,11 @@ module stats_lane_tb;
     check_lane(1'b1);
   endtask
 
-  // Transfers driven for edge E1 or E2 after a release are ignored, and those for E3 are taken
+  // Transfers driven from edge E1 or E2 after a release are ignored, and those for E3 are taken
   task automatic reset_release_case(int ignored_edge);
     int offset;
     offset = (ignored_edge == 1) ? HOT_THRESHOLD : DEAD_THRESHOLD;
-    $display("case: reset release, transfers at E%0d ignored and at E3 taken", ignored_edge);
+    $display("case: reset release, transfers from E%0d ignored and at E3 taken", ignored_edge);
     wait_quiet();
     wait_requests();
     @(negedge core_clk);
@@ -687,32 +742,13 @@ module stats_lane_tb;
     #(core_period / 8.0);
     assert_reset();
     wait_cycles(4);
-    release_reset();
-    for (int e = 1; e <= 2; e++) begin
-      @(negedge core_clk);
-      {step_valid, step_arm, step_site, step_frames} = {1'b0, 7'(rng.next())};
-      {cfg_valid, cfg_write, cfg_addr, cfg_wdata} = {1'b0, 1'(rng.next()), 12'(rng.next()), rng.next()};
-      if (e == ignored_edge) begin
-        {step_valid, step_arm, step_site, step_frames} = {1'b1, 1'b1, 2'd2, 4'd0};
-        {cfg_valid, cfg_write, cfg_addr, cfg_wdata} = {1'b1, 1'b1, 12'(offset), 32'h155};
-      end
-    end
-    @(posedge core_clk);
-    if (cycle != edge_zero + 2) fail($sformatf("reset case out of step at cycle %0d", cycle));
-    if (ignored_edge == 2) command_queue.push_back(command_word(1'b1, 3, 1));
-    post_request(1'b0, offset, '0, 1'b1);
-    direct = 1'b0;
-    wait_requests();
-    if (requests_done == 0 || cycle > edge_zero + 3 + ACK_LIMIT) fail("request at E3 not answered in time");
+    release_probed(ignored_edge, offset);
     wait_cycles(10);
     check_register(STATUS);
     check_register(ACTIVE_BASE + (offset - HOT_THRESHOLD));
-    if (ignored_edge == 2) begin
-      send(random_frame(2, 16, 2));
-      send(random_frame(3, 16, 3));
-      wait_quiet();
-      wait_verdict();
-    end
+    if (ignored_edge == 2) send(random_frame(2, 16, 2));
+    wait_quiet();
+    wait_verdict();
     check_lane();
   endtask
 
@@ -983,8 +1019,8 @@ module stats_lane_tb;
     #(core_period * 0.3);
     assert_reset();
     wait_cycles(3);
-    release_reset();
-    wait_cycles(4);
+    release_probed(2, in_check ? COLUMN_MIN : HOT_LIMIT);
+    wait_verdict();
     check_lane();
     command(1'b1, 0, 1);
     send(random_frame(0, 96, 5));
