@@ -83,3 +83,10 @@ place-top: $(TOP)/7_place.odb $(TOP)/place.png
 clock-top: $(TOP)/8_clock.odb $(TOP)/8_clock.ports.rpt
 route-top: $(TOP)/11_final.odb
 eco-top: $(TOP)/12_eco.odb $(TOP)/12_eco.ports.rpt $(TOP)/final.def $(TOP)/final.gds $(TOP)/route.png
+
+# Stages of a clock's tree at the slow corner: make report-clock-stages CLOCK=core_clk
+CLOCK ?= core_clk
+report-clock-stages: $(TOP)/$(TOP_FINAL).odb scripts/report_clock_stages.tcl
+	@$(TOP_LAYOUT_ENV) REPORT_STAGE=$(TOP_FINAL) REPORT_CLOCK=$(CLOCK) REPORT_FILE=$(TOP)/$(TOP_FINAL).$(CLOCK)_stages.rpt \
+	  $(call pnr,scripts/report_clock_stages.tcl,$(TOP)/$(TOP_FINAL).$(CLOCK)_stages.log)
+	@cat $(TOP)/$(TOP_FINAL).$(CLOCK)_stages.rpt
