@@ -52,7 +52,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off on the sources, at both levels. The lane's bench is the top's, so the top runs it once.
+# Sign-off on the sources, at both levels, each with its own bench
 # SIGNOFF PARTIAL passes, SIGNOFF FAIL or ERROR fails.
 # $(call ci_signoff,CONFIG,OPTIONS,OUT)
 define ci_signoff
@@ -66,7 +66,7 @@ ci-signoff-top:
 
 ci-signoff-lane:
 	@mkdir -p $(CI_OUT)
-	$(call ci_signoff,signoff/stats_lane.toml,--only lock$(comma)design$(CI_SOURCE_CHECKS),$(CI_OUT)/stats_lane)
+	$(call ci_signoff,signoff/stats_lane.toml,--only lock$(comma)design$(comma)bench$(CI_SOURCE_CHECKS),$(CI_OUT)/stats_lane)
 
 # Both levels side by side, each on CI_THREADS threads, their outputs kept apart: together they
 # are most of the CI run

@@ -31,45 +31,19 @@
     "sync": false
   },
   "bench": {
-    "top": "concentrator_tb",
+    "top": "stats_lane_tb",
     "files": [
       "rtl/common/okanagan_pkg.sv",
-      "rtl/common/clock_gate.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sync_2ff.sv",
-      "rtl/top/bin_merge.sv",
-      "rtl/top/concentrator.sv",
-      "rtl/top/lane_deskew.sv",
-      "rtl/top/packet_parser.sv",
-      "rtl/top/pixel_crossbar.sv",
-      "rtl/top/raw10_unpack.sv",
-      "rtl/top/register_block.sv",
-      "rtl/top/reorder_buffer.sv",
-      "rtl/top/site_front_end.sv",
-      "rtl/top/step_path.sv",
       "model/csi2_pkg.sv",
       "model/okanagan_model_pkg.sv",
-      "tb/concentrator_if.sv",
-      "tb/bench_pkg.sv",
-      "tb/concentrator_tb.sv"
+      "tb/lane/stats_lane_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "instance": "dut.u_lane0",
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=one_site",
-      "+test=multicast",
-      "+test=link_errors",
-      "+test=skew",
-      "+test=overflow",
-      "+test=sizes",
-      "+test=registers",
-      "+test=steps",
-      "+test=resets",
-      "+test=lane_stress"
+      "+test=histogram",
+      "+test=control"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,18 +9,6 @@ gds = "build/stats_lane/stats_lane.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The lane is tested where it stands, by the top's bench, which also holds the
-# reorder buffers
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The lane's own bench drives its ports as the top does, aimed at the histogram carries, the
-# reset release and aborts that the top's runs reach rarely
-[[extra_bench]]
-top = "stats_lane_tb"
-files = ["rtl/common/okanagan_pkg.sv", "model/csi2_pkg.sv", "model/okanagan_model_pkg.sv", "tb/lane/stats_lane_tb.sv"]
-plusargs = ["+test=histogram", "+test=control"]
-
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
