@@ -180,3 +180,23 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 829,736
+   * - 17
+     - :doc:`11-survivors-resets-and-clock-budgets`
+     - 0c00ba8
+     - sign-off 1.6d, exact reset and abort checks, derived clock budgets, both levels whole sign-off
+     - +0.030
+     - 0
+     - +0.033
+     -
+     - 0
+     - 829,736
+   * - 18
+     - :doc:`11-survivors-resets-and-clock-budgets`
+     - c810f14
+     - the lane's own bench as its design bench, both levels whole sign-off
+     - +0.030
+     - 0
+     - +0.033
+     -
+     - 0
+     - 829,736

@@ -1,5 +1,5 @@
 name,figure,value
-concentrator,bench_cycles,37525
+concentrator,bench_cycles,37553
 concentrator,bench_site_mpixels_per_s,208
 concentrator,cell_area_um2,829736
 concentrator,core_area_um2,7.34919e+06
@@ -9,13 +9,12 @@ concentrator,exceptions,15
 concentrator,hold_slack_ns,0.033294
 concentrator,max_delays_ns,62.555
 concentrator,period_ns,7.518
-concentrator,power_mw,93.6013
+concentrator,power_mw,112.29
 concentrator,setup_slack_ns,0.029653
 concentrator,synth_cells,34917
 concentrator,timed_endpoints,48588
 concentrator,wire_length_um,2.85114e+06
-stats_lane,bench_cycles,37525
-stats_lane,bench_site_mpixels_per_s,208
+stats_lane,bench_cycles,338244
 stats_lane,cell_area_um2,365798
 stats_lane,core_area_um2,1.18412e+06
 stats_lane,die_area_um2,1.19821e+06
@@ -24,7 +23,7 @@ stats_lane,exceptions,6
 stats_lane,hold_slack_ns,0.100691
 stats_lane,max_delays_ns,47.518
 stats_lane,period_ns,7.518
-stats_lane,power_mw,11.0507
+stats_lane,power_mw,15.7323
 stats_lane,setup_slack_ns,0.270466
 stats_lane,synth_cells,14400
 stats_lane,timed_endpoints,21753

@@ -14,35 +14,36 @@ control paths; the partition `stats_lane` is hardened once and placed four times
 ## Targets and results
 
 The design is **not signed off**. Both levels are rebuilt from a clean checkout to GDS
-and judged whole by `make signoff` (run 16, commit 15932c2). Both runs are SIGNOFF OPEN:
-the lane with 28 checks passed and its mutants open, the top with 29 passed and its
-mutants and the lane's verdict open. Timing, DRC, LVS, antennas, the power grid, IR drop
-and the faults of the own checks pass at both levels. Every miss stands in
-[signoff/pending](signoff/pending). Figures name their run in [runs/](runs/README.rst)
-and the commit that produced them.
+and judged whole by `make signoff` (run 18, commit c810f14, sign-off 1.6d). Both runs
+are SIGNOFF OPEN on their mutation scores alone, and the top also on its verdict on the
+lane, which follows the lane's. Timing, DRC, LVS, antennas, the power grid, IR drop,
+the faults of the own checks and every own check pass at both levels. Every miss
+stands in [signoff/pending](signoff/pending). Figures name their run in
+[runs/](runs/README.rst) and the commit that produced them.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane setup, slow, func | >= 0 | +0.270 ns | run 16, 15932c2 |
-| lane hold, fast | >= 0 | +0.101 ns | run 16, 15932c2 |
-| top setup, slow, all modes | >= 0 | +0.030 ns (worst at the scan_out ports), +0.218 ns inside | run 16, 15932c2 |
-| top hold, all modes and corners | >= 0 | +0.033 ns | run 16, 15932c2 |
-| port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off sdc and slack pass | run 16, 15932c2 |
+| lane setup, slow, func | >= 0 | +0.270 ns | run 18, c810f14 |
+| lane hold, fast | >= 0 | +0.101 ns | run 18, c810f14 |
+| top setup, slow, all modes | >= 0 | +0.030 ns (worst at the scan_out ports) | run 18, c810f14 |
+| top hold, all modes and corners | >= 0 | +0.033 ns | run 18, c810f14 |
+| flat timing across both levels | >= 0 | setup +0.170 ns, hold +0.039 ns | check-flat-timing, run 18 |
+| port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off sdc and slack pass | run 18, c810f14 |
 | step and verdict latency | <= 4 cycles | 3 and 3 (netlist check and RTL assertions) | CI check-latency, 63c0fe3 |
-| site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | bench workload, run 16 |
-| lane outline | 1.5:1, 54% +- 1 | 1,340.64 x 893.76 um (1,198,205 um2), 54.83% routed | check-floorplan, run 16 |
-| channels between lanes | <= 30 um | 20.16 um | check-floorplan, run 16 |
-| flip-flops behind clock gates | > 92% | 92.05% behind leaf gates (lane 93.7%, top 89.2%) | check-gating, run 16 |
-| idle and one-site power | <= 15%, <= 40% | 11.6%, 33.2% (routed netlists) | check-power, run 16 |
-| IR drop, top and lane | 1.0%, 0.6% | 0.273%, 0.030% | run 16, 15932c2 |
-| IR drop at 1.25x power, levels added | <= 2% per rail | 0.376% VDD, 0.340% VSS | check-ir, run 16 |
-| DRC and LVS | clean | clean at both levels (the kit's main rules at the top) | run 16, 15932c2 |
-| antennas | ratio <= 200 | no net over at either level | run 16, 15932c2 |
-| coverage | 90% lines and branches | top 98.1% and 97.7%; lane 99.1% and 97.9% | run 16, 15932c2 |
-| mutants | 85%, control 70% | top 83.3% and 95%; lane 83.3% and 95% with its own bench, 76.7% and 95% by the top's bench | run 16, 15932c2 |
-| lane clock insertion (plan) | <= 0.8 ns | 1.369 ns mean | check-clock, run 16 |
-| top mean clock insertion (plan) | <= 1.4 ns | 1.872 ns core_clk, 1.688 ns rx_clk | check-clock, run 16 |
-| cells | about 16,000 a lane and at the top | 14,400 a lane, 34,917 at the top (sign-off's synth_cells) | run 16, 15932c2 |
+| site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | bench workload, run 18 |
+| lane outline | 1.5:1, 54% +- 1, <= 1,199,000 um2 | 1,340.64 x 893.76 um (1,198,205 um2), 54.83% routed | check-floorplan and goals, run 18 |
+| channels between lanes | <= 30 um | 20.16 um | check-floorplan, run 18 |
+| flip-flops behind clock gates | > 92% | 92.05% behind leaf gates (lane 93.7%, top 89.2%) | check-gating, run 18 |
+| idle and one-site power | <= 15%, <= 40% | 11.6%, 33.2% (routed netlists) | check-power, run 18 |
+| root clock gates | open only as the specification states | every lane and site in all twelve bench runs | check-gate-rule, CI |
+| IR drop, top and lane | 1.0%, 0.6% | 0.272%, 0.037% (the lane on its bench's histogram run) | run 18, c810f14 |
+| IR drop at 1.25x power, levels added | <= 2% per rail | 0.393% VDD, 0.355% VSS | check-ir, run 18 |
+| DRC and LVS | clean | clean at both levels (the kit's main rules at the top) | run 18, c810f14 |
+| antennas | ratio <= 200 | no net over at either level | run 18, c810f14 |
+| coverage | 90% lines and branches | both levels pass, each with its own bench | run 18, c810f14 |
+| mutants | 85%, control 70% | top 83.3% and 95%; lane 83.3% and 95% | run 18, c810f14 |
+| clock insertion, derived budgets | lane 1.58, lane pins 0.96, core_clk 2.18, rx_clk 1.97, sequencer branch 0.80 ns | 1.369, 0.840, 1.872, 1.688, 0.773 ns | check-clock, run 18 |
+| cells | about 16,000 a lane and at the top | 14,400 a lane, 34,917 at the top (sign-off's synth_cells) | run 18, c810f14 |
 
 The top synthesizes to about twice its estimate. The difference is function that the
 specification asks for: the 2-bit tags of the 1,024 reorder-buffer entries
@@ -52,18 +53,21 @@ largest accepted count, and the lane still comes to 14,400 cells.
 **RTL freeze** is declared at commit 6e94cad: `rtl/` is as that commit left it, and CI
 measures coverage from it on. A later RTL change needs a reason from a report, a review
 or a failing test, written in its commit. The lane's outline from 54% utilization is
-1,340.64 x 893.76 um, 1,198,205 um2.
+1,340.64 x 893.76 um, 1,198,205 um2, and the locked limits hold it as a goal.
 
-Closed: the RTL of every unit and all 20 SRAMs, the testbench (twelve runs pass in
-Verilator and in the team's simulator, as do the lane's own bench's two), timing, DRC,
-LVS, antennas and IR drop of both levels, the power ratios on the routed netlists, the
-hand-off views (`make handoff`), and the own checks, each seen to fail on a bad input.
-Open, each in [signoff/pending](signoff/pending): the mutation scores of both levels
-(83.3% against 85%; the survivors change no port), the top's verdict on the lane, which
-follows the lane's mutants, and the plan's clock insertion budgets, which the trees miss
-by 0.5 to 0.6 ns. At the top, one surviving mutant is equivalent but left undecided by
-sign-off's proof; its row is a tool item, and `make check-mutant-proof` (in CI) stands in
-with a proof of its equivalence over every address.
+Closed: the RTL of every unit and all 20 SRAMs, both testbenches (the top's twelve runs
+and the lane's two pass in Verilator and in the team's simulator), the first cycle each
+port takes after each reset and the last column group counted after an abort, both
+checked exactly, timing, DRC, LVS, antennas and IR drop of both levels, the power
+ratios on the routed netlists, the clock insertion budgets derived in the
+specification, the hand-off views (`make handoff`), and the own checks, each seen to
+fail on a bad input. Open, each in [signoff/pending](signoff/pending): the mutation
+scores of both levels (25 of 30 against 26; the five survivors of each level show at no
+port, and the three root-gate terms among them fail `make check-gate-rule`), and the
+top's verdict on the lane, which follows the lane's mutants. At the top, one survivor is
+equivalent but left undecided by sign-off's proof; its row is a tool item, and
+`make check-mutant-proof` (in CI) stands in with a proof of its equivalence over every
+address.
 
 ## Building
 
@@ -74,8 +78,10 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | command | what it does |
 |---|---|
 | `make -f tools/sim.mk sim-all` | the twelve testbench runs in Verilator |
-| `make -f tools/sim.mk sim-lane` | the lane's own bench, two runs |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, about 12 minutes) |
+| `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, two runs |
+| `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
+| `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, about 17 minutes) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
 | `make signoff` | both levels from a clean checkout, their whole sign-off, the own checks and the hand-off views (about 30 minutes) |
