@@ -174,6 +174,22 @@ buffers, and the top captures the lanes' outputs about 0.4 ns before they launch
 which those paths pay in setup out of the spine's 2.5 ns. Flat timing across both
 levels meets setup by 0.170 ns and hold by 0.039 ns with it.
 
+Weak points of the new checks
+-----------------------------
+
+- The gate rule allows a drain after the last activity: nine edges after a transfer or
+  command and seven after a verdict at a lane, four ``rx_clk`` edges and 280 cycles at
+  a site. The twelve runs drained in at most three, none, four and 133. A copy that
+  holds a gate open a little longer than it should, within those allowances, passes.
+  The four failing copies all hold the gate open for good. The rule's "must be high"
+  part covers only work that shows at the unit's ports; words waiting in a site's
+  reorder buffer are covered by the 280-cycle allowance. The gate-rule runs were made
+  in Verilator only.
+- Two of the lane bench's new reset messages (a write driven at E2 taken, a frame start
+  at E5 not taken) fired on none of the faulty copies, and the lane bench's control
+  run stops at its twentieth error inside its first reset case, so the later reset
+  cases were not seen failing on their own.
+
 Results
 -------
 
