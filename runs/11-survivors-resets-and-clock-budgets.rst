@@ -60,6 +60,13 @@ at a port.
      - Equivalent for all sixteen addresses, left undecided by sign-off's proof
        (``make check-mutant-proof``).
 
+Sign-off's proof was read for each survivor (``mutants/proofs``). From its start of
+zeros, with latches and instances cut out, it finds the lane's 1, 3 and 15 not
+equivalent within two frames, and stops on its limits for 9 (conflicts) and 14
+(timeframes). At the top each proof is cut off by a CPU limit of 20 s, which stays at
+20 s with ``patience = 10``, so mutant 33 stays undecided at every patience; with
+patience 10 both levels again caught 25 of 30.
+
 The enable terms are answered by an own check, since the sign-off bench may not look
 inside the design. The specification now states when each root gate must be open and
 when it must be closed, and ``make check-gate-rule`` binds a checker to every lane and
