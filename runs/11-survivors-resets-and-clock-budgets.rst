@@ -67,6 +67,29 @@ equivalent within two frames, and stops on its limits for 9 (conflicts) and 14
 20 s with ``patience = 10``, so mutant 33 stays undecided at every patience; with
 patience 10 both levels again caught 25 of 30.
 
+Two lane survivors were then proved with ABC's property-directed reachability (pdr),
+on miters of the units they touch, from a start of zeros with every input free, reset
+included (``make check-mutant-proof``, in CI, each proof
+beside a miter that must fail):
+
+.. code-block:: text
+
+   proof queue_miter: proved (Time =    79.59 sec)
+   proof queue_miter_any_cycle: fails, asserted in frame 1
+   proof head_miter: proved (Time =     3.07 sec)
+   proof head_miter_any_cycle: fails, asserted in frame 3
+   proof cancel_miter: proved (Time =     3.18 sec)
+   proof cancel_miter_any_cycle: fails, asserted in frame 4
+
+The queue without its entries' reset keeps valid, ready, busy and the valid head equal
+to the design's in every cycle, and lane control, the head's only reader, ignores the
+head's fields while it is not valid. Both copies see the same gated edges, so mutant 9
+changes no port and is equivalent, and the lane's row becomes a tool item like the
+top's: without it 25 of 29 are caught (86.2%). For mutant 14 the proof covers lane
+control only: the extra ``check_low`` pulse after a command changes none of its
+outputs, but the pulse also holds the column sum's busy term, and so the lane clock,
+one edge longer, which no proof here covers.
+
 The enable terms are answered by an own check, since the sign-off bench may not look
 inside the design. The specification now states when each root gate must be open and
 when it must be closed, and ``make check-gate-rule`` binds a checker to every lane and

@@ -259,6 +259,36 @@ check-mutant-proof:
 	@grep -q 'proof did fail' $(CHECKS)/mutant_proof_bad.log \
 	  || { tail -n 5 $(CHECKS)/mutant_proof_bad.log; echo "mutant proof: bit 1 stopped without a failed proof"; exit 1; }
 	@echo "mutant proof: with bit 1 inverted the proof fails, as it must"
+	@$(MAKE) --no-print-directory mutant-proof-lane
+
+# The lane's drawn mutant that leaves the event queue's entries without reset, which sign-off's
+# proof stops on its conflict limit: the queue's valid, ready, busy and valid head agree with the
+# design's in every cycle, and lane control, the head's only reader, ignores the head's fields
+# while it is not valid. The check_cancel mutant in check_low adds one check_low pulse after a
+# command, which changes no output of lane control. Each proof has a miter that must fail.
+MUTANT_CASES := tests/cases/mutants
+MUTANT_PROOF_DIR = $(CHECKS)/mutant_proof
+LANE_CONTROL_FILES := rtl/common/okanagan_pkg.sv rtl/lane/lane_control.sv
+
+# $(call mutant_proof,LOG,TOP,FILES): the proof must pass
+mutant_proof = scripts/prove_miter.sh $(MUTANT_PROOF_DIR)/$(1).log $(2) $(3) || exit 1
+# $(call mutant_proof_fails,LOG,TOP,FILES): the proof must find a failing cycle
+mutant_proof_fails = scripts/prove_miter.sh $(MUTANT_PROOF_DIR)/$(1).log $(2) $(3); \
+	test $$? -eq 1 || { echo "mutant proof: $(2) did not fail"; exit 1; }
+
+.PHONY: mutant-proof-lane
+mutant-proof-lane:
+	@rm -rf $(MUTANT_PROOF_DIR) && mkdir -p $(MUTANT_PROOF_DIR)/copy
+	@cp -r rtl $(MUTANT_PROOF_DIR)/copy/
+	@sed '1d' $(MUTANT_CASES)/queue_entry_reset.patch | patch -s -p1 -d $(MUTANT_PROOF_DIR)/copy
+	@sed 's/^module event_queue /module event_queue_mutant /' $(MUTANT_PROOF_DIR)/copy/rtl/lane/event_queue.sv \
+	  > $(MUTANT_PROOF_DIR)/event_queue_mutant.sv
+	@$(call mutant_proof,queue,queue_miter,rtl/lane/event_queue.sv $(MUTANT_PROOF_DIR)/event_queue_mutant.sv $(MUTANT_CASES)/queue_miter.sv)
+	@$(call mutant_proof_fails,queue_any_cycle,queue_miter_any_cycle,rtl/lane/event_queue.sv $(MUTANT_PROOF_DIR)/event_queue_mutant.sv $(MUTANT_CASES)/queue_miter.sv)
+	@$(call mutant_proof,head,head_miter,$(LANE_CONTROL_FILES) $(MUTANT_CASES)/head_miter.sv)
+	@$(call mutant_proof_fails,head_any_cycle,head_miter_any_cycle,$(LANE_CONTROL_FILES) $(MUTANT_CASES)/head_miter.sv)
+	@$(call mutant_proof,cancel,cancel_miter,$(LANE_CONTROL_FILES) $(MUTANT_CASES)/cancel_miter.sv)
+	@$(call mutant_proof_fails,cancel_any_cycle,cancel_miter_any_cycle,$(LANE_CONTROL_FILES) $(MUTANT_CASES)/cancel_miter.sv)
 
 # The twelve testbench runs with the root gate rule checked at every lane and site, in a build of
 # their own beside the plain runs

@@ -62,12 +62,13 @@ checked exactly, timing, DRC, LVS, antennas and IR drop of both levels, the powe
 ratios on the routed netlists, the clock insertion budgets derived in the
 specification, the hand-off views (`make handoff`), and the own checks, each seen to
 fail on a bad input. Open, each in [signoff/pending](signoff/pending): the mutation
-scores of both levels (25 of 30 against 26; the five survivors of each level show at no
-port, and the three root-gate terms among them fail `make check-gate-rule`), and the
-top's verdict on the lane, which follows the lane's mutants. At the top, one survivor is
-equivalent but left undecided by sign-off's proof; its row is a tool item, and
-`make check-mutant-proof` (in CI) stands in with a proof of its equivalence over every
-address.
+scores of both levels (25 of 30 against 26) and the top's verdict on the lane, which
+follows the lane's. Each level's shortfall is one equivalent mutant that sign-off's proof
+leaves undecided, so both mutants rows are tool items: `make check-mutant-proof` (in CI)
+proves the top's address compare equal for every address and the lane's event queue
+entries' reset invisible at every port, and without those mutants each level catches 25
+of 29 (86.2%). The other four survivors of each level show at no port from reset, and
+the root-gate terms among them are of the kind that `make check-gate-rule` catches.
 
 ## Building
 
