@@ -250,6 +250,8 @@ item; with it counted the top misses 26 of 30. Still open: the mutants of both l
 which follows the lane's. The lane's run here used the top's bench; run 18 repeats
 both levels with the lane's own bench as its design bench.
 
-CI (``bash .ci/run`` in a clean clone with an empty home folder, commit c810f14)
-passed 15 of 15 steps in 985 s, the abort case (98 s) and the gate-rule cases (118 s)
-among them.
+CI (``bash .ci/run`` in a clean clone with an empty home folder) passed 15 of 15
+steps in 985 s at commit c810f14, and again in 967 s at commit 86955c2 with the lane's
+mutant proofs in check-mutant-proof (92 s), beside the abort case (76 s) and the
+gate-rule cases (97 s). At 86955c2 the top's twelve runs also passed in the team's
+simulator.
