@@ -223,6 +223,7 @@ FORCE:
 
 # Scan, reset, power and flat timing checks
 include scripts/checks.mk
+include scripts/power.mk
 
 # Continuous integration and structural checks
 include ci.mk
