@@ -228,5 +228,8 @@ include scripts/power.mk
 # Continuous integration and structural checks
 include ci.mk
 
-# Sign-off of both levels and the hand-off views
+# Sign-off of both levels
 include flow/signoff.mk
+
+# Hand-off views and their checks
+include flow/handoff.mk

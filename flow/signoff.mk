@@ -1,6 +1,6 @@
-# Sign-off of both levels and the hand-off views
+# Sign-off of both levels
 
-.PHONY: signoff signoff-lane signoff-top own-checks abstract-top handoff
+.PHONY: signoff signoff-lane signoff-top own-checks abstract-top
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -36,14 +36,17 @@ own-checks: signoff-top check-views
 	done; \
 	echo "own checks: $$failed failed"; test $$failed -eq 0
 
-# Build everything from a clean checkout, judge both levels and write the hand-off views
+# Build everything from a clean checkout, judge both levels and write the hand-off views. Each part
+# runs after a failure of the one before, and the target fails at the end if any part failed.
 signoff:
-	@$(MAKE) --no-print-directory own-checks || true
-	@$(MAKE) --no-print-directory handoff
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.exit
+	@$(MAKE) --no-print-directory handoff; echo $$? > $(SIGNOFF_OUT)/handoff.exit
 	@for level in stats_lane concentrator; do \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
 	done
-	@for level in stats_lane concentrator; do test "$$(cat $(SIGNOFF_OUT)/$$level.exit)" = 0 || exit 1; done
+	@for part in own-checks handoff; do test "$$(cat $(SIGNOFF_OUT)/$$part.exit)" = 0 || echo "signoff: $$part failed"; done
+	@for part in stats_lane concentrator own-checks handoff; do test "$$(cat $(SIGNOFF_OUT)/$$part.exit)" = 0 || exit 1; done
 
 # Abstract of the top, as the lane's: LEF, and Liberty per corner from a session of its own
 TOP_ABSTRACT := $(TOP)/abstract
@@ -67,25 +70,17 @@ $(TOP_ABSTRACT)/concentrator_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP_ABSTRACT)/conc
 
 abstract-top: $(TOP_VIEWS)
 
-# Hand-off views of each level: GDS, LEF, Liberty, the routed netlist and each corner's
-# parasitics that the flow exports, constraints, power reports and the scan chains
-HANDOFF := $(BUILD)/handoff
 
-# $(call handoff_level,NAME,GDS,ABSTRACT FOLDER,VIEWS FOLDER)
-define handoff_level
-	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-	@cp $(2) $(HANDOFF)/$(1)/$(1).gds
-	@cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
-	@cp $(4)/$(1).v $(HANDOFF)/$(1)/$(1).v
-	@for corner in slow typ fast; do cp $(4)/$(1)_$$corner.spef $(HANDOFF)/$(1)/ || exit 1; done
-	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
-	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
-endef
+# Release verdict of each level, after make signoff: the release bars, with nothing open allowed
+RELEASE_OUT := $(BUILD)/release
 
-handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE)/stats_lane.gds $(TOP)/final.gds $(LANE_VIEWS_DIR)/stats_lane.v \
-		$(TOP_VIEWS_DIR)/concentrator.v
-	$(call handoff_level,stats_lane,$(LANE)/stats_lane.gds,$(LANE_ABSTRACT),$(LANE_VIEWS_DIR))
-	$(call handoff_level,concentrator,$(TOP)/final.gds,$(TOP_ABSTRACT),$(TOP_VIEWS_DIR))
-	@cp $(BUILD)/power/*.rpt $(HANDOFF)/concentrator/ 2>/dev/null || echo "handoff: no power reports yet (make check-power)"
-	@grep -h '^scan chain' $(LANE)/5_stitch.log > $(HANDOFF)/stats_lane/scan_chains.txt
-	@grep -h '^scan chain' $(TOP)/5_stitch.log > $(HANDOFF)/concentrator/scan_chains.txt
+.PHONY: release
+release:
+	@mkdir -p $(RELEASE_OUT)
+	@for level in stats_lane concentrator; do \
+	  echo "release: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --release --out $(RELEASE_OUT)/$$level > $(RELEASE_OUT)/$$level.log 2>&1; \
+	  echo $$? > $(RELEASE_OUT)/$$level.exit; \
+	  echo "$$level: $$(tail -n 1 $(RELEASE_OUT)/$$level.log)"; \
+	done
+	@for level in stats_lane concentrator; do test "$$(cat $(RELEASE_OUT)/$$level.exit)" = 0 || exit 1; done

@@ -29,11 +29,15 @@ set unannotated unknown
 regexp {Found ([0-9]+) unannotated} $annotation -> unannotated
 puts "flat timing: $unannotated drivers without parasitics"
 
-# Read the mode's constraints as sign-off reads them, behind a built tree
+# Read the mode's constraints as sign-off reads them, behind a built tree, or the handed-off ones
 set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
 set ::clock_tree_built 1
-read_sdc constraints/concentrator.$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  read_sdc $::env(FLAT_SDC)
+} else {
+  read_sdc constraints/concentrator.$mode.sdc
+}
 
 # Split each check's endpoints into paths inside the design and paths from or to a top port. Ports
 # are left to each level's sign-off, which times them against the mean clock arrival at that level's
