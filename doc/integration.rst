@@ -1,120 +1,339 @@
 Integration notes
 =================
 
-This note is for the chip integrator who places the concentrator as a hard block.
-The block's function and ports are in :doc:`interface`, and its structure and
-budgets in :doc:`specification`.
+The concentrator is handed to chip integration as a hard block: a routed layout with
+its four statistics lanes inside, an abstract for the chip's placer and router, and
+timing views for the chip's timer. Its function and ports are in :doc:`interface`,
+its structure and budgets in :doc:`specification`. Figures in this note come from
+the release run that the README names.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``,
-one folder a level. The lane's views are included so that you can run flat timing.
+``make signoff`` builds both levels from a clean checkout, judges them and writes
+every view into ``build/handoff/``, one folder a level with ``power/`` and
+``checks/`` beside them. ``make handoff`` writes the views again from a built
+checkout. The lane's views are included so that you can run flat timing across both
+levels.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
    * - view
      - content
    * - ``NAME.gds``
-     - merged layout, kit cells and SRAMs included
+     - merged layout, the kit's cells and SRAMs included
    * - ``NAME.lef``
-     - abstract: outline, pins and obstructions, the TopMetal1 straps as supply pins
+     - abstract: outline, signal pins, supply pins and obstructions
+   * - ``NAME.def``
+     - the routed layout as the router leaves it, for flat analysis
    * - ``NAME_slow.lib``, ``_typ``, ``_fast``
-     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written
-       with only its own corner loaded
+     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each written in
+       a session with only its own corner loaded, from constraints without the port
+       driver
    * - ``NAME.v``
      - the routed netlist, with scan and the clock trees, without fill and tap cells
    * - ``NAME_slow.spef``, ``_typ``, ``_fast``
-     - parasitics extracted from the final layout with the kit's rules and via
-       resistances, with the wire capacitance at 1.12 times the typical at the slow
-       corner and 0.88 times at the fast one, as the sign-off timing reads it
+     - parasitics of the final layout, extracted with the kit's rules and via
+       resistances, with wire capacitance at 1.12 times the typical at the slow
+       corner and 0.88 times at the fast one, as sign-off reads it
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - constraints of the two modes
-   * - power reports
-     - standard-cell power of the full-load, idle and one-site runs, and the static
-       IR drop per rail
+     - constraints of the two modes, written by the timer from the project's own
+       with every clock arrival resolved, so that they read without the project's
+       scripts
+   * - ``scan_chains.txt``
+     - each chain's clock, length and first and last flip-flop
+   * - ``power/``
+     - power of the three workloads per level and for the block, and the static IR
+       drop per rail (see Power below)
+   * - ``checks/``
+     - what the hand-off checks found when they loaded these views (see Checks on
+       the views)
 
-Placement
----------
+Outline and orientation
+-----------------------
 
-The block is 3,491.04 x 2,220.00 um and is placed R0. Its pins are on the edges
-below, on Metal2 and Metal3. Keep other signal routing off the block: it uses every
-layer up to TopMetal1.
+The block is 3,491.04 x 2,220.00 um with its origin at the lower left corner. It is
+placed R0, and only R0 was checked: the pins' edges, the supply buses and the tap
+points below all assume it. The abstract obstructs Metal1 to TopMetal1 over the whole
+outline, so the chip can route over the block only on TopMetal2. Each pin carries its
+antenna figures (gate area behind an input, diffusion area behind an output, and the
+block's own metal on the pin's net), so the chip's router can judge the antenna rule
+on nets that reach the block.
+
+Signal pins stand on all four edges, each on the edge's own layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 12 46 30
 
    * - edge
-     - pins
+     - layer
+     - ports
+     - place along the edge
    * - west
-     - ``rx_clk``, ``rx_rst_n``, ``rx_valid``, ``rx_data`` (146 pins)
+     - Metal3
+     - ``rx_clk``, ``rx_rst_n``, ``rx_valid[15:0]``, ``rx_data[127:0]`` (146 pins)
+     - y 164 to 1,970 um; ``rx_clk`` at y 1,134.42
    * - north
-     - ``reg_*`` above the head (83 pins)
+     - Metal2
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``,
+       ``reg_ack`` (83 pins)
+     - x 701 to 780 um, above the head
    * - east
-     - ``seq_*`` at the height of the spine (34 pins)
+     - Metal3
+     - ``seq_cmd_valid``, ``seq_cmd[15:0]``, ``seq_bin_valid``, ``seq_bin[15:0]``
+       (34 pins)
+     - y 1,017 to 1,228 um, at the spine
    * - south
-     - ``core_clk`` and ``core_rst_n`` at the channel between the southern lanes,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (52 pins)
+     - Metal2
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[23:0]``,
+       ``scan_out[23:0]`` (52 pins)
+     - ``core_clk`` at x 2,121.12 in the channel between the southern lanes; scan
+       pins from x 10 to 2,240 um
+
+Pin places to the hundredth are in the abstract. Keep standard cells and other blocks
+far enough from the pin edges to route the block's 315 signal nets to them on Metal2
+and Metal3; sign-off did not judge the block's surroundings.
 
 Power
 -----
 
-The block's supply is VDD and VSS at 1.2 V. Its top layer is TopMetal1, and it
-expects the chip's TopMetal2 to reach its two edge buses through six taps per rail.
-Place the TopMetal2 taps over these points (um, from the block's lower left corner).
+The block's supplies are VDD and VSS at 1.2 V. Its supply pins are two edge buses a
+rail on TopMetal1, 20 um wide and running the block's width (1 to 3,490.04 um in x).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - rail
+     - bus
+     - y of the bus, um
+   * - VDD
+     - north, outer
+     - 2,197.92 to 2,217.92
+   * - VSS
+     - north, inner
+     - 2,176.22 to 2,196.22
+   * - VDD
+     - south, inner
+     - 26.42 to 46.42
+   * - VSS
+     - south, outer
+     - 4.72 to 24.72
+
+Feed each rail from the chip's TopMetal2 through six taps, three on each edge bus at
+one sixth, one half and five sixths of the block's width. Sign-off's drop analysis and
+the figures below put the sources at these points.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
      - edge
-     - x
-     - y
+     - x, um
+     - y, um
    * - VDD
-     - north (outer bus)
+     - north
      - 581.84, 1,745.52, 2,909.20
      - 2,207.92
    * - VSS
-     - north (inner bus)
+     - north
      - 581.84, 1,745.52, 2,909.20
      - 2,186.22
    * - VDD
-     - south (inner bus)
+     - south
      - 581.84, 1,745.52, 2,909.20
      - 36.42
    * - VSS
-     - south (outer bus)
+     - south
      - 581.84, 1,745.52, 2,909.20
      - 14.72
 
-The static IR drop budget is 2% per rail at 1.25 times full-load power. The block
-takes 1.0% at the top level and 0.6% inside a lane at full-load power, which leaves
-nothing for the chip's grid at that margin: plan the TopMetal2 taps as low-resistance
-connections.
+The static IR drop budget is 2% per rail at 1.25 times full-load power, with 1.0% at
+the top level and 0.6% inside a lane at full-load power. Both levels added at 1.25
+times full load come to 0.39% VDD and 0.36% VSS from sign-off's drops, and to 0.81%
+and 0.77% from the router's analysis of the full-load run (:doc:`power`). The chip's
+grid from its supply to the taps may take what the larger figure leaves of the 2%.
 
-Clocks, resets and timing
--------------------------
+Clocks
+------
 
-``core_clk`` is 133 MHz and ``rx_clk`` 66.5 MHz, asynchronous to each other. Every
-port's budget is in the specification's timing budgets. The sequencer port is timed
-against the clock pin, so its registers are clocked early inside the block. The
-register and receive ports are timed against the mean clock arrival at the block's
-registers, which the timing views include. Drive every input from a cell of at least
-the strength of ``sg13g2_buf_2`` and keep each output's load at or below 20 fF, as the
-views assume.
+``core_clk`` is 133 MHz and ``rx_clk`` 66.5 MHz, asynchronous to each other; both run
+at 25 MHz in shift. Each clock pin drives a tree inside the block. The insertion from
+the pin to the registers, from the release run's routed top, is:
 
-Both resets are asynchronous. Hold ``test_mode`` and ``scan_en`` at 0 in functional
-use.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-Scan
-----
+   * - clock pin and sinks
+     - slow corner, min, mean, max
+     - fast corner, min, mean, max
+   * - ``core_clk``, the top's registers
+     - 1.505, 1.872, 2.135 ns
+     - 0.568, 0.719, 0.833 ns
+   * - ``core_clk``, the lanes' clock pins
+     - 0.825, 0.840, 0.855 ns
+     - 0.315, 0.325, 0.334 ns
+   * - ``core_clk``, the sequencer port's registers
+     - 0.757, 0.772, 0.774 ns
+     - 0.299, 0.306, 0.307 ns
+   * - ``rx_clk``, the top's registers
+     - 1.646, 1.688, 1.748 ns
+     - 0.615, 0.642, 0.664 ns
 
-The block has 24 chains, each at its own port pair, at most 1,000 flip-flops each.
-Chains 0 to 15 run through the lanes (chain ``4n+j`` is chain ``j`` of lane ``n``),
-16 to 19 hold ``core_clk`` flip-flops and 20 to 23 ``rx_clk`` ones. In shift mode hold
-``test_mode`` and ``scan_en`` at 1 and clock both clock ports at 25 MHz. The chains'
-lengths and their first and last flip-flops are in ``scan_chains.txt`` of each
-level's hand-off folder.
+Inside each lane the tree adds a mean of 1.369 ns at the slow corner from the lane's
+pin. The sequencer port's capture and output registers hang on an early branch of
+the ``core_clk`` tree near the east edge, so that port is timed against the clock
+pin and its budget leaves room for the insertion in the table. The register and
+receive ports are timed against the mean arrival at the block's registers, which
+the timing views include.
+
+Port budgets
+------------
+
+Each input is driven from a cell of at least the strength of ``sg13g2_buf_2`` and
+each output sees at most 20 fF, as the views assume. The budget is the part of the
+period that the chip may take outside the block: the input's arrival after its clock,
+or the output's required time before the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 14 32
+
+   * - ports
+     - mode
+     - input
+     - output
+     - timed against
+   * - ``rx_data``, ``rx_valid``
+     - func
+     - 6.8 ns
+     -
+     - ``rx_clk``, mean arrival
+   * - ``reg_*``
+     - func
+     - 3.0 ns
+     - 3.0 ns
+     - ``core_clk``, mean arrival
+   * - ``seq_*``
+     - func
+     - 4.9 ns
+     - 4.9 ns
+     - ``core_clk`` at the pin
+   * - ``scan_*``
+     - func
+     - 5.0 ns
+     - 5.0 ns
+     - the clock of the chain's domain, mean arrival
+   * - every port
+     - shift
+     - 10.0 ns
+     - 10.0 ns
+     - the clock of the port's domain, mean arrival
+
+Hold is checked with a minimum of 0 ns on every port. Both clocks cross inside the
+block only through two-stage synchronisers, and the chip needs no constraint between
+them.
+
+Resets
+------
+
+``core_rst_n`` and ``rx_rst_n`` are asserted asynchronously and released through
+two-stage synchronisers in their own domains, one in each lane for ``core_rst_n``.
+Release each reset at least 1 ns away from a rising edge of both clocks. The first
+transfer that each port takes after a release is given to the cycle in the
+interface's Resets section. In short, after ``core_rst_n`` rises between edges E0 and
+E1, the register and sequencer ports take their first transfer at E3, and a burst on
+the receive port is taken only if the last of its lanes to start does so at the
+``rx_clk`` edge R0 or later. After ``rx_rst_n`` rises between R0 and R1, each site
+takes a burst only once all four of its lanes have been idle from R3 for 8 cycles.
+
+Either reset may be asserted alone. A core reset leaves the receive logic running and
+discards whole bursts until the write side is released. A receive reset leaves the
+register and sequencer ports as they are, closes each site's open frame with an error
+and so bins a running step as a link error.
+
+Test mode and scan
+------------------
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional use. In ``test_mode`` the reset
+synchronisers are bypassed, so both reset ports reach every flip-flop, and every
+clock gate, root and leaf, is open while ``scan_en`` is high. To shift, hold
+``test_mode`` and ``scan_en`` at 1, hold both resets high, and clock both clock ports
+at 25 MHz.
+
+The block has 24 chains, each between ``scan_in[n]`` and ``scan_out[n]``. No chain
+mixes clocks or ends on a synchroniser's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - clock
+     - flip-flops
+     - where
+   * - 0 to 15
+     - ``core_clk``
+     - 847, 847, 847, 844 in each lane
+     - chain ``4n+j`` is chain ``j`` of lane ``n``
+   * - 16 to 19
+     - ``core_clk``
+     - 956 each
+     - the top's core logic
+   * - 20 to 23
+     - ``rx_clk``
+     - 958 each
+     - the top's receive logic
+
+``scan_chains.txt`` in each level's hand-off folder gives every chain's first and last
+flip-flop.
+
+Checks on the views
+-------------------
+
+``make handoff`` ends with checks that read only the handed-off files and the kit's
+views, and writes their reports to ``build/handoff/checks/`` with a line a check in
+``summary.txt``. All timing there is OpenSTA's (``sta``).
+
+- Each handed-off SDC is read in a fresh session and gives the same worst slack as
+  the project's own constraints.
+- The timer loads the top's netlist with the lane's Liberty, each corner's
+  parasitics and each mode's constraints, and its worst slack is compared with
+  sign-off's.
+- The router loads the top's layout with the lane's abstract and timing view. Every
+  lane instance must take the abstract's master, every lane pin must match in the
+  abstract, the Liberty and the netlist, and every lane pin must be reached by a
+  routed wire.
+- Every netlist is linked, every parasitics file is annotated, and its unannotated
+  nets are listed. The only ones are the reorder-buffer SRAMs' unused read outputs.
+- Flat timing across both levels is run from the handed-off netlists, parasitics and
+  constraints and compared with sign-off and with ``make check-flat-timing``.
+- The chip trial routes the top's abstract as described below.
+
+The figures of the release run are in the README.
+
+What sign-off did not check
+---------------------------
+
+The project's sign-off judges each level on its own, the top with the lanes' views.
+These were checked by the project's own scripts, not by sign-off:
+
+- flat timing across both levels, with every lane's netlist and parasitics beneath
+  the top's (``make check-flat-timing``, and again from the handed-off views);
+- the idle and one-site power ratios and the IR drop of both levels added at 1.25
+  times full-load power (``make check-power``, ``make check-ir`` and
+  ``make handoff-power``);
+- the clock insertion budgets (``make check-clock``) and the root clock gates'
+  enable rule (``make check-gate-rule``);
+- scan shift through every chain on the routed netlists (``make check-scan-shift``).
+
+A chip trial in the hand-off checks places the block's abstract R0 in a die with
+200 um margins and routes each of its 315 signal pins to the facing die edge, so the
+pins are reachable through the abstract's obstructions. Nothing checked the block in
+a real chip: the chip's grid and taps, the antenna rule on chip nets across the
+block's pins, timing across its ports with a chip's wiring, and orientations other
+than R0.
