@@ -191,6 +191,17 @@ pin and its budget leaves room for the insertion in the table. The register and
 receive ports are timed against the mean arrival at the block's registers, which
 the timing views include.
 
+Timing views
+------------
+
+The views were written from the functional constraints with ``test_mode`` and
+``scan_en`` left free, so the reset ports' arcs include the test-mode paths, which
+bypass the synchronisers: their checks are pessimistic by several nanoseconds when
+``test_mode`` is held at 0. The setup and hold arcs of the inputs include the block's
+own on-chip-variation derates of 5%, and the clock-to-output arcs do not, so apply
+your own derate to the view as to any cell. The views' figures agree with the routed
+netlist within 3 ps where the view is optimistic.
+
 Port budgets
 ------------
 
@@ -312,6 +323,10 @@ views, and writes their reports to ``build/handoff/checks/`` with a line a check
   nets are listed. The only ones are the reorder-buffer SRAMs' unused read outputs.
 - Flat timing across both levels is run from the handed-off netlists, parasitics and
   constraints and compared with sign-off and with ``make check-flat-timing``.
+- Each level's Liberty view is timed in a wrapper and compared port by port with
+  its routed netlist and parasitics, under one set of plain chip-level constraints
+  at the slow corner for setup and the fast corner for hold. A port fails if the
+  view is more than 10 ps optimistic or is timed on one side only.
 - The chip trial routes the top's abstract as described below.
 
 The figures of the release run are in the README.

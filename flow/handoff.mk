@@ -67,7 +67,8 @@ HANDOFF_CHECK_GROUPS = $(call handoff_group,views,views) \
 	$(call handoff_group,link,$(foreach level,$(HANDOFF_LEVELS),link_$(level))) \
 	$(call handoff_group,annotation,$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),annotation_$(level)_$(corner)))) \
 	$(call handoff_group,flat,flat) \
-	$(call handoff_group,chip,chip)
+	$(call handoff_group,chip,chip) \
+	$(call handoff_group,liberty,$(foreach level,$(HANDOFF_LEVELS),liberty_$(level)_slow liberty_$(level)_fast))
 HANDOFF_CHECK_REPORTS = $(foreach group,$(HANDOFF_CHECK_GROUPS),$(subst $(comma), ,$(lastword $(subst :, ,$(group)))))
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v .def \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) \
@@ -114,6 +115,26 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call handoff
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlist,$(level),slow,link_$(level),)))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
 	$(call handoff_netlist,$(level),$(corner),annotation_$(level)_$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).spef))))
+
+# Port slack of a level's Liberty view in a wrapper against its routed netlist and parasitics, both under
+# chip constraints that the netlist session writes: $(call handoff_liberty,LEVEL,CORNER)
+# The top's netlist is timed with the lanes as the lane's view, as the top's view was written, so each
+# report measures one level's view alone.
+handoff_liberty_env = LIBERTY_BLOCK=$(1) LIBERTY_CORNER=$(2) LIBERTY_LEVEL_DIR=$(HANDOFF)/$(1) \
+	LIBERTY_PREFIX=$(HANDOFF_CHECKS)/liberty_$(1)_$(2) LIBERTY_REPORT=$(call handoff_report,liberty_$(1)_$(2))
+
+define handoff_liberty
+$(call handoff_report,liberty_$(1)_$(2)): FORCE
+	@echo "handoff checks: $(1) Liberty against its netlist at $(2)"
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(call handoff_liberty_env,$(1),$(2)) LIBERTY_VIEW=netlist LIBERTY_LIBS="$(call handoff_libs,$(1),$(2))" \
+	$(call sta,scripts/handoff_liberty.tcl,$(HANDOFF_CHECKS)/liberty_$(1)_$(2).netlist.log)
+	@$(call handoff_liberty_env,$(1),$(2)) LIBERTY_VIEW=liberty \
+	LIBERTY_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_CELLS_$(2)).lib $(HANDOFF)/$(1)/$(1)_$(2).lib" \
+	$(call sta,scripts/handoff_liberty.tcl,$(HANDOFF_CHECKS)/liberty_$(1)_$(2).liberty.log)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,$(eval $(call handoff_liberty,$(level),$(corner)))))
 
 # The routed top read back with the lane's abstract and timing view
 $(call handoff_report,router): FORCE
