@@ -200,3 +200,23 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 829,736
+   * - 19
+     - :doc:`12-release-1.0`
+     - 936218f
+     - both levels whole sign-off in a clean clone, the tool rows tried again
+     - +0.030
+     - 0
+     - +0.033
+     -
+     - 0
+     - 829,736
+   * - 20
+     - :doc:`12-release-1.0`
+     - 016e820
+     - release run: both levels whole sign-off in the project's checkout, hand-off views and checks, release verdicts
+     - +0.030
+     - 0
+     - +0.033
+     -
+     - 0
+     - 829,736
