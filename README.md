@@ -11,39 +11,52 @@ control paths; the partition `stats_lane` is hardened once and placed four times
 
 ![Routed concentrator: west head with four reorder buffers, four lanes about the spine](runs/concentrator/route_small.png)
 
+## Release 1.0
+
+Release 1.0 stands on commit 016e820 and was built by run 20: `make signoff` from an
+empty build folder in the project's checkout, then `make release`, with sign-off 1.6d
+([record](runs/12-release-1.0.rst)). Later commits change only documents and run
+records. `make signoff` writes the views for chip integration into `build/handoff/`;
+the [integration notes](doc/integration.rst) describe them, and
+[doc/power.rst](doc/power.rst) gives the power and IR drop of the three workloads.
+
+**Release 1.0 is not signed off.** Sign-off gives SIGNOFF OPEN at both levels, on the
+mutation scores alone and at the top also on its verdict on the lane, which follows
+the lane's. The release verdicts (`signoff run --release`) are SIGNOFF FAIL at both
+levels, because the release bars allow nothing open: the lane fails on mutants, and
+the top on mutants and levels. Everything else that either level is judged on passes,
+and so do every own check and every hand-off check.
+
 ## Targets and results
 
-The design is **not signed off**. Both levels are rebuilt from a clean checkout to GDS
-and judged whole by `make signoff` (run 18, commit c810f14, sign-off 1.6d). Both runs
-are SIGNOFF OPEN on their mutation scores alone, and the top also on its verdict on the
-lane, which follows the lane's. Timing, DRC, LVS, antennas, the power grid, IR drop,
-the faults of the own checks and every own check pass at both levels. Every miss
-stands in [signoff/pending](signoff/pending). Figures name their run in
-[runs/](runs/README.rst) and the commit that produced them.
+Every figure is from run 20 at commit 016e820 unless its row names another run. Runs
+18 and 19 gave the same figures.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane setup, slow, func | >= 0 | +0.270 ns | run 18, c810f14 |
-| lane hold, fast | >= 0 | +0.101 ns | run 18, c810f14 |
-| top setup, slow, all modes | >= 0 | +0.030 ns (worst at the scan_out ports) | run 18, c810f14 |
-| top hold, all modes and corners | >= 0 | +0.033 ns | run 18, c810f14 |
-| flat timing across both levels | >= 0 | setup +0.170 ns, hold +0.039 ns | check-flat-timing, run 18 |
-| port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off sdc and slack pass | run 18, c810f14 |
-| step and verdict latency | <= 4 cycles | 3 and 3 (netlist check and RTL assertions) | CI check-latency, 63c0fe3 |
-| site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | bench workload, run 18 |
-| lane outline | 1.5:1, 54% +- 1, <= 1,199,000 um2 | 1,340.64 x 893.76 um (1,198,205 um2), 54.83% routed | check-floorplan and goals, run 18 |
-| channels between lanes | <= 30 um | 20.16 um | check-floorplan, run 18 |
-| flip-flops behind clock gates | > 92% | 92.05% behind leaf gates (lane 93.7%, top 89.2%) | check-gating, run 18 |
-| idle and one-site power | <= 15%, <= 40% | 11.6%, 33.2% (routed netlists) | check-power, run 18 |
-| root clock gates | open only as the specification states | every lane and site in all twelve bench runs | check-gate-rule, CI |
-| IR drop, top and lane | 1.0%, 0.6% | 0.272%, 0.037% (the lane on its bench's histogram run) | run 18, c810f14 |
-| IR drop at 1.25x power, levels added | <= 2% per rail | 0.393% VDD, 0.355% VSS | check-ir, run 18 |
-| DRC and LVS | clean | clean at both levels (the kit's main rules at the top) | run 18, c810f14 |
-| antennas | ratio <= 200 | no net over at either level | run 18, c810f14 |
-| coverage | 90% lines and branches | both levels pass, each with its own bench | run 18, c810f14 |
-| mutants | 85%, control 70% | top 83.3% and 95%; lane 83.3% and 95% | run 18, c810f14 |
-| clock insertion, derived budgets | lane 1.58, lane pins 0.96, core_clk 2.18, rx_clk 1.97, sequencer branch 0.80 ns | 1.369, 0.840, 1.872, 1.688, 0.773 ns | check-clock, run 18 |
-| cells | about 16,000 a lane and at the top | 14,400 a lane, 34,917 at the top (sign-off's synth_cells) | run 18, c810f14 |
+| lane setup, slow, func | >= 0 | +0.270 ns | run 20, 016e820 |
+| lane hold, fast | >= 0 | +0.101 ns | run 20, 016e820 |
+| top setup, slow, all modes | >= 0 | +0.030 ns (worst at the scan_out ports) | run 20, 016e820 |
+| top hold, all modes and corners | >= 0 | +0.033 ns | run 20, 016e820 |
+| flat timing across both levels | >= 0 | setup +0.170 ns, hold +0.039 ns, also from the handed-off views | check-flat-timing, hand-off checks, run 20 |
+| port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off sdc and slack pass | run 20, 016e820 |
+| each level's Liberty against its netlist | at most 10 ps optimistic | at most 2.6 ps optimistic at any port | hand-off checks, run 20 |
+| step and verdict latency | <= 4 cycles | 3 and 3 (netlist check and RTL assertions) | check-latency, run 20 |
+| site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | bench workload, run 20 |
+| lane outline | 1.5:1, 54% +- 1, <= 1,199,000 um2 | 1,340.64 x 893.76 um (1,198,205 um2), 54.83% routed | check-floorplan and goals, run 20 |
+| channels between lanes | <= 30 um | 20.16 um | check-floorplan, run 20 |
+| flip-flops behind clock gates | > 92% | 92.05% behind leaf gates (lane 93.7%, top 89.2%) | check-gating, run 20 |
+| idle and one-site power | <= 15%, <= 40% | 11.6%, 33.2% of full-load standard-cell power | check-power, run 20 |
+| root clock gates | open only as the specification states | every lane and site in all twelve bench runs | check-gate-rule-cases, CI at 016e820 |
+| IR drop, top and lane | 1.0%, 0.6% | 0.278%, 0.037% (the lane on its bench's histogram run) | run 20, 016e820 |
+| IR drop at 1.25x power, levels added | <= 2% per rail | 0.393% VDD, 0.355% VSS from sign-off's drops; 0.81% and 0.77% from the router's (estimates) | check-ir, handoff-power, run 20 |
+| DRC and LVS | clean | clean at both levels (the kit's main rules at the top) | run 20, 016e820 |
+| antennas | ratio <= 200 | no net over at either level | run 20, 016e820 |
+| coverage | 90% lines and branches | both levels pass, each with its own bench | run 20, 016e820 |
+| mutants | 85%, control 70% | top 83.3% and 95%; lane 83.3% and 95% | run 20, 016e820 |
+| clock insertion, derived budgets | lane 1.58, lane pins 0.96, core_clk 2.18, rx_clk 1.97, sequencer branch 0.80 ns | 1.369, 0.840, 1.872, 1.688, 0.773 ns | check-clock, run 20 |
+| cells | about 16,000 a lane and at the top | 14,400 a lane, 34,917 at the top (sign-off's synth_cells) | run 20, 016e820 |
+| power, typical corner, full load | | 80.3 mW on the top's workload (62.2 mW standard cells, 18.1 mW SRAMs, estimate); sign-off reads 112.3 mW with each lane on its own bench | handoff-power, run 20 |
 
 The top synthesizes to about twice its estimate. The difference is function that the
 specification asks for: the 2-bit tags of the 1,024 reorder-buffer entries
@@ -55,20 +68,30 @@ measures coverage from it on. A later RTL change needs a reason from a report, a
 or a failing test, written in its commit. The lane's outline from 54% utilization is
 1,340.64 x 893.76 um, 1,198,205 um2, and the locked limits hold it as a goal.
 
+## Closed and open
+
 Closed: the RTL of every unit and all 20 SRAMs, both testbenches (the top's twelve runs
 and the lane's two pass in Verilator and in the team's simulator), the first cycle each
 port takes after each reset and the last column group counted after an abort, both
 checked exactly, timing, DRC, LVS, antennas and IR drop of both levels, the power
 ratios on the routed netlists, the clock insertion budgets derived in the
-specification, the hand-off views (`make handoff`), and the own checks, each seen to
-fail on a bad input. Open, each in [signoff/pending](signoff/pending): the mutation
-scores of both levels (25 of 30 against 26) and the top's verdict on the lane, which
-follows the lane's. Each level's shortfall is one equivalent mutant that sign-off's proof
-leaves undecided, so both mutants rows are tool items: `make check-mutant-proof` (in CI)
-proves the top's address compare equal for every address and the lane's event queue
-entries' reset invisible at every port, and without those mutants each level catches 25
-of 29 (86.2%). The other four survivors of each level show at no port from reset, and
-the root-gate terms among them are of the kind that `make check-gate-rule` catches.
+specification, the own checks, each seen to fail on a bad input, and the hand-off:
+every view of both levels, loaded back in the timer and the router, linked, annotated,
+timed flat, its Liberty compared with its netlist, the top's abstract routed to in a
+chip trial, and the power and IR drop of the three workloads per level.
+
+Open, each in [signoff/pending](signoff/pending): the mutation scores of both levels
+(25 of 30 against 26) and the top's verdict on the lane, which follows the lane's. Each
+level's shortfall is one equivalent mutant that sign-off's proof leaves undecided, tried
+again in runs 19 and 20 with the same result, so both mutants rows are tool items:
+`make check-mutant-proof` (in CI) proves the top's address compare equal for every
+address and the lane's event queue entries' reset invisible at every port, and without
+those mutants each level catches 25 of 29 (86.2%). The other four survivors of each
+level show at no port from reset, and the root-gate terms among them are of the kind
+that `make check-gate-rule` catches. Known weak points of the hand-off figures are in
+the [record of run 20](runs/12-release-1.0.rst): the router's IR drop reads two to four
+times sign-off's at the worst points, and the router's own timer, given the project's
+SDC, reads one scan port 0.087 ns short where OpenSTA and sign-off read +0.030 ns.
 
 ## Building
 
@@ -82,10 +105,14 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, two runs |
 | `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, about 17 minutes) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, about 20 minutes) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
-| `make signoff` | both levels from a clean checkout, their whole sign-off, the own checks and the hand-off views (about 30 minutes) |
+| `make signoff` | both levels from a clean checkout, their whole sign-off, the own checks, the hand-off views and their checks (about 36 minutes) |
+| `make handoff` | the hand-off views again from a built checkout, with `handoff-power` and `handoff-checks` (about 3 minutes) |
+| `make check-handoff-cases` | six spoiled views, each of which must fail its hand-off check (about a minute) |
+| `make release` | each level's release verdict, after `make signoff` (about 35 minutes) |
+| `make power-table RUN=N COMMIT=HASH` | writes `doc/power.rst` from the hand-off power summary of that run |
 
 ## Repository
 
@@ -97,5 +124,5 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `flow/` | the layout flow, a Tcl library and one folder per level |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, power and IR drop |
 | `runs/` | table of runs and their records |
