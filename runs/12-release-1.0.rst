@@ -120,6 +120,9 @@ obstructions (chip: global routing stops), a lane arc made 1 ns faster (liberty,
 +0.998 ns optimistic) and a lane port without arcs (liberty, timed on one side).
 The six cases took 84 s.
 
+CI (``.ci/run`` in a clean clone with an empty home folder) passed 16 of 16 steps in
+1,213 s at 016e820, with the power report cases among them.
+
 Workload power and IR drop
 --------------------------
 
@@ -165,11 +168,12 @@ Not checked
 - Flat timing, the hand-off checks, the workload power and IR drop and the chip trial
   are the project's own scripts, not sign-off's.
 - The chip trial routes only to the die edge with no other cells, at R0 only.
-- The router's timer, given the project's SDC directly, placed the mean-arrival
-  reference on another register and read func setup -0.087 ns at ``scan_out[3]``
-  where OpenSTA and sign-off read +0.031 and +0.030. This was not looked into. The
-  handed-off SDC fixes the reference pins, and every hand-off timing figure is
-  OpenSTA's.
+- The router's timer, given the handed-off netlist, parasitics and the project's
+  SDC in a session of its own, read func setup -0.087 ns at ``scan_out[3]`` where
+  OpenSTA and sign-off read +0.031 and +0.030, and where the flow's own report on the
+  final database reads +0.031. The likely cause is another choice of the
+  mean-arrival reference register, which was not looked into. The handed-off SDC
+  fixes the reference pins, and every hand-off timing figure is OpenSTA's.
 - The chip-level constraints of the liberty check move the mean-arrival budgets by
   the mean insertion that the check measures (1.772 ns slow for the top's
   ``core_clk``), about 0.1 ns below check-clock's mean (1.872 ns), which counts
