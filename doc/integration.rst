@@ -329,7 +329,12 @@ views, and writes their reports to ``build/handoff/checks/`` with a line a check
   view is more than 10 ps optimistic or is timed on one side only.
 - The chip trial routes the top's abstract as described below.
 
-The figures of the release run are in the README.
+The handed-off GDS, netlists and parasitics are copies of the files that sign-off
+judged. Not run on the views: any timer other than OpenSTA (one session of the
+router's own timer with the project's SDC read one scan port 0.087 ns short, which
+OpenSTA, sign-off and the flow's own report do not), a fresh extraction from the
+handed-off DEF or GDS, and DRC or LVS of the GDS outside sign-off. The figures of the
+release run are in the README.
 
 What sign-off did not check
 ---------------------------
