@@ -114,6 +114,16 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `make release` | each level's release verdict, after `make signoff` (about 35 minutes) |
 | `make power-table RUN=N COMMIT=HASH` | writes `doc/power.rst` from the hand-off power summary of that run |
 
+## Tools
+
+The build runs four installed tools, for synthesis, place and route, simulation and
+equivalence, and open tools for the rest: OpenSTA for the hand-off timing, OpenROAD
+for the pictures, KLayout for the GDS merge, Verilator for the gate-rule runs, and
+Yosys with ABC for the mutant proofs. [tools/README.rst](tools/README.rst) gives their
+versions and which tool runs each step, and `tools/` holds everything that names
+them. The installed `signoff` command (1.6d) is the project's sign-off, and only its
+SIGNOFF PASS signs a level off.
+
 ## Repository
 
 | folder | content |
