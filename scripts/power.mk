@@ -101,3 +101,26 @@ power-table:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "power table: give RUN and COMMIT"; exit 1; }
 	@python3 scripts/power_table.py $(HANDOFF_POWER)/summary.txt $(RUN) $(COMMIT) > doc/power.rst
 	@echo "power table: doc/power.rst from run $(RUN), $(COMMIT)"
+
+# Clock network power of a layout stage, from each clock gate's activity in a workload run:
+# make clock-power STAGE=8_clock
+CLOCK_ACTIVITY := scripts/clock_activity.txt
+STAGE ?= 8_clock
+.PHONY: clock-power clock-activity
+
+$(LANE)/%.clock_power.rpt: $(LANE)/%.odb scripts/clock_power.tcl $(CLOCK_ACTIVITY)
+	@$(LANE_ENV) CLOCK_STAGE=$* CLOCK_ACTIVITY=$(CLOCK_ACTIVITY) $(call pnr,scripts/clock_power.tcl,$(LANE)/$*.clock_power.log)
+
+$(TOP)/%.clock_power.rpt: $(TOP)/%.odb scripts/clock_power.tcl $(CLOCK_ACTIVITY)
+	@$(TOP_LAYOUT_ENV) CLOCK_STAGE=$* CLOCK_ACTIVITY=$(CLOCK_ACTIVITY) $(call pnr,scripts/clock_power.tcl,$(TOP)/$*.clock_power.log)
+
+clock-power: $(LANE)/$(STAGE).clock_power.rpt $(TOP)/$(STAGE).clock_power.rpt
+	@cat $^
+
+# The gate activity table from the workload run of a build: make clock-activity RUN="run N (commit HASH)"
+clock-activity:
+	@test -n "$(RUN)" || { echo "clock activity: give RUN"; exit 1; }
+	@$(call need,$(CHECKS)/workload.saif $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST),clock activity)
+	@python3 scripts/gate_activity.py $(CHECKS)/workload.saif $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST) "$(RUN)" \
+	  > $(CLOCK_ACTIVITY)
+	@echo "clock activity: $(CLOCK_ACTIVITY) from $(RUN)"
