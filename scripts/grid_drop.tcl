@@ -8,6 +8,37 @@ set rail_volts [dict create VDD $supply_volts VSS 0.0]
 read_db $::env(DROP_DB)
 set block [ord::get_db_block]
 
+# Give every layer the kit's resistance from the technology LEF, as sign-off does. The flow's wire
+# estimates write their own values into the database's routing layers (Metal1 ten times the kit's),
+# which put the worst drop two to four times above sign-off's (run 20).
+set channel [open $::env(TECH_LEF) r]
+set layer ""
+set kit [dict create]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set kit $layer $ohms
+  }
+}
+close $channel
+set routing 0
+foreach tech_layer [[ord::get_db_tech] getLayers] {
+  set name [$tech_layer getName]
+  if {[$tech_layer getType] eq "ROUTING"} {
+    if {![dict exists $kit $name]} {
+      error "$::env(TECH_LEF) gives $name no resistance"
+    }
+    incr routing
+  }
+  if {[dict exists $kit $name]} {
+    $tech_layer setResistance [dict get $kit $name]
+  }
+}
+puts "drop: $routing routing layers and [expr {[dict size $kit] - $routing}] cut layers at the kit's resistance"
+
 # Read the cell powers of the workload
 # The lane takes the cells of the workload's busiest lane instance. The top takes its own cells,
 # and each lane instance the sum of its cells, since the lane's abstract has no power.
