@@ -111,11 +111,11 @@ $(eval $(call lane_stage,4_gplace,$(LANE)/3_grid.odb,global_place,))
 $(eval $(call lane_stage,5_stitch,$(LANE)/4_gplace.odb,scan_stitch,))
 $(eval $(call lane_stage,6_repair,$(LANE)/5_stitch.odb,repair,))
 $(eval $(call lane_stage,7_place,$(LANE)/6_repair.odb,place,))
-$(eval $(call lane_stage,8_clock,$(LANE)/7_place.odb,clock,flow/stats_lane/clock.tcl flow/stats_lane/clock_tree.tcl))
+$(eval $(call lane_stage,8_clock,$(LANE)/7_place.odb,clock,flow/stats_lane/clock.tcl flow/lib/clock_tree.tcl))
 $(eval $(call lane_stage,9_groute,$(LANE)/8_clock.odb,global_route,))
 $(eval $(call lane_stage,10_route,$(LANE)/9_groute.odb,detailed_route,))
 $(eval $(call lane_stage,11_final,$(LANE)/10_route.odb,final,))
-$(eval $(call lane_stage,12_eco,$(LANE)/11_final.odb,eco,flow/stats_lane/eco.tcl flow/stats_lane/clock_tree.tcl))
+$(eval $(call lane_stage,12_eco,$(LANE)/11_final.odb,eco,flow/stats_lane/eco.tcl flow/lib/clock_tree.tcl))
 LANE_FINAL := 12_eco
 
 # Pictures of the placed and the routed lane

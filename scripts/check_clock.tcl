@@ -15,10 +15,11 @@ set gate_stage 0.30
 set lane_budget [expr {$port_stage + $gate_stage + 3 * $tree_stage + $gate_stage + $tree_stage}]
 # lane clock pins on the top: port, entry, spine and lane tap trunk buffers
 set lane_pin_budget [expr {$port_stage + 3 * $trunk_stage}]
-# top core_clk registers off the early branch: lane pin trunk, site root gate, its buffer, three buffer levels
-set core_budget [expr {$lane_pin_budget + $gate_stage + $tree_stage + 3 * $tree_stage}]
-# top rx_clk registers: port, root buffer, site level, receive gate, its buffer, four buffer levels
-set receive_budget [expr {$port_stage + $tree_stage + $tree_stage + $gate_stage + $tree_stage + 4 * $tree_stage}]
+# top core_clk registers off the early branch: port, entry, spine and region tap, site root gate, its
+# buffer, two buffer levels, leaf gate, split buffer
+set core_budget [expr {$lane_pin_budget + $gate_stage + $tree_stage + 2 * $tree_stage + $gate_stage + $tree_stage}]
+# top rx_clk registers: port, root buffer, receive gate, its buffer, two buffer levels, register group buffer
+set receive_budget [expr {$port_stage + $tree_stage + $gate_stage + $tree_stage + 2 * $tree_stage + $tree_stage}]
 # sequencer early branch: 7.518 - 4.9 - 0.226 = 2.392 ns less the 1.58 ns output path of run 16
 set sequencer_budget 0.80
 

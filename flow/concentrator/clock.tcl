@@ -1,6 +1,9 @@
 # Concentrator clock trees
 
+source $flow_dir/lib/clock_tree.tcl
 set block_db [ord::get_db_block]
+set tree_cells {}
+set gates_before [llength [instances_of sg13g2_slgcp_1]]
 
 # Return the lowest row at or above y that spans x, in database units
 proc row_above {x y} {
@@ -48,11 +51,6 @@ proc centroid {pins} {
   return [list [expr {round($x / double([llength $pins]))}] [expr {round($y / double([llength $pins]))}]]
 }
 
-# Input pins of a net
-proc net_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
 # Add a clock buffer on a net, driving a new clock net
 proc clock_buffer {name master input output} {
   set block_db [ord::get_db_block]
@@ -70,30 +68,6 @@ proc move_pins {pins net} {
     $pin disconnect
     $pin connect $net
   }
-}
-
-# Remove tree buffers left without loads, walking up from the given nets
-proc remove_unloaded {names} {
-  set block_db [ord::get_db_block]
-  set removed 0
-  set names [lsort -unique $names]
-  while {[llength $names]} {
-    set net [$block_db findNet [lindex $names 0]]
-    set names [lrange $names 1 end]
-    if {$net eq "NULL" || [llength [net_loads $net]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-      continue
-    }
-    set inst [$driver getInst]
-    lappend names [[[$inst findITerm A] getNet] getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-  }
-  return $removed
 }
 
 # Floorplan marks
@@ -132,55 +106,9 @@ set spine [clock_buffer u_clock_spine $clock_trunk_buffer [$block_db findNet cor
 place_fixed $entry [expr {$channel_x - [[$entry getMaster] getWidth] / 2}] [$core yMin]
 place_fixed $spine [expr {$channel_x - [[$spine getMaster] getWidth] / 2}] $spine_bottom
 
-# Taps along the spine
-# The spine net runs on upper metal to one tap for the head, one for each half of the spine and
-# one for each column of lanes. The tree builder then works from each tap over a few hundred
-# microns. Each register, gate and macro goes to the tap of its region, the lanes' clock pins to
-# theirs.
-set lane_pins [lmap name $lanes {[$block_db findInst $name] findITerm core_clk}]
-set regions [dict create head {} west {} east {}]
-foreach pin $sinks {
-  if {[lsearch -exact $lane_pins $pin] >= 0} {
-    continue
-  }
-  set x [lindex [middle [$pin getInst]] 0]
-  if {$x < $head_right} {
-    dict lappend regions head $pin
-  } elseif {$x < $channel_x} {
-    dict lappend regions west $pin
-  } else {
-    dict lappend regions east $pin
-  }
-}
-dict set regions lanes_west [list [lindex $lane_pins 0] [lindex $lane_pins 2]]
-dict set regions lanes_east [list [lindex $lane_pins 1] [lindex $lane_pins 3]]
-set spine_net [$block_db findNet core_clk_spine]
-set taps {}
-dict for {region pins} $regions {
-  set tap [clock_buffer u_clock_$region $clock_trunk_buffer $spine_net core_clk_$region]
-  lassign [centroid $pins] x y
-  if {[string match lanes_* $region]} {
-    set y $spine_middle
-  }
-  place_fixed $tap [expr {$x - [[$tap getMaster] getWidth] / 2}] $y
-  move_pins $pins [$block_db findNet core_clk_$region]
-  lappend taps core_clk_$region
-  puts [format "concentrator clock: tap %s at %.0f %.0f um, %d loads" $region [microns $x] [microns $y] [llength $pins]]
-}
-
-# Upper metal for the trunk
-# The channel and spine nets run on TopMetal1, with about a fortieth of Metal3's resistance per
-# micron, and on Metal5 at twice its width.
-create_ndr -name clock_trunk -width {Metal5 *2} -spacing {Metal4:Metal5 *2 TopMetal1 *1}
-foreach name {core_clk_trunk core_clk_spine} {
-  assign_ndr -ndr clock_trunk -net $name
-}
-keep_on_layers {core_clk_trunk core_clk_spine} $trunk_layers
-
 # Early branch for the sequencer port
 # The port is timed against the clock pin, so its capture and output registers, and the gates that
-# clock only them, are taken off the balanced tree. The pins are found before the tree exists,
-# while the gates still drive their registers directly.
+# clock only them, go on a branch of their own before the regions take the rest.
 set port_sinks [port_clock_group $port_register_patterns]
 set early_pins {}
 foreach inst $port_sinks {
@@ -189,51 +117,6 @@ foreach inst $port_sinks {
   if {$driver eq "NULL" || [lsearch -exact $port_sinks [$driver getInst]] < 0} {
     lappend early_pins $clock_pin
   }
-}
-
-# Build both trees
-# Liberty's fanout limit of 8 binds the clock nets too, so clusters take at most 8 sinks.
-clock_tree_synthesis -root_buf $clock_trunk_buffer -buf_list $clock_buffers -sink_clustering_size 8 {*}$cts_options
-foreach name [concat u_clock_entry u_clock_spine [lmap net $taps {string map {core_clk u_clock} $net}]] {
-  if {[$block_db findInst $name] eq "NULL"} {
-    error "the tree builder removed $name"
-  }
-}
-
-# Hang the taps on the spine net again
-# The tree builder treats the taps as loads of the spine net and delays the nearer ones with chains
-# of small buffers. Each tap drives its own balanced tree, so the chains go. The lanes' clock pins
-# go straight onto their taps too, because a lane's own tree takes longer than the top's.
-set stale {}
-foreach name $taps {
-  set tap [$block_db findInst [string map {core_clk u_clock} $name]]
-  set input [[$tap findITerm A] getNet]
-  if {$input ne $spine_net} {
-    lappend stale [$input getName]
-    move_pins [list [$tap findITerm A]] $spine_net
-  }
-}
-foreach region {lanes_west lanes_east} {
-  set net [$block_db findNet core_clk_$region]
-  foreach pin [dict get $regions $region] {
-    if {[$pin getNet] ne $net} {
-      lappend stale [[$pin getNet] getName]
-      move_pins [list $pin] $net
-    }
-  }
-}
-puts "concentrator clock: [remove_unloaded $stale] buffers between the spine buffer and the taps or lanes removed"
-
-# Take out a root buffer between the pin and the entry buffer, which only delays every branch
-set entry_input [[$entry findITerm A] getNet]
-set driver [$entry_input getFirstOutput]
-if {$entry_input ne $port_net && $driver ne "NULL" && [llength [net_loads $entry_input]] == 1} {
-  set root [$driver getInst]
-  [$entry findITerm A] disconnect
-  [$entry findITerm A] connect [[$root findITerm A] getNet]
-  odb::dbInst_destroy $root
-  odb::dbNet_destroy $entry_input
-  puts "concentrator clock: root buffer ahead of u_clock_entry removed"
 }
 
 # Add a buffer of the branch at a place that legalisation settles
@@ -260,19 +143,125 @@ for {set hop 1} {$hop <= $hops} {incr hop} {
 keep_on_layers $branch_nets $trunk_layers
 
 # Move the early pins onto leaf buffers of at most 8 loads, grouped from south to north
-set old_nets {}
 set sorted [lsort -integer -index 1 [lmap pin $early_pins {list $pin [lindex [middle [$pin getInst]] 1]}]]
 set leaves [expr {int(ceil([llength $sorted] / 8.0))}]
 for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-  set members [lmap entry [lrange $sorted [expr {$leaf * 8}] [expr {$leaf * 8 + 7}]] {lindex $entry 0}]
+  set members [lmap item [lrange $sorted [expr {$leaf * 8}] [expr {$leaf * 8 + 7}]] {lindex $item 0}]
   lassign [centroid $members] x y
   set net [branch_buffer u_clock_early_leaf_$leaf $clock_leaf_buffer $branch $x $y]
-  foreach pin $members {
-    lappend old_nets [[$pin getNet] getName]
-  }
   move_pins $members $net
 }
 
-# Remove tree buffers that the move left without loads
-puts [format "concentrator clock: early branch of %d repeaters and %d leaf buffers to %d clock pins, %d tree buffers removed" \
-  $hops $leaves [llength $early_pins] [remove_unloaded $old_nets]]
+puts [format "concentrator clock: early branch of %d repeaters and %d leaf buffers to %d clock pins" \
+  $hops $leaves [llength $early_pins]]
+
+# Taps along the spine
+# The spine net runs on upper metal to one tap for the head, one for each half of the spine and
+# one for each column of lanes. Each register, gate and macro goes to the tap of its region, and
+# the lanes' clock pins to theirs, which drives them directly because a lane's own tree takes
+# longer than the top's.
+set lane_pins [lmap name $lanes {[$block_db findInst $name] findITerm core_clk}]
+set regions [dict create head {} west {} east {}]
+foreach pin $sinks {
+  if {[$pin getNet] ne $port_net || [lsearch -exact $lane_pins $pin] >= 0} {
+    continue
+  }
+  set x [lindex [middle [$pin getInst]] 0]
+  if {$x < $head_right} {
+    dict lappend regions head $pin
+  } elseif {$x < $channel_x} {
+    dict lappend regions west $pin
+  } else {
+    dict lappend regions east $pin
+  }
+}
+dict set regions lanes_west [list [lindex $lane_pins 0] [lindex $lane_pins 2]]
+dict set regions lanes_east [list [lindex $lane_pins 1] [lindex $lane_pins 3]]
+set spine_net [$block_db findNet core_clk_spine]
+set taps {}
+dict for {region pins} $regions {
+  if {![llength $pins]} {
+    puts "concentrator clock: no unit in the $region region, so it has no tap"
+    continue
+  }
+  set tap [clock_buffer u_clock_$region $clock_trunk_buffer $spine_net core_clk_$region]
+  lassign [centroid $pins] x y
+  if {[string match lanes_* $region]} {
+    set y $spine_middle
+  }
+  place_fixed $tap [expr {$x - [[$tap getMaster] getWidth] / 2}] $y
+  move_pins $pins [$block_db findNet core_clk_$region]
+  lappend taps core_clk_$region
+  puts [format "concentrator clock: tap %s at %.0f %.0f um, %d loads" $region [microns $x] [microns $y] [llength $pins]]
+}
+
+# Upper metal for the trunk
+# The channel and spine nets run on TopMetal1, with about a fortieth of Metal3's resistance per
+# micron, and on Metal5 at twice its width.
+create_ndr -name clock_trunk -width {Metal5 *2} -spacing {Metal4:Metal5 *2 TopMetal1 *1}
+foreach name {core_clk_trunk core_clk_spine} {
+  assign_ndr -ndr clock_trunk -net $name
+}
+keep_on_layers {core_clk_trunk core_clk_spine} $trunk_layers
+
+
+# Branches below the taps
+# Each leaf gate drives its registers directly where their edge stays sharp, so that most branches
+# end in a gate. The site root gates, the reorder buffers' entry gates and the registers without a
+# gate get balanced branches of their own.
+dict for {region pins} $regions {
+  if {[string match lanes_* $region] || ![llength $pins]} {
+    continue
+  }
+  set delay [build_branch clock_$region [$block_db findNet core_clk_$region]]
+  puts [format "concentrator clock: %s branch of %.2f ns estimated below its tap" $region $delay]
+}
+
+# Root buffer and branch of rx_clk
+# The receive clock enters at the west edge beside the receive pins. A strong buffer beside the pin
+# drives the branch of the sites' receive gates and the registers ahead of them.
+set rx_net [$block_db findNet rx_clk]
+set rx_loads [net_loads $rx_net]
+set rx_root [clock_buffer u_clock_rx $clock_trunk_buffer $rx_net rx_clk_root]
+move_pins $rx_loads [$block_db findNet rx_clk_root]
+lassign [centre_of [$rx_net getBTerms]] x y
+$rx_root setLocation $x $y
+$rx_root setPlacementStatus PLACED
+set delay [build_branch clock_rx [$block_db findNet rx_clk_root]]
+puts [format "concentrator clock: rx_clk branch of %.2f ns estimated below its root buffer" $delay]
+lappend tree_cells $entry $spine $rx_root {*}[lmap net $taps {$block_db findInst [string map {core_clk u_clock} $net]}]
+detailed_placement
+
+# Split the registers of leaf gates whose edge is slow on the placed wires
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "concentrator clock: [split_slow_gates $clock_gate_slew] leaf gates with slow edges split"
+
+# Delay each region's tap until its registers' mean arrival reaches the region's target, which keeps
+# the lanes and the sequencer port where they were timed. The receive clock's ports count from its
+# own mean, and it meets core_clk only through synchronisers, so its branch keeps the delay that it
+# has.
+foreach {region target} $clock_region_means {
+  set tap [$block_db findInst u_clock_$region]
+  if {$tap eq "NULL"} {
+    continue
+  }
+  set stages [delay_branch $tap $target $clock_mean_window $clock_delay_buffer u_clock_${region}_delay]
+  puts [format "concentrator clock: %s tap delayed by %d buffers, mean %.3f ns against %.3f ns" $region $stages \
+    [mean_arrival [register_pins [output_net $tap]]] $target]
+}
+detailed_placement
+
+# Keep repair from resizing or moving what was built here, and check that the gates are as they were
+foreach inst $tree_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+set gates_after [llength [instances_of sg13g2_slgcp_1]]
+if {$gates_after != $gates_before} {
+  error "the tree changed the clock gates from $gates_before to $gates_after"
+}
+set counts [dict create]
+foreach inst $tree_cells {
+  dict incr counts [[$inst getMaster] getName]
+}
+puts "concentrator clock: [llength $tree_cells] tree cells ([join [lmap {master count} $counts {list $master $count}] {, }])"

@@ -35,11 +35,11 @@ $(eval $(call top_stage,4_gplace,$(TOP)/3_grid.odb,global_place,))
 $(eval $(call top_stage,5_stitch,$(TOP)/4_gplace.odb,scan_stitch,))
 $(eval $(call top_stage,6_repair,$(TOP)/5_stitch.odb,repair,))
 $(eval $(call top_stage,7_place,$(TOP)/6_repair.odb,place,))
-$(eval $(call top_stage,8_clock,$(TOP)/7_place.odb,clock,flow/concentrator/clock.tcl))
+$(eval $(call top_stage,8_clock,$(TOP)/7_place.odb,clock,flow/concentrator/clock.tcl flow/lib/clock_tree.tcl))
 $(eval $(call top_stage,9_groute,$(TOP)/8_clock.odb,global_route,flow/concentrator/route.tcl))
 $(eval $(call top_stage,10_route,$(TOP)/9_groute.odb,detailed_route,))
 $(eval $(call top_stage,11_final,$(TOP)/10_route.odb,final,))
-$(eval $(call top_stage,12_eco,$(TOP)/11_final.odb,eco,flow/concentrator/eco.tcl))
+$(eval $(call top_stage,12_eco,$(TOP)/11_final.odb,eco,flow/concentrator/eco.tcl flow/lib/clock_tree.tcl))
 
 # Routing stages are most of the top's run time
 $(TOP)/9_groute.odb $(TOP)/10_route.odb $(TOP)/11_final.odb $(TOP)/12_eco.odb: PNR_THREADS = 8

@@ -39,7 +39,26 @@ set port_reach 100.0
 # Clock tree
 set clock_trunk_buffer sg13g2_buf_16
 set clock_leaf_buffer sg13g2_buf_8
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+# Stage delays at the slow corner that balance a branch, as the clock plan derives its budgets
+set clock_gate_delay 0.30
+set clock_buffer_delay 0.23
+# A level's buffer is the smallest whose group of loads spans no more than its limit, in microns
+set clock_level_spans {300 sg13g2_buf_4 700 sg13g2_buf_8 1e9 sg13g2_buf_16}
+set clock_flop_buffer sg13g2_buf_2
+set clock_group_span 120
+set clock_spread_buffer sg13g2_buf_4
+set clock_gate_span 150
+set clock_gate_slew 0.21
+set root_gate {}
+# Mean arrival of each region's core_clk registers at the slow corner on placed wires, from the
+# tree of the first release, so that the lanes' clock pins and the sequencer port keep their timing
+# against the top's registers. Holding the east region at the others' mean instead moved the mean
+# 0.1 ns later at the fast corner, which the sequencer outputs' hold in the shift mode could not pay,
+# and giving each unit whole to one region put a register port's registers 0.53 ns before the mean.
+set clock_region_means {head 2.079 west 2.132 east 1.700}
+set clock_mean_window 0.05
+set clock_delay_buffer sg13g2_buf_4
 # Repeaters of the early branch stand about this far apart, in microns.
 set early_hop 650.0
 # The channel trunk, the spine net and the early branch run on the upper layers
@@ -71,8 +90,17 @@ set pin_front_reach 20.0
 set pin_front_density 50
 
 # ECO
-# Repair after routing keeps some setup slack in hand for the wires that it routes again
-set eco_setup_margin 0.05
+# Repair after routing keeps setup slack in hand for the wires that it routes again: 0.05 ns at the
+# ports, for which sign-off read 20 ps less than the flow in run 15, and 0.2 ns inside the top, where
+# flat timing read the register block's read data at 0.06 ns with the smaller margin. Hold repair
+# spends setup down to the smaller one, which the sequencer outputs' hold in the shift mode needs.
+set eco_port_setup_margin 0.05
+set eco_setup_margin 0.2
+# Output budget of the sequencer port, as the constraints give it
+set sequencer_output_budget 4.9
+# Hold margin in ns at the sequencer outputs in the shift mode, at the fast corner. With none,
+# sign-off read 32.7 ps in one try of the query-built tree, against the first release's 33.3 ps.
+set seq_bin_hold_margin 0.02
 
 # Scan
 set scan_chains 8

@@ -10,6 +10,9 @@ mark_stage clock_tree_built
 # Read the constraints again, so that the clock propagates and ports count from its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+if {[llength [info procs flow_constraints]]} {
+  flow_constraints
+}
 estimate_parasitics -placement
 report_tree 8_clock
 

@@ -137,6 +137,9 @@ proc stage_parasitics {} {
 proc read_constraints {} {
   set ::clock_tree_built [tree_built]
   read_sdc $::env(FLOW_SDC)
+  if {[llength [info procs flow_constraints]]} {
+    flow_constraints
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::dont_use_cells
   if {[llength [[ord::get_db_block] getRows]]} {

@@ -1,6 +1,6 @@
 # Statistics lane clock tree
 
-source [file dirname [info script]]/clock_tree.tcl
+source $flow_dir/lib/clock_tree.tcl
 set block_db [ord::get_db_block]
 set dbu [$block_db getDbUnitsPerMicron]
 set tree_cells {}

@@ -1,6 +1,11 @@
 # Statistics lane timing ECO
 
-source [file dirname [info script]]/clock_tree.tcl
+source $flow_dir/lib/clock_tree.tcl
+
+# Time the routed wires again, because once the incremental route has started repair reads the
+# rest on placement estimates, which put hold at the banks' inputs above what extraction gives.
+# Extraction stops on a net whose cells repair has changed, so it comes first.
+stage_parasitics
 
 # Repair slew and load, then setup where it fails, on extracted wires. Setup repair on a lane that
 # met setup resized clock buffers too.
@@ -8,10 +13,6 @@ repair_design
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0.0
 }
-
-# Time the routed wires again, because once the incremental route has started repair reads the
-# rest on placement estimates, which put hold at the banks' inputs above what extraction gives
-stage_parasitics
 
 # Split leaf gates whose edge at their registers is slow on the extracted wires
 puts "eco: [split_slow_gates $clock_gate_slew] leaf gates with slow edges split"
@@ -21,3 +22,9 @@ puts "eco: [split_slow_gates $clock_gate_slew] leaf gates with slow edges split"
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# Repair hold a little further on the paths that do not end at a bank
+set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == $bank_master" *] -filter "direction == input"]
+set_false_path -hold -to $bank_pins
+repair_timing -hold -hold_margin $hold_path_margin
+unset_path_exceptions -hold -to $bank_pins

@@ -46,6 +46,16 @@ set place_density 0.65
 # Setup reads worse on global routes than on placed wires, so repair keeps slack in hand.
 set setup_margin 0.2
 
+# Scan outputs at the top
+# A scan output runs from a lane register to the top's pin with only the top's 5 ns budget from its
+# own mean clock arrival, which the lane's clock pin and tree reach about 0.5 ns later. Repair here
+# aims at that 0.5 ns more than the lane's own budget, so that the top keeps its margin whatever
+# buffers repair strings on the register's functional loads: those took one scan output from 2.43
+# to 2.76 ns in the lane's view.
+proc flow_constraints {} {
+  set_output_delay {*}[at_mean_arrival core_clk] -max 5.5 [get_ports scan_out*]
+}
+
 # Scan
 set scan_chains 4
 set scan_chain_limit 1000
@@ -57,13 +67,16 @@ set bounded_inputs {core_rst_n}
 # Clock tree
 set root_gate u_root_gate.u_cell
 set clock_cluster_size 8
-# Leaf clusters take buf_8 and the levels above buf_16.
-set clock_level_cells {sg13g2_buf_8 sg13g2_buf_16}
+# A level's buffer is the smallest whose group of loads spans no more than its limit, in microns.
+# A buf_4 drives eight gates over 300 um with an edge of about 0.13 ns at the typical corner, and
+# uses 0.3 mW less in a lane than the buf_8 of the first release's leaf clusters.
+set clock_level_spans {300 sg13g2_buf_4 700 sg13g2_buf_8 1e9 sg13g2_buf_16}
 # A buf_2 before up to eight flops has about the delay of a leaf gate before its registers.
 set clock_flop_buffer sg13g2_buf_2
 set clock_group_span 120
-# A leaf gate gets a buf_4 for each near group of its registers where they span more than the gate
-# span, and two where its edge at the routed registers is slower than the gate slew. 0.21 ns at the
+# A leaf gate gets a buffer for each near group of its registers where they span more than the gate
+# span, and one ahead of all of them where its edge at the routed registers is slower than the gate
+# slew: a buf_2 where the group spans no more than a register group, else a buf_4. 0.21 ns at the
 # slow corner is about 0.14 ns at the typical one.
 set clock_spread_buffer sg13g2_buf_4
 set clock_gate_span 150
@@ -71,8 +84,13 @@ set clock_gate_slew 0.21
 set clock_early_window 0.1
 # Hold into the banks needs a margin, which the tree and the banks' early read edges eat. At
 # 0.1 ns sign-off read the worst hold at +0.133 ns, and the hold cells put the routed lane at
-# 55.06% utilization, over the 55% bound (run 15).
+# 55.06% utilization, over the 55% bound (run 15). At 0.075 ns the repair put 1.2 ns of hold cells
+# ahead of a wide net into the banks, which left their write data 0.1 ns of setup.
 set hold_margin 0.07
+# Hold margin on the paths that do not end at a bank, where sign-off reads within a picosecond of
+# the flow. Without it sign-off read a scan data path at +0.1007 ns behind the first release's tree
+# and +0.1006 ns behind the query-built one. It takes about 300 more hold buffers.
+set hold_path_margin 0.105
 
 # Abstract
 # The level above sees Metal1 to Metal5 closed. Pins reach 1 um into the lane, and the Metal2
