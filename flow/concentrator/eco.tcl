@@ -1,5 +1,54 @@
 # Concentrator timing ECO
 
+# Diodes at the lane inputs that the router reads close to the antenna limit
+# The router leaves a lane pin's own Metal2 out of the pin's antenna ratio, and read one net at
+# 181 where sign-off read 200.22 against 200 (run 21). Each lane input that the router reads above
+# the share of the limit gets a diode beside its pin, and its wires are routed again with it.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set guarded 0
+foreach lane $lanes {
+  set lane_inst [$block_db findInst $lane]
+  set box [$lane_inst getBBox]
+  foreach iterm [$lane_inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set report $block_dir/12_eco.antenna_net.rpt
+    check_antennas -net [$net getName] -verbose -report_file $report
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set pin "$lane/[[$iterm getMTerm] getName]"
+    set start [string first "Pin:   $pin " $text]
+    if {$start < 0} {
+      # The abstract gives this pin no gate area, so no antenna rule applies to it
+      continue
+    }
+    set end [string first "Pin:" $text [expr {$start + 5}]]
+    set section [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+    set worst 0.0
+    foreach {-> ratio limit} [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $section] {
+      if {$limit > 0} {
+        set worst [expr {max($worst, $ratio / $limit)}]
+      }
+    }
+    if {$worst <= $antenna_pin_share} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set y [expr {[$lane_inst getOrient] eq "R0" ? [$box yMin] - [dbu $row_height] : [$box yMax]}]
+    set diode [odb::dbInst_create $block_db $diode_master "antenna_pin_[incr guarded]"]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$pin_box xMin] $y
+    $diode setPlacementStatus PLACED
+    odb::dbWire_destroy [$net getWire]
+    puts [format "eco: diode at %s, whose antenna ratio the router reads at %.0f%% of the limit" $pin [expr {100 * $worst}]]
+  }
+}
+file delete $block_dir/12_eco.antenna_net.rpt
+puts "eco: $guarded lane inputs given a diode at the pin"
+
 # Size up the sequencer output registers
 # They drive their port and the merge logic. The stronger flop leaves more of the port's setup
 # budget to the hold delay that the shift mode asks for behind them: with the weaker one, sign-off

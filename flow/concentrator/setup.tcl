@@ -73,6 +73,8 @@ set antenna_diode sg13g2_antennanp
 # The router passed at a 10% margin a net into a lane that sign-off read at a ratio of 218.76
 # against 200 on Metal3 (run 13): its view of a lane pin counts less than the layout holds.
 set antenna_margin 30
+# Share of the antenna limit above which a lane input gets a diode at its pin in the ECO
+set antenna_pin_share 0.9
 # Fill cells alone, because the kit's decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
