@@ -83,6 +83,7 @@ if {[llength $missing]} {
 # Sum the cells that drive only clock pins, as report_power groups them, by master
 set scene [sta::cmd_scene]
 set masters [dict create]
+set trees [dict create]
 set total 0.0
 foreach inst [$block_db getInsts] {
   set master [$inst getMaster]
@@ -108,6 +109,20 @@ foreach inst [$block_db getInsts] {
     set entry [list [incr count] [expr {$sum + $watts}] [expr {$inside + $internal}]]
   }
   set total [expr {$total + $watts}]
+
+  # Count the cell under each clock that reaches it
+  set clocks {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+      set clocks [lsort -unique [lmap clock [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] clocks] {
+        get_full_name $clock
+      }]]
+    }
+  }
+  dict update trees [expr {[llength $clocks] ? [join $clocks +] : "none"}] entry {
+    lassign [expr {[info exists entry] ? $entry : {0 0.0}}] count sum
+    set entry [list [incr count] [expr {$sum + $watts}]]
+  }
 }
 
 # Find the slowest clock edge at the registers and at the gates, which sign-off holds to 150 ps at
@@ -136,6 +151,10 @@ dict for {name entry} [lsort -stride 2 -index 0 $masters] {
   lassign $entry count sum inside
   puts $report [format "  %-16s %6d cells %9.4f mW, %9.4f mW of it internal" $name $count [expr {1e3 * $sum}] \
     [expr {1e3 * $inside}]]
+}
+dict for {name entry} [lsort -stride 2 -index 0 $trees] {
+  lassign $entry count sum
+  puts $report [format "  %-16s %6d cells %9.4f mW" $name $count [expr {1e3 * $sum}]]
 }
 dict for {kind worst} $slews {
   puts $report [format "  slowest clock edge at the %s: %.1f ps at %s" $kind [expr {1e3 * [lindex $worst 0]}] [lindex $worst 1]]
