@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each row gives a case that failed, its severity, the fix
 in the design and the testbench run or layout run that covers it. Rows R1 to R13
 come from the first review of the plan. Rows S1 to S6 come from a second reading of
-the plan, and their fixes changed the plan before the RTL was written.
+the plan, and their fixes changed the plan before the RTL was written. Rows C1 to C8
+come from a review of release 1.1's clock plan, with the RTL unchanged; the reviewer
+took stage delays from the plan and slews from two points of each cell's table.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +161,65 @@ the plan, and their fixes changed the plan before the RTL was written.
      - Codes are ranked by priority, link error first, and lanes on one site are
        merged by taking the highest code.
      - ``test=multicast``; passes on the RTL and on the routed netlists (run 16)
+   * - C1
+     - Costed stage by stage, the sequencer branch (port, entry buffer, two repeaters,
+       leaf buffer) takes 1.19 ns at the slow corner, against the 0.80 ns that the
+       ``seq_bin`` output budget leaves, and 0.80 ns with the 5% late derate leaves
+       only 0.77 ns.
+     - high
+     - None to the tree: the branch's stages are short, and its insertion measures
+       0.77 ns. The plan now says that this branch is held to its budget by
+       measurement, not by its stage sum.
+     - ``make check-clock`` and sign-off's output setup at ``seq_bin`` (run 21)
+   * - C2
+     - The plan names ``scan_en`` as the test enable of the leaf gates only. If the root
+       gates' enables come from registers on the chains, shift drops clock pulses.
+     - high
+     - None to the design: every root gate's test enable is ``scan_en`` in the RTL. The
+       plan now says so.
+     - ``make check-scan-shift`` on the routed netlists (run 21)
+   * - C3
+     - The east region's target of 1.70 ns lies 0.6 to 0.8 ns ahead of the lanes' port
+       registers, which asks for hold delay on about 100 input bits a lane.
+     - medium
+     - None: the first release had the same region means, and one mean for every
+       region moved the sequencer outputs' shift-mode hold past repair (try 6 of
+       run 21's record). Hold is repaired at the top.
+     - sign-off's hold and ``make check-flat-timing`` (run 21)
+   * - C4
+     - A lane's slow leaf gates get their buffer only on extracted wires, after the tree
+       is balanced, which delays those registers by 0.1 to 0.23 ns.
+     - medium
+     - Kept as in the first release: the buffer comes ahead of the lane's hold repair
+       in the ECO, and the lane's mean insertion stays within its budget. The top
+       also splits slow gates at the clock stage.
+     - sign-off's lane setup and hold, ``make check-clock`` (run 21)
+   * - C5
+     - By the span rules a ``buf_2`` with eight registers within 120 um gives about
+       0.16 ns of clock slew at the typical corner, and a ``buf_4`` with eight gates over
+       300 um about 0.18 ns, against sign-off's 150 ps.
+     - medium
+     - None: on the routed layouts the slowest register clock edge is 138 ps in a lane
+       and 128 ps at the top, since a group's wire is shorter than its span. The
+       margin is small, and a gate's slow edge is split on extracted wires.
+     - sign-off's clock slew (run 21)
+   * - C6
+     - By the plan's counts, fewer than 92% of the flip-flops sit behind leaf gates.
+     - medium
+     - None: synthesis is unchanged, and the netlist puts 92.05% behind leaf gates.
+     - ``make check-gating`` (run 21)
+   * - C7
+     - The lane's buffer beside its root gate and the receive clock's root buffer each
+       drive more than 1.5 mm of wire, so a trunk stage of 0.30 ns fits them better
+       than 0.23 ns, which gives budgets of 1.65 and 1.58 ns.
+     - low
+     - The tighter budgets of 1.58 and 1.51 ns are kept; the measured means are
+       within them.
+     - ``make check-clock`` (run 21)
+   * - C8
+     - The head's target of 2.08 ns cannot be reached by adding delay, since its
+       registers behind a site's root gate arrive later.
+     - low
+     - The plan now says that a region whose tree arrives later than its target is
+       left as it is; the head's arrives 0.19 ns later on placed wires.
+     - sign-off's port skew and slack at the top (run 21)

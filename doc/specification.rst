@@ -288,11 +288,120 @@ insertion, and the top clocks the lane pins early by that amount.
 Clock plan
 ----------
 
-Each clock has a tree of the kit's buffers with at most eight loads per driver.
-``core_clk`` enters at the south edge in the channel between the two southern lanes.
-A buffer beside the pin drives a trunk up the channel on TopMetal1 to a second one at
-the spine, which drives one tap for the head, one for each half of the spine and one
-for each column of lanes. ``rx_clk`` enters at the west edge beside the receive pins.
+Each clock has a tree of the kit's buffers with at most eight loads per driver, the
+fanout limit that sign-off holds on clock nets too. The clock scripts build every
+tree from queries of the placed netlist (``flow/lib/clock_tree.tcl``); the router's
+own tree builder is not used. Most of a tree's power goes into its last stage, so
+the trees are planned from the leaf gates upwards.
+
+Leaf gates and register groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis puts the flip-flops of each enable behind one leaf gate (``sg13g2_slgcp_1``)
+with up to eight registers: 448 in a lane with 4 to 8 registers (median span 65 um),
+and 619 at the top with 3 to 5 (median 33 um). Each leaf gate is placed at the centre
+of its registers and drives them directly. A gate whose registers span more than
+150 um gets a buffer for each near group, and a gate whose edge at its registers is
+slower than 0.21 ns at the slow corner on extracted wires (about 0.14 ns at the
+typical corner) gets one buffer ahead of all of them. That buffer is a ``buf_2``
+where the registers lie within 120 um and a ``buf_4`` otherwise. Registers that no
+leaf gate clocks, and the reorder buffers' memories, go in groups of up to eight
+within 120 um under a ``buf_2``, whose delay is about a leaf gate's.
+
+Levels and balance
+~~~~~~~~~~~~~~~~~~
+
+Above the leaves, each level clusters up to eight loads under a buffer at their
+centre, the smallest whose group fits its span: ``buf_4`` up to 300 um, ``buf_8`` up
+to 700 um and ``buf_16`` beyond. A gate with more than eight loads (a lane's root
+gate, a site's core and receive gates, a reorder buffer's entry gates) gets a branch
+of its own first, and a buffer beside it where its loads lie more than 150 um apart.
+Loads of one net that reach their registers sooner than others take one more level
+for each 0.23 ns that they lead, so that a branch arrives at about the same time
+everywhere.
+
+Trees
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - tree
+     - drivers and layers
+     - planned stages
+   * - lane
+     - root gate beside the ``core_clk`` pin, a ``buf_16`` beside it, eight
+       ``buf_8`` across the lane, 63 leaf clusters
+     - 448 leaf gates and 53 register groups give 501 loads, 63 clusters, 8 and 1;
+       the 97 registers ahead of the root gate have an early branch of their own
+   * - top ``core_clk``
+     - ``buf_16`` entry buffer beside the pin, trunk up the channel on TopMetal1 and
+       double-width Metal5 to the spine buffer, spine net on upper metal to five
+       ``buf_16`` taps: head, west and east regions, and one for each column of lanes
+     - each lane tap drives its two lanes' clock pins directly; each region tap
+       drives its site root gates, entry gates, leaf gates and register groups
+   * - top ``rx_clk``
+     - ``buf_16`` beside the pin at the west edge
+     - the four sites' receive gates with 894 registers each, 32 leaf gates and 128
+       registers
+   * - sequencer
+     - two ``buf_16`` repeaters from the spine buffer's place to the east edge on
+       upper metal, five ``buf_8`` leaves
+     - 34 clock pins of the ``seq_cmd`` capture and ``seq_bin`` output registers and
+       the gates that clock only them
+
+A lane's port registers are clocked from its pin on a branch of their own, delayed
+to the mean of its gated tree, so the top's registers that launch into a lane and
+capture from it see the lane's mean insertion on top of its pin's. That skew is
+reported by the clock check and taken by the spine's paths. Each region tap of
+``core_clk`` is delayed by ``buf_4`` stages until its registers' mean arrival reaches
+the first release's (head 2.08, west 2.13, east 1.70 ns at the slow corner on placed
+wires), so that the lanes' clock pins and the sequencer branch keep their timing
+against the top's registers. A region whose tree arrives later than that is left as
+it is; the head's does, by about 0.19 ns. The receive clock's ports count from its own mean, and
+it meets ``core_clk`` only through synchronizers, so its tree keeps the insertion
+that its stages give.
+
+Expected size and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree cells and clock power below are the clock stage's, at the typical corner,
+with each gate's activity from the first release's full-load workload
+(``make clock-power``). Register clock pins and wires set most of what is left: the
+leaf gates alone take 1.17 mW in a lane and 2.46 mW at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - tree
+     - first release, buffers
+     - this plan, buffers
+     - first release, clock power
+     - this plan, clock power
+   * - lane
+     - 223 (689 routed)
+     - 216 (450 routed)
+     - 3.52 mW
+     - 3.07 mW
+   * - top ``core_clk``
+     - 1,533
+     - 536
+     - 9.51 mW
+     - 6.54 mW
+   * - top ``rx_clk``
+     - 663
+     - 582
+     - 3.89 mW
+     - 2.93 mW
+
+Split buffers added on extracted wires take a routed lane's tree from 216 to 450
+buffers. They sit behind leaf gates that are closed most of the time, so the routed
+lane's clock power (3.04 mW) stays at the clock stage's.
+
+Insertion budgets
+~~~~~~~~~~~~~~~~~
 
 Insertion budgets are derived from the stages of each tree's longest planned branch,
 with these delays at the slow corner:
@@ -312,14 +421,13 @@ with these delays at the slow corner:
      - entry, spine and tap buffers
    * - tree buffer, up to eight loads in its cluster
      - 0.23 ns
-     - levels of a tree, the buffer behind a gate
+     - levels of a tree, the buffer beside a gate, a register group's or split
+       gate's buffer
    * - clock gate
      - 0.30 ns
      - ``sg13g2_slgcp_1``, root or leaf
 
-Eight loads per driver give three buffer levels for up to 512 loads and four for up
-to 4,096. The mean insertion at the slow corner must stay within the budget of each
-tree:
+The mean insertion at the slow corner must stay within the budget of each tree:
 
 .. list-table::
    :header-rows: 1
@@ -329,33 +437,33 @@ tree:
      - longest branch
      - budget
    * - inside a lane, from its pin
-     - port, root gate, three levels to about 500 leaf gates and register clusters,
-       leaf gate, the buffer that splits a gate's registers into eights
+     - port, root gate, the buffer beside it, two levels, leaf gate, split buffer
      - 1.58 ns
    * - top, at the lanes' clock pins
      - port, entry, spine and lane tap buffers
      - 0.96 ns
    * - top, ``core_clk`` registers
-     - the lanes' trunk, a site's root gate, its buffer, three levels
-     - 2.18 ns
+     - port, entry, spine and region tap buffers, a site's root gate, the buffer
+       beside it, two levels, leaf gate, split buffer
+     - 2.48 ns
    * - top, ``rx_clk`` registers
-     - port, root buffer, a level to the sites, the site's receive gate, its
-       buffer, four levels to about 950 registers
-     - 1.97 ns
+     - port, root buffer, a site's receive gate, the buffer beside it, two levels,
+       register group buffer
+     - 1.51 ns
    * - top, sequencer port branch
      - the 2.39 ns of the sequencer budget less the output register's
-       clock-to-output and path to the pin, 1.58 ns in run 16
+       clock-to-output and path to the pin, 1.58 ns in run 16; the branch's stages
+       are short, so it is held to this by its measured insertion, not by their sum
      - 0.80 ns
 
-A lane's port registers are clocked from its pin on a
-branch of their own, delayed to the mean of its gated tree, so the top's registers
-that launch into a lane and capture from it see the lane's mean insertion on top of
-its pin's. That skew is reported by the clock check and taken by the spine's paths.
-The earlier budgets of 0.8 ns inside a lane and 1.4 ns at the top's registers left
-out the root gates and the trunk's three buffers.
+The first release's budgets of 2.18 ns and 1.97 ns at the top followed the levels of
+the router's tree builder, which put a buffer behind every leaf gate.
 
-More than 92% of the flip-flops are behind leaf clock gates inferred by synthesis,
-whose test enable is ``scan_en``. Leaf gates alone leave the tree above them running
+Clock gating
+~~~~~~~~~~~~
+
+More than 92% of the flip-flops are behind leaf clock gates inferred by synthesis.
+Every clock gate's test enable, root or leaf, is ``scan_en``. Leaf gates alone leave the tree above them running
 when idle, which puts idle power near 25% of full load. So each lane's tree and each
 site's two branches in the head also have a root ``clock_gate``, whose enable comes
 from the unit's port registers and busy flags on the ungated clock. You can check
