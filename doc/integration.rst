@@ -153,16 +153,17 @@ the figures below put the sources at these points.
 
 The static IR drop budget is 2% per rail at 1.25 times full-load power, with 1.0% at
 the top level and 0.6% inside a lane at full-load power. Both levels added at 1.25
-times full load come to 0.39% VDD and 0.36% VSS from sign-off's drops, and to 0.81%
-and 0.77% from the router's analysis of the full-load run (:doc:`power`). The chip's
+times full load come to 0.37% VDD and 0.34% VSS from sign-off's drops, and to 0.45%
+and 0.42% from the router's analysis of the full-load run (:doc:`power`). The chip's
 grid from its supply to the taps may take what the larger figure leaves of the 2%.
 
 Clocks
 ------
 
 ``core_clk`` is 133 MHz and ``rx_clk`` 66.5 MHz, asynchronous to each other; both run
-at 25 MHz in shift. Each clock pin drives a tree inside the block. The insertion from
-the pin to the registers, from the release run's routed top, is:
+at 25 MHz in shift. Each clock pin drives a tree inside the block, built as the
+specification's clock plan describes. The insertion from the pin to the registers,
+from release 1.1's routed top (run 22), is:
 
 .. list-table::
    :header-rows: 1
@@ -172,22 +173,30 @@ the pin to the registers, from the release run's routed top, is:
      - slow corner, min, mean, max
      - fast corner, min, mean, max
    * - ``core_clk``, the top's registers
-     - 1.505, 1.872, 2.135 ns
-     - 0.568, 0.719, 0.833 ns
+     - 1.327, 1.900, 2.290 ns
+     - 0.493, 0.718, 0.859 ns
    * - ``core_clk``, the lanes' clock pins
-     - 0.825, 0.840, 0.855 ns
-     - 0.315, 0.325, 0.334 ns
+     - 0.806, 0.823, 0.841 ns
+     - 0.304, 0.316, 0.327 ns
    * - ``core_clk``, the sequencer port's registers
-     - 0.757, 0.772, 0.774 ns
-     - 0.299, 0.306, 0.307 ns
+     - 0.746, 0.761, 0.763 ns
+     - 0.294, 0.301, 0.302 ns
+   * - ``core_clk``, the reorder buffers' memories
+     - 1.393, 1.753, 2.191 ns
+     - 0.523, 0.668, 0.841 ns
    * - ``rx_clk``, the top's registers
-     - 1.646, 1.688, 1.748 ns
-     - 0.615, 0.642, 0.664 ns
+     - 1.225, 1.402, 1.591 ns
+     - 0.475, 0.531, 0.610 ns
 
-Inside each lane the tree adds a mean of 1.369 ns at the slow corner from the lane's
-pin. The sequencer port's capture and output registers hang on an early branch of
-the ``core_clk`` tree near the east edge, so that port is timed against the clock
-pin and its budget leaves room for the insertion in the table. The register and
+Release 1.0's trees gave the top's ``core_clk`` registers a mean of 1.872 ns, its
+``rx_clk`` registers 1.688 ns, and the lanes' pins 0.840 ns at the slow corner, and
+its lane tree 1.369 ns.
+
+Inside each lane the tree adds a mean of 1.432 ns at the slow corner from the lane's
+pin, and 0.546 ns at the fast corner. The sequencer port's capture and output
+registers hang on an early branch of the ``core_clk`` tree near the east edge, so
+that port is timed against the clock pin and its budget leaves room for the
+insertion in the table. The register and
 receive ports are timed against the mean arrival at the block's registers, which
 the timing views include.
 
@@ -200,7 +209,24 @@ bypass the synchronisers: their checks are pessimistic by several nanoseconds wh
 ``test_mode`` is held at 0. The setup and hold arcs of the inputs include the block's
 own on-chip-variation derates of 5%, and the clock-to-output arcs do not, so apply
 your own derate to the view as to any cell. The views' figures agree with the routed
-netlist within 3 ps where the view is optimistic.
+netlist within 3.1 ps where the view is optimistic (run 22).
+
+The handed-off SDC times the register port's and the scan ports' outputs against a
+reference register, the one nearest the mean clock arrival. Timers read
+``-reference_pin`` in two ways. OpenSTA, and so sign-off, counts a setup budget from
+the late clock arrival at that register and gives no credit for the clock path that
+it shares with the launching register. The router's own timer treats the reference
+register as a capturing clock: it takes the early arrival for setup and the late one
+for hold, and credits the shared path. On the first release's netlist, parasitics and
+SDC at the slow corner, it read ``scan_out[3]`` at -0.088 ns where OpenSTA read
++0.040 ns, and every output with a reference pin (``scan_out``, ``reg_rdata``,
+``reg_ack``) 0.09 to 0.13 ns lower, at setup and at hold alike. Inputs and the
+sequencer port read the same in both within 2 ps. Trust the OpenSTA figure, because
+it is the reading that sign-off judges. If your timer reads the reference pin as a
+capturing clock, expect those outputs to read up to 0.13 ns lower. Both timers agree
+on when the data leaves the block: on the first release, ``scan_out[3]`` was valid
+4.099 ns after the ``core_clk`` edge at the block's clock pin, at the slow corner with
+the late derate.
 
 Port budgets
 ------------
@@ -330,10 +356,10 @@ views, and writes their reports to ``build/handoff/checks/`` with a line a check
 - The chip trial routes the top's abstract as described below.
 
 The handed-off GDS, netlists and parasitics are copies of the files that sign-off
-judged. Not run on the views: any timer other than OpenSTA (one session of the
-router's own timer with the project's SDC read one scan port 0.087 ns short, which
-OpenSTA, sign-off and the flow's own report do not), a fresh extraction from the
-handed-off DEF or GDS, and DRC or LVS of the GDS outside sign-off. The figures of the
+judged. Not run on the views: any timer other than OpenSTA (the router's own timer
+reads the outputs with a reference pin another way, as the section on the timing
+views explains), a fresh extraction from the handed-off DEF or GDS, and DRC or LVS of
+the GDS outside sign-off. The figures of the
 release run are in the README.
 
 What sign-off did not check

@@ -65,6 +65,16 @@ text.append("Each entry is standard-cell power plus SRAM power (estimate), in mW
 text.append("")
 text.append(table(["level"] + [name for _, name in workloads] + ["run, commit"], body, [28, 18, 18, 18, 18]))
 
+kinds = [("sequential", "sequential"), ("combinational", "combinational"), ("clock", "clock"),
+         ("standard cells", "standard cells")]
+body = []
+for level, name in levels:
+    body.append([name] + [get(f"power, {kind}", level, "workload")[0] for kind, _ in kinds] + [source])
+text.append("At full load the standard cells split by kind as below, in mW. Clock power is that")
+text.append("of the cells that drive only clock pins, with the pins and wires that they drive.")
+text.append("")
+text.append(table(["level"] + [name for _, name in kinds] + ["run, commit"], body, [24, 14, 14, 12, 14, 22]))
+
 body = []
 for workload, name in workloads[1:]:
     value, unit, limit, _ = get("standard cells against full load", "block", workload)
@@ -95,9 +105,16 @@ vdd = get("IR drop VDD, both levels at 1.25 times, sign-off's figures", "block",
 vss = get("IR drop VSS, both levels at 1.25 times, sign-off's figures", "block", "sign-off")
 body.append(["both levels at 1.25 times, from sign-off's drops", f"{vdd[0]}%", f"{vss[0]}%", f"{vdd[2]}%", source])
 text.append(table(["level and workload", "VDD", "VSS", "limit", "run, commit"], body, [36, 14, 14, 12, 24]))
-text += ["Sign-off's own drop analysis reads two to four times lower than the router's at",
-         "each level's worst point, and fed with sign-off's own cell powers the router still",
-         "reads higher, while the lane's average drop agrees between the two. The last row",
-         "scales sign-off's drops, each at its own bench's power, and adds them as the",
+text += ["The router's analysis runs with the technology LEF's layer resistances, because the",
+         "flow's wire estimates overwrite the routing layers' values in the saved databases.",
+         "It still reads the worst drop higher than sign-off's solver, which joins all supply",
+         "pin shapes of an instance at one node. Under abutting cells that bypasses much of",
+         "the Metal1 rail, and at the top it joins the two ends of each lane's straps, so",
+         "current crosses a lane without the straps' resistance. Fed with sign-off's own cell",
+         "powers, the router read 0.71 mV in the lane and 5.54 mV at the top on the first",
+         "release's layouts, against sign-off's 0.44 and 3.34 mV; with those shapes taken",
+         "apart in sign-off's solver the two agreed within 1.4% and 5%. Take sign-off's figures",
+         "for the limits and the router's as the more pessimistic view of the top. The last",
+         "row scales sign-off's drops, each at its own bench's power, and adds them as the",
          "project's IR check does.", ""]
 sys.stdout.write("\n".join(text))
