@@ -220,3 +220,23 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 829,736
+   * - 21
+     - :doc:`13-release-1.1`
+     - fa28e3d
+     - both levels whole sign-off with the query-built clock trees; the top fails one antenna net into a lane
+     - +0.082
+     - 0
+     - +0.052
+     -
+     - 0
+     - 814,334
+   * - 22
+     - :doc:`13-release-1.1`
+     - 54d6bda
+     - release run: both levels whole sign-off in the project's checkout, hand-off views and checks, release verdicts
+     - +0.082
+     - 0
+     - +0.052
+     -
+     - 0
+     - 814,339

@@ -1,30 +1,30 @@
 name,figure,value
 concentrator,bench_cycles,37553
 concentrator,bench_site_mpixels_per_s,208
-concentrator,cell_area_um2,829736
+concentrator,cell_area_um2,814339
 concentrator,core_area_um2,7.34919e+06
 concentrator,die_area_um2,7.75011e+06
 concentrator,excepted_endpoints,15704
 concentrator,exceptions,15
-concentrator,hold_slack_ns,0.033294
+concentrator,hold_slack_ns,0.052095
 concentrator,max_delays_ns,62.555
 concentrator,period_ns,7.518
-concentrator,power_mw,112.29
-concentrator,setup_slack_ns,0.029653
+concentrator,power_mw,105.211
+concentrator,setup_slack_ns,0.082393
 concentrator,synth_cells,34917
 concentrator,timed_endpoints,48588
-concentrator,wire_length_um,2.85114e+06
+concentrator,wire_length_um,2.84286e+06
 stats_lane,bench_cycles,338244
-stats_lane,cell_area_um2,365798
+stats_lane,cell_area_um2,361955
 stats_lane,core_area_um2,1.18412e+06
 stats_lane,die_area_um2,1.19821e+06
 stats_lane,excepted_endpoints,6776
 stats_lane,exceptions,6
-stats_lane,hold_slack_ns,0.100691
+stats_lane,hold_slack_ns,0.117238
 stats_lane,max_delays_ns,47.518
 stats_lane,period_ns,7.518
-stats_lane,power_mw,15.7323
-stats_lane,setup_slack_ns,0.270466
+stats_lane,power_mw,14.9014
+stats_lane,setup_slack_ns,0.346449
 stats_lane,synth_cells,14400
 stats_lane,timed_endpoints,21753
-stats_lane,wire_length_um,1.11178e+06
+stats_lane,wire_length_um,1.11168e+06
