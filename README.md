@@ -23,6 +23,7 @@ every timing figure of release 1.0 kept. RTL, testbenches and constraints are th
 of release 1.0. `make signoff` writes the views for chip integration into
 `build/handoff/`; the [integration notes](doc/integration.rst) describe them, and
 [doc/power.rst](doc/power.rst) gives the power and IR drop of the three workloads.
+Later commits change only documents, run records and the clock power report.
 
 **Release 1.1 is not signed off.** Sign-off gives SIGNOFF OPEN at both levels, as for
 release 1.0: on the mutation scores alone, and at the top also on its verdict on the
@@ -99,7 +100,7 @@ run on the flow's estimate resistances, now replaced by the kit's.
 Open, each in [signoff/pending](signoff/pending): the mutation scores of both levels
 (25 of 30 against 26) and the top's verdict on the lane, which follows the lane's. Each
 level's shortfall is one equivalent mutant that sign-off's proof leaves undecided, tried
-again in runs 19, 20 and 22 with the same result, so both mutants rows are tool items:
+again in runs 19 to 22 with the same result, so both mutants rows are tool items:
 `make check-mutant-proof` (in CI) proves the top's address compare equal for every
 address and the lane's event queue entries' reset invisible at every port, and without
 those mutants each level catches 25 of 29 (86.2%). The other four survivors of each
