@@ -307,6 +307,9 @@ passed each: the lane on mutants, the top on mutants and levels, as for release 
 because the release bars allow nothing open (``release-1.1/release.txt``). Both ``tool:`` rows and the top's verdict on the
 lane stay in ``signoff/pending`` as release 1.0 left them.
 
+CI (``.ci/run`` in a clean clone with an empty home folder) passed 16 of 16 steps in
+990 s at fa28e3d and again at 03e1aa7.
+
 Weak points
 -----------
 
