@@ -473,8 +473,8 @@ by any write.
    * - 0x0000
      - ``ID``
      - R
-     - 0x54444301
-     - identifier
+     - 0x54444302
+     - identifier (0x54444301 in release 1.1 and earlier)
    * - 0x0001
      - ``BUILD``
      - R
@@ -495,6 +495,12 @@ by any write.
      - R
      - 0
      - [15:0] last bin word sent
+   * - 0x0005
+     - ``SITE_BINS``
+     - R/W
+     - 0
+     - [4s+3:4s] code of the last verdict for site ``s``; any write clears
+       every field
    * - 0x0010 + 8s + k
      - site ``s`` counters
      - R/W
@@ -504,6 +510,35 @@ by any write.
        (uncorrectable headers), 4 ``SITE_CRC_ERRORS``, 5 ``SITE_OVERFLOWS``,
        6 ``SITE_RANGE_ERRORS`` (lines with a word-count, column or line-number
        error), 7 ``SITE_DRAINED`` (frame starts that no lane selected)
+
+``SITE_BINS`` keeps, for each site, the code that the last bin word with a verdict
+for that site carried, so that you can read a site's verdict after words for other
+sites have replaced ``LAST_BIN``. Release 1.1 and earlier read 0 at this address.
+The register follows ``LAST_BIN`` by one cycle. If the sequencer samples a bin word
+at edge B, ``LAST_BIN`` holds it from edge B and ``SITE_BINS`` takes its codes at
+edge B+1, each site with a code other than 0 in the word replacing its field. A read
+returns the registers as they stand after the edge at which its request is taken.
+A write clears ``SITE_BINS`` at the edge after the one at which its request is
+taken, whatever its data. Requests and bin words meet on the register as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - request taken at edge B, with a bin word sampled at B
+     - outcome
+   * - read of ``SITE_BINS``
+     - returns the fields before the word, which appears in a read taken at B+1
+       or later (``LAST_BIN`` read at B already returns the word)
+   * - write of ``SITE_BINS``
+     - at B+1 the fields of the sites with a verdict in the word take its codes and
+       every other field is cleared, so the new verdicts survive the clear
+   * - write of ``SITE_BINS`` taken at B+1
+     - clears the word's codes with every other field at B+2
+
+After a core reset, a read of ``SITE_BINS`` taken at E3 (the first request taken)
+returns 0, and a write taken at E3 leaves it 0. No bin word reaches the register
+before a step command has been taken, so the first cycle meets no update.
 
 Each line or header counts in one counter at most. A corrected header counts in
 ``SITE_CORRECTED`` whatever its type or virtual channel. An uncorrectable header
