@@ -7,7 +7,9 @@ in the design and the testbench run or layout run that covers it. Rows R1 to R13
 come from the first review of the plan. Rows S1 to S6 come from a second reading of
 the plan, and their fixes changed the plan before the RTL was written. Rows C1 to C8
 come from a review of release 1.1's clock plan, with the RTL unchanged; the reviewer
-took stage delays from the plan and slews from two points of each cell's table.
+took stage delays from the plan and slews from two points of each cell's table. Rows
+D1 to D5 come from a review of release 1.2's plan, the site verdict register added as
+an ECO, read with only the requirements, the specification and the interface.
 
 .. list-table::
    :header-rows: 1
@@ -223,3 +225,42 @@ took stage delays from the plan and slews from two points of each cell's table.
      - The plan now says that a region whose tree arrives later than its target is
        left as it is; the head's arrives 0.19 ns later on placed wires.
      - sign-off's port skew and slack at the top (run 21)
+   * - D1
+     - ``bin_toggle`` is clocked from an east leaf gate and ``bin_seen`` from a west one
+       about 0.43 ns later, so with bin words at B and B+1 the toggle flips back under
+       ``bin_seen``'s edge, ``bin_loaded`` stays low and the second word never reaches
+       ``SITE_BINS``. The plan listed only the ``LAST_BIN`` paths as hold risks.
+     - medium
+     - Every new west branch of the toggle and of ``LAST_BIN`` starts with a delay cell
+       at its west end (17 cells). ``bin_seen`` stays in the west, since no east level
+       net has a free load for its gate.
+     - sign-off's hold at both corners on the ECO'd top; the patched bench's bin words
+       at consecutive edges (run 24)
+   * - D2
+     - The plan put the new registers 700 um west of ``LAST_BIN`` and beside the register
+       port without coordinates, and the two cannot both hold.
+     - medium
+     - The plan now gives release 1.1's coordinates: ``LAST_BIN`` at x 2,760 to
+       2,870 um, the read data registers at x 1,920 to 2,150 um, the leaf-gate level
+       net 135 um from them, and the upper address bits 1 mm further west, decoded there.
+     - the ECO's layout, sign-off's timing and ``frozen`` check (run 24)
+   * - D3
+     - Nothing keeps a repair pass off the sequencer port, whose setup slack is
+       +0.082 ns, and the toggle's clock pin loads ``LAST_BIN``'s gate.
+     - low
+     - The script runs no repair command. It adds only the cells of the plan and
+       reports the touched paths, ``LAST_BIN``'s inputs among them, before and after.
+     - ``frozen`` figures (no cell resized), sign-off's port budgets (run 24)
+   * - D4
+     - The power estimate counts the gates' internal power and not the clock pins and
+       wires that they add to an ungated level net, about 13 uW more, also at idle.
+     - low
+     - The plan now estimates about 32 uW at full load and at idle.
+     - ``make check-power`` on the ECO'd top (run 24)
+   * - D5
+     - The ECO's targets (no cell moved, the lane and the sequencer port untouched, the
+       power allowance) have no check.
+     - low
+     - The ECO has its own sign-off configuration with a ``[frozen]`` table and goals,
+       and the plan lists each target with the check that measures it.
+     - sign-off of ``concentrator_eco`` (run 24)

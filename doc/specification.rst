@@ -570,3 +570,179 @@ Every flip-flop is a scan flip-flop. Chains hold at most 1,000 flip-flops, never
 clock domains and never end on a synchroniser's first stage. Each lane has four
 chains and the top eight, every one at its own port. In ``test_mode`` the reset
 synchronisers are bypassed so that scan controls every reset.
+
+Release 1.2: site verdict register
+----------------------------------
+
+Release 1.2 adds the register ``SITE_BINS`` and the identifier 0x54444302 (see
+:doc:`interface`) to release 1.1 as a functional ECO. The RTL change touches only
+``register_block`` and is kept as a patch (``eco/rtl.patch``) beside release 1.1's
+sources, which stay as they are so that make still rebuilds release 1.1. The layout
+change is a script on release 1.1's routed top database, and the lane is not touched.
+
+Registers
+^^^^^^^^^
+
+The bin word's output registers drive the sequencer port, whose setup slack was
++0.082 ns at a ``seq_bin`` pin in release 1.1, so the change adds no load to
+``seq_bin_valid`` or ``seq_bin``. It reads the word from ``LAST_BIN``'s registers
+instead, which are loaded at the edge B at which the sequencer samples the word.
+That puts ``SITE_BINS`` one edge behind ``LAST_BIN``, at B+1. A toggle register
+beside ``LAST_BIN`` marks each load of it, so that the new registers need no copy of
+``seq_bin_valid`` either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 40 34
+
+   * - register
+     - bits
+     - next state
+     - clock
+   * - ``bin_toggle``
+     - 1
+     - inverted at every load of ``LAST_BIN``
+     - ``LAST_BIN``'s leaf gate of bits 3:0, which has four registers
+   * - ``bin_seen``
+     - 1
+     - ``bin_toggle`` when ``bin_loaded``, where ``bin_loaded`` is
+       ``bin_toggle`` XOR ``bin_seen``
+     - a new leaf gate, enable ``bin_loaded``
+   * - ``site_bins[4s+3:4s]``
+     - 4 per site
+     - ``LAST_BIN[4s+3:4s]`` when ``bin_loaded`` and that field is not 0, else 0 on a
+       write to 0x0005
+     - a new leaf gate per site, enable the same condition
+
+``bin_loaded`` is high for exactly the cycle after each load, since ``bin_seen``
+follows ``bin_toggle`` at the next edge. Two bin words at consecutive edges toggle
+twice and give two one-cycle pulses, and each reads the ``LAST_BIN`` of its own word.
+Synthesis of the patched RTL leaves ``bin_seen`` ungated, a group of one below the
+gating threshold of four; the layout gives it its own leaf gate, which equivalence
+proves as an enable.
+
+Layout change
+^^^^^^^^^^^^^
+
+In release 1.1's layout the ``LAST_BIN`` registers stand at the east end of the
+spine (x about 2,760 to 2,870 um) and the read data registers about 700 um west of
+them (x about 1,920 to 2,150 um), where the read multiplexer is. The toggle register
+joins ``LAST_BIN``'s gate, which drives four registers. Every other new register stands
+by the read data registers, behind five new leaf gates on the leaf-gate level net of
+the west region nearest them, which drives two leaf gates in release 1.1, so the new
+gates get the insertion of their neighbours. No level net of the east region near
+``LAST_BIN`` has a free load, which is why ``bin_seen`` is not placed beside the toggle.
+
+The west registers are clocked about 0.4 ns after ``LAST_BIN`` and the toggle, the
+difference between the west and east regions' insertion, so every new path from the
+east would miss hold: a bin word that ``LAST_BIN`` takes at edge B would reach
+``site_bins`` at the same edge, and a second word at B+1 would flip the toggle under
+``bin_seen`` and lose its pulse. The toggle's and each ``LAST_BIN`` bit's new west
+branch therefore starts with a delay cell, 17 in all, placed at the west end, where
+they drive only the new loads. The ``LAST_BIN`` nets gain their new loads at that end,
+and the toggle's output is the only new net that crosses the 700 um.
+
+The read multiplexer is changed at the ``D`` pins of the read data registers, not
+inside the synthesized logic. A read of 0x0005 read 0 before, so each of bits 15:0
+takes ``site_bins`` ANDed with a decode of a read of 0x0005 in one AND-OR cell placed at
+its register. The identifier differs from release 1.1's in bits 1:0, so a decode of a
+read of 0x0000 clears bit 0 and sets bit 1. The decodes use the held request
+(``request_addr``, ``request_write``), ``pending`` and ``reg_ack``, as the synthesized
+decode does. Address bits 15:5 are held about 1 mm further west (x about 990 to
+1,220 um), so they are ORed there and the result is sent east on a buffer.
+
+The new registers are scan registers. The toggle joins the chain at its nearest
+neighbour in the register block, and the other 17 join the chain at the nearest read
+data register, in order of place, so two chains grow by 1 and 17 registers, within
+1,000. Each new register and gate takes its reset and scan enable from the nearest net
+of that kind in the register block that drives fewer than eight loads, so no driver
+exceeds the fanout limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 10 34
+
+   * - cells
+     - number
+     - note
+   * - scan registers
+     - 18
+     - 16 site fields, toggle, seen
+   * - leaf clock gates
+     - 5
+     - four sites and ``bin_seen``
+   * - toggle inverter, ``bin_loaded`` XOR
+     - 2
+     -
+   * - delay cells on the new west branches of the toggle and ``LAST_BIN``
+     - 17
+     - hold across the regions
+   * - per site: OR4 of the field, AND2 for the update, OR2 for the enable, four AND2
+       for the data
+     - 28
+     -
+   * - address decodes: OR of bits 15:5 and its buffer (5), matches of 0x0005 and
+       0x0000, access, read and write terms (9)
+     - 14
+     -
+   * - buffers of the read select, one for each eight bits, and of a request address
+       bit whose new loads would exceed the fanout limit
+     - 3
+     - fanout limit
+   * - read data changes
+     - 18
+     - one AND-OR cell for each bit, one more for each of bits 1:0
+   * - allowance for antenna diodes and hold cells that the routed checks may ask for
+     - 9
+     - none is planned
+   * - total
+     - 114
+     -
+
+Nets. The change adds one net for each new cell's output, 105, and changes the pins
+of 78 of release 1.1's nets: 16 ``LAST_BIN`` outputs, 16 address and 3 control outputs
+of the request registers, 16 read data inputs, the clock nets of the toggle and of
+the new gates, the chain links that the new registers break, and the reset and scan
+enable nets that they join. The router's incremental pass also reroutes some
+neighbours of these nets, so the estimate is 200 rerouted nets. No cell of release 1.1
+is moved or removed: the script locks every start cell while it places the new ones,
+and the fill cells that make room are not counted.
+
+The ECO's own sign-off configuration holds the design to this plan. Its ``[frozen]``
+table keeps release 1.1's ports, pins, pin order, outline, placement and clock tree,
+with the new gates and registers as the only exceptions to the clock tree, and its
+targets are at most twice the estimates above: 228 cells added, 400 nets rerouted, and no cell removed or moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - measured by
+   * - ports, pins, pin order, outline, placement, clock tree kept
+     - sign-off's ``frozen`` check against release 1.1's routed top
+   * - cells added, removed, moved, nets rerouted
+     - its ``goals`` on the figures of that check
+   * - the lane unchanged
+     - the lane's database and views rebuilt as release 1.1's
+   * - the sequencer port untouched
+     - port budgets in sign-off's timing, and the top's LEF pins equal release 1.1's
+   * - power added at most 0.05 mW
+     - ``make check-power`` on the ECO'd top beside release 1.1's figure
+
+Timing. The new paths are short, but the read path gains an AND-OR cell of about
+0.25 ns ahead of each read data register, and in release 1.1 the path into bit 7 had
+only 0.264 ns of setup slack. So before the change, each path into a read data
+register with less than 0.35 ns (the cell and a margin of 0.1 ns) has its slowest cell
+sized up, where the next size fits in the room that the fill leaves, so that no start
+cell moves. The new decodes take the request registers' outputs from the buffered
+copy nearest the read data registers, so they add no long wire to a register's output.
+The sequencer port is not touched, and no repair command runs on the whole design:
+the only cells that the script adds are the ones listed, and the only ones it changes
+are the sized ones.
+
+Power. The gates are closed but at a bin word or a write, so the new power is that of
+five gate clock pins on an ungated level net and their wiring. At release 1.1's
+3.8 uW per leaf gate (clock power report of run 22) and about 13 uW for the pins and
+wires on the level net, that is about 32 uW at full load and at idle, within the
+0.05 mW that the change may add.
