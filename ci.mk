@@ -102,16 +102,18 @@ ci-early-top: $(TOP)/synth.v
 	$(call ci_signoff,signoff/concentrator.toml,--early $(TOP)/synth.v,$(CI_OUT)/concentrator.early)
 
 # Structural checks. Floorplan and scan read the lane's latest database, or CHECK_STAGE, and the
-# top's latest once it has one, or a stitched one.
+# top's latest once it has one, or a stitched one: the ECO'd top of release 1.2 once it is built.
 CHECK_STAGE ?=
 
 check-floorplan:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_lane.log,$(CI_CHECK_LINES))
-	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked")
+	$(if $(wildcard $(ECO_TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),\
+	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked"))
 
 check-scan:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_scan.tcl,$(CI_OUT)/scan_lane.log,$(CI_CHECK_LINES))
-	$(if $(wildcard $(TOP)/5_stitch.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no stitched database, top scan not checked")
+	$(if $(wildcard $(ECO_TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),\
+	$(if $(wildcard $(TOP)/5_stitch.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no stitched database, top scan not checked"))
 
 # Both synthesized levels as one JSON netlist, with the kit's cells as boxes
 $(CI_OUT)/netlist.json: $(LANE)/synth.v $(TOP)/synth.v
@@ -125,4 +127,19 @@ check-gating: $(CI_OUT)/netlist.json
 	@$(PYTHON) scripts/check_gating.py --netlist $< --lib $(CELL_LIB_SLOW)
 
 check-latency: $(CI_OUT)/netlist.json
+	@$(PYTHON) scripts/check_latency.py --netlist $< --lib $(CELL_LIB_SLOW)
+
+# The same two checks on the routed netlists that the own checks read, the ECO'd top's among them
+.PHONY: check-gating-routed check-latency-routed
+$(CHECKS)/netlist_routed.json: $(LANE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@mkdir -p $(@D)
+	@echo "routed netlists of both levels for tracing"
+	@$(YOSYS) -q -l $(CHECKS)/netlist_routed.log -p "read_liberty -lib $(CELL_LIB_SLOW); \
+	read_liberty -lib $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib; read_liberty -lib $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib; \
+	read_verilog $^; hierarchy -top concentrator; write_json $@" > /dev/null || { tail -n 20 $(CHECKS)/netlist_routed.log; exit 1; }
+
+check-gating-routed: $(CHECKS)/netlist_routed.json
+	@$(PYTHON) scripts/check_gating.py --netlist $< --lib $(CELL_LIB_SLOW)
+
+check-latency-routed: $(CHECKS)/netlist_routed.json
 	@$(PYTHON) scripts/check_latency.py --netlist $< --lib $(CELL_LIB_SLOW)

@@ -90,3 +90,56 @@ report-clock-stages: $(TOP)/$(TOP_FINAL).odb scripts/report_clock_stages.tcl
 	@$(TOP_LAYOUT_ENV) REPORT_STAGE=$(TOP_FINAL) REPORT_CLOCK=$(CLOCK) REPORT_FILE=$(TOP)/$(TOP_FINAL).$(CLOCK)_stages.rpt \
 	  $(call pnr,scripts/report_clock_stages.tcl,$(TOP)/$(TOP_FINAL).$(CLOCK)_stages.log)
 	@cat $(TOP)/$(TOP_FINAL).$(CLOCK)_stages.rpt
+
+# Release 1.2: the site verdict register, an ECO on release 1.1's routed top, in a folder of its own
+ECO_TOP := $(BUILD)/eco/concentrator
+ECO_START := $(TOP)/$(TOP_FINAL).odb
+ECO_FINAL := 13_site_bins
+
+# Synthesis of the patched sources, which sign-off and the equivalence check compare the ECO'd top with
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+$(ECO_RTL): $(ECO_SRC)/patched ;
+
+$(ECO_TOP)/synth.md5: $(ECO_RTL) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.md5
+	@echo "synthesis of the patched concentrator"
+	@SYNTH_TOP=concentrator SYNTH_OUT=$(ECO_TOP) SYNTH_SDC=$(TOP_SYNTH_SDC) SYNTH_FILES="$(ECO_RTL)" \
+	SYNTH_BLACKBOXES="stats_lane" SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib" \
+	SYNTH_LEFS="$(CELL_LEF) $(SRAM_DIR)/lef/$(BUFFER).lef" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_GATE_MIN_BITS=4 SYNTH_THREADS=$(SYNTH_THREADS) $(call synth,$(ECO_TOP)/synth.log)
+	@cat $(ECO_TOP)/synth.counts
+
+$(ECO_TOP)/$(ECO_FINAL).md5: $(ECO_START) flow/concentrator/site_bins.tcl flow/lib/clock_tree.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+
+$(ECO_TOP)/$(ECO_FINAL).odb: $(ECO_TOP)/$(ECO_FINAL).md5
+	@echo "concentrator: site verdict register ECO on $(TOP_FINAL)"
+	@start=$$(date +%s); $(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP) START_DB=$(ECO_START) \
+	$(call pnr,flow/concentrator/site_bins.tcl,$(ECO_TOP)/$(ECO_FINAL).log); \
+	echo "concentrator: site verdict register ECO took $$(($$(date +%s) - start)) s"
+	@grep -h '^site_bins\|^13_site_bins\|wns' $(ECO_TOP)/$(ECO_FINAL).log || true
+$(ECO_TOP)/$(ECO_FINAL).odb: PNR_THREADS = 8
+
+.PHONY: eco-top-site-bins
+eco-top-site-bins: $(ECO_TOP)/$(ECO_FINAL).odb
+
+# Final DEF and merged GDS of the ECO'd top
+$(ECO_TOP)/final.def: $(ECO_TOP)/$(ECO_FINAL).odb
+	@cp $(ECO_TOP)/$(ECO_FINAL).def $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/lib/merge_gds.py $(LANE)/stats_lane.gds
+	@echo "concentrator: gds from $(ECO_FINAL)"
+	@BLOCK=concentrator DEF=$(ECO_TOP)/final.def GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	MACRO_LEFS="$(abspath $(TOP_MACRO_LEFS))" CELL_GDS="$(abspath $(TOP_GDS_CELLS))" \
+	$(KLAYOUT) -b -r flow/lib/merge_gds.py > $(ECO_TOP)/gds.log 2>&1 || { tail -n 20 $(ECO_TOP)/gds.log; exit 1; }
+	@grep '^concentrator' $(ECO_TOP)/gds.log
+
+# Clock insertion and sequencer port report of the ECO'd top
+$(ECO_TOP)/%.ports.rpt: $(ECO_TOP)/%.odb scripts/report_top_clock.tcl
+	@echo "concentrator: clock and sequencer port report of $*"
+	@$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP) REPORT_STAGE=$* REPORT_FILE=$@.new \
+	$(call pnr,scripts/report_top_clock.tcl,$(ECO_TOP)/$*.ports.log)
+	@cat $@.new
+	@mv $@.new $@
