@@ -107,12 +107,12 @@ CHECK_STAGE ?=
 
 check-floorplan:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_lane.log,$(CI_CHECK_LINES))
-	$(if $(wildcard $(ECO_TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),\
+	$(if $(wildcard $(ECO_TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP) CHECK_STAGE=$(ECO_FINAL),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),\
 	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked"))
 
 check-scan:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_scan.tcl,$(CI_OUT)/scan_lane.log,$(CI_CHECK_LINES))
-	$(if $(wildcard $(ECO_TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),\
+	$(if $(wildcard $(ECO_TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP) CHECK_STAGE=$(ECO_FINAL),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),\
 	$(if $(wildcard $(TOP)/5_stitch.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no stitched database, top scan not checked"))
 
 # Both synthesized levels as one JSON netlist, with the kit's cells as boxes

@@ -25,7 +25,7 @@ signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds
 	$(call signoff_level,concentrator)
 
 # The ECO'd top of release 1.2, on the patched copy of the sources
-signoff-top-eco: signoff-lane eco-src $(ECO_TOP)/synth.v $(ECO_TOP)/final.def $(ECO_TOP)/final.gds $(TOP_VIEWS_DIR)/concentrator.v
+signoff-top-eco: signoff-lane eco-src $(ECO_TOP)/synth.v eco-top-site-bins $(TOP_VIEWS_DIR)/concentrator.v
 	$(call signoff_level,concentrator_eco)
 
 # Run every own check, and fail at the end if any failed

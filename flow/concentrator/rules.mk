@@ -123,7 +123,8 @@ $(ECO_TOP)/$(ECO_FINAL).odb: $(ECO_TOP)/$(ECO_FINAL).md5
 $(ECO_TOP)/$(ECO_FINAL).odb: PNR_THREADS = 8
 
 .PHONY: eco-top-site-bins
-eco-top-site-bins: $(ECO_TOP)/$(ECO_FINAL).odb
+eco-top-site-bins: $(ECO_TOP)/$(ECO_FINAL).odb $(ECO_TOP)/$(ECO_FINAL).ports.rpt $(ECO_TOP)/final.def $(ECO_TOP)/final.gds \
+	$(ECO_TOP)/route.png $(ECO_TOP)/site_bins.png
 
 # Final DEF and merged GDS of the ECO'd top
 $(ECO_TOP)/final.def: $(ECO_TOP)/$(ECO_FINAL).odb
@@ -143,3 +144,15 @@ $(ECO_TOP)/%.ports.rpt: $(ECO_TOP)/%.odb scripts/report_top_clock.tcl
 	$(call pnr,scripts/report_top_clock.tcl,$(ECO_TOP)/$*.ports.log)
 	@cat $@.new
 	@mv $@.new $@
+
+# Pictures of the ECO'd top: the whole die, and the spine between LAST_BIN and the read data
+# registers with the new cells marked
+ECO_PICTURE_AREA := 1850 1050 2950 1330
+$(ECO_TOP)/route.png $(ECO_TOP)/site_bins.png: $(ECO_TOP)/$(ECO_FINAL).odb flow/lib/picture.tcl
+	@echo "concentrator: picture $(@F)"
+	@cd $(ECO_TOP) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	MACRO_LEFS="$(abspath $(TOP_MACRO_LEFS))" DEF=$(ECO_FINAL).def IMAGE=$(@F) \
+	$(if $(filter site_bins.png,$(@F)),HIGHLIGHT="site_bins_* u_register_block.site_bins* u_register_block.bin_*" \
+	AREA="$(ECO_PICTURE_AREA)" RESOLUTION=0.2) \
+	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(basename $(@F)).log 2>&1 \
+	|| { tail -n 20 $(basename $(@F)).log; exit 1; }

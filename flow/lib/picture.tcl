@@ -12,4 +12,13 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2 Misc/Instances/Names} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 1.0 {*}$options $::env(IMAGE)
+# Mark the cells that match a pattern, and keep to an area of the die, where asked
+if {[info exists ::env(HIGHLIGHT)]} {
+  select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+}
+set area {}
+if {[info exists ::env(AREA)]} {
+  set area [list -area $::env(AREA)]
+}
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.0}]
+save_image -resolution $resolution {*}$area {*}$options $::env(IMAGE)
