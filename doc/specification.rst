@@ -689,17 +689,20 @@ exceeds the fanout limit.
        bit whose new loads would exceed the fanout limit
      - 3
      - fanout limit
+   * - buffer beside a slow driver on a read data path
+     - 1
+     - setup
    * - read data changes
      - 18
      - one AND-OR cell for each bit, one more for each of bits 1:0
    * - allowance for antenna diodes and hold cells that the routed checks may ask for
-     - 9
+     - 8
      - none is planned
    * - total
      - 114
      -
 
-Nets. The change adds one net for each new cell's output, 105, and changes the pins
+Nets. The change adds one net for each new cell's output, 106, and changes the pins
 of 78 of release 1.1's nets: 16 ``LAST_BIN`` outputs, 16 address and 3 control outputs
 of the request registers, 16 read data inputs, the clock nets of the toggle and of
 the new gates, the chain links that the new registers break, and the reset and scan
@@ -733,13 +736,15 @@ targets are at most twice the estimates above: 228 cells added, 400 nets reroute
 Timing. The new paths are short, but the read path gains an AND-OR cell of about
 0.25 ns ahead of each read data register, and in release 1.1 the path into bit 7 had
 only 0.264 ns of setup slack. So before the change, each path into a read data
-register with less than 0.35 ns (the cell and a margin of 0.1 ns) has its slowest cell
-sized up, where the next size fits in the room that the fill leaves, so that no start
-cell moves. The new decodes take the request registers' outputs from the buffered
+register with less than 0.45 ns (the cell and a margin of 0.2 ns, which keeps flat
+timing above release 1.0's +0.170 ns) has its slowest cell sized up, where the next
+size fits in the room that the fill leaves, so that no start cell moves. A cell that
+still limits such a path, cannot grow in place and takes over 0.8 ns to drive its wire
+gets a buffer beside it. The new decodes take the request registers' outputs from the buffered
 copy nearest the read data registers, so they add no long wire to a register's output.
 The sequencer port is not touched, and no repair command runs on the whole design:
 the only cells that the script adds are the ones listed, and the only ones it changes
-are the sized ones.
+are the sized ones (seven in the release run).
 
 Power. The gates are closed but at a bin word or a write, so the new power is that of
 five gate clock pins on an ungated level net and their wiring. At release 1.1's

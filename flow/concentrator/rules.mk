@@ -146,7 +146,8 @@ $(ECO_TOP)/%.ports.rpt: $(ECO_TOP)/%.odb scripts/report_top_clock.tcl
 	@mv $@.new $@
 
 # Pictures of the ECO'd top: the whole die, and the spine between LAST_BIN and the read data
-# registers with the new cells marked
+# registers with the new cells marked, which needs the viewer's session, since a batch session
+# cannot select cells
 ECO_PICTURE_AREA := 1850 1050 2950 1330
 $(ECO_TOP)/route.png $(ECO_TOP)/site_bins.png: $(ECO_TOP)/$(ECO_FINAL).odb flow/lib/picture.tcl
 	@echo "concentrator: picture $(@F)"
@@ -154,5 +155,5 @@ $(ECO_TOP)/route.png $(ECO_TOP)/site_bins.png: $(ECO_TOP)/$(ECO_FINAL).odb flow/
 	MACRO_LEFS="$(abspath $(TOP_MACRO_LEFS))" DEF=$(ECO_FINAL).def IMAGE=$(@F) \
 	$(if $(filter site_bins.png,$(@F)),HIGHLIGHT="site_bins_* u_register_block.site_bins* u_register_block.bin_*" \
 	AREA="$(ECO_PICTURE_AREA)" RESOLUTION=0.2) \
-	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(basename $(@F)).log 2>&1 \
+	$(OPENROAD) $(if $(filter site_bins.png,$(@F)),-gui) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(basename $(@F)).log 2>&1 \
 	|| { tail -n 20 $(basename $(@F)).log; exit 1; }

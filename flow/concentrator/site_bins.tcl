@@ -183,9 +183,10 @@ foreach {check min_max} {setup max hold min} {
 # Size up the slowest cell of each read data path that the change would leave short
 # The change puts an AND-OR cell of about 0.25 ns ahead of each read data register, so a path with
 # less than that and the margin in hand has its slowest cell sized up where the next size fits in
-# the room that the fill left. A start cell that would have to move is not sized.
+# the room that the fill left. A start cell that would have to move is not sized. The margin keeps
+# flat timing, which reads these paths like the top, above release 1.0's 0.17 ns.
 set read_change_delay 0.25
-set read_setup_margin 0.1
+set read_setup_margin 0.2
 proc stronger_master {inst} {
   if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] -> function size]} {
     return ""
@@ -218,10 +219,12 @@ proc fits_in_place {inst master} {
   return [expr {$right <= [$core xMax]}]
 }
 
+set slow_stage_delay 0.8
+set repeater_master sg13g2_buf_4
 set sized {}
 foreach register $read_data {
   set end [sta::find_pin "[$register getName]/D"]
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set path [lindex [find_timing_paths -to $end -path_delay max -scenes slow] 0]
     set slack [$path slack]
     if {$slack * 1e9 >= $read_change_delay + $read_setup_margin} {
@@ -231,14 +234,17 @@ foreach register $read_data {
     set previous_arrival 0.0
     foreach point [$path points] {
       set arrival [$point arrival]
-      set inst [sta::sta_to_db_inst [[$point pin] instance]]
-      lappend candidates [list [expr {$arrival - $previous_arrival}] $inst]
+      set iterm [sta::sta_to_db_pin [$point pin]]
+      if {$iterm ne "NULL"} {
+        lappend candidates [list [expr {($arrival - $previous_arrival) * 1e9}] $iterm]
+      }
       set previous_arrival $arrival
     }
     set done 0
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-      set inst [lindex $candidate 1]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [is_gate $inst]} {
+      lassign $candidate delay iterm
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [is_gate $inst]} {
         continue
       }
       set master [stronger_master $inst]
@@ -255,6 +261,49 @@ foreach register $read_data {
       break
     }
   }
+}
+
+# Give a buffer to each cell that still limits such a path, cannot grow in place, and takes long to
+# drive its wire. All are chosen before any is added, since a new net has no extracted wire.
+set slow_drivers [dict create]
+foreach register $read_data {
+  set path [lindex [find_timing_paths -to [sta::find_pin "[$register getName]/D"] -path_delay max -scenes slow] 0]
+  if {[$path slack] * 1e9 >= $read_change_delay + $read_setup_margin} {
+    continue
+  }
+  set slowest ""
+  set slowest_delay $slow_stage_delay
+  set previous_arrival 0.0
+  foreach point [$path points] {
+    set arrival [$point arrival]
+    set iterm [sta::sta_to_db_pin [$point pin]]
+    set delay [expr {($arrival - $previous_arrival) * 1e9}]
+    set previous_arrival $arrival
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] && ![is_gate $inst] && $delay > $slowest_delay} {
+      set slowest $iterm
+      set slowest_delay $delay
+    }
+  }
+  if {$slowest ne ""} {
+    dict set slow_drivers [[$slowest getInst] getName] [list $slowest $slowest_delay [$register getName] [expr {[$path slack] * 1e9}]]
+  }
+}
+set repeaters 0
+set repeater_cells {}
+dict for {name entry} $slow_drivers {
+  lassign $entry iterm delay register slack
+  set old [$iterm getNet]
+  set repeater_name site_bins_repeater[incr repeaters]
+  set far [add_net $repeater_name]
+  foreach load [net_loads $old] {
+    move_pin [$load getInst] [[$load getMTerm] getName] $far
+  }
+  lappend repeater_cells [list [add_cell $repeater_master $repeater_name [list A $old X $far]] [$iterm getInst]]
+  puts [format "site_bins: %s, %.3f ns to drive its wire, given a buffer on the path into %s (%.3f ns)" $name $delay $register $slack]
 }
 
 # The toggle goes on the leaf gate of LAST_BIN's low bits, which must have room for it
@@ -487,9 +536,13 @@ $upper_buffer setLocation {*}[centre_of [list [lindex $far_decode 3]]]
 set placed [concat $east_cells $far_decode [list $upper_buffer]]
 settle [lmap inst $new_cells {expr {[lsearch -exact $placed $inst] < 0 ? $inst : [continue]}}] $west_anchor
 
-# Put each read data change at its register, whose path it lengthens
+# Put each read data change at its register, whose path it lengthens, and each repeater at its driver
 foreach bit $bits {
   [$block_db findInst site_bins_read_data$bit] setLocation {*}[centre_of [list [lindex $read_data $bit]]]
+}
+foreach pair $repeater_cells {
+  lassign $pair repeater driver
+  $repeater setLocation {*}[centre_of [list $driver]]
 }
 foreach inst $new_cells {
   $inst setPlacementStatus PLACED

@@ -12,9 +12,14 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2 Misc/Instances/Names} {
   lappend options -display_option [list $control false]
 }
-# Mark the cells that match a pattern, and keep to an area of the die, where asked
+# Mark the cells that match a pattern, with the wires hidden, and keep to an area of the die, where asked
 if {[info exists ::env(HIGHLIGHT)]} {
-  select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4 TopVia1} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  foreach pattern $::env(HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
 }
 set area {}
 if {[info exists ::env(AREA)]} {
