@@ -235,7 +235,7 @@ an ECO, read with only the requirements, the specification and the interface.
        at its west end (17 cells). ``bin_seen`` stays in the west, since no east level
        net has a free load for its gate.
      - sign-off's hold at both corners on the ECO'd top; the patched bench's bin words
-       at consecutive edges (run 24)
+       at consecutive edges (run 26)
    * - D2
      - The plan put the new registers 700 um west of ``LAST_BIN`` and beside the register
        port without coordinates, and the two cannot both hold.
@@ -243,24 +243,25 @@ an ECO, read with only the requirements, the specification and the interface.
      - The plan now gives release 1.1's coordinates: ``LAST_BIN`` at x 2,760 to
        2,870 um, the read data registers at x 1,920 to 2,150 um, the leaf-gate level
        net 135 um from them, and the upper address bits 1 mm further west, decoded there.
-     - the ECO's layout, sign-off's timing and ``frozen`` check (run 24)
+     - the ECO's layout, sign-off's timing and ``frozen`` check (run 26)
    * - D3
      - Nothing keeps a repair pass off the sequencer port, whose setup slack is
        +0.082 ns, and the toggle's clock pin loads ``LAST_BIN``'s gate.
      - low
-     - The script runs no repair command. It adds only the cells of the plan and
-       reports the touched paths, ``LAST_BIN``'s inputs among them, before and after.
-     - ``frozen`` figures (no cell resized), sign-off's port budgets (run 24)
+     - The script runs no repair command. It adds only the cells of the plan, sizes
+       only cells on paths into the read data registers, and reports the touched
+       paths, ``LAST_BIN``'s inputs among them, before and after.
+     - ``frozen`` figures, sign-off's port budgets (run 26)
    * - D4
      - The power estimate counts the gates' internal power and not the clock pins and
        wires that they add to an ungated level net, about 13 uW more, also at idle.
      - low
      - The plan now estimates about 32 uW at full load and at idle.
-     - ``make check-power`` on the ECO'd top (run 24)
+     - ``make check-power`` on the ECO'd top (run 26)
    * - D5
      - The ECO's targets (no cell moved, the lane and the sequencer port untouched, the
        power allowance) have no check.
      - low
      - The ECO has its own sign-off configuration with a ``[frozen]`` table and goals,
        and the plan lists each target with the check that measures it.
-     - sign-off of ``concentrator_eco`` (run 24)
+     - sign-off of ``concentrator_eco`` (run 26)

@@ -7,11 +7,31 @@ timing views for the chip's timer. Its function and ports are in :doc:`interface
 its structure and budgets in :doc:`specification`. Figures in this note come from
 the release run that the README names.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1 with the register ``SITE_BINS`` at 0x0005 and the
+identifier 0x54444302, added as an ECO on release 1.1's routed top. The lane is
+release 1.1's, and the top's outline, pins and pin order, placement and clock tree
+are kept: the top's abstract is checked pin by pin against release 1.1's, so a chip
+floorplan and routing made for release 1.1 take release 1.2 unchanged. What changes
+for you:
+
+- Software: read ``ID`` to tell the releases apart, and ``SITE_BINS`` for each site's
+  last verdict (:doc:`interface`).
+- The GDS, DEF, netlist, parasitics and timing views of the top are new. Load them all
+  together, since the netlist gained 106 cells and their nets.
+- Scan: chains 18 and 19 are longer (below), so test patterns of release 1.1 do not
+  apply. ``scan_chains.txt`` gives the new first and last flip-flops.
+- Timing, clock insertion and power stay within a few picoseconds and 0.05 mW of
+  release 1.1's; the release run's figures are in the README.
+
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from a clean checkout, judges them and writes
-every view into ``build/handoff/``, one folder a level with ``power/`` and
+``make signoff`` builds both levels from a clean checkout, applies release 1.2's ECO to
+the top, judges the lane, release 1.1's top and the ECO'd top, and writes the lane's
+and the ECO'd top's views into ``build/handoff/``, one folder a level with ``power/`` and
 ``checks/`` beside them. ``make handoff`` writes the views again from a built
 checkout. The lane's views are included so that you can run flat timing across both
 levels.
@@ -163,7 +183,7 @@ Clocks
 ``core_clk`` is 133 MHz and ``rx_clk`` 66.5 MHz, asynchronous to each other; both run
 at 25 MHz in shift. Each clock pin drives a tree inside the block, built as the
 specification's clock plan describes. The insertion from the pin to the registers,
-from release 1.1's routed top (run 22), is:
+from release 1.2's ECO'd top (run 26), is:
 
 .. list-table::
    :header-rows: 1
@@ -173,17 +193,17 @@ from release 1.1's routed top (run 22), is:
      - slow corner, min, mean, max
      - fast corner, min, mean, max
    * - ``core_clk``, the top's registers
-     - 1.327, 1.900, 2.290 ns
-     - 0.493, 0.718, 0.859 ns
+     - 1.328, 1.902, 2.291 ns
+     - 0.493, 0.719, 0.865 ns
    * - ``core_clk``, the lanes' clock pins
-     - 0.806, 0.823, 0.841 ns
-     - 0.304, 0.316, 0.327 ns
+     - 0.806, 0.824, 0.841 ns
+     - 0.305, 0.316, 0.328 ns
    * - ``core_clk``, the sequencer port's registers
      - 0.746, 0.761, 0.763 ns
      - 0.294, 0.301, 0.302 ns
    * - ``core_clk``, the reorder buffers' memories
      - 1.393, 1.753, 2.191 ns
-     - 0.523, 0.668, 0.841 ns
+     - 0.523, 0.668, 0.842 ns
    * - ``rx_clk``, the top's registers
      - 1.225, 1.402, 1.591 ns
      - 0.475, 0.531, 0.610 ns
@@ -209,7 +229,7 @@ bypass the synchronisers: their checks are pessimistic by several nanoseconds wh
 ``test_mode`` is held at 0. The setup and hold arcs of the inputs include the block's
 own on-chip-variation derates of 5%, and the clock-to-output arcs do not, so apply
 your own derate to the view as to any cell. The views' figures agree with the routed
-netlist within 3.1 ps where the view is optimistic (run 22).
+netlist within 3.0 ps where the view is optimistic (run 26).
 
 The handed-off SDC times the register port's and the scan ports' outputs against a
 reference register, the one nearest the mean clock arrival. Timers read
@@ -319,8 +339,9 @@ mixes clocks or ends on a synchroniser's first stage.
      - chain ``4n+j`` is chain ``j`` of lane ``n``
    * - 16 to 19
      - ``core_clk``
-     - 956 each
-     - the top's core logic
+     - 956, 956, 957, 973
+     - the top's core logic; release 1.2 added one register to chain 18 and 17 to
+       chain 19 (956 each in release 1.1)
    * - 20 to 23
      - ``rx_clk``
      - 958 each

@@ -240,3 +240,43 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 814,339
+   * - 23
+     - :doc:`14-release-1.2`
+     - 7dc3040
+     - tries of the release 1.2 ECO on a copy of run 22's routed top, each routed and extracted (the flow's figures), the last ones judged by sign-off's groups
+     - +0.066
+     - 0
+     - +0.053
+     -
+     - 0
+     - 816,650
+   * - 24
+     - :doc:`14-release-1.2`
+     - 7dc3040
+     - whole sign-off of the lane, release 1.1's top and the ECO'd top; the lane's faults and the clock check fail on the ECO's integration
+     - +0.082
+     - 0
+     - +0.052
+     -
+     - 0
+     - 816,650
+   * - 25
+     - :doc:`14-release-1.2`
+     - ab7afc4
+     - the same with the integration mended; flat timing reads +0.104 ns on a read data path, below release 1.0's
+     - +0.082
+     - 0
+     - +0.052
+     -
+     - 0
+     - 816,650
+   * - 26
+     - :doc:`14-release-1.2`
+     - 5ca8944
+     - release run of release 1.2: whole sign-off of all three configurations in the project's checkout, hand-off views and checks, release verdicts
+     - +0.083
+     - 0
+     - +0.052
+     -
+     - 0
+     - 816,690
