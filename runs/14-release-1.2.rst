@@ -254,6 +254,11 @@ mutated term alone is high; with the gate closed every register holds) were prov
 ABC's pdr on the lane from reset in a scratch run that the project does not keep; the
 step from them to the ports is reasoning, not a proof.
 
+CI (``.ci/run`` in a clean clone with an empty home folder) passed 17 of 17 steps in
+1,141 s at 5ca8944, the three sign-offs on the sources side by side taking 699 s of
+it, within the 20-minute aim by a minute. Later commits change only documents and run
+records.
+
 Weak points and what was not checked
 ------------------------------------
 
