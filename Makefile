@@ -214,14 +214,11 @@ route-lane: $(LANE)/11_final.odb $(LANE)/route.png
 eco-lane: $(LANE)/12_eco.odb $(LANE)/stats_lane.gds
 
 clean:
-	rm -rf $(BUILD)/stats_lane $(BUILD)/concentrator $(BUILD)/eco
+	rm -rf $(BUILD)/stats_lane $(BUILD)/concentrator
 
 FORCE:
 
-# Release 1.2 change, patched into a copy of the sources
-include eco/eco.mk
-
-# Layout of the top, and the ECO of release 1.2 on it
+# Layout of the top
 -include flow/concentrator/rules.mk
 
 # Scan, reset, power and flat timing checks
@@ -231,7 +228,7 @@ include scripts/power.mk
 # Continuous integration and structural checks
 include ci.mk
 
-# Sign-off of both levels and of the ECO'd top
+# Sign-off of both levels
 include flow/signoff.mk
 
 # Hand-off views and their checks

@@ -12,9 +12,9 @@ CHECK_LEVELS ?= stats_lane concentrator
 # extracted wires of each corner. The checks read these and never the sign-off folder, which every
 # sign-off run empties before it plants its faults.
 LANE_SIGNOFF ?= $(BUILD)/signoff/stats_lane
-TOP_SIGNOFF ?= $(BUILD)/signoff/concentrator_eco
+TOP_SIGNOFF ?= $(BUILD)/signoff/concentrator
 LANE_VIEWS_DIR := $(LANE)/views
-TOP_VIEWS_DIR := $(ECO_TOP)/views
+TOP_VIEWS_DIR := $(TOP)/views
 LANE_CHECK_NETLIST ?= $(LANE_VIEWS_DIR)/stats_lane.v
 lane_check_spef = $(LANE_VIEWS_DIR)/stats_lane_$(1).spef
 
@@ -26,11 +26,10 @@ $(LANE_VIEWS_DIR)/stats_lane.v: $(LANE)/$(LANE_FINAL).odb scripts/export_views.t
 	@mkdir -p $(@D)
 	@$(call export_views,$(LANE_ENV),$(LANE_FINAL),$(@D),$(@D)/export.log)
 
-# The top's views are those of release 1.2, the ECO'd top
-$(TOP_VIEWS_DIR)/concentrator.v: $(ECO_TOP)/$(ECO_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
-	@echo "concentrator: views of $(ECO_FINAL) for the own checks"
+$(TOP_VIEWS_DIR)/concentrator.v: $(TOP)/$(TOP_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
+	@echo "concentrator: views of $(TOP_FINAL) for the own checks"
 	@mkdir -p $(@D)
-	@$(call export_views,$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP),$(ECO_FINAL),$(@D),$(@D)/export.log)
+	@$(call export_views,$(TOP_LAYOUT_ENV),$(TOP_FINAL),$(@D),$(@D)/export.log)
 
 .PHONY: check-views
 check-views: $(LANE_VIEWS_DIR)/stats_lane.v $(TOP_VIEWS_DIR)/concentrator.v
@@ -78,8 +77,8 @@ corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CORNER_CELLS_$(1)).lib \
 # Fail unless every file exists: $(call need,FILES,CHECK)
 need = for file in $(1); do [ -s $$file ] || { echo "$(2): $$file is missing"; exit 1; }; done
 
-# Chains of the top as the ECO traces them, which lists every top chain in the stitch's lines
-TOP_CHAIN_LOG ?= $(ECO_TOP)/$(ECO_FINAL).log
+# Chains of the top as the stitch traces them
+TOP_CHAIN_LOG ?= $(TOP)/5_stitch.log
 
 # Elapsed seconds since $$start
 elapsed = $$(( $$(date +%s) - start )) s
@@ -129,8 +128,8 @@ check-xprop:
 # Power of the testbench's workloads on the routed netlists, at the typical corner
 POWER_WORKLOADS := workload idle one_site
 POWER_PERIOD_NS ?= 7.518
-POWER_BENCH := $(PACKAGE) $(addprefix $(ECO_SRC)/,model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv \
-	tb/bench_pkg.sv tb/concentrator_tb.sv)
+POWER_BENCH := $(PACKAGE) model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv tb/bench_pkg.sv \
+	tb/concentrator_tb.sv
 POWER_VIEWS = $(CHECK_NETLISTS_concentrator) $(call top_check_spef,typ) $(call lane_check_spef,typ)
 
 # One gate-level run with its net activity: $(call power_run,WORKLOAD)
@@ -149,7 +148,7 @@ define power_report
 endef
 
 check-power: PNR_THREADS = 1
-check-power: eco-src
+check-power:
 	@mkdir -p $(CHECKS) $(POWER_DIR)
 	@$(top_stage_views)
 	@$(call need,$(POWER_VIEWS),power)
@@ -219,7 +218,7 @@ check-ir-cases:
 # Clock insertion of both levels, from the flow's tree reports of the final stages, and the flat
 # arrivals on both sides of the lane ports, which check-flat-timing writes
 CLOCK_LANE_REPORT ?= $(LANE)/$(LANE_FINAL).clock.rpt
-CLOCK_TOP_REPORT ?= $(ECO_TOP)/$(ECO_FINAL).ports.rpt
+CLOCK_TOP_REPORT ?= $(TOP)/$(TOP_FINAL).ports.rpt
 CLOCK_FLAT_REPORTS ?= $(call flat_clock_report,slow) $(call flat_clock_report,fast)
 
 check-clock:

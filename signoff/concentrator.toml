@@ -104,3 +104,19 @@ patch = "tests/faults/step_stage_added.patch"
 build = "make build/concentrator/synth.v"
 command = "make check-latency"
 says = "step_valid: 3 registers, 2 expected"
+
+# Deliberate faults of the power and flat timing checks, which run on this top, planted in the lane's
+# routed netlist that the flow exports for the own checks
+[[fault]]
+name = "lane_root_gate_open"
+build = "tclsh tests/faults/lane_root_gate_on.tcl build/stats_lane/views/stats_lane.v"
+command = "make check-power"
+says = "idle power is"
+needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane_typ.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator_typ.spef"]
+
+[[fault]]
+name = "lane_hold_cells_swapped"
+build = "tclsh tests/faults/lane_hold_buffers_out.tcl build/stats_lane/views/stats_lane.v"
+command = "make check-flat-timing"
+says = "hold slack"
+needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane_slow.spef", "build/stats_lane/views/stats_lane_fast.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator_slow.spef", "build/concentrator/views/concentrator_fast.spef"]

@@ -11,6 +11,14 @@ control paths; the partition `stats_lane` is hardened once and placed four times
 
 ![Routed concentrator of release 1.2: west head with four reorder buffers, four lanes about the spine](runs/concentrator/eco_route_small.png)
 
+## Work on release 1.3
+
+Main now holds release 1.2's site verdict register in its sources: the RTL, model and
+testbench changes that release 1.2 kept as patches are applied to `rtl/`, `model/` and
+`tb/`, and both levels are built from RTL again. The patch copy, the ECO stage and the
+ECO's sign-off configuration are retired from the build; release 1.2 rebuilds from its
+commit. Until release 1.3 is recorded, the figures below are release 1.2's.
+
 ## Release 1.2
 
 Release 1.2 stands on commit 5ca8944 and was built by run 26: `make signoff` from an
@@ -145,16 +153,13 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
 | `bash .ci/run` | the CI checks, the test command (`make ci`, about 19 minutes) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
-| `make eco-top` | release 1.1's top to routed GDS |
-| `make eco-src` | the patched copy of the sources for release 1.2, in `build/eco/src` |
-| `make eco-sim-all`, `make eco-sim-all-poppy` | the patched copy's twelve testbench runs, in Verilator and in the team's simulator |
-| `make check-eco-spoiled` | two spoiled copies of the patched RTL, each of which must fail the patched testbench |
-| `make eco-top-site-bins` | release 1.2's ECO on release 1.1's routed top, with its GDS and pictures |
-| `make lec-top-eco` | the ECO'd top proved equal to the patched RTL |
-| `make signoff` | both levels and the ECO from a clean checkout, the whole sign-off of the lane, release 1.1's top and the ECO'd top, the own checks, the hand-off views and their checks (about 39 minutes) |
+| `make eco-top` | the top to routed GDS |
+| `make check-site-bins-spoiled` | two spoiled copies of the RTL's site verdict register, each of which must fail the top's testbench |
+| `make lec-top` | the routed top proved equal to the RTL |
+| `make signoff` | both levels from a clean checkout, the whole sign-off of both, the own checks, the hand-off views and their checks |
 | `make handoff` | the hand-off views again from a built checkout, with `handoff-power` and `handoff-checks` (about 3 minutes) |
 | `make check-handoff-cases` | six spoiled views, each of which must fail its hand-off check (about a minute) |
-| `make release` | the release verdicts of the lane and the ECO'd top, after `make signoff` (about 22 minutes) |
+| `make release` | the release verdicts of both levels, after `make signoff` |
 | `make power-table RUN=N COMMIT=HASH` | writes `doc/power.rst` from the hand-off power summary of that run |
 | `make clock-power STAGE=8_clock` | each level's clock network power at a layout stage, from each gate's workload activity |
 | `make clock-activity RUN="run N (commit HASH)"` | writes that activity table, `scripts/clock_activity.txt`, from a build's workload run |
@@ -175,7 +180,6 @@ SIGNOFF PASS signs a level off.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `common/`, `lane/`, `top/` |
 | `model/`, `tb/` | reference model and self-checking testbench |
-| `eco/` | release 1.2's changes of the RTL, model and testbench, as patches, and the make rules that apply them |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow, a Tcl library and one folder per level |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
