@@ -1,6 +1,6 @@
-# Equivalence checks of the lane and of the ECO'd top
+# Equivalence checks of the lane and of the routed top
 
-.PHONY: lec-lane lec-top-eco
+.PHONY: lec-lane lec-top
 
 # Last database of the flow that CI runs, and the check's budget
 LEC_STAGE ?= 6_repair
@@ -36,34 +36,32 @@ lec-lane: $(LEC_DIR)/in/ref.v $(LEC_DIR)/in/net.v $(LEC_DIR)/job.yaml
 	grep -h 'Verdict' out/run.log | tail -n 1 | sed 's/^.*\] //'; \
 	echo "stats_lane: equivalence exit $$status"; exit $$status; }
 
-# ECO'd top against the patched RTL, with the lane a box at its pins as in the top's synthesis
-ECO_TOP ?= $(BUILD)/eco/concentrator
-ECO_FINAL ?= 13_site_bins
-ECO_RTL ?= $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(TOP_RTL))
-ECO_LEC_WALL_S ?= 180
-ECO_LEC_DIR := $(ECO_TOP)/lec
-ECO_LEC_LIBS := $(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib
+# Routed top against the RTL, with the lane a box at its pins as in the top's synthesis
+TOP_LEC_STAGE ?= $(TOP_FINAL)
+TOP_LEC_WALL_S ?= 180
+TOP_LEC_DIR := $(TOP)/lec
+TOP_LEC_LIBS := $(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib
 
-$(ECO_LEC_DIR)/in/ref.v: $(ECO_RTL) tools/lec.mk
+$(TOP_LEC_DIR)/in/ref.v: $(TOP_RTL) tools/lec.mk
 	@mkdir -p $(@D)
-	@echo "concentrator: equivalence reference from the patched RTL"
-	@$(SYNTH) ref --top concentrator $(addprefix --lib ,$(ECO_LEC_LIBS)) --blackbox stats_lane --remove-port scan_out \
-	-o $@ --findings $(ECO_LEC_DIR)/in/ref.findings $(ECO_RTL) > $(ECO_LEC_DIR)/ref.log 2>&1 || { tail -n 20 $(ECO_LEC_DIR)/ref.log; exit 1; }
+	@echo "concentrator: equivalence reference from the RTL"
+	@$(SYNTH) ref --top concentrator $(addprefix --lib ,$(TOP_LEC_LIBS)) --blackbox stats_lane --remove-port scan_out \
+	-o $@ --findings $(TOP_LEC_DIR)/in/ref.findings $(TOP_RTL) > $(TOP_LEC_DIR)/ref.log 2>&1 || { tail -n 20 $(TOP_LEC_DIR)/ref.log; exit 1; }
 
-$(ECO_LEC_DIR)/in/net.v: $(ECO_TOP)/$(ECO_FINAL).odb scripts/write_lec_netlist.tcl
+$(TOP_LEC_DIR)/in/net.v: $(TOP)/$(TOP_LEC_STAGE).odb scripts/write_lec_netlist.tcl
 	@mkdir -p $(@D)
-	@echo "concentrator: equivalence netlist from $(ECO_FINAL)"
-	@$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP) CHECK_STAGE=$(ECO_FINAL) NETLIST_OUT=$@ \
-	$(call pnr,scripts/write_lec_netlist.tcl,$(ECO_LEC_DIR)/netlist.log)
+	@echo "concentrator: equivalence netlist from $(TOP_LEC_STAGE)"
+	@$(TOP_LAYOUT_ENV) CHECK_STAGE=$(TOP_LEC_STAGE) NETLIST_OUT=$@ \
+	$(call pnr,scripts/write_lec_netlist.tcl,$(TOP_LEC_DIR)/netlist.log)
 
-$(ECO_LEC_DIR)/job.yaml: tools/lec/concentrator_eco.yaml tools/lec.mk
+$(TOP_LEC_DIR)/job.yaml: tools/lec/concentrator.yaml tools/lec.mk
 	@mkdir -p $(@D)
-	@libs=$$(printf "'%s', " $(ECO_LEC_LIBS)); \
-	sed -e "s|@LIBS@|$${libs%, }|" -e 's|@THREADS@|$(LEC_THREADS)|' -e 's|@WALL@|$(ECO_LEC_WALL_S)|' $< > $@
+	@libs=$$(printf "'%s', " $(TOP_LEC_LIBS)); \
+	sed -e "s|@LIBS@|$${libs%, }|" -e 's|@THREADS@|$(LEC_THREADS)|' -e 's|@WALL@|$(TOP_LEC_WALL_S)|' $< > $@
 
-lec-top-eco: $(ECO_LEC_DIR)/in/ref.v $(ECO_LEC_DIR)/in/net.v $(ECO_LEC_DIR)/job.yaml
-	@echo "concentrator: equivalence of $(ECO_FINAL) and the patched RTL"
-	@start=$$(date +%s); cd -P $(ECO_LEC_DIR) && rm -rf out && mkdir out && \
+lec-top: $(TOP_LEC_DIR)/in/ref.v $(TOP_LEC_DIR)/in/net.v $(TOP_LEC_DIR)/job.yaml
+	@echo "concentrator: equivalence of $(TOP_LEC_STAGE) and the RTL"
+	@start=$$(date +%s); cd -P $(TOP_LEC_DIR) && rm -rf out && mkdir out && \
 	{ $(LEC) --config job.yaml > out/run.log 2>&1; status=$$?; \
 	grep -h 'Verdict' out/run.log | tail -n 1 | sed 's/^.*\] //'; \
 	echo "concentrator: equivalence exit $$status after $$(($$(date +%s) - start)) s"; exit $$status; }
