@@ -9,7 +9,10 @@ the plan, and their fixes changed the plan before the RTL was written. Rows C1 t
 come from a review of release 1.1's clock plan, with the RTL unchanged; the reviewer
 took stage delays from the plan and slews from two points of each cell's table. Rows
 D1 to D5 come from a review of release 1.2's plan, the site verdict register added as
-an ECO, read with only the requirements, the specification and the interface.
+an ECO, read with only the requirements, the specification and the interface. Rows
+E1 to E8 come from a review of release 1.3's plan, release 1.2's register folded into
+the sources and spare cells added to both levels, read with only the requirements and
+the changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +268,75 @@ an ECO, read with only the requirements, the specification and the interface.
      - The ECO has its own sign-off configuration with a ``[frozen]`` table and goals,
        and the plan lists each target with the check that measures it.
      - sign-off of ``concentrator_eco`` (run 26)
+   * - E1
+     - The lane's spares take it from 54.50% to about 54.98% utilization, 0.02 points
+       under the outline's bound, so any growth of its repair cells breaks the bound.
+     - high
+     - Spares are added after timing-driven placement (stage ``7_1_spares``), so that
+       global placement and the first repair run as without spares, and the lane's
+       radius is 195 um, which gives 22 clusters (5,469 um2, 0.46 points). The tree
+       and routing still add about 0.1 points around the clusters, and the outline is
+       released, so the lane's utilization stays over the bound and is listed as open.
+     - ``make check-spares`` (run 28)
+   * - E2
+     - A cluster count fixed from release 1.2's placement cannot match a count that the
+       stage picks again, and lattice points kept inside the core leave registers along
+       the edges beyond the radius, with no rule for when the greedy choice stops.
+     - medium
+     - The lattice reaches half a pitch beyond the core and its points are moved to the
+       nearest free spot. The stage stops with an error naming a register left beyond
+       the radius, and records its clusters in the database. The check compares the
+       clusters with that record and with the area limit, not with a fixed count.
+     - the stage's error on an inside-only lattice (run 27), the removed-cluster case
+       of ``make check-spares-cases``
+   * - E3
+     - One cluster a unit cannot make a fix of release 1.2's kind (18 registers, 17
+       delay cells), which is the reason given for the spares.
+     - medium
+     - The register block gets four clusters. The plan states the largest fix that the
+       spares serve (a few registers and a few tens of gates in one unit) and that a
+       fix of release 1.2's size still needs new cells.
+     - the plan's cluster list, ``make check-spares`` (run 28)
+   * - E4
+     - Manhattan distance ignores the banks and lanes in between, so a cluster across a
+       macro passes the check but is far by wire.
+     - medium
+     - Not changed. The rule is set as a Manhattan distance to the cluster's centre, and
+       the plan says so. Points inside a macro are moved out of it, and the greedy
+       choice covers registers from their own side in most cases. A fix's route is
+       judged by its own routing and timing.
+     - open, no check
+   * - E5
+     - A metal-only fix that uses spares fails the tie and open-output rules, and a used
+       spare flip-flop escapes the scan and gating checks by its name.
+     - medium
+     - A fix lists the spares it uses (``SPARES_USED``), and the check judges the others
+       as unused. The plan says that a used flip-flop is stitched into a chain in metal
+       and the chain list renewed. The scan and gating checks match the leaf name, so
+       a lane's spares in the flat netlist are set apart too.
+     - ``make check-spares`` (run 28); no fix has used a spare yet
+   * - E6
+     - The metal-only rule named Metal1 to Metal5 as free although the lane's grid uses
+       Metal1, Metal5 and TopMetal1, and no diode can be added for a long new wire.
+     - medium
+     - The plan keeps every supply shape and lets only signal wires change, with sign-off's
+       grid, IR drop and antenna checks run again. A long wire is repaired by a layer
+       change near the gate.
+     - the metal-only trial on the routed top (run 27): ``frozen`` with ``base_layers``
+       passed
+   * - E7
+     - A spare flip-flop without dont_touch could be resized or removed by repair, and its
+       constant clock and data are not described.
+     - low
+     - Every stage reports spares that moved, changed master or lost their status. The
+       plan states that the flip-flop's clock and data are constant, so the timer sees
+       no path through it.
+     - the ``spares:`` line of every stage (run 28)
+   * - E8
+     - Release 1.2's "five leaf gates" does not follow from the register table, which
+       gives four new gates.
+     - low
+     - The fifth was the ECO's own gate for ``bin_seen``, which synthesis of the folded
+       sources leaves ungated. The plan now says so.
+     - synthesis of the folded sources (run 28)
+

@@ -295,7 +295,7 @@ own tree builder is not used. Most of a tree's power goes into its last stage, s
 the trees are planned from the leaf gates upwards.
 
 Leaf gates and register groups
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Synthesis puts the flip-flops of each enable behind one leaf gate (``sg13g2_slgcp_1``)
 with up to eight registers: 448 in a lane with 4 to 8 registers (median span 65 um),
@@ -309,7 +309,7 @@ leaf gate clocks, and the reorder buffers' memories, go in groups of up to eight
 within 120 um under a ``buf_2``, whose delay is about a leaf gate's.
 
 Levels and balance
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 Above the leaves, each level clusters up to eight loads under a buffer at their
 centre, the smallest whose group fits its span: ``buf_4`` up to 300 um, ``buf_8`` up
@@ -321,7 +321,7 @@ for each 0.23 ns that they lead, so that a branch arrives at about the same time
 everywhere.
 
 Trees
-~~~~~
+^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,7 @@ it meets ``core_clk`` only through synchronizers, so its tree keeps the insertio
 that its stages give.
 
 Expected size and power
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The tree cells and clock power below are the clock stage's, at the typical corner,
 with each gate's activity from the first release's full-load workload
@@ -401,7 +401,7 @@ buffers. They sit behind leaf gates that are closed most of the time, so the rou
 lane's clock power (3.04 mW) stays at the clock stage's.
 
 Insertion budgets
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 Insertion budgets are derived from the stages of each tree's longest planned branch,
 with these delays at the slow corner:
@@ -460,7 +460,7 @@ The first release's budgets of 2.18 ns and 1.97 ns at the top followed the level
 the router's tree builder, which put a buffer behind every leaf gate.
 
 Clock gating
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 More than 92% of the flip-flops are behind leaf clock gates inferred by synthesis.
 Every clock gate's test enable, root or leaf, is ``scan_en``. Leaf gates alone leave the tree above them running
@@ -574,18 +574,16 @@ synchronisers are bypassed so that scan controls every reset.
 Release 1.2: site verdict register
 ----------------------------------
 
-Release 1.2 adds the register ``SITE_BINS`` and the identifier 0x54444302 (see
-:doc:`interface`) to release 1.1 as a functional ECO. The RTL change touches only
-``register_block`` and is kept as a patch (``eco/rtl.patch``) beside release 1.1's
-sources, which stay as they are so that make still rebuilds release 1.1. The layout
-change is a script on release 1.1's routed top database, and the lane is not touched.
+Release 1.2 added the register ``SITE_BINS`` and the identifier 0x54444302 (see
+:doc:`interface`). Both belong to ``register_block``, the only unit whose RTL differs
+from release 1.1's. The lane did not change.
 
 Registers
 ^^^^^^^^^
 
 The bin word's output registers drive the sequencer port, whose setup slack was
-+0.082 ns at a ``seq_bin`` pin in release 1.1, so the change adds no load to
-``seq_bin_valid`` or ``seq_bin``. It reads the word from ``LAST_BIN``'s registers
++0.082 ns at a ``seq_bin`` pin in release 1.1, so the new registers add no load to
+``seq_bin_valid`` or ``seq_bin``. They read the word from ``LAST_BIN``'s registers
 instead, which are loaded at the edge B at which the sequencer samples the word.
 That puts ``SITE_BINS`` one edge behind ``LAST_BIN``, at B+1. A toggle register
 beside ``LAST_BIN`` marks each load of it, so that the new registers need no copy of
@@ -602,152 +600,269 @@ beside ``LAST_BIN`` marks each load of it, so that the new registers need no cop
    * - ``bin_toggle``
      - 1
      - inverted at every load of ``LAST_BIN``
-     - ``LAST_BIN``'s leaf gate of bits 3:0, which has four registers
+     - one of ``LAST_BIN``'s leaf gates, whose enable it shares
    * - ``bin_seen``
      - 1
      - ``bin_toggle`` when ``bin_loaded``, where ``bin_loaded`` is
        ``bin_toggle`` XOR ``bin_seen``
-     - a new leaf gate, enable ``bin_loaded``
+     - ungated, a group of one below synthesis's gating threshold of four
    * - ``site_bins[4s+3:4s]``
      - 4 per site
      - ``LAST_BIN[4s+3:4s]`` when ``bin_loaded`` and that field is not 0, else 0 on a
        write to 0x0005
-     - a new leaf gate per site, enable the same condition
+     - a leaf gate per site, enabled by either condition
 
 ``bin_loaded`` is high for exactly the cycle after each load, since ``bin_seen``
 follows ``bin_toggle`` at the next edge. Two bin words at consecutive edges toggle
 twice and give two one-cycle pulses, and each reads the ``LAST_BIN`` of its own word.
-Synthesis of the patched RTL leaves ``bin_seen`` ungated, a group of one below the
-gating threshold of four; the layout gives it its own leaf gate, which equivalence
-proves as an enable.
 
 Layout change
 ^^^^^^^^^^^^^
 
-In release 1.1's layout the ``LAST_BIN`` registers stand at the east end of the
-spine (x about 2,760 to 2,870 um) and the read data registers about 700 um west of
-them (x about 1,920 to 2,150 um), where the read multiplexer is. The toggle register
-joins ``LAST_BIN``'s gate, which drives four registers. Every other new register stands
-by the read data registers, behind five new leaf gates on the leaf-gate level net of
-the west region nearest them, which drives two leaf gates in release 1.1, so the new
-gates get the insertion of their neighbours. No level net of the east region near
-``LAST_BIN`` has a free load, which is why ``bin_seen`` is not placed beside the toggle.
+Release 1.2 was laid out as a functional ECO on release 1.1's routed top (run 26), so
+that release 1.1's layout stayed in place. The ECO added 106 cells, most of them by
+the register block's read data registers: the 18 registers, five leaf gates (one of them
+for ``bin_seen``, which synthesis leaves ungated), 17 delay
+cells that kept the new paths from ``LAST_BIN``'s region clear of hold, an AND-OR cell
+at each read data register, and the update logic, decodes and buffers. It also sized
+up seven cells on the tightest read data paths. No cell of release 1.1 moved, but the
+new cells changed the base layers and with them every mask of the top. From release
+1.3 the top is laid out from the RTL, and synthesis gates the new registers as the
+table above shows.
 
-The west registers are clocked about 0.4 ns after ``LAST_BIN`` and the toggle, the
-difference between the west and east regions' insertion, so every new path from the
-east would miss hold: a bin word that ``LAST_BIN`` takes at edge B would reach
-``site_bins`` at the same edge, and a second word at B+1 would flip the toggle under
-``bin_seen`` and lose its pulse. The toggle's and each ``LAST_BIN`` bit's new west
-branch therefore starts with a delay cell, 17 in all, placed at the west end, where
-they drive only the new loads. The ``LAST_BIN`` nets gain their new loads at that end,
-and the toggle's output is the only new net that crosses the 700 um.
+Release 1.3: spare cells
+------------------------
 
-The read multiplexer is changed at the ``D`` pins of the read data registers, not
-inside the synthesized logic. A read of 0x0005 read 0 before, so each of bits 15:0
-takes ``site_bins`` ANDed with a decode of a read of 0x0005 in one AND-OR cell placed at
-its register. The identifier differs from release 1.1's in bits 1:0, so a decode of a
-read of 0x0000 clears bit 0 and sets bit 1. The decodes use the held request
-(``request_addr``, ``request_write``), ``pending`` and ``reg_ack``, as the synthesized
-decode does. Address bits 15:5 are held about 1 mm further west (x about 990 to
-1,220 um), so they are ORed there and the result is sent east on a buffer.
+A fix that needs new cells, such as release 1.2's, changes every mask. Release 1.3
+therefore adds spare cells to the base layers of both levels, so that a later fix can
+be made in metal alone. The spares are grouped in identical clusters. A unit cluster
+stands among the registers of each unit where fixes are expected, and a grid of
+clusters brings every other register within reach of one.
 
-The new registers are scan registers. The toggle joins the chain at its nearest
-neighbour in the register block, and the other 17 join the chain at the nearest read
-data register, in order of place, so two chains grow by 1 and 17 registers, within
-1,000. Each new register and gate takes its reset and scan enable from the nearest net
-of that kind in the register block that drives fewer than eight loads, so no driver
-exceeds the fanout limit.
+Cluster
+^^^^^^^
+
+A cluster has 17 cells in 65.76 um of row (248.6 um2).
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 10 34
+   :widths: 34 44 10 12
 
-   * - cells
-     - number
-     - note
-   * - scan registers
-     - 18
-     - 16 site fields, toggle, seen
-   * - leaf clock gates
-     - 5
-     - four sites and ``bin_seen``
-   * - toggle inverter, ``bin_loaded`` XOR
-     - 2
-     -
-   * - delay cells on the new west branches of the toggle and ``LAST_BIN``
-     - 17
-     - hold across the regions
-   * - per site: OR4 of the field, AND2 for the update, OR2 for the enable, four AND2
-       for the data
-     - 28
-     -
-   * - address decodes: OR of bits 15:5 and its buffer (5), matches of 0x0005 and
-       0x0000, access, read and write terms (9)
-     - 14
-     -
-   * - buffers of the read select, one for each eight bits, and of a request address
-       bit whose new loads would exceed the fanout limit
-     - 3
-     - fanout limit
-   * - buffer beside a slow driver on a read data path
+   * - type
+     - cell
+     - count
+     - width (um)
+   * - inverter
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 1 + 1
+     - 1.44, 2.88
+   * - buffer
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 + 1
+     - 1.92, 3.84
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 + 1
+     - 1.92, 1.92
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
      - 1
-     - setup
-   * - read data changes
-     - 18
-     - one AND-OR cell for each bit, one more for each of bits 1:0
-   * - allowance for antenna diodes and hold cells that the routed checks may ask for
-     - 8
-     - none is planned
-   * - total
-     - 114
-     -
+     - 2.40
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 + 1
+     - 3.84, 3.84
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+   * - hold delay
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 4.32
+   * - scan flip-flop, asynchronous reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 16.80
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - 8.16
+   * - tie low
+     - ``sg13g2_tielo``
+     - 4
+     - 1.92
 
-Nets. The change adds one net for each new cell's output, 106, and changes the pins
-of 78 of release 1.1's nets: 16 ``LAST_BIN`` outputs, 16 address and 3 control outputs
-of the request registers, 16 read data inputs, the clock nets of the toggle and of
-the new gates, the chain links that the new registers break, and the reset and scan
-enable nets that they join. The router's incremental pass also reroutes some
-neighbours of these nets, so the estimate is 200 rerouted nets. No cell of release 1.1
-is moved or removed: the script locks every start cell while it places the new ones,
-and the fill cells that make room are not counted.
+The cells cover the changes that a netlist fix most often needs. Inverters and
+buffers come in two strengths, for a local load and for a long new wire. NAND2 and
+NOR2 with the inverters make any two-input function, the AND-OR-invert gates a term
+into an existing condition, and XOR2 and XNOR2 fix a polarity or a parity. The
+multiplexer serves a changed selection, and the delay cell is the one that repair
+inserts most often for hold. The flip-flop and the clock gate are the types of the
+design's registers and leaf gates, so that a new register is clocked, reset and timed
+as its neighbours are.
 
-The ECO's own sign-off configuration holds the design to this plan. Its ``[frozen]``
-table keeps release 1.1's ports, pins, pin order, outline, placement and clock tree,
-with the new gates and registers as the only exceptions to the clock tree, and its
-targets are at most twice the estimates above: 228 cells added, 400 nets rerouted, and no cell removed or moved.
+The 13 logic cells have 27 inputs, and each is tied low by one of the cluster's four
+tie cells. A tie cell takes at most seven inputs, one under the Liberty fanout limit
+of eight, so that a later fix can take a constant 0 from any tie cell. A tie cell
+drives only spare inputs of its own cluster and never a functional net. Spare outputs
+are left unconnected. With every input low, the flip-flop's clock is low and its
+``RESET_B`` holds it in reset, and the clock gate's output stays low. No spare
+toggles, and no clock net has a spare pin as a load.
+
+Places
+^^^^^^
+
+Unit clusters go to the units that hold control state and registers, because fixes
+land where decisions are made rather than in the pixel datapath. In a lane these are
+the step control, the limits, the column check, the histogram and the fail log, which
+decide and record a verdict. At the top they are the register block, which took
+release 1.2's fix, the bin merge and step path, which carry the verdict and step
+logic, each site's parser and unpacker, which parse the stream, and the crossbar,
+which holds the lanes' site selection. The register block gets four clusters, since a
+new readable field is the likeliest fix there. A unit cluster is placed at the centroid
+of the flip-flops under its unit's instance, at the nearest free legal spot.
+
+The grid covers the remaining registers. Its candidate points form a diamond lattice
+of pitch P: points every P along a row, rows P/2 apart, and alternate rows offset by
+P/2. Diamonds of Manhattan radius P/2 about these points tile the plane. The lattice
+reaches half a pitch beyond each edge of the core, and a point outside the core, or
+inside a macro or its halo, is moved to the nearest free spot, so that registers along
+the edges are covered too. The lane uses P = 360 um with its phase at (P/2, 0) from the
+core's lower left corner, and the top P = 300 um with its phase at (0, P/4). Points are
+taken greedily, the one that covers most uncovered registers first, until every
+register lies within the design radius R (Manhattan) of a cluster, unit clusters
+included. A point that covers no register is not taken, and the stage stops with an
+error that names any register left beyond R.
+
+Spares are added by the stage ``7_1_spares`` (``flow/lib/spares.tcl``) between
+timing-driven placement (``7_place``) and the clock tree (``8_clock``). The registers
+then stand where they stay, apart from the small moves of legalisation after the tree,
+and the chains are stitched, so no spare flip-flop joins one. Global placement and the
+first repair run as they would without spares, and only legalisation moves the cells
+that a cluster covers. R is therefore 195 um in the lane, which keeps its cluster count
+down, and 185 um at the top. A cluster is placed as two abutting rows of cells, about
+33 x 7.56 um, on the row and site grid and clear of macros, halos, blockages and other
+clusters. Its cells are FIRM, so that no later stage moves them. The tie cells, their
+nets and all spares but the flip-flop are dont_touch, so that repair neither removes
+nor resizes them. The flip-flop is left free of the mark, which stops OpenROAD's clock
+tree code on a flip-flop. Its clock pin is on a tie net, so no clock tree sees it, and
+every stage reports any spare that moved, lost its FIRM status, changed master or had
+a pin connected.
+
+The stage records the names of its clusters in the database. A spare flip-flop has a
+constant clock and data, so the timer sees neither a clocked register nor a timed path
+through it.
+
+Expected size
+^^^^^^^^^^^^^
+
+The counts below come from the stage on release 1.3's placement (scratch runs ahead of
+the release run, which gives the measured figures).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 12 22 18 18 30
 
-   * - target
-     - measured by
-   * - ports, pins, pin order, outline, placement, clock tree kept
-     - sign-off's ``frozen`` check against release 1.1's routed top
-   * - cells added, removed, moved, nets rerouted
-     - its ``goals`` on the figures of that check
-   * - the lane unchanged
-     - the lane's database and views rebuilt as release 1.1's
-   * - the sequencer port untouched
-     - port budgets in sign-off's timing, and the top's LEF pins equal release 1.1's
-   * - power added at most 0.05 mW
-     - ``make check-power`` on the ECO'd top beside release 1.1's figure
+   * - level
+     - clusters (unit + grid)
+     - worst distance
+     - spare area
+     - share of standard cells
+   * - lane
+     - 5 + 17 = 22
+     - 187 um
+     - 5,469 um2
+     - 1.6% of 347,000 um2
+   * - top
+     - 15 + 52 = 67
+     - 183 um
+     - 16,654 um2
+     - 2.1% of 801,000 um2
 
-Timing. The new paths are short, but the read path gains an AND-OR cell of about
-0.25 ns ahead of each read data register, and in release 1.1 the path into bit 7 had
-only 0.264 ns of setup slack. So before the change, each path into a read data
-register with less than 0.45 ns (the cell and a margin of 0.2 ns, which keeps flat
-timing above release 1.0's +0.170 ns) has its slowest cell sized up, where the next
-size fits in the room that the fill leaves, so that no start cell moves. A cell that
-still limits such a path, cannot grow in place and takes over 0.8 ns to drive its wire
-gets a buffer beside it. The new decodes take the request registers' outputs from the buffered
-copy nearest the read data registers, so they add no long wire to a register's output.
-The sequencer port is not touched, and no repair command runs on the whole design:
-the only cells that the script adds are the ones listed, and the only ones it changes
-are the sized ones (seven in the release run).
+The lane's utilization was 54.50% in release 1.2. Its spares add 0.46 points, and the
+repair and hold cells that the tree and routing add around them about 0.1 more, so
+the lane comes to about 55.07% against the outline's 54% within one point. The lane
+has no room for fewer clusters at this radius or for a larger outline, since the
+outline is released. The excess is listed as open.
 
-Power. The gates are closed but at a bin word or a write, so the new power is that of
-five gate clock pins on an ungated level net and their wiring. At release 1.1's
-3.8 uW per leaf gate (clock power report of run 22) and about 13 uW for the pins and
-wires on the level net, that is about 32 uW at full load and at idle, within the
-0.05 mW that the change may add.
+A cluster holds one flip-flop, one clock gate and eleven logic cells. A unit has its
+own cluster and two or three grid clusters within reach, and the register block four
+of its own, so a fix of a few registers and a few tens of gates in one unit can be
+made in metal. A fix of release 1.2's size (18 registers, 17 delay cells) still needs
+new cells.
+
+Names
+^^^^^
+
+Scripts find spares by name. Every spare instance name starts with ``spare_``, and no
+functional instance name does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - name
+   * - lane unit cluster (instance)
+     - ``control`` (``u_control``), ``limits`` (``u_limits``), ``column_sum``
+       (``u_column_sum``), ``histogram`` (``u_histogram``), ``fail_log``
+       (``u_fail_log``)
+   * - top unit cluster (instance)
+     - ``register_block`` to ``register_block4`` (``u_register_block``), ``bin_merge`` (``u_bin_merge``),
+       ``step_path`` (``u_step_path``), ``crossbar`` (``u_crossbar``), and for each
+       site N from 0 to 3 ``siteN_parser`` (``u_siteN.u_parser``) and
+       ``siteN_unpack`` (``u_siteN.u_unpack``)
+   * - grid cluster
+     - ``g`` and two digits, in order of placement (``g07``)
+   * - logic cell
+     - ``spare_<cluster>_<kind>``, kind one of ``inv1``, ``inv4``, ``buf1``, ``buf4``,
+       ``nand2``, ``nor2``, ``a21oi``, ``xor2``, ``xnor2``, ``mux2``, ``dly``,
+       ``flop``, ``gate`` (``spare_histogram_mux2``)
+   * - tie cell
+     - ``spare_<cluster>_tie0`` to ``spare_<cluster>_tie3`` (``spare_g07_tie1``)
+   * - tie net
+     - ``spare_<cluster>_low0`` to ``spare_<cluster>_low3``, apart from the cell names,
+       since a Verilog netlist cannot give a net and a cell one name
+
+Metal-only ECO
+^^^^^^^^^^^^^^
+
+A fix with spares connects their pins by wires and vias alone. Each spare input that
+the fix uses is taken off its tie net, and the spare's output drives the new net. Only
+signal wires on Metal1 to Metal5 and Via1 to Via4 change. The supply shapes stay as
+they are on every layer: the Metal1 rails, the Metal5 straps and the TopMetal1 straps
+(the lane's supply pins) and their via stacks. No cell is added, moved or removed, fill
+cells included, so the base layers are those of the release. The fix's sign-off
+configuration holds this with a ``[frozen]`` table that keeps ``base_layers`` together
+with ``ports``, ``pins``, ``pin_order`` and ``outline``, and sign-off's grid, IR drop
+and antenna checks run again. No antenna diode can be added in metal, so a long new
+wire to a spare input is repaired by moving its last stretch to a higher layer near
+the gate.
+
+A used spare flip-flop is a functional register. The fix stitches it into a chain in
+metal (its scan input from a chain's neighbour, ``SCE`` on the scan enable), and the
+chain list that the scan shift simulation reads is renewed. A used clock gate takes a
+leaf-gate enable and the tree's level net. The fix lists the spares it uses, and
+``make check-spares SPARES_USED="..."`` then judges the others as unused and the listed
+ones as functional cells.
+
+Checks
+^^^^^^
+
+``make check-spares`` reads each level's routed database and prints each figure. It
+fails when:
+
+* a cluster that the stage recorded is missing, a cluster has another number of cells
+  of a type than this plan, or the count exceeds the area limit below
+* a spare input is not on a spare tie net of its cluster
+* a spare output is connected
+* a spare pin is on a clock net
+* a functional register lies more than 200 um (Manhattan) from the centre of the
+  nearest full cluster
+* the spares take more than 3% of the level's standard-cell area
+* the lane's utilization is outside the outline's target
+
+It checks the handed-off netlists for the counts, ties and open outputs. The gating
+and scan checks set the spare flip-flops apart by name and print how many, so that
+the gating target and the chain rules apply to the functional flip-flops alone.
