@@ -101,7 +101,7 @@ $(LANE)/$(1).md5: $(2) flow/lib/$(3).tcl $(4) $(LANE_COMMON) FORCE
 $(LANE)/$(1).odb: $(LANE)/$(1).md5
 	@echo "stats_lane: $(3)"
 	@$(LANE_ENV) $$(call pnr,flow/lib/$(3).tcl,$(LANE)/$(1).log)
-	@grep -h '^stats_lane\|^lane\|^scan\|wns' $(LANE)/$(1).log || true
+	@grep -h '^stats_lane\|^lane\|^scan\|^spares\|wns' $(LANE)/$(1).log || true
 endef
 
 $(eval $(call lane_stage,1_floorplan,$(LANE)/synth.v,floorplan,flow/stats_lane/floorplan.tcl))
@@ -111,7 +111,8 @@ $(eval $(call lane_stage,4_gplace,$(LANE)/3_grid.odb,global_place,))
 $(eval $(call lane_stage,5_stitch,$(LANE)/4_gplace.odb,scan_stitch,))
 $(eval $(call lane_stage,6_repair,$(LANE)/5_stitch.odb,repair,))
 $(eval $(call lane_stage,7_place,$(LANE)/6_repair.odb,place,))
-$(eval $(call lane_stage,8_clock,$(LANE)/7_place.odb,clock,flow/stats_lane/clock.tcl flow/lib/clock_tree.tcl))
+$(eval $(call lane_stage,7_1_spares,$(LANE)/7_place.odb,spares,flow/stats_lane/spares.tcl))
+$(eval $(call lane_stage,8_clock,$(LANE)/7_1_spares.odb,clock,flow/stats_lane/clock.tcl flow/lib/clock_tree.tcl))
 $(eval $(call lane_stage,9_groute,$(LANE)/8_clock.odb,global_route,))
 $(eval $(call lane_stage,10_route,$(LANE)/9_groute.odb,detailed_route,))
 $(eval $(call lane_stage,11_final,$(LANE)/10_route.odb,final,))
@@ -119,7 +120,7 @@ $(eval $(call lane_stage,12_eco,$(LANE)/11_final.odb,eco,flow/stats_lane/eco.tcl
 LANE_FINAL := 12_eco
 
 # Pictures of the placed and the routed lane
-$(LANE)/place.png: $(LANE)/7_place.odb flow/lib/picture.tcl
+$(LANE)/place.png: $(LANE)/7_1_spares.odb flow/lib/picture.tcl
 $(LANE)/route.png: $(LANE)/11_final.odb flow/lib/picture.tcl
 $(LANE)/place.png $(LANE)/route.png:
 	@echo "stats_lane: picture $(@F)"
@@ -175,7 +176,7 @@ $(TOP)/sdc_check.log: $(TOP)/synth.v $(LANE)/synth.v constraints/concentrator.fu
 check-sdc: $(LANE)/sdc_check.log $(TOP)/sdc_check.log
 
 # Floorplan and scan check of the placed lane
-$(LANE)/placement_check.log: $(LANE)/7_place.odb scripts/check_lane_placement.tcl
+$(LANE)/placement_check.log: $(LANE)/7_1_spares.odb scripts/check_lane_placement.tcl
 	@echo "stats_lane: placement check"
 	@$(LANE_ENV) $(call pnr,scripts/check_lane_placement.tcl,$@.new)
 	@grep -h '^outline\|^chain\|scan flops\|checks passed' $@.new
@@ -207,7 +208,7 @@ $(LANE_ABSTRACT)/stats_lane_%.lib: $(LANE)/$(LANE_ABSTRACT_STAGE).odb $(LANE_ABS
 	@grep -h '^stats_lane' $(LANE_ABSTRACT)/$*.log
 
 floorplan-lane: $(LANE)/1_floorplan.odb
-place-lane: $(LANE)/7_place.odb $(LANE)/place.png $(LANE)/placement_check.log
+place-lane: $(LANE)/7_1_spares.odb $(LANE)/place.png $(LANE)/placement_check.log
 abstract-lane: $(LANE_VIEWS)
 clock-lane: $(LANE)/8_clock.odb
 route-lane: $(LANE)/11_final.odb $(LANE)/route.png

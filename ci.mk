@@ -7,8 +7,8 @@ comma := ,
 CI_OUT := $(BUILD)/ci
 CI_THREADS ?= 4
 
-# Last lane stage of the flow in CI, the first with scan stitched and scan_en buffered
-CI_STAGE := 6_repair
+# Last lane stage of the flow in CI, the first with scan stitched, scan_en buffered and the spares placed
+CI_STAGE := 7_1_spares
 LEC_STAGE := $(CI_STAGE)
 LEC_THREADS := $(CI_THREADS)
 include tools/lec.mk

@@ -1,7 +1,7 @@
 # Lane placement and scan check
 
 source [file dirname [info script]]/../flow/lib/common.tcl
-open_stage 7_place
+open_stage 7_1_spares
 
 set block_db [ord::get_db_block]
 set dbu [expr {double([$block_db getDbUnitsPerMicron])}]

@@ -36,7 +36,11 @@ foreach cell [all_registers -edge_triggered -cells] {
   if {![llength $pin]} {
     continue
   }
-  set clock [get_property [lindex [get_property $pin clocks] 0] full_name]
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    continue
+  }
+  set clock [get_property [lindex $clocks 0] full_name]
   if {[lsearch -exact $port_names $name] >= 0} {
     set group [expr {[string match *cmd_capture* $name] ? "seq_cmd capture" : "seq_bin output"}]
   } else {

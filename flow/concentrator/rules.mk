@@ -25,7 +25,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).md5
 	@echo "concentrator: $(3)"
 	@start=$$$$(date +%s); $(TOP_LAYOUT_ENV) $$(call pnr,flow/lib/$(3).tcl,$(TOP)/$(1).log); \
 	echo "concentrator: $(3) took $$$$(($$$$(date +%s) - start)) s"
-	@grep -h '^concentrator\|^power\|^scan\|wns\|insertion' $(TOP)/$(1).log || true
+	@grep -h '^concentrator\|^power\|^scan\|^spares\|wns\|insertion' $(TOP)/$(1).log || true
 endef
 
 $(eval $(call top_stage,1_floorplan,$(TOP)/synth.v,floorplan,flow/concentrator/floorplan.tcl))
@@ -35,7 +35,8 @@ $(eval $(call top_stage,4_gplace,$(TOP)/3_grid.odb,global_place,))
 $(eval $(call top_stage,5_stitch,$(TOP)/4_gplace.odb,scan_stitch,))
 $(eval $(call top_stage,6_repair,$(TOP)/5_stitch.odb,repair,))
 $(eval $(call top_stage,7_place,$(TOP)/6_repair.odb,place,))
-$(eval $(call top_stage,8_clock,$(TOP)/7_place.odb,clock,flow/concentrator/clock.tcl flow/lib/clock_tree.tcl))
+$(eval $(call top_stage,7_1_spares,$(TOP)/7_place.odb,spares,flow/concentrator/spares.tcl))
+$(eval $(call top_stage,8_clock,$(TOP)/7_1_spares.odb,clock,flow/concentrator/clock.tcl flow/lib/clock_tree.tcl))
 $(eval $(call top_stage,9_groute,$(TOP)/8_clock.odb,global_route,flow/concentrator/route.tcl))
 $(eval $(call top_stage,10_route,$(TOP)/9_groute.odb,detailed_route,))
 $(eval $(call top_stage,11_final,$(TOP)/10_route.odb,final,))
@@ -45,7 +46,7 @@ $(eval $(call top_stage,12_eco,$(TOP)/11_final.odb,eco,flow/concentrator/eco.tcl
 $(TOP)/9_groute.odb $(TOP)/10_route.odb $(TOP)/11_final.odb $(TOP)/12_eco.odb: PNR_THREADS = 8
 
 # Pictures of the placed and the routed top
-$(TOP)/place.png: $(TOP)/7_place.odb flow/lib/picture.tcl
+$(TOP)/place.png: $(TOP)/7_1_spares.odb flow/lib/picture.tcl
 $(TOP)/route.png: $(TOP)/12_eco.odb flow/lib/picture.tcl
 $(TOP)/place.png $(TOP)/route.png:
 	@echo "concentrator: picture $(@F)"
@@ -79,7 +80,7 @@ $(TOP)/%.ports.rpt: $(TOP)/%.odb scripts/report_top_clock.tcl
 	@mv $@.new $@
 
 floorplan-top: $(TOP)/1_floorplan.odb
-place-top: $(TOP)/7_place.odb $(TOP)/place.png
+place-top: $(TOP)/7_1_spares.odb $(TOP)/place.png
 clock-top: $(TOP)/8_clock.odb $(TOP)/8_clock.ports.rpt
 route-top: $(TOP)/11_final.odb
 eco-top: $(TOP)/12_eco.odb $(TOP)/12_eco.ports.rpt $(TOP)/final.def $(TOP)/final.gds $(TOP)/route.png

@@ -102,7 +102,9 @@ set eco_setup_margin 0.2
 set sequencer_output_budget 4.9
 # Hold margin in ns at the sequencer outputs in the shift mode, at the fast corner. With none,
 # sign-off read 32.7 ps in one try of the query-built tree, against the first release's 33.3 ps.
-set seq_bin_hold_margin 0.02
+# On the top with spares sign-off read 28 ps at 0.02, 29 ps at 0.03 and 19 ps at 0.045 and 0.06,
+# where the wider margins moved the worst port from seq_bin[14] to seq_bin[9].
+set seq_bin_hold_margin 0.03
 
 # Scan
 set scan_chains 8

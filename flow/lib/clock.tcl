@@ -1,7 +1,7 @@
 # Clock tree and timing repair
 
 source [file dirname [info script]]/common.tcl
-open_stage 7_place $timing_corners
+open_stage 7_1_spares $timing_corners
 
 # Build the block's trees
 source $flow_dir/$block/clock.tcl

@@ -191,6 +191,9 @@ proc split_slow_gates {limit} {
   set split 0
   foreach gate [instances_of sg13g2_slgcp_1] {
     set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
     set loads [lmap load [net_loads $gated] {
       expr {[string match sg13g2_sdf* [[[$load getInst] getMaster] getName]] ? $load : [continue]}
     }]

@@ -170,6 +170,68 @@ proc corner_slack {corner min_max} {
   return [list $worst $total]
 }
 
+# Count the spare cells that left their place, status or master since they were placed, and their
+# pins that an ECO has taken: inputs off the cluster's tie nets and outputs on a net
+proc report_spares {{report {}}} {
+  set cells 0
+  set moved 0
+  set loose 0
+  set resized 0
+  set untied 0
+  set used 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    incr cells
+    set origin {}
+    foreach property {spare_cluster spare_master spare_orient} {
+      set found [odb::dbStringProperty_find $inst $property]
+      lappend origin [expr {$found eq "NULL" ? {} : [$found getValue]}]
+    }
+    foreach property {spare_x spare_y} {
+      set found [odb::dbIntProperty_find $inst $property]
+      lappend origin [expr {$found eq "NULL" ? {} : [$found getValue]}]
+    }
+    lassign $origin cluster master orient x y
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      incr moved
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      incr loose
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
+    if {[string match spare_*_tie* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || ![string match spare_${cluster}_low* [$net getName]]} {
+          incr untied
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr used
+      }
+    }
+  }
+  set lines [list [format "spares: %d cells, %d moved, %d not FIRM, %d inputs off their tie net, %d outputs connected" \
+    $cells $moved $loose $untied $used]]
+  if {$resized} {
+    lappend lines "spares: $resized cells of another master"
+  }
+  foreach line $lines {
+    puts $line
+    if {$report ne ""} {
+      set channel [open $report a]
+      puts $channel $line
+      close $channel
+    }
+  }
+}
+
 # Report setup and hold at each corner, with the worst setup paths and the electrical limits
 proc report_stage {name} {
   set report $::block_dir/$name.timing.rpt
@@ -186,6 +248,7 @@ proc report_stage {name} {
       close $channel
     }
   }
+  report_spares $report
 }
 
 # Report clock insertion and skew: late arrivals at the slow corner, early ones at the fast
@@ -196,6 +259,7 @@ proc report_tree {name} {
   foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     set arrivals {}
     set pins [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_clock == 1"]
+    set pins [lmap pin $pins {expr {[string match spare_* [get_property $pin full_name]] ? [continue] : $pin}}]
     foreach pin $pins {
       set arrival [get_property $pin $property]
       if {[string is double -strict $arrival] && abs($arrival) < 1e30} {

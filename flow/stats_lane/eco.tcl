@@ -10,8 +10,8 @@ stage_parasitics
 # Repair slew and load, then setup where it fails, on extracted wires. Setup repair on a lane that
 # met setup resized clock buffers too.
 repair_design
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0.0
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 
 # Split leaf gates whose edge at their registers is slow on the extracted wires

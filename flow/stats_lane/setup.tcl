@@ -87,6 +87,9 @@ set clock_early_window 0.1
 # 55.06% utilization, over the 55% bound (run 15). At 0.075 ns the repair put 1.2 ns of hold cells
 # ahead of a wide net into the banks, which left their write data 0.1 ns of setup.
 set hold_margin 0.07
+# The routed lane's read-modify-write paths into the banks move by 0.2 ns from one placement to
+# the next, so the ECO repairs setup up to the lane's target on extracted wires.
+set eco_setup_margin 0.3
 # Hold margin on the paths that do not end at a bank, where sign-off reads within a picosecond of
 # the flow. Without it sign-off read a scan data path at +0.1007 ns behind the first release's tree
 # and +0.1006 ns behind the query-built one. It takes about 300 more hold buffers.
