@@ -129,6 +129,15 @@ $(LANE)/place.png $(LANE)/route.png:
 	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(basename $(@F)).log 2>&1 \
 	|| { tail -n 20 $(basename $(@F)).log; exit 1; }
 
+# The routed lane with its spare cells marked, which needs the viewer's session, since a batch
+# session cannot select cells
+$(LANE)/spares.png: $(LANE)/$(LANE_FINAL).odb flow/lib/picture.tcl
+	@echo "stats_lane: picture $(@F)"
+	@cd $(LANE) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" DEF=$(LANE_FINAL).def IMAGE=$(@F) HIGHLIGHT="spare_*" \
+	$(OPENROAD) -gui -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > spares_png.log 2>&1 \
+	|| { tail -n 20 spares_png.log; exit 1; }
+
 # Merged GDS of the final lane, with the kit's cell and bank layouts read where they lie
 KLAYOUT ?= klayout
 LANE_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(BANK).gds
@@ -212,7 +221,7 @@ place-lane: $(LANE)/7_1_spares.odb $(LANE)/place.png $(LANE)/placement_check.log
 abstract-lane: $(LANE_VIEWS)
 clock-lane: $(LANE)/8_clock.odb
 route-lane: $(LANE)/11_final.odb $(LANE)/route.png
-eco-lane: $(LANE)/12_eco.odb $(LANE)/stats_lane.gds
+eco-lane: $(LANE)/12_eco.odb $(LANE)/stats_lane.gds $(LANE)/spares.png
 
 clean:
 	rm -rf $(BUILD)/stats_lane $(BUILD)/concentrator

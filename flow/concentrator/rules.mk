@@ -55,6 +55,14 @@ $(TOP)/place.png $(TOP)/route.png:
 	$(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > $(basename $(@F)).log 2>&1 \
 	|| { tail -n 20 $(basename $(@F)).log; exit 1; }
 
+# The routed top with its spare cells marked, in the viewer's session
+$(TOP)/spares.png: $(TOP)/12_eco.odb flow/lib/picture.tcl
+	@echo "concentrator: picture $(@F)"
+	@cd $(TOP) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+	MACRO_LEFS="$(abspath $(TOP_MACRO_LEFS))" DEF=12_eco.def IMAGE=$(@F) HIGHLIGHT="spare_*" \
+	$(OPENROAD) -gui -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl > spares_png.log 2>&1 \
+	|| { tail -n 20 spares_png.log; exit 1; }
+
 # Final DEF and merged GDS, with the kit's cells, the reorder buffer and the routed lane
 TOP_FINAL := 12_eco
 TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(BUFFER).gds \
@@ -83,7 +91,7 @@ floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/7_1_spares.odb $(TOP)/place.png
 clock-top: $(TOP)/8_clock.odb $(TOP)/8_clock.ports.rpt
 route-top: $(TOP)/11_final.odb
-eco-top: $(TOP)/12_eco.odb $(TOP)/12_eco.ports.rpt $(TOP)/final.def $(TOP)/final.gds $(TOP)/route.png
+eco-top: $(TOP)/12_eco.odb $(TOP)/12_eco.ports.rpt $(TOP)/final.def $(TOP)/final.gds $(TOP)/route.png $(TOP)/spares.png
 
 # Stages of a clock's tree at the slow corner: make report-clock-stages CLOCK=core_clk
 CLOCK ?= core_clk

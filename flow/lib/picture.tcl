@@ -21,9 +21,15 @@ if {[info exists ::env(HIGHLIGHT)]} {
     select -type Inst -name $pattern -highlight 0
   }
 }
+# The viewer's session saves only what its window shows unless given an area, so it gets the die
 set area {}
 if {[info exists ::env(AREA)]} {
   set area [list -area $::env(AREA)]
+} elseif {[info exists ::env(HIGHLIGHT)]} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set area [list -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]]
 }
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.0}]
 save_image -resolution $resolution {*}$area {*}$options $::env(IMAGE)
