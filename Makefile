@@ -234,6 +234,7 @@ FORCE:
 # Scan, reset, power and flat timing checks
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/spares.mk
 
 # Continuous integration and structural checks
 include ci.mk

@@ -285,8 +285,9 @@ the changed plan.
      - medium
      - The lattice reaches half a pitch beyond the core and its points are moved to the
        nearest free spot. The stage stops with an error naming a register left beyond
-       the radius, and records its clusters in the database. The check compares the
-       clusters with that record and with the area limit, not with a fixed count.
+       the radius. The plan's cluster counts are those that the stage gives on release
+       1.3's placement (22 and 67), and the check holds the layout to that list and to
+       the area limit.
      - the stage's error on an inside-only lattice (run 27), the removed-cluster case
        of ``make check-spares-cases``
    * - E3
@@ -310,7 +311,8 @@ the changed plan.
      - A metal-only fix that uses spares fails the tie and open-output rules, and a used
        spare flip-flop escapes the scan and gating checks by its name.
      - medium
-     - A fix lists the spares it uses (``SPARES_USED``), and the check judges the others
+     - A fix lists the spares it uses at each level (``SPARES_USED_stats_lane``,
+       ``SPARES_USED_concentrator``), and the check judges the others
        as unused. The plan says that a used flip-flop is stitched into a chain in metal
        and the chain list renewed. The scan and gating checks match the leaf name, so
        a lane's spares in the flat netlist are set apart too.

@@ -750,7 +750,7 @@ tree code on a flip-flop. Its clock pin is on a tie net, so no clock tree sees i
 every stage reports any spare that moved, lost its FIRM status, changed master or had
 a pin connected.
 
-The stage records the names of its clusters in the database. A spare flip-flop has a
+The stage also records the names of its clusters in the database. A spare flip-flop has a
 constant clock and data, so the timer sees neither a clocked register nor a timed path
 through it.
 
@@ -844,7 +844,8 @@ A used spare flip-flop is a functional register. The fix stitches it into a chai
 metal (its scan input from a chain's neighbour, ``SCE`` on the scan enable), and the
 chain list that the scan shift simulation reads is renewed. A used clock gate takes a
 leaf-gate enable and the tree's level net. The fix lists the spares it uses, and
-``make check-spares SPARES_USED="..."`` then judges the others as unused and the listed
+``make check-spares SPARES_USED_stats_lane="..." SPARES_USED_concentrator="..."``
+then judges the others as unused and the listed
 ones as functional cells.
 
 Checks
@@ -853,8 +854,10 @@ Checks
 ``make check-spares`` reads each level's routed database and prints each figure. It
 fails when:
 
-* a cluster that the stage recorded is missing, a cluster has another number of cells
-  of a type than this plan, or the count exceeds the area limit below
+* a cluster of the plan's list is missing or one beyond it is found, or a cluster has
+  another number of cells of a type than this plan. The list holds the unit clusters
+  and the grid's ``g00`` onwards, 22 in the lane and 67 at the top, as the stage gives
+  them on release 1.3's placement, and is renewed with any change of the placement
 * a spare input is not on a spare tie net of its cluster
 * a spare output is connected
 * a spare pin is on a clock net

@@ -34,9 +34,14 @@ def count_module(module):
     memo = {}
     flops = []
     gates = []
+    spares = {'flop': 0, 'gate': 0}
     for cell in module.cells:
         kind = module.kind(cell)
         if kind not in ('flop', 'gate'):
+            continue
+        # Spare flops and clock gates have their clock pin tied low, so they are counted apart
+        if cell.startswith('spare_'):
+            spares[kind] += 1
             continue
         clock = [pin for pin in module.inputs(cell) if module.is_clock_pin(cell, pin)]
         above = gates_above(module, module.pin_bit(cell, clock[0]), memo) if clock else []
@@ -45,7 +50,8 @@ def count_module(module):
     # A gate that clocks another gate is a root gate, the others are leaf gates
     roots = {gate for _, above in gates for gate in above}
     counts = {'flops': len(flops), 'leaf': 0, 'root': 0, 'ungated': 0,
-              'leaf_gates': len(gates) - len(roots), 'root_gates': len(roots)}
+              'leaf_gates': len(gates) - len(roots), 'root_gates': len(roots),
+              'spare_flops': spares['flop'], 'spare_gates': spares['gate']}
     for _, above in flops:
         if any(gate not in roots for gate in above):
             counts['leaf'] += 1
@@ -61,7 +67,8 @@ def report(label, counts):
     print(f"{label}: {counts['flops']} flops, {counts['leaf_gates']} leaf and {counts['root_gates']} root gates; "
           f"behind a leaf gate {counts['leaf']} ({100.0 * counts['leaf'] / flops:.1f}%), "
           f"behind a root gate {counts['root']} ({100.0 * counts['root'] / flops:.1f}%), "
-          f"ungated {counts['ungated']}")
+          f"ungated {counts['ungated']}; set aside {counts['spare_flops']} spare flops and "
+          f"{counts['spare_gates']} spare gates")
 
 
 def main():

@@ -124,6 +124,19 @@ proc clock_source {net} {
   return "undriven"
 }
 
+# Spare flops and clock gates whose clock pin is off the clock, which no chain may hold
+proc set_aside {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 1
+  }
+  set source [clock_source [$clock getNet]]
+  return [expr {[[ord::get_db_block] findBTerm $source] eq "NULL"}]
+}
+
 # Follow each chain from its scan input, through flops and any hardened block's own chain
 set chained {}
 set chain_ports [lsort -dictionary [lmap bterm [$block_db getBTerms] {
@@ -185,7 +198,19 @@ foreach port $chain_ports {
 }
 
 # Check that every flop is on exactly one chain
-set flops [lmap inst [$block_db getInsts] {expr {[is_flop $inst] ? $inst : [continue]}}]
+set flops {}
+set spare_flops 0
+foreach inst [$block_db getInsts] {
+  if {![is_flop $inst]} {
+    continue
+  }
+  if {[set_aside $inst]} {
+    incr spare_flops
+  } else {
+    lappend flops $inst
+  }
+}
+puts "$block: $spare_flops spare flops set aside, their clock pin off the clock"
 set once [lsort -unique $chained]
 check [expr {[llength $once] == [llength $chained]}] "no flop on two chains"
 check [expr {[llength $once] == [llength $flops]}] "[llength $once] of [llength $flops] flops on a chain"
@@ -224,11 +249,18 @@ foreach entry [fanout_nets $scan_enable] {
   set widest [expr {max($widest, $fanout)}]
 }
 set enables 0
+set spare_enables 0
 foreach inst [$block_db getInsts] {
-  if {[$inst findITerm SCE] ne "NULL"} {
+  if {[$inst findITerm SCE] eq "NULL"} {
+    continue
+  }
+  if {[set_aside $inst]} {
+    incr spare_enables
+  } else {
     incr enables
   }
 }
+puts "$block: $spare_enables spare scan enable pins set aside"
 puts "scan_en tree: $buffers buffers and inverters, widest fanout $widest"
 check [expr {$widest <= $max_fanout}] "scan_en tree fanout $widest, at most $max_fanout"
 check [expr {$reached == $enables && ![llength $inverted_loads]}] \

@@ -20,13 +20,18 @@ proc chain_lengths {log} {
   return $lengths
 }
 
-# Count the flip-flops of a netlist
+# Count the flip-flops of a netlist, spares apart: their clock is tied, and no chain takes them
+set spare_flops 0
 proc flop_count {netlist} {
   set channel [open $netlist r]
   set count 0
   while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*sg13g2_s?df\S*\s} $line]} {
-      incr count
+    if {[regexp {^\s*sg13g2_s?df\S*\s+(\S+)} $line -> name]} {
+      if {[string match spare_* $name]} {
+        incr ::spare_flops
+      } else {
+        incr count
+      }
     }
   }
   close $channel
@@ -53,7 +58,9 @@ if {$level eq "stats_lane"} {
   dict for {chain flops} $top_lengths {
     lappend plusargs +length$chain=$flops
   }
+  set lane_spares $spare_flops
   set flops [expr {$lanes * $lane_flops + [flop_count $top_netlist]}]
+  set spare_flops [expr {$spare_flops + ($lanes - 1) * $lane_spares}]
 }
 
 # Check that the chains hold every flip-flop of the netlists
@@ -62,6 +69,7 @@ foreach argument $plusargs {
   incr chained [lindex [split $argument =] 1]
 }
 puts stderr "scan shift: $level has $flops flip-flops, $chained of them on [llength $plusargs] chains"
+puts stderr "scan shift: $spare_flops spare flip-flops of $level set aside"
 if {$chained != $flops} {
   puts stderr "scan shift: [expr {$flops - $chained}] flip-flops of $level are on no chain"
   exit 1
