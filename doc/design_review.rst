@@ -286,7 +286,7 @@ the changed plan.
      - The lattice reaches half a pitch beyond the core and its points are moved to the
        nearest free spot. The stage stops with an error naming a register left beyond
        the radius. The plan's cluster counts are those that the stage gives on release
-       1.3's placement (22 and 67), and the check holds the layout to that list and to
+       1.3's placement (22 and 66), and the check holds the layout to that list and to
        the area limit.
      - the stage's error on an inside-only lattice (run 27), the removed-cluster case
        of ``make check-spares-cases``

@@ -775,10 +775,10 @@ the release run, which gives the measured figures).
      - 5,469 um2
      - 1.6% of 347,000 um2
    * - top
-     - 15 + 52 = 67
-     - 183 um
-     - 16,654 um2
-     - 2.1% of 801,000 um2
+     - 15 + 51 = 66
+     - 185 um
+     - 16,406 um2
+     - 2.0% of 801,000 um2
 
 The lane's utilization was 54.50% in release 1.2. Its spares add 0.46 points, and the
 repair and hold cells that the tree and routing add around them about 0.1 more, so
@@ -856,7 +856,7 @@ fails when:
 
 * a cluster of the plan's list is missing or one beyond it is found, or a cluster has
   another number of cells of a type than this plan. The list holds the unit clusters
-  and the grid's ``g00`` onwards, 22 in the lane and 67 at the top, as the stage gives
+  and the grid's ``g00`` onwards, 22 in the lane and 66 at the top, as the stage gives
   them on release 1.3's placement, and is renewed with any change of the placement
 * a spare input is not on a spare tie net of its cluster
 * a spare output is connected

@@ -16,6 +16,8 @@ proc read_pins {path} {
       dict set pins $pin {}
     } elseif {$pin ne "" && ($line eq "END $pin" || [string match {END *} $line] && [string first " " [string range $line 4 end]] < 0 && $line ne "END")} {
       set pin ""
+    } elseif {$pin ne "" && [string match ANTENNA* $line]} {
+      dict lappend ::antennas $pin $line
     } elseif {$pin ne ""} {
       dict lappend pins $pin $line
     }
@@ -28,9 +30,14 @@ proc read_pins {path} {
   return [list $size $pins]
 }
 
+# Antenna figures follow each layout's own wires and are compared apart: they may differ
 puts "lef pins: $candidate against $reference"
+set antennas [dict create]
 lassign [read_pins $reference] reference_size reference_pins
+set reference_antennas $antennas
+set antennas [dict create]
 lassign [read_pins $candidate] candidate_size candidate_pins
+set candidate_antennas $antennas
 set faults 0
 if {$reference_size ne $candidate_size} {
   puts "size differs: $reference_size against $candidate_size"
@@ -51,6 +58,13 @@ dict for {pin lines} $candidate_pins {
     incr faults
   }
 }
+set antenna_changes 0
+dict for {pin lines} $reference_antennas {
+  if {![dict exists $candidate_antennas $pin] || [dict get $candidate_antennas $pin] ne $lines} {
+    incr antenna_changes
+  }
+}
+puts "antenna figures differ on $antenna_changes pins, as a new layout's wires give them"
 if {$faults} {
   puts "FAIL: $faults differences in the pins of [dict size $reference_pins]"
   exit 1

@@ -257,6 +257,41 @@ set_io_pin_constraint -pin_names [lmap name [port_names scan_in* scan_out*] {exp
   -region [format "bottom:%.2f-%.2f" $core_left $near_lane_x]
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
+# Put every port back where the released abstract has it, so that a chip floorplan made for that
+# release takes this one. The placer's choice above depends on the netlist, and release 1.2's
+# register moved 188 of 317 pins when the sources were laid out again.
+set channel [open $released_pins r]
+set pin ""
+set in_port 0
+set layer ""
+set placed 0
+foreach line [split [read $channel] "\n"] {
+  set line [string trim $line]
+  if {[regexp {^PIN (\S+)$} $line -> pin]} {
+    set in_port 0
+  } elseif {$pin ne "" && [regexp {^USE (POWER|GROUND) ;} $line]} {
+    set pin ""
+  } elseif {$pin ne "" && $line eq "PORT"} {
+    set in_port 1
+  } elseif {$in_port && [regexp {^LAYER (\S+) ;} $line -> layer]} {
+  } elseif {$in_port && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line -> x1 y1 x2 y2]} {
+    if {[$block_db findBTerm $pin] eq "NULL"} {
+      error "released pin $pin is no port of the block"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
+    set pin ""
+    set in_port 0
+  }
+}
+close $channel
+set ports [llength [lmap bterm [$block_db getBTerms] {expr {[[$bterm getNet] getSigType] eq "SIGNAL" ? $bterm : [continue]}}]]
+if {$placed != $ports} {
+  error "$placed released pins for $ports signal ports"
+}
+puts "concentrator pins: $placed placed as released"
+
 # Count pins per edge
 set pin_counts [dict create west 0 east 0 north 0 south 0]
 foreach bterm [$block_db getBTerms] {

@@ -28,7 +28,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).md5
 	@grep -h '^concentrator\|^power\|^scan\|^spares\|wns\|insertion' $(TOP)/$(1).log || true
 endef
 
-$(eval $(call top_stage,1_floorplan,$(TOP)/synth.v,floorplan,flow/concentrator/floorplan.tcl))
+$(eval $(call top_stage,1_floorplan,$(TOP)/synth.v,floorplan,flow/concentrator/floorplan.tcl runs/release-1.2/concentrator.pins.lef))
 $(eval $(call top_stage,2_scan,$(TOP)/1_floorplan.odb,scan_swap,))
 $(eval $(call top_stage,3_grid,$(TOP)/2_scan.odb,grid,flow/concentrator/power.tcl))
 $(eval $(call top_stage,4_gplace,$(TOP)/3_grid.odb,global_place,))

@@ -191,3 +191,6 @@ proc port_clock_group {patterns} {
   }
   return [concat $registers $gates]
 }
+
+# Pins as release 1.2's abstract has them
+set released_pins [file normalize $flow_dir/../runs/release-1.2/concentrator.pins.lef]
