@@ -32,13 +32,28 @@ check [expr {![llength $warnings]}] "$::env(FLOW_SDC): [llength $warnings] warni
 
 # Check clocks, loops and unconstrained endpoints
 with_output_to_variable findings {
-  check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+  check_setup -verbose -multiple_clock -loops -generated_clocks
 }
 set findings [string trim $findings]
 if {$findings ne ""} {
   puts [join [lrange [split $findings "\n"] 0 9] "\n"]
 }
 check [expr {$findings eq ""}] "clocks, loops and generated clocks clean"
+
+# Every register clocked, but the spare flops, whose clock pin is tied low
+set unclocked {}
+set spare_pins 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[llength [get_property $pin clocks]]} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spare_pins
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+check [expr {![llength $unclocked]}] "[llength $unclocked] unclocked register pins, such as [lrange $unclocked 0 2], $spare_pins spare flops set aside"
 
 with_output_to_variable loose {
   check_setup -verbose -unconstrained_endpoints

@@ -6,8 +6,22 @@ set channel [open $netlist r]
 set text [read $channel]
 close $channel
 
-# Tie the first scan data input
-if {![regsub {\.SCD\([^)]+\)} $text {.SCD(1'b0)} text]} {
+# Tie the first scan data input of a flop on a chain, past the spare flops, whose input is tied already
+set cut 0
+foreach {match name} [regexp -all -inline -indices {\n\s*sg13g2_s?df\S*\s+(\S+)\s*\(} $text] {
+  set instance [string range $text {*}$name]
+  if {[string match spare_* $instance]} {
+    continue
+  }
+  set start [lindex $match 1]
+  if {[regexp -indices -start $start {\.SCD\([^)]+\)} $text pin]} {
+    set text [string replace $text {*}$pin {.SCD(1'b0)}]
+    set cut 1
+    puts "fault: scan data input of $instance cut"
+  }
+  break
+}
+if {!$cut} {
   puts stderr "no scan data input in $netlist"
   exit 1
 }
