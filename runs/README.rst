@@ -280,3 +280,43 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 816,690
+   * - 27
+     - :doc:`15-release-1.3`
+     - 20993fc
+     - scratch tries of the spare stage and a metal-only trial, then a whole sign-off of both levels with spares; figures not kept, the run's build folder went with its machine
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 28
+     - :doc:`15-release-1.3`
+     - 27de6bb
+     - release run, stopped: the lane's chain-cut fault picked a spare flip-flop, and CI's placed check counted the spare flip-flops as unclocked
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 29
+     - :doc:`15-release-1.3`
+     - ccd5ebe
+     - release run: whole sign-off of both levels with spares (lane OPEN on mutants, top on levels); its machine was shut down during make release
+     - +0.168
+     - 0
+     - +0.035
+     -
+     - 0
+     -
+   * - 30
+     - :doc:`15-release-1.3`
+     - ccd5ebe
+     - release run of release 1.3 on a new machine: whole sign-off of both levels, own checks, hand-off views and checks, release verdicts; the metal-only trial on a scratch copy of its routed top; area with the spares, as sign-off records it in runs/signoff.csv
+     - +0.168
+     - 0
+     - +0.035
+     -
+     - 0
+     - 837,451
