@@ -277,7 +277,7 @@ the changed plan.
        radius is 195 um, which gives 22 clusters (5,469 um2, 0.46 points). The tree
        and routing still add about 0.1 points around the clusters, and the outline is
        released, so the lane's utilization stays over the bound and is listed as open.
-     - ``make check-spares`` (run 28)
+     - ``make check-spares`` (run 30)
    * - E2
      - A cluster count fixed from release 1.2's placement cannot match a count that the
        stage picks again, and lattice points kept inside the core leave registers along
@@ -289,7 +289,7 @@ the changed plan.
        1.3's placement (22 and 66), and the check holds the layout to that list and to
        the area limit.
      - the stage's error on an inside-only lattice (run 27), the removed-cluster case
-       of ``make check-spares-cases``
+       of ``make check-spares-cases`` (in CI)
    * - E3
      - One cluster a unit cannot make a fix of release 1.2's kind (18 registers, 17
        delay cells), which is the reason given for the spares.
@@ -297,7 +297,7 @@ the changed plan.
      - The register block gets four clusters. The plan states the largest fix that the
        spares serve (a few registers and a few tens of gates in one unit) and that a
        fix of release 1.2's size still needs new cells.
-     - the plan's cluster list, ``make check-spares`` (run 28)
+     - the plan's cluster list, ``make check-spares`` (run 30)
    * - E4
      - Manhattan distance ignores the banks and lanes in between, so a cluster across a
        macro passes the check but is far by wire.
@@ -316,7 +316,7 @@ the changed plan.
        as unused. The plan says that a used flip-flop is stitched into a chain in metal
        and the chain list renewed. The scan and gating checks match the leaf name, so
        a lane's spares in the flat netlist are set apart too.
-     - ``make check-spares`` (run 28); no fix has used a spare yet
+     - ``make check-spares`` (run 30); no fix has used a spare yet
    * - E6
      - The metal-only rule named Metal1 to Metal5 as free although the lane's grid uses
        Metal1, Metal5 and TopMetal1, and no diode can be added for a long new wire.
@@ -324,8 +324,9 @@ the changed plan.
      - The plan keeps every supply shape and lets only signal wires change, with sign-off's
        grid, IR drop and antenna checks run again. A long wire is repaired by a layer
        change near the gate.
-     - the metal-only trial on the routed top (run 27): ``frozen`` with ``base_layers``
-       passed
+     - the metal-only trials on scratch copies of the routed top (runs 27 and 30):
+       ``frozen`` with ``base_layers`` passed, and in run 30 ``grid``, ``antenna``,
+       ``routing`` and ``slack`` too
    * - E7
      - A spare flip-flop without dont_touch could be resized or removed by repair, and its
        constant clock and data are not described.
@@ -333,12 +334,12 @@ the changed plan.
      - Every stage reports spares that moved, changed master or lost their status. The
        plan states that the flip-flop's clock and data are constant, so the timer sees
        no path through it.
-     - the ``spares:`` line of every stage (run 28)
+     - the ``spares:`` line of every stage (run 30)
    * - E8
      - Release 1.2's "five leaf gates" does not follow from the register table, which
        gives four new gates.
      - low
      - The fifth was the ECO's own gate for ``bin_seen``, which synthesis of the folded
        sources leaves ungated. The plan now says so.
-     - synthesis of the folded sources (run 28)
+     - synthesis of the folded sources (run 30)
 

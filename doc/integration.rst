@@ -7,34 +7,34 @@ timing views for the chip's timer. Its function and ports are in :doc:`interface
 its structure and budgets in :doc:`specification`. Figures in this note come from
 the release run that the README names.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-Release 1.2 is release 1.1 with the register ``SITE_BINS`` at 0x0005 and the
-identifier 0x54444302, added as an ECO on release 1.1's routed top. The lane is
-release 1.1's, and the top's outline, pins and pin order, placement and clock tree
-are kept: the top's abstract is checked pin by pin against release 1.1's, so a chip
-floorplan and routing made for release 1.1 take release 1.2 unchanged. What changes
-for you:
+Release 1.3 has the function of release 1.2: ``SITE_BINS`` at 0x0005 and the
+identifier 0x54444302 are now in the sources, and both levels are laid out again from
+RTL with clusters of spare cells added. The outlines, pins, pin order and supply pins
+are release 1.2's: both levels' abstracts are checked pin by pin against release 1.2's
+(156 lane pins, 317 top pins, and each size), so a chip floorplan and routing made for
+release 1.2 take release 1.3 unchanged. What changes for you:
 
-- Software: read ``ID`` to tell the releases apart, and ``SITE_BINS`` for each site's
-  last verdict (:doc:`interface`).
-- The GDS, DEF, netlist, parasitics and timing views of the top are new. Load them all
-  together, since the netlist gained 106 cells and their nets.
-- Scan: chains 18 and 19 are longer (below), so test patterns of release 1.1 do not
-  apply. ``scan_chains.txt`` gives the new first and last flip-flops.
-- Timing, clock insertion and power stay within a few picoseconds and 0.05 mW of
-  release 1.1's; the release run's figures are in the README.
+- Every view of both levels is new: GDS, DEF, netlists, parasitics, timing views and
+  the abstracts' antenna figures, which follow the new wires. Load them all together.
+- The netlists hold spare cells (374 in each lane, 1,122 at the top), named
+  ``spare_*``, with inputs on tie cells and outputs open. They are not part of the
+  function; the section on spare cells below gives the rules for using them.
+- Scan: the chains were stitched again, so test patterns of release 1.2 do not apply.
+  The spare flip-flops are on no chain. ``scan_chains.txt`` gives the new first and
+  last flip-flops, and the table below the lengths.
+- Timing, clock insertion and power stay within the release targets; the release
+  run's figures are in the README. Software sees no change.
 
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from a clean checkout, applies release 1.2's ECO to
-the top, judges the lane, release 1.1's top and the ECO'd top, and writes the lane's
-and the ECO'd top's views into ``build/handoff/``, one folder a level with ``power/`` and
-``checks/`` beside them. ``make handoff`` writes the views again from a built
-checkout. The lane's views are included so that you can run flat timing across both
-levels.
+``make signoff`` builds both levels from a clean checkout, judges both and writes their
+views into ``build/handoff/``, one folder a level with ``power/`` and ``checks/`` beside
+them. ``make handoff`` writes the views again from a built checkout. The lane's views
+are included so that you can run flat timing across both levels.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ the figures below put the sources at these points.
 
 The static IR drop budget is 2% per rail at 1.25 times full-load power, with 1.0% at
 the top level and 0.6% inside a lane at full-load power. Both levels added at 1.25
-times full load come to 0.37% VDD and 0.34% VSS from sign-off's drops, and to 0.45%
+times full load come to 0.38% VDD and 0.34% VSS from sign-off's drops, and to 0.44%
 and 0.42% from the router's analysis of the full-load run (:doc:`power`). The chip's
 grid from its supply to the taps may take what the larger figure leaves of the 2%.
 
@@ -183,7 +183,7 @@ Clocks
 ``core_clk`` is 133 MHz and ``rx_clk`` 66.5 MHz, asynchronous to each other; both run
 at 25 MHz in shift. Each clock pin drives a tree inside the block, built as the
 specification's clock plan describes. The insertion from the pin to the registers,
-from release 1.2's ECO'd top (run 26), is:
+from release 1.3's top (run 30), is:
 
 .. list-table::
    :header-rows: 1
@@ -193,27 +193,30 @@ from release 1.2's ECO'd top (run 26), is:
      - slow corner, min, mean, max
      - fast corner, min, mean, max
    * - ``core_clk``, the top's registers
-     - 1.328, 1.902, 2.291 ns
-     - 0.493, 0.719, 0.865 ns
+     - 1.367, 1.925, 2.590 ns
+     - 0.502, 0.725, 0.908 ns
    * - ``core_clk``, the lanes' clock pins
-     - 0.806, 0.824, 0.841 ns
-     - 0.305, 0.316, 0.328 ns
-   * - ``core_clk``, the sequencer port's registers
-     - 0.746, 0.761, 0.763 ns
-     - 0.294, 0.301, 0.302 ns
+     - 0.831, 0.851, 0.870 ns
+     - 0.314, 0.327, 0.341 ns
+   * - ``core_clk``, the sequencer port's capture registers
+     - 0.761, 0.775, 0.777 ns
+     - 0.300, 0.306, 0.307 ns
+   * - ``core_clk``, the sequencer port's output registers
+     - 0.776, 0.777, 0.778 ns
+     - 0.307, 0.307, 0.308 ns
    * - ``core_clk``, the reorder buffers' memories
-     - 1.393, 1.753, 2.191 ns
-     - 0.523, 0.668, 0.842 ns
+     - 1.380, 1.755, 2.190 ns
+     - 0.515, 0.671, 0.840 ns
    * - ``rx_clk``, the top's registers
-     - 1.225, 1.402, 1.591 ns
-     - 0.475, 0.531, 0.610 ns
+     - 1.192, 1.412, 1.639 ns
+     - 0.455, 0.533, 0.629 ns
 
 Release 1.0's trees gave the top's ``core_clk`` registers a mean of 1.872 ns, its
 ``rx_clk`` registers 1.688 ns, and the lanes' pins 0.840 ns at the slow corner, and
 its lane tree 1.369 ns.
 
-Inside each lane the tree adds a mean of 1.432 ns at the slow corner from the lane's
-pin, and 0.546 ns at the fast corner. The sequencer port's capture and output
+Inside each lane the tree adds a mean of 1.447 ns at the slow corner from the lane's
+pin, and 0.550 ns at the fast corner. The sequencer port's capture and output
 registers hang on an early branch of the ``core_clk`` tree near the east edge, so
 that port is timed against the clock pin and its budget leaves room for the
 insertion in the table. The register and
@@ -229,7 +232,7 @@ bypass the synchronisers: their checks are pessimistic by several nanoseconds wh
 ``test_mode`` is held at 0. The setup and hold arcs of the inputs include the block's
 own on-chip-variation derates of 5%, and the clock-to-output arcs do not, so apply
 your own derate to the view as to any cell. The views' figures agree with the routed
-netlist within 3.0 ps where the view is optimistic (run 26).
+netlist within 3.3 ps where the view is optimistic (run 30).
 
 The handed-off SDC times the register port's and the scan ports' outputs against a
 reference register, the one nearest the mean clock arrival. Timers read
@@ -339,9 +342,8 @@ mixes clocks or ends on a synchroniser's first stage.
      - chain ``4n+j`` is chain ``j`` of lane ``n``
    * - 16 to 19
      - ``core_clk``
-     - 956, 956, 957, 973
-     - the top's core logic; release 1.2 added one register to chain 18 and 17 to
-       chain 19 (956 each in release 1.1)
+     - 961, 961, 961, 959
+     - the top's core logic (956, 956, 957, 973 in release 1.2)
    * - 20 to 23
      - ``rx_clk``
      - 958 each
@@ -349,6 +351,61 @@ mixes clocks or ends on a synchroniser's first stage.
 
 ``scan_chains.txt`` in each level's hand-off folder gives every chain's first and last
 flip-flop.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for later fixes in metal alone, as the specification's
+section "Release 1.3: spare cells" plans them. A cluster holds 17 cells in two
+abutting rows of about 33 x 7.56 um: two inverters and two buffers in two strengths,
+NAND2, NOR2, an AND-OR-invert, XOR2, XNOR2, a 2:1 multiplexer, a hold delay cell, a
+scan flip-flop with asynchronous reset, a clock gate and four tie-low cells. Each lane
+has 22 clusters (five among the registers of lane control, the limits, the column
+check, the histogram and the fail log, and 17 on a grid), and the top has 66 (four at
+the register block, one each at the bin merge, step path and crossbar and at each
+site's parser and unpacker, and 51 on a grid). Every register lies within 200 um
+(Manhattan) of a full cluster's centre: 186.9 um at most in the lane and 184.7 um at
+the top (run 30).
+
+Find them by name. Every spare instance starts with ``spare_``: a logic cell is
+``spare_<cluster>_<kind>`` (``inv1``, ``inv4``, ``buf1``, ``buf4``, ``nand2``,
+``nor2``, ``a21oi``, ``xor2``, ``xnor2``, ``mux2``, ``dly``, ``flop``, ``gate``), a tie
+cell ``spare_<cluster>_tie0`` to ``_tie3``, and a tie net ``spare_<cluster>_low0`` to
+``_low3``. The clusters are named after their unit (``register_block`` to
+``register_block4``, ``bin_merge``, ``site2_parser``, ``histogram``) or ``g`` and two
+digits on the grid; the project's layout databases keep the list in the block
+property ``spare_clusters``. As handed off, every spare input is on a tie net of its own
+cluster, each tie cell drives at most seven inputs, every output is open, and the
+flip-flop's clock and the clock gate's clock are tied low, so no spare toggles, no
+clock net has a spare load and the timer sees no path through a spare. Their leakage
+is in the power figures.
+
+A fix in metal alone follows these rules:
+
+- Take each spare input that the fix uses off its tie net, and let the spare's output
+  drive the new net. A tie cell may also give a constant 0 to the fix.
+- Change only signal wires on Metal1 to Metal5 and Via1 to Via4. Keep every supply
+  shape, and add, move or remove no cell, fill cells included.
+- Judge the fix with a sign-off configuration whose ``[frozen]`` table starts from the
+  released DEF and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+  ``outline``, and run the grid, IR drop and antenna checks again. No diode can be
+  added, so move the last stretch of a long new wire to a higher layer near the gate.
+- A used flip-flop is a functional register: clock it from a leaf gate's net or a
+  level net of the tree, reset it from a reset net nearby, stitch it into a chain in
+  metal and renew ``scan_chains.txt``. A used clock gate takes a leaf-gate enable and
+  a level net of the tree.
+- Name the spares used, and run
+  ``make check-spares SPARES_USED_stats_lane="..." SPARES_USED_concentrator="..."``,
+  which judges the named spares as functional cells and the others as unused.
+- A lane is one layout placed four times, so a fix in a lane's spares changes all
+  four lanes.
+
+A trial on a scratch copy of release 1.3's routed top wired three spares of the
+register block's first cluster into one net, routed six nets again and kept the base
+layers, by sign-off's ``frozen`` check (the run record "Release 1.3: release 1.2
+folded into the sources, and spare cells", section "Metal-only trial"). A fix of
+release 1.2's size (18 registers, 17 delay cells) is beyond the spares of one unit and
+still needs new cells.
 
 Checks on the views
 -------------------
@@ -367,7 +424,8 @@ views, and writes their reports to ``build/handoff/checks/`` with a line a check
   abstract, the Liberty and the netlist, and every lane pin must be reached by a
   routed wire.
 - Every netlist is linked, every parasitics file is annotated, and its unannotated
-  nets are listed. The only ones are the reorder-buffer SRAMs' unused read outputs.
+  nets are listed. The only ones are the spare cells' open outputs (286 in the lane,
+  858 at the top) and, at the top, the reorder-buffer SRAMs' 128 unused read outputs.
 - Flat timing across both levels is run from the handed-off netlists, parasitics and
   constraints and compared with sign-off and with ``make check-flat-timing``.
 - Each level's Liberty view is timed in a wrapper and compared port by port with
