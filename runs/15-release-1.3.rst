@@ -301,17 +301,25 @@ histogram counter's flag without reset. Their lines are in ``signoff.txt``.
 CI
 --
 
-CI (``.ci/run`` in a clean clone with an empty home folder) passed 19 of 19 steps in
-1,252 s at ccd5ebe in run 29's session, run beside ``make release`` and so a minute
-over the 20-minute aim. Its machine was replaced before the log was kept, so CI runs
-again on the commit that records this release.
+CI (``.ci/run`` in a clean clone of main with an empty home folder) passed 19 of 19
+steps in 1,027 s at f364e74, the commit that first recorded this release, run alone
+after ``make release``: the lock, design, bench, coverage and mutants of both levels on
+the sources (616 s, the lane's mutants open as listed), the flow of both levels through
+global placement with the equivalence checker on the lane, the early sign-off groups,
+the structural checks, the fault and case copies (``SITE_BINS``, the spare check's
+three cases, clock, power, IR, gate rule, abort case) and the mutant proofs. Its step
+lines are in ``ci.txt``. In run 29's session CI had passed 19 of 19 in 1,252 s at
+ccd5ebe, beside ``make release``. Later commits change only documents and run records.
 
 Weak points and what was not checked
 ------------------------------------
 
 - The lane's utilization is 55.07%, over the outline's 54% within one point; it is
   listed as open under ``check-floorplan`` and ``check-spares``, and the outline is
-  released.
+  released. Passing it would take at least four clusters fewer (830 um2). A scratch
+  set-cover estimate on run 30's placed lane (not kept), with the five unit clusters
+  fixed and candidate points on a 10 or 30 um grid clear of the banks, still needed 17
+  to 19 grid clusters at a radius of 195 or 198 um, as the stage's 17.
 - The distance rule is Manhattan to a cluster's centre and ignores the banks and
   lanes in between (E4); a fix's route is judged only by its own routing and timing.
 - The top's worst hold is at ``seq_bin[7]`` in shift mode at the fast corner
