@@ -1,7 +1,7 @@
 # Continuous integration and structural checks
 
 .PHONY: ci ci-signoff ci-signoff-top ci-signoff-lane ci-flow-lane ci-flow-top ci-early-lane ci-early-top \
-	check-floorplan check-scan check-gating check-latency
+	check-floorplan check-floorplan-lane check-floorplan-top check-scan check-gating check-latency
 
 comma := ,
 CI_OUT := $(BUILD)/ci
@@ -100,8 +100,17 @@ ci-early-top: $(TOP)/synth.v
 # top's latest once it has one, or a stitched one.
 CHECK_STAGE ?=
 
+# Both halves run, so that a lane failure still shows the top's figures; the target fails if either does
 check-floorplan:
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan-lane || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top || status=1; \
+	exit $$status
+
+check-floorplan-lane:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_lane.log,$(CI_CHECK_LINES))
+
+check-floorplan-top:
 	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked")
 
 check-scan:
