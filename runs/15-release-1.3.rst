@@ -330,11 +330,15 @@ Weak points and what was not checked
 - ``runs/signoff.csv`` still holds release 1.2's ``concentrator_eco`` rows, since
   ``--record`` renews only the configurations that it runs and that configuration is
   retired.
-- ``make check-floorplan`` stops at the lane's failure, so its top half is not in
-  ``make signoff``'s log; it ran on its own after run 30's ``make signoff`` and passed
-  (channels 20.16 um, ``floorplan_top.txt``).
+- In run 30, ``make check-floorplan`` stopped at the lane's failure, so its top half is
+  not in ``make signoff``'s log; it ran on its own after ``make signoff`` and passed
+  (channels 20.16 um, ``floorplan_top.txt``). A later commit makes the target run both
+  halves and fail at the end; on run 30's build it then fails on the lane and passes the
+  top, as run 30 found.
 - The check of unclocked placed registers in CI was seen to fail on the spare
-  flip-flops (run 28), but not on a functional register left unclocked.
+  flip-flops (run 28) and, after run 30, on a scratch copy of the lane's spare-stage
+  database with one functional register's clock pin taken off its net
+  (``placed_unclocked.tcl`` and ``.txt``); that copy is not a CI case.
 - The metal-only trial used three buffering cells on one net with slack to spare; no
   spare flip-flop, clock gate or long new wire has been tried, and the scan chain list
   and ``SPARES_USED_*`` path of a real fix have not run.
