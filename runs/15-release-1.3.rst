@@ -302,14 +302,16 @@ CI
 --
 
 CI (``.ci/run`` in a clean clone of main with an empty home folder) passed 19 of 19
-steps in 1,027 s at f364e74, the commit that first recorded this release, run alone
-after ``make release``: the lock, design, bench, coverage and mutants of both levels on
+steps in 1,027 s at f364e74, the commit that first recorded this release, and again in
+1,047 s at 2bf3d63, after the floorplan check's change, each run alone after
+``make release``: the lock, design, bench, coverage and mutants of both levels on
 the sources (616 s, the lane's mutants open as listed), the flow of both levels through
 global placement with the equivalence checker on the lane, the early sign-off groups,
 the structural checks, the fault and case copies (``SITE_BINS``, the spare check's
 three cases, clock, power, IR, gate rule, abort case) and the mutant proofs. Its step
-lines are in ``ci.txt``. In run 29's session CI had passed 19 of 19 in 1,252 s at
-ccd5ebe, beside ``make release``. Later commits change only documents and run records.
+lines at 2bf3d63 are in ``ci.txt``. In run 29's session CI had passed 19 of 19 in 1,252 s at
+ccd5ebe, beside ``make release``. Later commits change only documents, run records and
+the floorplan check's recipe, which the second CI run covers.
 
 Weak points and what was not checked
 ------------------------------------
