@@ -347,8 +347,9 @@ Weak points and what was not checked
 - Sign-off's antenna check does not see every net across a lane's edge. A stricter copy
   of the kit's antenna deck, which credits a diode or driver only where the metal up to
   the layer being judged joins it, ran after run 30 on both levels' GDS (4 and 15
-  minutes) and reported no marker (``antenna_strict.txt``). It runs outside make, is no
-  own check, and was not seen failing on a bad input here.
+  minutes) and reported no marker (``antenna_strict.txt``). It runs outside make and is
+  no own check; on a small generated layout with a long Metal1 wire on a gate and no
+  diode (``antenna_bad_case.py``) it reported seven markers, one a layer.
 - The plan's cluster list is tied to release 1.3's placement: a change of the
   placement that moves a grid point changes the list, which the check then fails
   until the plan is renewed.
