@@ -28,6 +28,12 @@ header() {
   echo "Written by scripts/release_excerpts.sh from the run's build folder."
 }
 
+# The project's own lines of a check's log: without the layout and equivalence tools' own
+# messages and error wrappers, and without make's, which tools/ keeps apart
+tool_lines_out() {
+  grep -v -E '^(Verdict: |Error: |\[(INFO|WARNING|ERROR) |make(\[[0-9]+\])?: )' || true
+}
+
 # The check lines and verdict of a sign-off log, without its progress lines
 verdict_lines() {
   grep -E '^(PASS|FAIL|OPEN|ERROR|N/A|SKIP) |^        (note|error|fail|open)|^SIGNOFF ' "$1"
@@ -62,14 +68,14 @@ done
   for check in $own_checks; do
     echo
     echo "== make $check"
-    tail -n 8 "$build/signoff/$check.log"
+    tool_lines_out < "$build/signoff/$check.log" | tail -n 8
   done
 } > "$out/checks.txt"
 
 need "$build/signoff/check-spares.log"
 {
-  header "make check-spares, the whole log"
-  cat "$build/signoff/check-spares.log"
+  header "make check-spares, the whole log but the tools' own lines"
+  tool_lines_out < "$build/signoff/check-spares.log"
 } > "$out/spares.txt"
 
 # What each layout stage reported of the spares, from placement of the clusters to the end
