@@ -309,7 +309,7 @@ the sources (616 s, the lane's mutants open as listed), the flow of both levels 
 global placement with the equivalence checker on the lane, the early sign-off groups,
 the structural checks, the fault and case copies (``SITE_BINS``, the spare check's
 three cases, clock, power, IR, gate rule, abort case) and the mutant proofs. Its step
-lines at 2bf3d63 are in ``ci.txt``. In run 29's session CI had passed 19 of 19 in 1,252 s at
+lines at 2bf3d63 are in ``ci.txt``. In run 29, CI had passed 19 of 19 in 1,252 s at
 ccd5ebe, beside ``make release``. Later commits change only documents, run records and
 the floorplan check's recipe, which the second CI run covers.
 
