@@ -310,8 +310,9 @@ global placement with the equivalence checker on the lane, the early sign-off gr
 the structural checks, the fault and case copies (``SITE_BINS``, the spare check's
 three cases, clock, power, IR, gate rule, abort case) and the mutant proofs. Its step
 lines at 2bf3d63 are in ``ci.txt``. In run 29, CI had passed 19 of 19 in 1,252 s at
-ccd5ebe, beside ``make release``. Later commits change only documents, run records and
-the floorplan check's recipe, which the second CI run covers.
+ccd5ebe, beside ``make release``. The commits after f364e74 change documents, run
+records, the excerpt script, which CI does not run, and the floorplan check's recipe,
+which the second CI run covers.
 
 Weak points and what was not checked
 ------------------------------------
