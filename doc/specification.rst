@@ -541,6 +541,17 @@ clock tree, hold buffers and repair added 9.7% on the routed lane, so the core i
 (335,200 x 1.10 + 283,400) / 0.54 = 1.208 mm2 for the banks' 283,400 um2. At 1.5:1
 that is 1,346 x 897 um, which the strap pitch rounds to 1,340.64 x 893.76 um.
 
+Tied bank pins share tie cells. A bank has 158 tied pins along its south edge (its BIST
+inputs low, its bit mask and ``A_DLY`` high), which with one
+tie cell each took 632 tie cells and 4,590 um2 in a lane, 0.38 points of utilization.
+After the repair stage has given each tied pin its own tie cell, the tie cells on one
+macro edge are merged in groups of at most seven pins within 30 um, one under the
+Liberty fanout limit of eight as for the spares' tie cells. The tie cell nearest the
+middle of each group stays, and its net is dont_touch, since repair would else give
+every pin its own tie cell again. A lane keeps 140 tie cells on its banks and the top
+192 on its reorder buffers, where each level had 632 and 1,016. A tie cell on a
+standard cell's input keeps its own tie cell.
+
 Power grid and IR drop
 ----------------------
 
@@ -757,8 +768,8 @@ through it.
 Expected size
 ^^^^^^^^^^^^^
 
-The counts below come from the stage on release 1.3's placement (scratch runs ahead of
-the release run, which gives the measured figures).
+The counts below come from the stage on release 1.3's placement with shared tie cells
+(scratch runs ahead of the release run, which gives the measured figures).
 
 .. list-table::
    :header-rows: 1
@@ -771,20 +782,21 @@ the release run, which gives the measured figures).
      - share of standard cells
    * - lane
      - 5 + 17 = 22
-     - 187 um
+     - 188 um
      - 5,469 um2
-     - 1.6% of 347,000 um2
+     - 1.6% of 343,000 um2
    * - top
-     - 15 + 51 = 66
-     - 185 um
-     - 16,406 um2
-     - 2.0% of 801,000 um2
+     - 15 + 49 = 64
+     - 183 um
+     - 15,909 um2
+     - 2.0% of 796,000 um2
 
 The lane's utilization was 54.50% in release 1.2. Its spares add 0.46 points, and the
-repair and hold cells that the tree and routing add around them about 0.1 more, so
-the lane comes to about 55.07% against the outline's 54% within one point. The lane
-has no room for fewer clusters at this radius or for a larger outline, since the
-outline is released. The excess is listed as open.
+repair and hold cells that the tree and routing add around them about 0.1 more, which
+took the lane to 55.07% in release 1.3's first layout, over the outline's 54% within
+one point. The lane has no room for fewer clusters at this radius or for a larger
+outline, since the outline is released. Shared tie cells on the banks take 0.30 points
+off, and the lane comes to about 54.8%.
 
 A cluster holds one flip-flop, one clock gate and eleven logic cells. A unit has its
 own cluster and two or three grid clusters within reach, and the register block four
@@ -856,7 +868,7 @@ fails when:
 
 * a cluster of the plan's list is missing or one beyond it is found, or a cluster has
   another number of cells of a type than this plan. The list holds the unit clusters
-  and the grid's ``g00`` onwards, 22 in the lane and 66 at the top, as the stage gives
+  and the grid's ``g00`` onwards, 22 in the lane and 64 at the top, as the stage gives
   them on release 1.3's placement, and is renewed with any change of the placement
 * a spare input is not on a spare tie net of its cluster
 * a spare output is connected
