@@ -5,11 +5,10 @@ source [file dirname [info script]]/../flow/lib/common.tcl
 # Open the stage given, or else the latest one built
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
 if {$stage eq ""} {
-  set built [glob -nocomplain -tails -directory $block_dir {[0-9]*_*.odb}]
-  if {![llength $built]} {
+  set stage [latest_stage $block_dir]
+  if {$stage eq ""} {
     error "no database of $block in $block_dir"
   }
-  set stage [file rootname [lindex [lsort -dictionary $built] end]]
 }
 read_db $block_dir/$stage.odb
 puts "$block scan check on $stage"

@@ -6,8 +6,10 @@ source [file dirname [info script]]/spares_plan.tcl
 # Open the stage given, or else the latest one built
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
 if {$stage eq ""} {
-  set built [lsort -dictionary [glob -nocomplain -tails -directory $block_dir {[0-9]*_*.odb}]]
-  set stage [expr {[llength $built] ? [file rootname [lindex $built end]] : "none"}]
+  set stage [latest_stage $block_dir]
+  if {$stage eq ""} {
+    set stage none
+  }
 }
 set database $block_dir/$stage.odb
 puts "$block spare check on $database"

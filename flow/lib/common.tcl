@@ -311,3 +311,22 @@ source $flow_dir/$block/setup.tcl
 if {[info exists ::env(PNR_OPTIONS_DIR)] && [file exists $::env(PNR_OPTIONS_DIR)/$block.tcl]} {
   source $::env(PNR_OPTIONS_DIR)/$block.tcl
 }
+
+# The latest stage built in a block folder, in flow order: stage 7_1_spares follows 7_place, so
+# the numbers of a name count field by field and a name with fewer comes first. Empty if none.
+proc stage_order_key {name} {
+  set fields {}
+  foreach field [split $name _] {
+    if {![string is digit -strict $field]} {
+      break
+    }
+    lappend fields [format %04d $field]
+  }
+  return [join $fields .]
+}
+
+proc latest_stage {folder} {
+  set stages [lmap file [glob -nocomplain -tails -directory $folder {[0-9]*_*.odb}] {file rootname $file}]
+  set keyed [lmap stage $stages {list [stage_order_key $stage] $stage}]
+  return [lindex [lsort -index 0 [lsort -index 1 $keyed]] end 1]
+}
