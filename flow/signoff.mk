@@ -21,7 +21,8 @@ endef
 signoff-lane: eco-lane abstract-lane $(LANE_VIEWS_DIR)/stats_lane.v
 	$(call signoff_level,stats_lane)
 
-signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds
+# The top's faults read both levels' routed views, so they are written before its sign-off
+signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds $(TOP_VIEWS_DIR)/concentrator.v
 	$(call signoff_level,concentrator)
 
 # Run every own check, and fail at the end if any failed
