@@ -235,6 +235,7 @@ FORCE:
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/spares.mk
+include scripts/antenna.mk
 
 # Continuous integration and structural checks
 include ci.mk

@@ -26,7 +26,7 @@ CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filt
 # Steps in the order that CI runs them
 CI_STEPS := signoff flow-lane flow-top lec-lane early-lane early-top \
 	check-floorplan check-scan check-gating check-latency check-ir-cases check-clock-cases check-mutant-proof \
-	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-spares-ci check-spares-cases-ci
+	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-spares-ci check-spares-cases-ci check-antenna-strict-case
 
 # Run every step, even after a failure, and count the results. A failing structural check that
 # signoff/pending lists under its target name is open and does not fail the run. Sign-off keeps

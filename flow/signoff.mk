@@ -41,16 +41,22 @@ own-checks: signoff-top check-views
 SIGNOFF_LEVELS := stats_lane concentrator
 
 # Build everything from a clean checkout, judge every configuration and write the hand-off views. Each part
-# runs after a failure of the one before, and the target fails at the end if any part failed.
+# runs after a failure of the one before, and the target fails at the end if any part failed. The
+# stricter antenna check (about 20 minutes, one thread) runs beside the hand-off.
+SIGNOFF_PARTS := own-checks handoff check-antenna-strict
+
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.exit
-	@$(MAKE) --no-print-directory handoff; echo $$? > $(SIGNOFF_OUT)/handoff.exit
+	@( $(MAKE) --no-print-directory check-antenna-strict > $(SIGNOFF_OUT)/check-antenna-strict.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/check-antenna-strict.exit ) & \
+	$(MAKE) --no-print-directory handoff; echo $$? > $(SIGNOFF_OUT)/handoff.exit; \
+	wait; grep '^antenna: \(.*markers\|no marker\|FAIL\)' $(SIGNOFF_OUT)/check-antenna-strict.log || tail -n 5 $(SIGNOFF_OUT)/check-antenna-strict.log
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT)/$$level.log)"; \
 	done
-	@for part in own-checks handoff; do test "$$(cat $(SIGNOFF_OUT)/$$part.exit)" = 0 || echo "signoff: $$part failed"; done
-	@for part in $(SIGNOFF_LEVELS) own-checks handoff; do test "$$(cat $(SIGNOFF_OUT)/$$part.exit)" = 0 || exit 1; done
+	@for part in $(SIGNOFF_PARTS); do test "$$(cat $(SIGNOFF_OUT)/$$part.exit)" = 0 || echo "signoff: $$part failed"; done
+	@for part in $(SIGNOFF_LEVELS) $(SIGNOFF_PARTS); do test "$$(cat $(SIGNOFF_OUT)/$$part.exit)" = 0 || exit 1; done
 
 # Abstract of the top as handed off, as the lane's: LEF, and Liberty per corner from a session of its own
 TOP_ABSTRACT := $(TOP)/abstract
