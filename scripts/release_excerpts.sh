@@ -90,6 +90,11 @@ need "$build/signoff/check-spares.log"
   done
 } > "$out/spare_stages.txt"
 
+need "$build/signoff/check-antenna-strict.log"
+{
+  header "make check-antenna-strict, run by make signoff beside the hand-off"
+  tool_lines_out < "$build/signoff/check-antenna-strict.log"
+} > "$out/antenna_strict.txt"
 need "$build/handoff/checks/summary.txt" "$build/handoff/power/summary.txt"
 {
   header "build/handoff/checks/summary.txt"
