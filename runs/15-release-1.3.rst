@@ -10,6 +10,13 @@ spare cells, so that the next fix can be made in metal alone. The plan of the sp
 with the reasons for the mix, the places and the ties, is the specification's section
 "Release 1.3: spare cells", and its review is rows E1 to E8 of the design review.
 
+Run 30, the release run recorded here, left the lane's utilization open (55.07%).
+Runs 31 to 33 (:doc:`16-release-1.3-ties`) shared the tie cells on the banks' pins and
+made release 1.3 again at 1842429, which now stands as release 1.3. The pictures that
+this record shows (``stats_lane/spares.png``, ``concentrator/spares_small.png``) are
+now run 33's; run 30's are in the repository's history at ccaeb6e. Run 30's excerpts
+stay in ``runs/release-1.3/``.
+
 Commits
 -------
 

@@ -320,3 +320,33 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 837,451
+   * - 31
+     - :doc:`16-release-1.3-ties`
+     - add93a9
+     - scratch layouts of both levels with tie cells shared on the banks' pins, routed; lane utilization 54.77%; sign-off timing alone; the metal-only trial and the stricter antenna check on its routed top; timing (sign-off) and area are the lane's
+     - +0.388
+     - 0
+     - +0.115
+     -
+     - 0
+     - 365,104
+   * - 32
+     - :doc:`16-release-1.3-ties`
+     - f682dca
+     - release run, stopped: the top's faults check ran before make had written the top's routed views; CI's floorplan check read the stage before the spares
+     - +0.104
+     - 0
+     - +0.039
+     -
+     - 0
+     - 831,240
+   * - 33
+     - :doc:`16-release-1.3-ties`
+     - 1842429
+     - release run of release 1.3: whole sign-off of both levels, own checks, stricter antenna check, hand-off views and checks, release verdicts; area with the spares, as sign-off records it in runs/signoff.csv
+     - +0.104
+     - 0
+     - +0.039
+     -
+     - 0
+     - 831,240
