@@ -19,7 +19,7 @@ release 1.2 take release 1.3 unchanged. What changes for you:
 
 - Every view of both levels is new: GDS, DEF, netlists, parasitics, timing views and
   the abstracts' antenna figures, which follow the new wires. Load them all together.
-- The netlists hold spare cells (374 in each lane, 1,122 at the top), named
+- The netlists hold spare cells (374 in each lane, 1,088 at the top), named
   ``spare_*``, with inputs on tie cells and outputs open. They are not part of the
   function; the section on spare cells below gives the rules for using them.
 - Scan: the chains were stitched again, so test patterns of release 1.2 do not apply.
@@ -183,7 +183,7 @@ Clocks
 ``core_clk`` is 133 MHz and ``rx_clk`` 66.5 MHz, asynchronous to each other; both run
 at 25 MHz in shift. Each clock pin drives a tree inside the block, built as the
 specification's clock plan describes. The insertion from the pin to the registers,
-from release 1.3's top (run 30), is:
+from release 1.3's top (run 33), is:
 
 .. list-table::
    :header-rows: 1
@@ -193,30 +193,30 @@ from release 1.3's top (run 30), is:
      - slow corner, min, mean, max
      - fast corner, min, mean, max
    * - ``core_clk``, the top's registers
-     - 1.367, 1.925, 2.590 ns
-     - 0.502, 0.725, 0.908 ns
+     - 1.390, 1.921, 2.667 ns
+     - 0.514, 0.721, 0.928 ns
    * - ``core_clk``, the lanes' clock pins
-     - 0.831, 0.851, 0.870 ns
-     - 0.314, 0.327, 0.341 ns
+     - 0.841, 0.861, 0.880 ns
+     - 0.317, 0.330, 0.343 ns
    * - ``core_clk``, the sequencer port's capture registers
-     - 0.761, 0.775, 0.777 ns
-     - 0.300, 0.306, 0.307 ns
+     - 0.760, 0.773, 0.776 ns
+     - 0.302, 0.307, 0.309 ns
    * - ``core_clk``, the sequencer port's output registers
-     - 0.776, 0.777, 0.778 ns
-     - 0.307, 0.307, 0.308 ns
+     - 0.775, 0.776, 0.777 ns
+     - 0.308, 0.309, 0.309 ns
    * - ``core_clk``, the reorder buffers' memories
-     - 1.380, 1.755, 2.190 ns
-     - 0.515, 0.671, 0.840 ns
+     - 1.370, 1.734, 2.143 ns
+     - 0.515, 0.656, 0.811 ns
    * - ``rx_clk``, the top's registers
-     - 1.192, 1.412, 1.639 ns
-     - 0.455, 0.533, 0.629 ns
+     - 1.215, 1.401, 1.660 ns
+     - 0.474, 0.531, 0.648 ns
 
 Release 1.0's trees gave the top's ``core_clk`` registers a mean of 1.872 ns, its
 ``rx_clk`` registers 1.688 ns, and the lanes' pins 0.840 ns at the slow corner, and
 its lane tree 1.369 ns.
 
-Inside each lane the tree adds a mean of 1.447 ns at the slow corner from the lane's
-pin, and 0.550 ns at the fast corner. The sequencer port's capture and output
+Inside each lane the tree adds a mean of 1.481 ns at the slow corner from the lane's
+pin, and 0.560 ns at the fast corner. The sequencer port's capture and output
 registers hang on an early branch of the ``core_clk`` tree near the east edge, so
 that port is timed against the clock pin and its budget leaves room for the
 insertion in the table. The register and
@@ -232,7 +232,7 @@ bypass the synchronisers: their checks are pessimistic by several nanoseconds wh
 ``test_mode`` is held at 0. The setup and hold arcs of the inputs include the block's
 own on-chip-variation derates of 5%, and the clock-to-output arcs do not, so apply
 your own derate to the view as to any cell. The views' figures agree with the routed
-netlist within 3.3 ps where the view is optimistic (run 30).
+netlist within 5.4 ps where the view is optimistic (run 33).
 
 The handed-off SDC times the register port's and the scan ports' outputs against a
 reference register, the one nearest the mean clock arrival. Timers read
@@ -361,11 +361,11 @@ abutting rows of about 33 x 7.56 um: two inverters and two buffers in two streng
 NAND2, NOR2, an AND-OR-invert, XOR2, XNOR2, a 2:1 multiplexer, a hold delay cell, a
 scan flip-flop with asynchronous reset, a clock gate and four tie-low cells. Each lane
 has 22 clusters (five among the registers of lane control, the limits, the column
-check, the histogram and the fail log, and 17 on a grid), and the top has 66 (four at
+check, the histogram and the fail log, and 17 on a grid), and the top has 64 (four at
 the register block, one each at the bin merge, step path and crossbar and at each
-site's parser and unpacker, and 51 on a grid). Every register lies within 200 um
-(Manhattan) of a full cluster's centre: 186.9 um at most in the lane and 184.7 um at
-the top (run 30).
+site's parser and unpacker, and 49 on a grid). Every register lies within 200 um
+(Manhattan) of a full cluster's centre: 188.2 um at most in the lane and 182.9 um at
+the top (run 33).
 
 Find them by name. Every spare instance starts with ``spare_``: a logic cell is
 ``spare_<cluster>_<kind>`` (``inv1``, ``inv4``, ``buf1``, ``buf4``, ``nand2``,
@@ -425,7 +425,7 @@ views, and writes their reports to ``build/handoff/checks/`` with a line a check
   routed wire.
 - Every netlist is linked, every parasitics file is annotated, and its unannotated
   nets are listed. The only ones are the spare cells' open outputs (286 in the lane,
-  858 at the top) and, at the top, the reorder-buffer SRAMs' 128 unused read outputs.
+  832 at the top) and, at the top, the reorder-buffer SRAMs' 128 unused read outputs.
 - Flat timing across both levels is run from the handed-off netlists, parasitics and
   constraints and compared with sign-off and with ``make check-flat-timing``.
 - Each level's Liberty view is timed in a wrapper and compared port by port with
@@ -454,7 +454,11 @@ These were checked by the project's own scripts, not by sign-off:
   ``make handoff-power``);
 - the clock insertion budgets (``make check-clock``) and the root clock gates'
   enable rule (``make check-gate-rule``);
-- scan shift through every chain on the routed netlists (``make check-scan-shift``).
+- scan shift through every chain on the routed netlists (``make check-scan-shift``);
+- antennas in both levels' merged GDS with a stricter copy of the kit's antenna deck,
+  which credits a diode only where the metal up to the layer judged joins it, and
+  which sees the lanes' own wires inside the top (``make check-antenna-strict``, run
+  by ``make signoff``; no marker in either level).
 
 A chip trial in the hand-off checks places the block's abstract R0 in a die with
 200 um margins and routes each of its 315 signal pins to the facing die edge, so the

@@ -848,7 +848,8 @@ they are on every layer: the Metal1 rails, the Metal5 straps and the TopMetal1 s
 cells included, so the base layers are those of the release. The fix's sign-off
 configuration holds this with a ``[frozen]`` table that keeps ``base_layers`` together
 with ``ports``, ``pins``, ``pin_order`` and ``outline``, and sign-off's grid, IR drop
-and antenna checks run again. No antenna diode can be added in metal, so a long new
+and antenna checks run again, with ``make check-antenna-strict`` on the merged GDS of
+both levels, which also sees a lane's own wires inside the top. No antenna diode can be added in metal, so a long new
 wire to a spare input is repaired by moving its last stretch to a higher layer near
 the gate.
 

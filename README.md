@@ -13,14 +13,17 @@ control paths; the partition `stats_lane` is hardened once and placed four times
 
 ## Release 1.3
 
-Release 1.3 stands on commit ccd5ebe and was built by run 30: `make signoff` from an
+Release 1.3 stands on commit 1842429 and was built by run 33: `make signoff` from an
 empty build folder in the project's checkout, then `make release` and
-`make check-handoff-cases`, with sign-off 1.6d ([record](runs/15-release-1.3.rst)).
+`make check-handoff-cases`, with sign-off 1.6d ([record](runs/16-release-1.3-ties.rst);
+the first release run of 1.3, run 30 at ccd5ebe, is in [its record](runs/15-release-1.3.rst)).
+Run 33 differs from run 30 by shared tie cells on the banks' pins, which brought the
+lane's utilization back inside its target, and by fixes to the build and checks.
 It is the base-layer respin after release 1.2's ECO. Release 1.2's RTL, model and
 testbench patches are now the sources (`rtl/` differs from release 1.1's by the RTL
 patch alone), both levels are laid out again from RTL, and both carry clusters of
 spare cells, so that the next fix can be made in metal alone: 22 clusters of 17 cells
-in each lane and 66 at the top, planned in the specification's section "Release 1.3:
+in each lane and 64 at the top, planned in the specification's section "Release 1.3:
 spare cells" and checked by `make check-spares`. The outlines and both levels' LEF
 pins are release 1.2's. `make signoff` rebuilds both levels, signs them off, runs the
 own checks and writes the hand-off views into `build/handoff/`; the
@@ -29,13 +32,14 @@ the rules for using the spares, and [doc/power.rst](doc/power.rst) gives the pow
 IR drop of the three workloads.
 
 **Release 1.3 is not signed off.** Sign-off gives SIGNOFF OPEN: the lane on its
-mutation score (a 'tool:' row, tried again in run 30 with the same result) and the top
+mutation score (a 'tool:' row, tried again in run 33 with the same result) and the top
 only on its verdict on the lane, which follows the lane's; the top's own mutants check
 passes on the folded sources (26 of 30). The release verdicts (`make release`,
 `signoff run --release` on each level) are SIGNOFF FAIL on those two rows, since the
-release bars allow nothing open. Everything else that each level is judged on passes, and so do the hand-off checks and every own check but
-two, which fail on one figure listed as open: the lane's utilization with its spares,
-55.07% against the outline's 54% within one point.
+release bars allow nothing open. Everything else that each level is judged on passes,
+and so do the hand-off checks and all 14 own checks, among them the lane's
+utilization with its spares (54.77%, 54% within one point) and a stricter antenna
+deck on both levels' merged GDS.
 
 Earlier releases stay rebuildable from their commits: `git checkout 5ca8944` for
 release 1.2 ([record](runs/14-release-1.2.rst)), `git checkout 54d6bda` for release 1.1
@@ -44,48 +48,48 @@ release 1.2 ([record](runs/14-release-1.2.rst)), `git checkout 54d6bda` for rele
 
 ## Targets and results
 
-Release 1.3's figures are from run 30 at commit ccd5ebe, release 1.2's from run 26 at
+Release 1.3's figures are from run 33 at commit 1842429, release 1.2's from run 26 at
 commit 5ca8944 and release 1.0's from run 20 at commit 016e820, unless a row names
 another run. Release 1.2's top figures are its ECO'd top's.
 
-| target | limit | release 1.3, run 30 | release 1.2, run 26 | release 1.0, run 20 | source |
+| target | limit | release 1.3, run 33 | release 1.2, run 26 | release 1.0, run 20 | source |
 |---|---|---|---|---|---|
 | sign-off | every check passes but the lane's mutants row ('tool:') and the top's levels row, which follows it | lane SIGNOFF OPEN, 29 passed, open: mutants; top SIGNOFF OPEN, 30 passed, open: levels | lane OPEN (mutants); ECO'd top OPEN (levels) | lane OPEN (mutants); top OPEN (mutants, levels) | sign-off |
-| spare clusters, lane and top | the plan's 22 and 66, 17 cells each | 22 (5 unit, 17 grid), 374 cells; 66 (15 unit, 51 grid), 1,122 cells | none | none | check-spares |
-| register to its nearest full cluster | <= 200 um | lane 186.9 um, top 184.7 um | | | check-spares |
-| spare area | <= 3% of standard-cell area | lane 1.48% (5,469 of 368,741 um2), top 1.96% (16,406 of 837,451 um2) | | | check-spares |
-| spare ties, outputs and clock pins | every input on its cluster's tie net, fanout <= 8; no output or clock pin on a net | 594 and 1,782 inputs tied, widest tie fanout 7, 0 outputs and 0 clock pins on a net, in the routed databases and the handed-off netlists; no spare moved or changed at any stage | | | check-spares, each stage's report |
+| spare clusters, lane and top | the plan's 22 and 64, 17 cells each | 22 (5 unit, 17 grid), 374 cells; 64 (15 unit, 49 grid), 1,088 cells | none | none | check-spares |
+| register to its nearest full cluster | <= 200 um | lane 188.2 um, top 182.9 um | | | check-spares |
+| spare area | <= 3% of standard-cell area | lane 1.50% (5,469 of 365,104 um2), top 1.91% (15,909 of 831,240 um2) | | | check-spares |
+| spare ties, outputs and clock pins | every input on its cluster's tie net, fanout <= 8; no output or clock pin on a net | 594 and 1,728 inputs tied, widest tie fanout 7, 0 outputs and 0 clock pins on a net, in the routed databases and the handed-off netlists; no spare moved or changed at any stage | | | check-spares, each stage's report |
 | metal-only change | base layers kept | a trial on a scratch copy of the routed top: three spares wired into one net, 6 nets rerouted, sign-off's frozen check with `base_layers` passes (5 of 5), 0 cells added, removed or moved | | | sign-off frozen, scratch configuration |
-| block standard-cell power, full load | <= 56.0 mW, spares' leakage in it | 55.89 mW (clock 21.57, sequential 22.41, combinational 11.92), spares included | 55.95 mW (clock 21.59, 22.50, 11.86) | 62.25 mW | handoff-power |
-| clock power | <= 22.02 mW (2% over release 1.2's) | 21.57 mW: top 9.41, each lane 3.03 to 3.04 mW | 21.59 mW: 9.45, 3.04 mW | 28.10 mW: 13.36, 3.68 mW | handoff-power |
-| lane setup, slow, func | >= +0.270 ns | +0.338 ns | +0.346 ns | +0.270 ns | sign-off |
-| lane hold, fast | >= +0.101 ns | +0.106 ns | +0.117 ns | +0.101 ns | sign-off |
-| top setup, slow, all modes | >= +0.030 ns | +0.168 ns (output `seq_bin[15]`) | +0.083 ns | +0.030 ns | sign-off |
-| top hold, all modes and corners | >= +0.033 ns | +0.035 ns (output `seq_bin[7]`, shift, fast) | +0.052 ns | +0.033 ns | sign-off |
-| flat timing across both levels | >= +0.170, +0.039 ns | setup +0.223 ns, hold +0.058 ns, also from the handed-off views | +0.247, +0.053 ns | +0.170, +0.039 ns | check-flat-timing, hand-off checks |
-| clock slew at the registers, typical | <= 150 ps | lane 133 ps, top 123 ps | 133, 121 ps | 132, 62 ps | sign-off |
+| block standard-cell power, full load | <= 56.0 mW, spares' leakage in it | 55.87 mW (clock 21.52, sequential 22.37, combinational 11.98), spares included | 55.95 mW (clock 21.59, 22.50, 11.86) | 62.25 mW | handoff-power |
+| clock power | <= 22.02 mW (2% over release 1.2's) | 21.52 mW: top 9.34, each lane 3.05 mW | 21.59 mW: 9.45, 3.04 mW | 28.10 mW: 13.36, 3.68 mW | handoff-power |
+| lane setup, slow, func | >= +0.270 ns | +0.388 ns | +0.346 ns | +0.270 ns | sign-off |
+| lane hold, fast | >= +0.101 ns | +0.115 ns | +0.117 ns | +0.101 ns | sign-off |
+| top setup, slow, all modes | >= +0.030 ns | +0.104 ns (output `seq_bin[10]`) | +0.083 ns | +0.030 ns | sign-off |
+| top hold, all modes and corners | >= +0.033 ns | +0.039 ns (output `seq_bin[3]`, shift, fast) | +0.052 ns | +0.033 ns | sign-off |
+| flat timing across both levels | >= +0.170, +0.039 ns | setup +0.330 ns, hold +0.061 ns, also from the handed-off views | +0.247, +0.053 ns | +0.170, +0.039 ns | check-flat-timing, hand-off checks |
+| clock slew at the registers, typical | <= 150 ps | lane 133 ps, top 124 ps | 133, 121 ps | 132, 62 ps | sign-off |
 | port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off slack, sdc and clocks pass | met | met | sign-off |
-| each level's Liberty against its netlist | at most 10 ps optimistic | at most 3.3 ps optimistic at any port | 3.0 ps | 2.6 ps | hand-off checks |
+| each level's Liberty against its netlist | at most 10 ps optimistic | at most 5.4 ps optimistic at any port | 3.0 ps | 2.6 ps | hand-off checks |
 | step and verdict latency | <= 4 cycles | 3 and 3 (routed netlists) | 3 and 3 | 3 and 3 | check-latency-routed |
-| site throughput, full load | >= 200 Mpixel/s | 208.2 Mpixel/s | 208 Mpixel/s | 208 Mpixel/s | bench workload |
-| lane outline | 1,340.64 x 893.76 um as released, 54% +- 1 | as released; 55.07% routed with the spares (open) | 54.50% | 54.83% | check-floorplan, check-spares |
+| site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | 208 Mpixel/s | 208 Mpixel/s | bench workload |
+| lane outline | 1,340.64 x 893.76 um as released, 54% +- 1 | as released; 54.77% routed with the spares | 54.50% | 54.83% | check-floorplan, check-spares |
 | top outline | die and core as released | die 3,491.04 x 2,220.00 um, core as release 1.2's | the same | the same | check-lef-pins, sign-off |
 | LEF pins | equal release 1.2's | lane 156 pins and size equal, top 317 pins and size equal (the pins' antenna figures follow the new wires) | equal release 1.1's | | check-lef-pins |
-| channels between lanes | <= 30 um | 20.16 um (the top's half of the check, run on its own after `make signoff`) | 20.16 um | 20.16 um | check-floorplan |
-| flip-flops behind clock gates | > 92% | 92.05% behind leaf gates, 154 spare flip-flops and 154 spare gates set aside | 92.06% | 92.05% | check-gating-routed |
+| channels between lanes | <= 30 um | 20.16 um | 20.16 um | 20.16 um | check-floorplan |
+| flip-flops behind clock gates | > 92% | 92.1% behind leaf gates, 152 spare flip-flops and 152 spare gates set aside | 92.06% | 92.05% | check-gating-routed |
 | scan | every clocked flip-flop on a chain of at most 1,000 | 21,214 on 24 chains, longest 961, spare flip-flops set aside; shift simulation through every chain passes | 973 longest | 956 longest | check-scan, check-scan-shift |
 | four-state run | control outputs known after reset | passes at both levels | passes | passes | check-xprop |
-| idle and one-site power | <= 15%, <= 40% | 11.4%, 33.4% of full-load standard-cell power | 11.4%, 33.3% | 11.6%, 33.2% | check-power |
-| IR drop, top and lane | 1.0%, 0.6% | 0.268%, 0.032% | 0.267%, 0.030% | 0.278%, 0.037% | sign-off |
-| IR drop at 1.25x power, levels added | <= 2% per rail | 0.375% VDD, 0.344% VSS | 0.371%, 0.338% | 0.393%, 0.355% | check-ir |
+| idle and one-site power | <= 15%, <= 40% | 11.2%, 33.2% of full-load standard-cell power | 11.4%, 33.3% | 11.6%, 33.2% | check-power |
+| IR drop, top and lane | 1.0%, 0.6% | 0.264%, 0.029% | 0.267%, 0.030% | 0.278%, 0.037% | sign-off |
+| IR drop at 1.25x power, levels added | <= 2% per rail | 0.366% VDD, 0.346% VSS | 0.371%, 0.338% | 0.393%, 0.355% | check-ir |
 | DRC and LVS | clean | clean at both levels (the kit's main rules at the top) | clean | clean | sign-off |
-| antennas | ratio <= 200 | no net over | none over | none over | sign-off |
-| equivalence | routed top equal to the RTL | exit 0 in 14 s; sign-off's equiv and rtl pass at both levels | | | lec-top, sign-off |
+| antennas | ratio <= 200 | no net over; the stricter deck on both levels' merged GDS: no marker | none over | none over | sign-off, check-antenna-strict |
+| equivalence | routed top equal to the RTL | exit 0 in 12 s; sign-off's equiv and rtl pass at both levels | | | lec-top, sign-off |
 | coverage | 90% lines and branches | top 98.1% and 97.8%, lane 99.1% and 97.9% | 98.1%, 97.8% | pass | sign-off |
 | mutants | 85%, control 70% | top 86.7% (26 of 30) and 95%; lane 83.3% and 95% ('tool:' row) | ECO'd top 86.7%; lane 83.3% | 83.3% | sign-off |
-| clock insertion, derived budgets | lane 1.58, lane pins 0.96, core_clk 2.48, rx_clk 1.51, sequencer branch 0.80 ns | 1.447, 0.851, 1.925, 1.412, 0.777 ns | 1.432, 0.824, 1.903, 1.402, 0.762 ns | 1.369, 0.840, 1.872, 1.688, 0.773 ns | check-clock |
-| cells | synthesized as release 1.2's, spares apart | 14,400 a lane and 34,921 at the top (sign-off's synth_cells), as release 1.2; the spares are added in layout, 374 a lane and 1,122 at the top | 14,400, 34,921 | 14,400, 34,917 | sign-off, check-spares |
-| power, typical corner, full load | | 73.9 mW on the top's workload (55.89 mW standard cells, 18.05 mW SRAMs, estimate); sign-off reads 105.2 mW with each lane on its own bench | 74.0 mW | 80.3 mW | handoff-power |
+| clock insertion, derived budgets | lane 1.58, lane pins 0.96, core_clk 2.48, rx_clk 1.51, sequencer branch 0.80 ns | 1.481, 0.861, 1.921, 1.401, 0.776 ns | 1.432, 0.824, 1.903, 1.402, 0.762 ns | 1.369, 0.840, 1.872, 1.688, 0.773 ns | check-clock |
+| cells | synthesized as release 1.2's, spares apart | 14,400 a lane and 34,921 at the top (sign-off's synth_cells), as release 1.2; the spares are added in layout, 374 a lane and 1,088 at the top | 14,400, 34,921 | 14,400, 34,917 | sign-off, check-spares |
+| power, typical corner, full load | | 73.9 mW on the top's workload (55.87 mW standard cells, 18.05 mW SRAMs, estimate); sign-off reads 105.2 mW with each lane on its own bench | 74.0 mW | 80.3 mW | handoff-power |
 
 The top synthesizes to about twice its estimate. The difference is function that the
 specification asks for: the 2-bit tags of the 1,024 reorder-buffer entries
@@ -112,11 +116,12 @@ timed flat, its Liberty compared with its netlist, the top's abstract routed to 
 chip trial, and the power and IR drop of the three workloads per level. Release 1.1
 added the query-built clock trees, release 1.2 the register `SITE_BINS` as an ECO.
 Release 1.3 makes that ECO source, lays both levels out again from RTL with every
-timing target of release 1.0 kept and the block's standard-cell power 0.06 mW under
+timing target of release 1.0 kept and the block's standard-cell power 0.08 mW under
 release 1.2's, and adds spare cells to both levels by a stage of the flow, placed by
 query from the plan's unit list and grid, reported at every stage and checked on the
 routed databases and handed-off netlists; a metal-only trial on the routed top kept
-the base layers. The plan had the same kind of review as the earlier ones (rows E1 to
+the base layers. Tied bank pins share tie cells, up to seven pins each, which keeps the
+lane at 54.77% with its spares. The plan had the same kind of review as the earlier ones (rows E1 to
 E8 of the [design review](doc/design_review.rst)).
 
 Open, each in [signoff/pending](signoff/pending):
@@ -124,16 +129,13 @@ Open, each in [signoff/pending](signoff/pending):
 - the lane's mutation score, 25 of 30 against 26 (a 'tool:' row: one equivalent
   mutant that sign-off's proof leaves undecided, which `make check-mutant-proof`, in
   CI, proves invisible at every port; without it the lane catches 25 of 29, 86.2%),
-  and the top's verdict on the lane, which follows it;
-- the lane's utilization, 55.07% on the routed lane against the outline's 54% within
-  one point: its spares take 0.46 points and the tree and repair cells around them
-  about 0.1 more, and the outline is released. `make check-floorplan` and
-  `make check-spares` fail on it alone.
+  and the top's verdict on the lane, which follows it.
 
-Weak points are in the [record of release 1.3](runs/15-release-1.3.rst): among them,
-the top's hold margin at `seq_bin` in shift mode (+0.035 ns) is kept by no repair aim,
-the distance rule for spares ignores the macros in between, and no real fix has used a
-spare yet.
+Weak points are in the [record of run 33](runs/16-release-1.3-ties.rst): among them,
+the top's hold margin at `seq_bin` in shift mode (+0.039 ns) is kept by no repair aim,
+the lane's utilization before routing reads 53.33% and rests on the growth from the
+tree and repair to reach its target, the distance rule for spares ignores the macros
+in between, and no real fix has used a spare yet.
 
 ## Building
 
@@ -147,14 +149,15 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, two runs |
 | `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, 1,047 s at commit 2bf3d63) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, 1,337 s at commit 1842429, beside `make signoff`) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
 | `make check-site-bins-spoiled` | two spoiled copies of the RTL's site verdict register, each of which must fail the top's testbench |
 | `make lec-top` | the routed top proved equal to the RTL |
 | `make check-spares` | both levels' spares on the routed databases and the handed-off netlists, against the plan |
 | `make check-spares-cases` | three spoiled copies of the lane's database, each of which must fail the spare check (on the lane's spare stage, as CI runs it: `make check-spares-cases SPARE_CASE_STAGE=7_1_spares`) |
-| `make signoff` | both levels from a clean checkout, the whole sign-off of both, the own checks, the hand-off views and their checks |
+| `make signoff` | both levels from a clean checkout, the whole sign-off of both, the own checks, the hand-off views and their checks, and the stricter antenna check beside the hand-off (about an hour) |
+| `make check-antenna-strict` | a stricter copy of the kit's antenna deck, made at run time, on both levels' merged GDS (about 20 minutes; `make check-antenna-strict-case` shows it failing on a drawn gate with a long wire) |
 | `make handoff` | the hand-off views again from a built checkout, with `handoff-power` and `handoff-checks` (about 3 minutes) |
 | `make check-handoff-cases` | six spoiled views, each of which must fail its hand-off check (about a minute) |
 | `make release` | the release verdicts of both levels, after `make signoff` |
@@ -167,7 +170,7 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 
 The build runs four installed tools, for synthesis, place and route, simulation and
 equivalence, and open tools for the rest: OpenSTA for the hand-off timing, OpenROAD
-for the pictures, KLayout for the GDS merge, Verilator for the gate-rule runs, and
+for the pictures, KLayout for the GDS merge and the stricter antenna check, Verilator for the gate-rule runs, and
 Yosys with ABC for the mutant proofs. [tools/README.rst](tools/README.rst) gives their
 versions and which tool runs each step, and `tools/` holds everything that names
 them. The installed `signoff` command (1.6d) is the project's sign-off, and only its
