@@ -1,5 +1,5 @@
 Release 1.3 again: shared tie cells bring the lane's utilization inside its target
-=================================================================================
+==================================================================================
 
 Release 1.3's first release run (run 30 at ccd5ebe, :doc:`15-release-1.3`) left one
 figure of the plan open: the routed lane's utilization with its spares was 55.07%,
@@ -284,7 +284,7 @@ Release 1.3 against release 1.2 and run 30
      - 55.07% (open)
      - 54.77%
    * - standard-cell area, lane and top
-     - 
+     - top 816,690 um2 (the ECO'd top)
      - 368,741 and 837,451 um2
      - 365,104 and 831,240 um2
    * - synthesized cells, lane and top
