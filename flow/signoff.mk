@@ -41,15 +41,17 @@ own-checks: signoff-top check-views
 SIGNOFF_LEVELS := stats_lane concentrator
 
 # Build everything from a clean checkout, judge every configuration and write the hand-off views. Each part
-# runs after a failure of the one before, and the target fails at the end if any part failed. The
-# stricter antenna check (about 20 minutes, one thread) runs beside the hand-off.
+# runs after a failure of the one before, and the target fails at the end if any part failed. Both
+# levels' GDS come first, so that the stricter antenna check (about 20 minutes, one thread) runs
+# beside the sign-off runs and the own checks; it makes nothing that they read.
 SIGNOFF_PARTS := own-checks handoff check-antenna-strict
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.exit
-	@( $(MAKE) --no-print-directory check-antenna-strict > $(SIGNOFF_OUT)/check-antenna-strict.log 2>&1; \
+	@$(MAKE) --no-print-directory eco-lane eco-top; \
+	( $(MAKE) --no-print-directory check-antenna-strict > $(SIGNOFF_OUT)/check-antenna-strict.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/check-antenna-strict.exit ) & \
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.exit; \
 	$(MAKE) --no-print-directory handoff; echo $$? > $(SIGNOFF_OUT)/handoff.exit; \
 	wait; grep '^antenna: \(.*markers\|no marker\|FAIL\)' $(SIGNOFF_OUT)/check-antenna-strict.log || tail -n 5 $(SIGNOFF_OUT)/check-antenna-strict.log
 	@for level in $(SIGNOFF_LEVELS); do \
