@@ -28,25 +28,46 @@ CI_STEPS := signoff flow-lane flow-top lec-lane early-lane early-top \
 	check-floorplan check-scan check-gating check-latency check-ir-cases check-clock-cases check-mutant-proof \
 	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-spares-ci check-spares-cases-ci check-antenna-strict-case
 
+# Simulation and proof steps that read only the sources, and run one after another beside the
+# rest, which leaves their logs in the same order. Their build folders (build/sim,
+# build/checks, build/ci/site_bins) are no other step's.
+CI_BESIDE := check-mutant-proof check-abort-case check-gate-rule-cases check-site-bins-spoiled
+
 # Run every step, even after a failure, and count the results. A failing structural check that
 # signoff/pending lists under its target name is open and does not fail the run. Sign-off keeps
-# its own rows there.
+# its own rows there. A step of CI_BESIDE that stopped without its result fails.
 ci:
 	@mkdir -p $(CI_OUT)/logs
-	@passed=0; failed=0; open=""; start=$$(date +%s); \
+	@rm -f $(CI_OUT)/logs/*.result; \
+	( for step in $(CI_BESIDE); do \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step > $(CI_OUT)/logs/$$step.log 2>&1; status=$$?; \
+	    echo "$$status $$(( $$(date +%s) - begin ))" > $(CI_OUT)/logs/$$step.result; \
+	  done ) & beside=$$!; \
+	passed=0; failed=0; open=""; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  begin=$$(date +%s); \
 	  target=$$step; case $$step in check-*|lec-*) ;; *) target=ci-$$step;; esac; \
-	  if $(MAKE) --no-print-directory $$target 2>&1 | tee $(CI_OUT)/logs/$$step.log; then \
+	  if [ -n "$$(echo ' $(CI_BESIDE) ' | grep -F " $$step ")" ]; then \
+	    while [ ! -f $(CI_OUT)/logs/$$step.result ] && kill -0 $$beside 2> /dev/null; do sleep 5; done; \
+	    cat $(CI_OUT)/logs/$$step.log 2> /dev/null; \
+	    read status took < $(CI_OUT)/logs/$$step.result 2> /dev/null || { status=1; took=unknown; }; \
+	    note=" beside the others"; \
+	  else \
+	    $(MAKE) --no-print-directory $$target 2>&1 | tee $(CI_OUT)/logs/$$step.log; status=$${PIPESTATUS[0]}; \
+	    took=$$(( $$(date +%s) - begin )); note=""; \
+	  fi; \
+	  if [ "$$status" = 0 ]; then \
 	    result=PASS; passed=$$((passed + 1)); \
 	  elif [ "$${step#check-}" != "$$step" ] && [ -f signoff/pending ] && grep -q "^$$step[[:space:]]" signoff/pending; then \
 	    result=OPEN; passed=$$((passed + 1)); open="$$open $$step"; \
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
 	  fi; \
-	  echo "$$result $$step ($$(( $$(date +%s) - begin )) s)"; \
+	  echo "$$result $$step ($$took s$$note)"; \
 	done; \
+	wait; \
 	echo "== ci took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$open" ]; then echo "open, listed in signoff/pending:$$open"; fi; \
 	echo "$$passed passed, $$failed failed"; \
