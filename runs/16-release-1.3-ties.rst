@@ -36,6 +36,12 @@ Commits
      - ``make check-antenna-strict`` (``scripts/antenna.mk``): the stricter antenna deck,
        made at run time from the kit's, on both levels' merged GDS, run by
        ``make signoff`` beside the hand-off; its bad case in CI.
+   * - 06339bf
+     - ``make signoff`` builds both levels first and runs the stricter antenna check
+       beside the sign-off runs and the own checks (run 34).
+   * - 2f114af
+     - CI runs its simulation and proof steps (mutant proofs, abort case, gate rule
+       cases, ``SITE_BINS`` copies) in one chain beside the other steps.
 
 Cause
 -----
@@ -224,6 +230,19 @@ from a scratch configuration, not committed, as for run 30 (:doc:`15-release-1.3
 
 The base layers held. The lines are in ``runs/release-1.3-run33/metal_trial.txt``.
 
+Run 34: rebuild from a clean clone
+----------------------------------
+
+Run 34 was ``make signoff`` at 06339bf in a scratch clone with its own empty build
+folder, without ``--record``, to time the new order of ``make signoff`` and to see
+whether the committed files rebuild release 1.3. It took 2,813 s, against run 33's
+3,588 s. Both levels' ``12_eco.def`` are byte for byte run 33's, every sign-off figure
+of both levels equals run 33's but the bench's own run time, the verdicts are run 33's
+(sign-off's ``record`` check passed against ``runs/signoff.csv``; its ``lock`` check had
+nothing to compare at the scratch clone's location and read N/A), all 13 own checks
+and the hand-off checks pass, and the stricter antenna check finds no marker
+(``rebuild_run34.txt``).
+
 Release 1.3 against release 1.2 and run 30
 ------------------------------------------
 
@@ -270,7 +289,7 @@ Release 1.3 against release 1.2 and run 30
    * - flip-flops behind leaf gates
      - 92.06%
      - 92.05%
-     - 92.1%, spares set aside
+     - 92.05% (19,528 of 21,214), spares set aside
    * - top chains 16 to 19
      - 956, 956, 957, 973
      - 961, 961, 961, 959
@@ -310,7 +329,15 @@ CI
 
 CI (``.ci/run`` in a clean clone of main with an empty home folder) passed 20 of 20
 steps in 1,337 s at 1842429, run beside run 33's ``make signoff``, with the stricter
-antenna check's bad case as the new step.
+antenna check's bad case as the new step, and again in 1,383 s at c7bcff2 beside run
+34. Alone at 06339bf it passed 20 of 20 in 1,342 s, over the 20-minute aim: on this
+machine the benches and mutants of the sign-off step took 740 s (616 s in run 30's CI)
+and the four simulation and proof steps after it 465 s. 2f114af runs those four in one
+chain beside the other steps, and CI then passed 20 of 20 in 850 s at 2f114af, run
+alone (``ci.txt``). Later commits change documents and run records only. In these
+scratch clones sign-off's ``lock`` check found no locked files beside the clone and read
+N/A; in run 33, in the project's checkout, it passed at both levels (3 of 3), and so
+did the release runs' ``lock``.
 
 Weak points and what was not checked
 ------------------------------------

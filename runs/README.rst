@@ -350,3 +350,13 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 831,240
+   * - 34
+     - :doc:`16-release-1.3-ties`
+     - 06339bf
+     - make signoff from a clean scratch clone with the antenna check started early: 2,813 s, layouts and sign-off figures equal to run 33's
+     - +0.104
+     - 0
+     - +0.039
+     -
+     - 0
+     - 831,240

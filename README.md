@@ -19,6 +19,8 @@ empty build folder in the project's checkout, then `make release` and
 the first release run of 1.3, run 30 at ccd5ebe, is in [its record](runs/15-release-1.3.rst)).
 Run 33 differs from run 30 by shared tie cells on the banks' pins, which brought the
 lane's utilization back inside its target, and by fixes to the build and checks.
+Run 34, `make signoff` from a clean clone at 06339bf, rebuilt both levels byte for byte
+and gave every sign-off figure of run 33.
 It is the base-layer respin after release 1.2's ECO. Release 1.2's RTL, model and
 testbench patches are now the sources (`rtl/` differs from release 1.1's by the RTL
 patch alone), both levels are laid out again from RTL, and both carry clusters of
@@ -76,7 +78,7 @@ another run. Release 1.2's top figures are its ECO'd top's.
 | top outline | die and core as released | die 3,491.04 x 2,220.00 um, core as release 1.2's | the same | the same | check-lef-pins, sign-off |
 | LEF pins | equal release 1.2's | lane 156 pins and size equal, top 317 pins and size equal (the pins' antenna figures follow the new wires) | equal release 1.1's | | check-lef-pins |
 | channels between lanes | <= 30 um | 20.16 um | 20.16 um | 20.16 um | check-floorplan |
-| flip-flops behind clock gates | > 92% | 92.1% behind leaf gates, 152 spare flip-flops and 152 spare gates set aside | 92.06% | 92.05% | check-gating-routed |
+| flip-flops behind clock gates | > 92% | 92.05% (19,528 of 21,214) behind leaf gates, 152 spare flip-flops and 152 spare gates set aside | 92.06% | 92.05% | check-gating-routed |
 | scan | every clocked flip-flop on a chain of at most 1,000 | 21,214 on 24 chains, longest 961, spare flip-flops set aside; shift simulation through every chain passes | 973 longest | 956 longest | check-scan, check-scan-shift |
 | four-state run | control outputs known after reset | passes at both levels | passes | passes | check-xprop |
 | idle and one-site power | <= 15%, <= 40% | 11.2%, 33.2% of full-load standard-cell power | 11.4%, 33.3% | 11.6%, 33.2% | check-power |
@@ -149,14 +151,14 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, two runs |
 | `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, 1,337 s at commit 1842429, beside `make signoff`) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, 850 s at commit 2f114af) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
 | `make check-site-bins-spoiled` | two spoiled copies of the RTL's site verdict register, each of which must fail the top's testbench |
 | `make lec-top` | the routed top proved equal to the RTL |
 | `make check-spares` | both levels' spares on the routed databases and the handed-off netlists, against the plan |
 | `make check-spares-cases` | three spoiled copies of the lane's database, each of which must fail the spare check (on the lane's spare stage, as CI runs it: `make check-spares-cases SPARE_CASE_STAGE=7_1_spares`) |
-| `make signoff` | both levels from a clean checkout, the whole sign-off of both, the own checks, the hand-off views and their checks, and the stricter antenna check beside the hand-off (about an hour) |
+| `make signoff` | both levels from a clean checkout, the whole sign-off of both, the own checks, the hand-off views and their checks, and the stricter antenna check beside the sign-off runs (2,813 s in run 34) |
 | `make check-antenna-strict` | a stricter copy of the kit's antenna deck, made at run time, on both levels' merged GDS (about 20 minutes; `make check-antenna-strict-case` shows it failing on a drawn gate with a long wire) |
 | `make handoff` | the hand-off views again from a built checkout, with `handoff-power` and `handoff-checks` (about 3 minutes) |
 | `make check-handoff-cases` | six spoiled views, each of which must fail its hand-off check (about a minute) |
