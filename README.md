@@ -19,9 +19,11 @@ empty build folder in the project's checkout, then `make release` and
 the first release run of 1.3, run 30 at ccd5ebe, is in [its record](runs/15-release-1.3.rst)).
 Run 33 differs from run 30 by shared tie cells on the banks' pins, which brought the
 lane's utilization back inside its target, and by fixes to the build and checks.
-Run 34, `make signoff` from a clean clone at 06339bf, rebuilt both levels byte for byte
-and gave every sign-off figure of run 33.
-It is the base-layer respin after release 1.2's ECO. Release 1.2's RTL, model and
+The commits after 1842429 change the order in which `make signoff` and CI run their
+steps, and documents; run 34, `make signoff` from a clean clone at 06339bf, rebuilt
+both levels byte for byte and gave every sign-off figure of run 33.
+
+Release 1.3 is the base-layer respin after release 1.2's ECO. Release 1.2's RTL, model and
 testbench patches are now the sources (`rtl/` differs from release 1.1's by the RTL
 patch alone), both levels are laid out again from RTL, and both carry clusters of
 spare cells, so that the next fix can be made in metal alone: 22 clusters of 17 cells
