@@ -231,6 +231,9 @@ FORCE:
 # Layout of the top
 -include flow/concentrator/rules.mk
 
+# Release 1.4 ECO of the top
+include flow/concentrator/site_mask.mk
+
 # Scan, reset, power and flat timing checks
 include scripts/checks.mk
 include scripts/power.mk

@@ -114,11 +114,12 @@ says = "hold slack"
 needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane_slow.spef", "build/stats_lane/views/stats_lane_fast.spef", "build/eco/concentrator/views/concentrator.v", "build/eco/concentrator/views/concentrator_slow.spef", "build/eco/concentrator/views/concentrator_fast.spef"]
 
 # Release 1.3's routed top is the start, and the change is in metal alone: the same cells in the
-# same places, and new wires and vias only on the layers that the plan names
+# same places, fill included. The plan changes signal wires on Metal1 to Metal5 and Via1 to Via4,
+# so the layers held unchanged are the two top metals and their vias, which carry the supply.
 [frozen]
 start = "build/concentrator/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # Targets of the ECO: no cell added, removed, moved or resized, and at most twice the plan's
 # estimate of rerouted nets
