@@ -473,8 +473,9 @@ by any write.
    * - 0x0000
      - ``ID``
      - R
-     - 0x54444302
-     - identifier (0x54444301 in release 1.1 and earlier)
+     - 0x54444303
+     - identifier (0x54444302 in releases 1.2 and 1.3, 0x54444301 in release 1.1
+       and earlier)
    * - 0x0001
      - ``BUILD``
      - R
@@ -497,10 +498,10 @@ by any write.
      - [15:0] last bin word sent
    * - 0x0005
      - ``SITE_BINS``
-     - R/W
+     - R/W1C
      - 0
-     - [4s+3:4s] code of the last verdict for site ``s``; any write clears
-       every field
+     - [4s+3:4s] code of the last verdict for site ``s``. Writing 1 to bit ``s``
+       clears the field of site ``s``. Bits 31:4 of the write are ignored.
    * - 0x0010 + 8s + k
      - site ``s`` counters
      - R/W
@@ -513,32 +514,47 @@ by any write.
 
 ``SITE_BINS`` keeps, for each site, the code that the last bin word with a verdict
 for that site carried, so that you can read a site's verdict after words for other
-sites have replaced ``LAST_BIN``. Release 1.1 and earlier read 0 at this address.
-The register follows ``LAST_BIN`` by one cycle. If the sequencer samples a bin word
-at edge B, ``LAST_BIN`` holds it from edge B and ``SITE_BINS`` takes its codes at
-edge B+1, each site with a code other than 0 in the word replacing its field. A read
-returns the registers as they stand after the edge at which its request is taken.
-A write clears ``SITE_BINS`` at the edge after the one at which its request is
-taken, whatever its data. Requests and bin words meet on the register as follows:
+sites have replaced ``LAST_BIN``. The register follows ``LAST_BIN`` by one cycle. If
+the sequencer samples a bin word at edge B, ``LAST_BIN`` holds it from edge B and
+``SITE_BINS`` takes its codes at edge B+1, each site with a code other than 0 in the
+word replacing its field. A read returns the registers as they stand after the edge
+at which its request is taken. A write acts at the edge after the one at which its
+request is taken. Release 1.1 and earlier read 0 at this address, and in releases
+1.2 and 1.3 any write clears every field, whatever its data. A write of 0xF clears
+every field as those releases did.
+
+Requests and bin words meet on the register as follows. Edge B is the edge at which
+the sequencer samples the bin word.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - request taken at edge B, with a bin word sampled at B
+   * - requests
      - outcome
-   * - read of ``SITE_BINS``
+   * - read of ``SITE_BINS`` taken at B
      - returns the fields before the word, which appears in a read taken at B+1
        or later (``LAST_BIN`` read at B already returns the word)
-   * - write of ``SITE_BINS``
-     - at B+1 the fields of the sites with a verdict in the word take its codes and
-       every other field is cleared, so the new verdicts survive the clear
+   * - write of ``SITE_BINS`` taken at B
+     - at B+1 a site with a verdict in the word takes its code, whatever its bit in
+       the write data. A site without one is cleared if its bit is 1 and keeps its
+       field if its bit is 0.
    * - write of ``SITE_BINS`` taken at B+1
-     - clears the word's codes with every other field at B+2
-
-After a core reset, a read of ``SITE_BINS`` taken at E3 (the first request taken)
-returns 0, and a write taken at E3 leaves it 0. No bin word reaches the register
-before a step command has been taken, so the first cycle meets no update.
+     - the word's codes are in the register from B+1. At B+2 each site whose bit is
+       1 is cleared, even if its field holds a code of the word, and each other
+       site keeps its field.
+   * - read of ``SITE_BINS`` taken at B that returns a code for site 0 and none for
+       site 2, a word with a code for site 2 and none for site 0, then a write of
+       0x1 taken at B+3, the next request after the read
+     - at B+1 site 2 takes its code. The read is acknowledged at B+2 and the write
+       taken at B+3. At B+4 site 0 is cleared and site 2 keeps its code.
+   * - write of 0, taken at any edge
+     - clears no field. A word sampled at the same edge updates the register at the
+       next edge as it would without the write.
+   * - first request after a core reset, taken at E3
+     - a read returns 0, and a write leaves the register 0 whatever its data. No bin
+       word reaches the register before a step command has been taken, so this
+       request meets no update.
 
 Each line or header counts in one counter at most. A corrected header counts in
 ``SITE_CORRECTED`` whatever its type or virtual channel. An uncorrectable header
