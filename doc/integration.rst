@@ -7,6 +7,53 @@ timing views for the chip's timer. Its function and ports are in :doc:`interface
 its structure and budgets in :doc:`specification`. Figures in this note come from
 the release run that the README names.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 changes one register. A write to ``SITE_BINS`` (0x0005) now clears only
+the fields of the sites whose bits are 1 in the write data, and ``ID`` reads
+0x54444303. The change is made in metal on release 1.3's routed top with its spare
+cells, so the lane and both levels' outlines, pins and base layers are release 1.3's.
+
+.. release 1.4 layout changes follow
+
+Host software
+^^^^^^^^^^^^^
+
+In releases 1.2 and 1.3 any write to ``SITE_BINS`` clears the field of every site,
+which loses a verdict that reaches the register between your read and your clear.
+Suppose that a read taken at edge B returns site 0's verdict, that a bin word brings
+a code for site 2 to the register at B+1, and that your write to clear site 0 is
+taken at B+3. The write clears site 2's code as well. Once a later bin word replaces
+``LAST_BIN``, site 2's verdict is gone and nothing tells you so. In release 1.4 you
+write 0x1 instead, and site 2's code stays.
+
+Software that clears ``SITE_BINS`` must change as follows:
+
+- A write that cleared the register with any data must now write 0xF to clear every
+  field, or set only the bits of the sites to clear (bit ``s`` for site ``s``). Bits
+  31:4 are ignored.
+- A write of 0 now clears nothing.
+- Read ``ID`` to tell the releases apart. Release 1.4 reads 0x54444303, and the
+  interface's section "Top registers" gives the values of the earlier releases.
+
+To collect verdicts without the loss above, follow this procedure:
+
+1. Read ``SITE_BINS``.
+2. Take the code of each site whose field is not 0 as that site's verdict.
+3. If any field was not 0, write ``SITE_BINS`` with bit ``s`` set for exactly the
+   sites of step 2 and every other bit 0. Make it the next request after the read.
+
+The write clears only the fields that you have read. A verdict of any other site
+that reaches the register after the read stays for your next read, and a verdict
+that reaches it at the edge at which the write acts wins over the clear, even in a
+site that you clear. A new verdict of a site that you clear is still lost if it
+reaches the register after the read and before the write acts, as in earlier
+releases. That window runs from the edge at which the read is taken to the one at
+which the write is taken, three cycles at the least, so issue the write as soon as
+you have the read data. On releases 1.2 and 1.3 the same procedure runs unchanged,
+its write clearing every field with the loss described above.
+
 Changes in release 1.3
 ----------------------
 
