@@ -620,7 +620,7 @@ beside ``LAST_BIN`` marks each load of it, so that the new registers need no cop
    * - ``site_bins[4s+3:4s]``
      - 4 per site
      - ``LAST_BIN[4s+3:4s]`` when ``bin_loaded`` and that field is not 0, else 0 on a
-       write to 0x0005
+       write to 0x0005 (from release 1.4, a write with bit ``s`` of the data set)
      - a leaf gate per site, enabled by either condition
 
 ``bin_loaded`` is high for exactly the cycle after each load, since ``bin_seen``
@@ -882,3 +882,132 @@ fails when:
 It checks the handed-off netlists for the counts, ties and open outputs. The gating
 and scan checks set the spare flip-flops apart by name and print how many, so that
 the gating target and the chain rules apply to the functional flip-flops alone.
+
+Release 1.4: SITE_BINS mask in metal
+------------------------------------
+
+Release 1.4 clears ``SITE_BINS`` per site and reads 0x54444303 at ``ID`` (see
+:doc:`interface`). In the RTL of ``register_block`` the clear of site ``s`` becomes
+``site_bins_clear`` AND ``request_wdata[s]``, and a new verdict of a site still wins
+over the clear in that site. Nothing else changes. The change is made as a metal-only
+ECO on release 1.3's routed top, with the register block's spare cells, so that the
+base layers of release 1.3 stay. The lane is release 1.3's.
+
+Release 1.3 stays as it is. ``rtl/``, ``model/``, ``tb/``, the flow scripts and the
+sign-off configurations of release 1.3 are unchanged, and make rebuilds its routed top
+as before. The RTL, model and testbench changes are patches in ``eco/`` that make
+applies to a copy of the sources (``build/eco/src``), and the ECO is the stage
+``13_site_mask`` (``flow/concentrator/site_mask.tcl``) on the rebuilt ``12_eco``
+database. Synthesis of the patched copy gives the netlist that sign-off compares the
+ECO'd top with.
+
+Logic in release 1.3's routed top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan is read from release 1.3's routed netlist (run 33), whose generated net names
+it gives. The stage finds each object again by query and stops if the structure is not
+as described here.
+
+The four registers of each ``SITE_BINS`` field run on a leaf clock gate of their own
+(``clockgate$_168`` to ``clockgate$_171`` for sites 0 to 3). The gate's enable comes
+from an OAI21 (``_30099_``, ``_30101_``, ``_30105_``, ``_30107_``) that gives the new
+verdict of the site OR the clear. Its B1 input takes the clear inverted (net
+``_03506_``, a NAND3 of the address decode and the local write), and this net has the
+four B1 pins as its only loads. Each register's D input is ``bin_loaded`` AND the
+word's bit, which is 0 for a site without a code in the word, so a field that its
+gate opens without a new verdict loads 0. The mask therefore only has to reach the
+enables.
+
+Read data bit 0 (``reg_rdata[0]``) takes its D input from an inverter (``_48865_``)
+whose input, net ``_22272_``, is the bit inverted. The identifier bits 18, 22, 26, 28
+and 30 read nothing but the identifier, and the one net within two gates of all their
+D inputs is the local read of address 0, active low (``_22299_``). Bit 0 then becomes
+NOT(``_22272_`` AND ``_22299_``), the old bit OR an identifier read.
+
+Change
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - function
+     - spare cell (cluster)
+     - inputs and output
+   * - clear, active high
+     - ``spare_register_block_inv1`` (``register_block``)
+     - A from ``_03506_``, Y drives ``site_mask_clear``
+   * - NAND2 of site 0
+     - ``spare_register_block_nand2`` (``register_block``)
+     - ``site_mask_clear`` and ``request_wdata[0]``, Y drives ``site_mask_keep_0``
+   * - NAND2 of site 1
+     - ``spare_register_block2_nand2`` (``register_block2``)
+     - ``site_mask_clear`` and ``request_wdata[1]``, Y drives ``site_mask_keep_1``
+   * - NAND2 of site 2
+     - ``spare_register_block3_nand2`` (``register_block3``)
+     - ``site_mask_clear`` and ``request_wdata[2]``, Y drives ``site_mask_keep_2``
+   * - NAND2 of site 3
+     - ``spare_register_block4_nand2`` (``register_block4``)
+     - ``site_mask_clear`` and ``request_wdata[3]``, Y drives ``site_mask_keep_3``
+   * - NAND2 of bit 0
+     - ``spare_register_block3_a21oi`` (``register_block3``), B1 left on its tie net
+     - A1 from ``_22272_``, A2 from ``_22299_``, Y drives ``site_mask_read_bit_0``
+
+The cuts are these. B1 of each site's OAI21 leaves ``_03506_`` for
+``site_mask_keep_s``, D of ``reg_rdata[0]`` leaves ``_22273_`` for
+``site_mask_read_bit_0``, and the output of ``_48865_`` is left open, so that net
+``_22273_`` has no pin left and is removed with its wire. The AND-OR-invert cell with
+its third input low serves as the fifth NAND2, because the four clusters hold four,
+and a tie cell may give a fix its constant 0 (section "Release 1.3: spare cells").
+
+The stage takes each spare from the register block's four clusters, nearest to the
+pin that it serves first. The four clusters stand side by side at about (2246, 1157)
+um, between the write data registers (x about 1945 um) and the field gates (x 2420 to
+2670 um), so every new net is one of the shorter routes between them. The longest
+new net is a site's keep net, about 420 um from a cluster to its gate, and the write
+data nets grow by up to 170 um each. The plan uses no spare flip-flop or clock gate, so
+no chain or clock net changes.
+
+Routing
+^^^^^^^
+
+The stage takes the wires off every net whose pins change and routes those nets again,
+incrementally in the global router and then in detail, and leaves every other wire in
+place. The estimate is 20 nets: 7 release nets that gain or lose a pin
+(``_03506_``, ``_22272_``, ``_22299_`` and ``request_wdata[0]`` to ``[3]``), the 6 tie
+nets whose spare inputs leave them, the 6 new nets and ``_22273_``, which loses its
+wire. The detailed router may also reroute a few nets beside them to clear a spacing
+conflict. The sign-off goal allows twice the estimate, 40.
+
+Signal wires and vias change on Metal1 to Metal5 and Via1 to Via4, the layers of the
+signal routes. TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the supply
+straps, and every base layer stay as they are. The ECO configuration's ``[frozen]``
+table keeps ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree``, and its ``layers`` item names the four layers held
+unchanged, since sign-off compares the layers listed there. Its goals are 0 cells
+added, removed, moved and resized, and at most 40 nets rerouted.
+
+Timing
+^^^^^^
+
+The new paths run from the request registers through the clear's decode to the field
+gates' enables, and from the request and answer registers to ``reg_rdata[0]``, all in
+the core clock. On the flow's own extraction of the trial the worst of them has
++0.95 ns of setup slack at the slow corner and +0.34 ns of hold slack at the fast
+corner, so no spare is needed for a timing, slew or hold fix. The sequencer port
+paths, which set the top's worst slack, are not touched.
+
+Checks
+^^^^^^
+
+* ``signoff run signoff/concentrator_eco.toml``: every check on the ECO'd top and the
+  patched sources, with the frozen table and goals above
+* ``make lec-top-eco``: the routed netlist of ``13_site_mask`` proved equal to the
+  patched RTL
+* ``make check-spares``: the six spares above named as functional cells, which must
+  drive a net and have no floating input, and every other spare unused, with what is
+  left in each cluster printed
+* ``make eco-sim-all`` and ``make check-eco-spoiled``: the patched testbench on the
+  patched RTL, and three spoiled copies of it that the testbench must fail
+* the own checks and the hand-off on the ECO'd top, with the stricter antenna deck on
+  its merged GDS
