@@ -12,7 +12,10 @@ D1 to D5 come from a review of release 1.2's plan, the site verdict register add
 an ECO, read with only the requirements, the specification and the interface. Rows
 E1 to E8 come from a review of release 1.3's plan, release 1.2's register folded into
 the sources and spare cells added to both levels, read with only the requirements and
-the changed plan.
+the changed plan. Rows F1 to F9 come from a review of release 1.4's plan, the
+``SITE_BINS`` mask made in metal with the register block's spares, read with only the
+requirements, the changed interface and the ECO plan. Run 35 is the ECO stage on run
+33's routed top, and run 36 the release run of 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -342,4 +345,70 @@ the changed plan.
      - The fifth was the ECO's own gate for ``bin_seen``, which synthesis of the folded
        sources leaves ungated. The plan now says so.
      - synthesis of the folded sources (run 30)
-
+   * - F1
+     - The spares and their tie nets carry dont_touch from release 1.3, so the stage's
+       first move of a spare input off its tie net fails, and with it all 17 pin
+       changes.
+     - high
+     - The stage lifts the mark for each connection, puts it back on the tie net and
+       marks each used spare again as a functional cell. The plan says so.
+     - the stage's log (run 35), every pin change listed
+   * - F2
+     - Bits 18, 22, 26, 28 and 30 also carry a lane's answer, so a lane-answer select
+       could be the net common to their inputs, and bit 0 would then read 1 on a lane
+       read.
+     - medium
+     - The stage takes the net common to the identifier's set bits in 31:17 that
+       reaches none of the bits that the identifier leaves 0. The patched testbench
+       reads the identifier and lane registers, and equivalence compares every read
+       data bit.
+     - ``make lec-top-eco`` (run 35: the old identifier fails it), the patched
+       testbench (run 36)
+   * - F3
+     - The frozen table compares only the layers that it lists, so a changed Metal1
+       rail, Metal5 strap or via stack on the signal layers would pass it, and the plan
+       called TopMetal2 a supply layer of the top, which uses up to TopMetal1.
+     - medium
+     - ``make check-eco-supply`` compares the supply nets' wiring of the ECO'd DEF with
+       release 1.3's net by net, and its case must fail on a copy with one strap
+       moved. The plan's layer text is corrected.
+     - ``make check-eco-supply`` and ``check-eco-supply-case`` (runs 35 and 36)
+   * - F4
+     - The plan picks the nearest free spare but names fixed instances, so a different
+       pick would fail ``make check-spares``.
+     - low
+     - Make names the six spares once (``ECO_SPARES``); the stage stops unless its
+       picks are those, and the spare check reads the same list.
+     - the stage's log, ``make check-spares`` (run 35)
+   * - F5
+     - The timing figures cover functional setup at the slow corner and hold at the
+       fast corner only, and not the other loads of the rerouted nets.
+     - low
+     - The plan says that sign-off's timing of the whole ECO'd top judges every mode,
+       corner and path with 5% OCV.
+     - sign-off of ``concentrator_eco`` (run 36)
+   * - F6
+     - The six tie nets of the estimate are not derived; the 11 spare inputs could sit
+       on 4 to 11 of them.
+     - low
+     - The plan names the six tie nets from release 1.3's database.
+     - the stage's net list (run 35)
+   * - F7
+     - "Nothing else changes" overlooks the identifier constant in the RTL.
+     - low
+     - The plan lists both RTL changes.
+     - ``eco/rtl.patch``
+   * - F8
+     - The inverter in front of ``reg_rdata[0]`` stays with its output open, a cell
+       that serves no function, and no check accounts for it.
+     - low
+     - The plan and the integration notes record it, and the stage stops unless the
+       functional cells with an open output grow by exactly one.
+     - the stage's log (run 35)
+   * - F9
+     - The used AND-OR-invert cell keeps B1 on a tie net, against the rule that a tie
+       cell drives only spare inputs.
+     - low
+     - The cell stays a spare of its cluster, and ``make check-spares`` accepts a tie
+       net on a used spare's input only if it is that cluster's own.
+     - ``make check-spares`` (run 35)

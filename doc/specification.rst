@@ -889,7 +889,8 @@ Release 1.4: SITE_BINS mask in metal
 Release 1.4 clears ``SITE_BINS`` per site and reads 0x54444303 at ``ID`` (see
 :doc:`interface`). In the RTL of ``register_block`` the clear of site ``s`` becomes
 ``site_bins_clear`` AND ``request_wdata[s]``, and a new verdict of a site still wins
-over the clear in that site. Nothing else changes. The change is made as a metal-only
+over the clear in that site. The identifier constant becomes 0x54444303. The RTL has
+no other change. The change is made as a metal-only
 ECO on release 1.3's routed top, with the register block's spare cells, so that the
 base layers of release 1.3 stay. The lane is release 1.3's.
 
@@ -919,9 +920,12 @@ gate opens without a new verdict loads 0. The mask therefore only has to reach t
 enables.
 
 Read data bit 0 (``reg_rdata[0]``) takes its D input from an inverter (``_48865_``)
-whose input, net ``_22272_``, is the bit inverted. The identifier bits 18, 22, 26, 28
-and 30 read nothing but the identifier, and the one net within two gates of all their
-D inputs is the local read of address 0, active low (``_22299_``). Bit 0 then becomes
+whose input, net ``_22272_``, is the bit inverted. Of the top registers only the
+identifier has bits set in 31:17 (18, 22, 26, 28 and 30), and a lane's answer reaches
+every bit. The one net within two gates of the D inputs of those five bits and of none
+of the other bits in 31:17 is the local read of address 0, active low (``_22299_``,
+a NAND2 of the address decode and the local read of a top register, which carries
+the read qualifier and ``reg_addr[15:12]`` = 0). Bit 0 then becomes
 NOT(``_22272_`` AND ``_22299_``), the old bit OR an identifier read.
 
 Change
@@ -960,13 +964,56 @@ The cuts are these. B1 of each site's OAI21 leaves ``_03506_`` for
 its third input low serves as the fifth NAND2, because the four clusters hold four,
 and a tie cell may give a fix its constant 0 (section "Release 1.3: spare cells").
 
-The stage takes each spare from the register block's four clusters, nearest to the
-pin that it serves first. The four clusters stand side by side at about (2246, 1157)
-um, between the write data registers (x about 1945 um) and the field gates (x 2420 to
-2670 um), so every new net is one of the shorter routes between them. The longest
-new net is a site's keep net, about 420 um from a cluster to its gate, and the write
-data nets grow by up to 170 um each. The plan uses no spare flip-flop or clock gate, so
-no chain or clock net changes.
+The stage takes each spare from the register block's four clusters, the free one
+nearest to the pin that it serves, and stops unless the six that it takes are the six
+of the table, which make names once (``ECO_SPARES``) for the stage and for ``make
+check-spares``. A spare and its tie net carry dont_touch, so the stage lifts the mark
+for each connection, puts it back on the tie net, and marks the used spare again as a
+functional cell. The used AND-OR-invert cell keeps B1 on a tie net of its own cluster,
+which the spare check accepts for a cell that it is told is used.
+
+The four clusters stand side by side at about (2246, 1157) um, between the write data
+registers (x about 1945 um) and the field gates (x 2420 to 2670 um). The new and
+changed nets on the trial of the stage on run 33's routed top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - net
+     - wire before (um)
+     - wire after (um)
+   * - ``site_mask_keep_0`` to ``_3``
+     - none
+     - 191, 409, 397, 421
+   * - ``site_mask_clear``
+     - none
+     - 24
+   * - ``site_mask_read_bit_0``
+     - none
+     - 140
+   * - ``request_wdata[0]`` to ``[3]`` (4 loads each)
+     - 290, 257, 269, 460
+     - 435, 419, 442, 515
+   * - ``_03506_``
+     - 293
+     - 143
+   * - ``_22272_``
+     - 41
+     - 116
+   * - ``_22299_``
+     - 259
+     - 328
+   * - ``_22273_``
+     - 50
+     - removed
+
+A NAND2 of the smallest size drives each keep net, and the slowest input slew at the
+slow corner is 0.89 ns at site 3's enable gate, against the Liberty's 2.5 ns. The plan
+uses no spare flip-flop or clock gate, so no chain or clock net changes. The inverter
+``_48865_`` stays in place with its output open. It has no load and no timed path, and
+the stage stops unless the functional cells with an open output grow by exactly this
+one.
 
 Routing
 ^^^^^^^
@@ -975,27 +1022,34 @@ The stage takes the wires off every net whose pins change and routes those nets 
 incrementally in the global router and then in detail, and leaves every other wire in
 place. The estimate is 20 nets: 7 release nets that gain or lose a pin
 (``_03506_``, ``_22272_``, ``_22299_`` and ``request_wdata[0]`` to ``[3]``), the 6 tie
-nets whose spare inputs leave them, the 6 new nets and ``_22273_``, which loses its
+nets whose spare inputs leave them (``spare_register_block_low1`` and ``_low3``,
+``spare_register_block2_low3``, ``spare_register_block3_low1`` and ``_low3``,
+``spare_register_block4_low3``), the 6 new nets and ``_22273_``, which loses its
 wire. The detailed router may also reroute a few nets beside them to clear a spacing
-conflict. The sign-off goal allows twice the estimate, 40.
+conflict, and sign-off counts every net whose wires differ. The goal allows twice the
+estimate, 40.
 
 Signal wires and vias change on Metal1 to Metal5 and Via1 to Via4, the layers of the
-signal routes. TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the supply
-straps, and every base layer stay as they are. The ECO configuration's ``[frozen]``
-table keeps ``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``,
-``outline`` and ``clock_tree``, and its ``layers`` item names the four layers held
-unchanged, since sign-off compares the layers listed there. Its goals are 0 cells
-added, removed, moved and resized, and at most 40 nets rerouted.
+signal routes. TopVia1 and TopMetal1, which carry the top's supply straps, TopVia2 and
+TopMetal2, which the top does not use, and every base layer stay as they are. The ECO configuration's ``[frozen]`` table keeps
+``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, and its ``layers`` item names the four layers held unchanged, since
+sign-off compares the layers listed there. Its goals are 0 cells added, removed, moved
+and resized, and at most 40 nets rerouted. The supply wiring on the changed layers
+(the Metal1 rails, the Metal5 straps and their via stacks) is compared net by net by
+``make check-eco-supply``, since the frozen table does not see it there.
 
 Timing
 ^^^^^^
 
 The new paths run from the request registers through the clear's decode to the field
 gates' enables, and from the request and answer registers to ``reg_rdata[0]``, all in
-the core clock. On the flow's own extraction of the trial the worst of them has
-+0.95 ns of setup slack at the slow corner and +0.34 ns of hold slack at the fast
-corner, so no spare is needed for a timing, slew or hold fix. The sequencer port
-paths, which set the top's worst slack, are not touched.
+the core clock. On the flow's own extraction of the trial (functional mode, no OCV) the worst of
+them has +0.95 ns of setup slack at the slow corner and +0.34 ns of hold slack at the
+fast corner, so no spare is needed for a timing, slew or hold fix. The paths to the
+other loads of the rerouted nets, the shift mode and the 5% OCV are judged by
+sign-off's timing of the whole ECO'd top. The sequencer port paths, which set the
+top's worst slack, are not touched.
 
 Checks
 ^^^^^^
@@ -1003,10 +1057,14 @@ Checks
 * ``signoff run signoff/concentrator_eco.toml``: every check on the ECO'd top and the
   patched sources, with the frozen table and goals above
 * ``make lec-top-eco``: the routed netlist of ``13_site_mask`` proved equal to the
-  patched RTL
+  patched RTL, with the clock gates' enables compared, so that two sites' masks
+  swapped or the old identifier fail it
 * ``make check-spares``: the six spares above named as functional cells, which must
   drive a net and have no floating input, and every other spare unused, with what is
-  left in each cluster printed
+  left in each cluster printed. A cluster stays full for the distance rule while its
+  cells are all present, used or not.
+* ``make check-eco-supply``: the supply nets' wiring of the ECO'd DEF equal to release
+  1.3's, with ``make check-eco-supply-case`` failing on a copy with one strap moved
 * ``make eco-sim-all`` and ``make check-eco-spoiled``: the patched testbench on the
   patched RTL, and three spoiled copies of it that the testbench must fail
 * the own checks and the hand-off on the ECO'd top, with the stricter antenna deck on

@@ -60,17 +60,32 @@ $(ECO_TOP)/%.ports.rpt: $(ECO_TOP)/%.odb scripts/report_top_clock.tcl
 	@cat $@.new
 	@mv $@.new $@
 
-# Pictures of the ECO'd top: the whole die, and the register block's spare clusters with the
-# changed cells marked, which needs the viewer's session, since a batch session cannot select cells
-ECO_PICTURE_AREA := 2150 1100 2700 1300
-ECO_PICTURE_CELLS := spare_register_block* u_register_block.reg_rdata\[0\]* u_register_block.site_bins\[*
+# Pictures of the ECO'd top: the whole die, and the register block with the used spares and the
+# cells whose pins moved marked, as the stage lists them, which needs the viewer's session, since
+# a batch session cannot select cells
+ECO_PICTURE_AREA := 1900 1080 2720 1300
 $(ECO_TOP)/route.png $(ECO_TOP)/site_mask.png: $(ECO_TOP)/$(ECO_FINAL).odb flow/lib/picture.tcl
 	@echo "concentrator: picture $(@F)"
 	@cd $(ECO_TOP) && QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	MACRO_LEFS="$(abspath $(TOP_MACRO_LEFS))" DEF=$(ECO_FINAL).def IMAGE=$(@F) \
-	$(if $(filter site_mask.png,$(@F)),HIGHLIGHT="$(ECO_PICTURE_CELLS)" AREA="$(ECO_PICTURE_AREA)" RESOLUTION=0.2) \
+	$(if $(filter site_mask.png,$(@F)),HIGHLIGHT="$$(cat $(ECO_FINAL).cells)" AREA="$(ECO_PICTURE_AREA)" RESOLUTION=0.2) \
 	$(OPENROAD) $(if $(filter site_mask.png,$(@F)),-gui) -no_init -no_splash -exit $(CURDIR)/flow/lib/picture.tcl \
 	> $(basename $(@F)).log 2>&1 || { tail -n 20 $(basename $(@F)).log; exit 1; }
 
 eco-top-site-mask: $(ECO_TOP)/$(ECO_FINAL).odb $(ECO_TOP)/$(ECO_FINAL).ports.rpt $(ECO_TOP)/final.def \
 	$(ECO_TOP)/final.gds $(ECO_TOP)/route.png $(ECO_TOP)/site_mask.png
+
+# The supply wiring on every layer is release 1.3's, net by net, which the frozen check's layer
+# list does not see on the signal layers
+.PHONY: check-eco-supply check-eco-supply-case
+check-eco-supply: $(ECO_TOP)/final.def $(TOP)/final.def scripts/compare_supply.py
+	@python3 scripts/compare_supply.py $(TOP)/final.def $(ECO_TOP)/final.def
+
+# A copy of the ECO'd DEF with one supply segment moved from Metal5 to Metal4 must fail
+check-eco-supply-case: $(ECO_TOP)/final.def $(TOP)/final.def scripts/compare_supply.py
+	@mkdir -p $(CHECKS)
+	@sed '/^SPECIALNETS/,/^END SPECIALNETS/{0,/Metal5/s/Metal5/Metal4/}' $(ECO_TOP)/final.def > $(CHECKS)/supply_case.def
+	@if python3 scripts/compare_supply.py $(TOP)/final.def $(CHECKS)/supply_case.def > $(CHECKS)/supply_case.log; then \
+	  cat $(CHECKS)/supply_case.log; echo "supply case: the spoiled copy passed"; exit 1; fi
+	@grep '^FAIL' $(CHECKS)/supply_case.log
+	@echo "supply case: the spoiled copy fails"

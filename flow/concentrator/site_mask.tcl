@@ -107,25 +107,34 @@ if {[llength [load_pins $clear_low]] != 4} {
 }
 puts "site_mask: shared clear, active low: [$clear_low getName] from [[driver_of $clear_low] getName], loads [load_pins $clear_low]"
 
-# Find the identifier select. The upper identifier bits with a 1 (18, 22, 26, 28, 30) read
-# nothing but the identifier, so the one net within two gates of all their data inputs is the
-# local read of address 0, active low.
-set identifier_ones {18 22 26 28 30}
-set select_candidates {}
-foreach bit $identifier_ones {
+# Find the identifier select. Of the top registers, only the identifier has bits set in 31:17,
+# at 18, 22, 26, 28 and 30, and a lane's answer reaches every bit. The select is therefore the
+# one net within two gates of the data inputs of all five bits and of none of the bits in 31:17
+# that the identifier leaves 0.
+proc data_cone {bit} {
   set driver [driver_of [pin_net [register u_register_block.reg_rdata\[$bit\]] D]]
   set cone [input_nets $driver]
   foreach net [input_nets $driver] {
     lappend cone {*}[input_nets [driver_of $net]]
   }
-  if {$bit == [lindex $identifier_ones 0]} {
-    set select_candidates [lsort -unique $cone]
+  return [lsort -unique $cone]
+}
+set identifier 0x54444302
+set select_candidates {}
+set zero_cones {}
+for {set bit 17} {$bit < 32} {incr bit} {
+  set cone [data_cone $bit]
+  if {!(($identifier >> $bit) & 1)} {
+    lappend zero_cones {*}$cone
+  } elseif {![llength $select_candidates]} {
+    set select_candidates $cone
   } else {
     set select_candidates [lmap net $select_candidates {expr {[lsearch -exact $cone $net] >= 0 ? $net : [continue]}}]
   }
 }
+set select_candidates [lmap net $select_candidates {expr {[lsearch -exact $zero_cones $net] < 0 ? $net : [continue]}}]
 if {[llength $select_candidates] != 1} {
-  error "site_mask: [llength $select_candidates] nets common to the identifier bits, one expected"
+  error "site_mask: [llength $select_candidates] nets select the identifier's bits alone, one expected"
 }
 set identifier_low [lindex $select_candidates 0]
 puts "site_mask: identifier read, active low: [$identifier_low getName] from [[driver_of $identifier_low] getName]"
@@ -138,6 +147,23 @@ if {![string match sg13g2_inv_* [[$bit_zero_inverter getMaster] getName]]} {
 }
 set bit_zero_low [lindex [input_nets $bit_zero_inverter] 0]
 puts "site_mask: read data bit 0 through [$bit_zero_inverter getName] from [$bit_zero_low getName]"
+
+# Count the functional cells with an open output, which the change adds one to
+proc open_outputs {} {
+  set count 0
+  foreach inst [$::block_db getInsts] {
+    if {[string match spare_* [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+set open_before [open_outputs]
 
 # Spares of the register block's own clusters, nearest first
 set clusters {register_block register_block2 register_block3 register_block4}
@@ -200,7 +226,9 @@ proc connect_output {inst pin net} {
   puts "site_mask: [$inst getName]/$pin drives [$net getName]"
 }
 
+set moved_cells {}
 proc move_load {inst pin net} {
+  lappend ::moved_cells [$inst getName]
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   touch $old
@@ -264,10 +292,27 @@ puts "site_mask: spares used: $used"
 if {$used ne [lsort $::env(ECO_SPARES)]} {
   error "site_mask: the spares found are not the plan's ([lsort $::env(ECO_SPARES)])"
 }
+
+# Mark the used spares dont_touch again, as functional cells that no later repair may change
+foreach inst $taken {
+  $inst setDoNotTouch 1
+}
+set open_after [open_outputs]
+puts "site_mask: functional cells with an open output: $open_before before, $open_after after"
+if {$open_after != $open_before + 1} {
+  error "site_mask: the change leaves [expr {$open_after - $open_before}] more open outputs, one expected"
+}
 global_route -end_incremental
 detailed_route -output_drc $block_dir/$stage.drc.rpt -verbose 1
 check_antennas -report_file $block_dir/$stage.antenna.rpt
 save_stage $stage
+
+# Name the used spares and the cells whose pins moved, for the picture, one list element a line
+set channel [open $block_dir/$stage.cells w]
+foreach name [concat $used [lsort -unique $moved_cells]] {
+  puts $channel [list $name]
+}
+close $channel
 
 # List each touched net with its pins and its wire before and after
 foreach name [lsort [dict keys $touched]] {
@@ -287,6 +332,14 @@ foreach corner $corners {
       set worst [expr {min($worst, [$end slack] * 1e9)}]
     }
     puts [format "site_mask: %s %s through the changed pins: wns %.3f ns" $corner $check $worst]
+  }
+}
+foreach net $new_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      puts [format "site_mask: slew at %s on %s: %.3f ns" $pin [$net getName] [get_property [get_pins $pin] slew_max]]
+    }
   }
 }
 report_checks -through $endpoints -path_delay max -group_path_count 5 -digits 3 > $block_dir/$stage.changed.rpt
