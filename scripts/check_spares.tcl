@@ -162,6 +162,8 @@ set functional 0
 set used_variable SPARES_USED_$::env(BLOCK)
 set used_spares [expr {[info exists ::env($used_variable)] ? $::env($used_variable) : {}}]
 set used 0
+set used_kinds [dict create]
+set idle_used {}
 foreach {cluster cells} $clusters {
   set ties [dict create]
   foreach kind {tie0 tie1 tie2 tie3} {
@@ -170,6 +172,22 @@ foreach {cluster cells} $clusters {
   dict for {kind inst} $cells {
     if {[lsearch -exact $used_spares [$inst getName]] >= 0} {
       incr used
+      dict lappend used_kinds $cluster $kind
+      # A used spare works as a functional cell: every input on a net, and its output driving one
+      foreach iterm [signal_iterms $inst INPUT] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          lappend idle_used "[$inst getName] [[$iterm getMTerm] getName] floating"
+        } elseif {[string match spare_*_low* [$net getName]] && ![dict exists $ties [$net getName]]} {
+          lappend idle_used "[$inst getName] [[$iterm getMTerm] getName] on another cluster's tie net"
+        }
+      }
+      foreach iterm [signal_iterms $inst OUTPUT] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          lappend idle_used "[$inst getName] [[$iterm getMTerm] getName] drives nothing"
+        }
+      }
       continue
     }
     if {[string match tie* $kind]} {
@@ -214,6 +232,14 @@ foreach {cluster cells} $clusters {
 }
 puts "used spares named by a fix: $used of [llength $used_spares]"
 check [expr {$used == [llength $used_spares]}] "used spares named by a fix and found: $used of [llength $used_spares]"
+check [expr {![llength $idle_used]}] "used spares not working as functional cells: [llength $idle_used][some $idle_used]"
+
+# Report what is left in each cluster that a fix drew on
+foreach cluster [lsort -dictionary [dict keys $used_kinds]] {
+  set taken [lsort [dict get $used_kinds $cluster]]
+  set left [lmap kind $kinds {expr {$kind in $taken || [string match tie* $kind] ? [continue] : $kind}}]
+  puts "cluster $cluster: used [join $taken {, }]; left [llength $left] logic cells: [join $left {, }]"
+}
 puts "inputs: $inputs, [llength $floating] floating, [llength $untied] off their cluster's tie nets"
 puts "ties: widest fanout $widest, limit $spare_tie_fanout, $functional functional loads"
 check [expr {![llength $floating]}] "floating spare inputs: [llength $floating][some $floating]"

@@ -116,7 +116,12 @@ foreach master [lsort -unique [concat [dict keys $planned] [dict keys $counted]]
 }
 check [expr {![llength $off_plan]}] "spare cells: $spare_cells, types off the plan: [llength $off_plan][some $off_plan]"
 
-# Check the ties and the open outputs
+# Check the ties and the open outputs. Spares that a metal-only fix has taken, which it names,
+# are functional cells and judged as such.
+set used_variable SPARES_USED_$level
+set used_spares [expr {[info exists ::env($used_variable)] ? $::env($used_variable) : {}}]
+set used 0
+set idle_used {}
 set inputs 0
 set floating {}
 set untied {}
@@ -131,6 +136,19 @@ foreach {cluster cells} $clusters {
   dict for {kind cell} $cells {
     lassign $cell master pins
     set name spare_${cluster}_$kind
+    if {$name in $used_spares} {
+      incr used
+      set input_pins [expr {[dict exists $spare_inputs $master] ? [dict get $spare_inputs $master] : {}}]
+      foreach pin $input_pins {
+        if {![dict exists $pins $pin] || [dict get $pins $pin] eq ""} {
+          lappend idle_used "$name $pin floating"
+        }
+      }
+      if {![llength [lmap pin [dict keys $pins] {expr {$pin ni $input_pins && [dict get $pins $pin] ne "" ? $pin : [continue]}}]]} {
+        lappend idle_used "$name drives nothing"
+      }
+      continue
+    }
     if {[string match tie* $kind]} {
       set net [expr {[dict exists $pins $spare_tie_pin] ? [dict get $pins $spare_tie_pin] : ""}]
       if {$net ne [format $spare_tie_net $cluster [string range $kind 3 end]]} {
@@ -167,6 +185,9 @@ check [expr {![llength $floating]}] "floating spare inputs: [llength $floating][
 check [expr {![llength $untied]}] "spare pins off their cluster's tie nets: [llength $untied][some $untied]"
 check [expr {![llength $crowded]}] "tie nets over a fanout of $spare_tie_fanout: [llength $crowded][some $crowded]"
 check [expr {![llength $outputs]}] "spare outputs on a net: [llength $outputs][some $outputs]"
+puts "used spares named by a fix: $used of [llength $used_spares]"
+check [expr {$used == [llength $used_spares]}] "used spares named by a fix and found: $used of [llength $used_spares]"
+check [expr {![llength $idle_used]}] "used spares not working as functional cells: [llength $idle_used][some $idle_used]"
 
 if {$failures} {
   puts "$level netlist spare check: $failures failed"
