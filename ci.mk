@@ -131,12 +131,15 @@ check-floorplan:
 check-floorplan-lane:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_lane.log,$(CI_CHECK_LINES))
 
+# The top is the ECO'd top of release 1.4 once it is built, else the latest stage of the top
 check-floorplan-top:
-	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked")
+	$(if $(wildcard $(ECO_TOP)/$(ECO_FINAL).odb),$(call ci_script,$(ECO_LAYOUT_ENV) CHECK_STAGE=$(ECO_FINAL),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),\
+	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked"))
 
 check-scan:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_scan.tcl,$(CI_OUT)/scan_lane.log,$(CI_CHECK_LINES))
-	$(if $(wildcard $(TOP)/5_stitch.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no stitched database, top scan not checked")
+	$(if $(wildcard $(ECO_TOP)/$(ECO_FINAL).odb),$(call ci_script,$(ECO_LAYOUT_ENV) CHECK_STAGE=$(ECO_FINAL),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),\
+	$(if $(wildcard $(TOP)/5_stitch.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no stitched database, top scan not checked"))
 
 # Both synthesized levels as one JSON netlist, with the kit's cells as boxes
 $(CI_OUT)/netlist.json: $(LANE)/synth.v $(TOP)/synth.v

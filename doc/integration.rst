@@ -15,7 +15,26 @@ the fields of the sites whose bits are 1 in the write data, and ``ID`` reads
 0x54444303. The change is made in metal on release 1.3's routed top with its spare
 cells, so the lane and both levels' outlines, pins and base layers are release 1.3's.
 
-.. release 1.4 layout changes follow
+What changes in the layout:
+
+- Only the top changes, and only in metal. Six spare cells of the register block's
+  clusters are wired in (``spare_register_block_inv1``, ``spare_register_block_nand2``,
+  ``spare_register_block2_nand2`` to ``spare_register_block4_nand2`` and
+  ``spare_register_block3_a21oi``), and 22 nets are routed again. No cell is added,
+  removed, moved or resized, so the base layers and the fill are release 1.3's.
+- Signal wires and vias change on Metal1 to Metal5 and Via1 to Via4. The supply
+  wiring on every layer, TopVia1, TopMetal1 and the layers above, the outline, the
+  pins and the pin order are release 1.3's. Mask sets of release 1.3 keep every other
+  layer.
+- The top's GDS, DEF, netlist, parasitics and timing views are new, and its LEF equals
+  release 1.3's pin by pin. The lane's views are release 1.3's, unchanged.
+- The inverter that drove ``reg_rdata[0]`` stays in place with its output open. It has
+  no load and no timed path.
+- Scan: the chains and their order are release 1.3's, and ``scan_chains.txt`` is
+  unchanged. The capture logic of the ``SITE_BINS`` fields' clock gates and of
+  ``reg_rdata[0]`` changed, so generate the top's test patterns again.
+- Spares: the top has 1,082 unused spare cells left, the register block's clusters 46
+  of their 52 logic cells. ``make check-spares`` lists what each cluster has left.
 
 Host software
 ^^^^^^^^^^^^^
@@ -481,8 +500,19 @@ views, and writes their reports to ``build/handoff/checks/`` with a line a check
   view is more than 10 ps optimistic or is timed on one side only.
 - The chip trial routes the top's abstract as described below.
 
-The handed-off GDS, netlists and parasitics are copies of the files that sign-off
-judged. Not run on the views: any timer other than OpenSTA (the router's own timer
+The handed-off GDS and netlists are copies of the files that sign-off judged. The
+handed-off parasitics are the router's extraction of the same layout, with the kit's
+rules and via resistances, and sign-off extracts the layout again with OpenROAD's
+extractor. The two agree but for the clock nets routed with the double-width Metal5
+rule (``core_clk_trunk`` and ``core_clk_spine``). Sign-off gives them the resistance
+of a minimum-width wire, and the router's extraction reads about 40% more capacitance
+on them (release 1.3's ``core_clk_trunk``: 259 fF against 186 fF). Both nets are on
+the launch clock of the sequencer port's registers, whose ports are timed against the
+clock pin, so nothing on the capture side cancels the extra delay. Read with the
+handed-off parasitics, the setup slack at ``seq_bin[10]`` is 0.05 ns under sign-off's
+on the same path. With sign-off's parasitics in their place, the same session gives
+sign-off's figure exactly, and the handed-off constraints give the same figure as
+sign-off's own. The handed-off view is the pessimistic one, and it passes. Not run on the views: any timer other than OpenSTA (the router's own timer
 reads the outputs with a reference pin another way, as the section on the timing
 views explains), a fresh extraction from the handed-off DEF or GDS, and DRC or LVS of
 the GDS outside sign-off. The figures of the
