@@ -1,6 +1,6 @@
 # Continuous integration and structural checks
 
-.PHONY: ci ci-signoff ci-signoff-top ci-signoff-lane ci-flow-lane ci-flow-top ci-early-lane ci-early-top \
+.PHONY: ci ci-signoff ci-signoff-top ci-signoff-lane ci-signoff-eco ci-flow-lane ci-flow-top ci-early-lane ci-early-top \
 	check-floorplan check-floorplan-lane check-floorplan-top check-scan check-gating check-latency
 
 comma := ,
@@ -26,18 +26,22 @@ CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filt
 # Steps in the order that CI runs them
 CI_STEPS := signoff flow-lane flow-top lec-lane early-lane early-top \
 	check-floorplan check-scan check-gating check-latency check-ir-cases check-clock-cases check-mutant-proof \
-	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-spares-ci check-spares-cases-ci check-antenna-strict-case
+	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-eco-spoiled check-spares-ci \
+	check-spares-cases-ci check-antenna-strict-case
 
 # Simulation and proof steps that read only the sources, and run one after another beside the
 # rest, which leaves their logs in the same order. Their build folders (build/sim,
-# build/checks, build/ci/site_bins) are no other step's.
-CI_BESIDE := check-mutant-proof check-abort-case check-gate-rule-cases check-site-bins-spoiled
+# build/checks, build/ci/site_bins, build/eco/sim, build/eco/spoiled) are no other step's.
+CI_BESIDE := check-mutant-proof check-abort-case check-gate-rule-cases check-site-bins-spoiled check-eco-spoiled
 
 # Run every step, even after a failure, and count the results. A failing structural check that
 # signoff/pending lists under its target name is open and does not fail the run. Sign-off keeps
 # its own rows there. A step of CI_BESIDE that stopped without its result fails.
+# The patched copy is made before the steps start, since the release 1.4 sign-off and the
+# spoiled copies beside it both read it. A failure here shows again in both steps.
 ci:
 	@mkdir -p $(CI_OUT)/logs
+	@$(MAKE) --no-print-directory eco-src || true
 	@rm -f $(CI_OUT)/logs/*.result; \
 	( for step in $(CI_BESIDE); do \
 	    begin=$$(date +%s); \
@@ -89,10 +93,15 @@ ci-signoff-lane:
 	@mkdir -p $(CI_OUT)
 	$(call ci_signoff,signoff/stats_lane.toml,--only lock$(comma)design$(comma)bench$(CI_SOURCE_CHECKS),$(CI_OUT)/stats_lane)
 
-# Both levels side by side, each on CI_THREADS threads, their outputs kept apart: together they are
-# most of the CI run
+# The top of release 1.4, on the patched copy of the sources
+ci-signoff-eco: eco-src
+	@mkdir -p $(CI_OUT)
+	$(call ci_signoff,signoff/concentrator_eco.toml,--only lock$(comma)design$(comma)bench$(CI_SOURCE_CHECKS),$(CI_OUT)/concentrator_eco)
+
+# Both levels and the patched top side by side, each on CI_THREADS threads, their outputs kept
+# apart: together they are most of the CI run
 ci-signoff:
-	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-signoff-top ci-signoff-lane
+	@$(MAKE) --no-print-directory -j3 --output-sync=target ci-signoff-top ci-signoff-lane ci-signoff-eco
 
 # Run a check script in the router and show what it measured: $(call ci_script,ENVIRONMENT,SCRIPT,LOG,LINES)
 define ci_script
