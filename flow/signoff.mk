@@ -22,8 +22,10 @@ endef
 signoff-lane: eco-lane abstract-lane $(LANE_VIEWS_DIR)/stats_lane.v
 	$(call signoff_level,stats_lane)
 
-# The top's faults read both levels' routed views, so they are written before its sign-off
-signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds $(RELEASE_TOP_VIEWS_DIR)/concentrator.v
+# The top's faults read both levels' routed views, so they are written before its sign-off. Its
+# faults run the own checks, which read the ECO'd top's views, so those are written first too.
+signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds $(RELEASE_TOP_VIEWS_DIR)/concentrator.v \
+		eco-src $(TOP_VIEWS_DIR)/concentrator.v
 	$(call signoff_level,concentrator)
 
 # The ECO'd top of release 1.4, on the patched copy of the sources, after release 1.3's top, since
