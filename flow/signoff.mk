@@ -11,11 +11,11 @@ OWN_CHECKS := check-floorplan check-scan check-gating-routed check-latency-route
 	check-eco-supply-case
 
 # Run one level's whole sign-off and keep its verdict, so that the other level and the checks
-# still run after a failure: $(call signoff_level,NAME)
+# still run after a failure: $(call signoff_level,NAME,ENVIRONMENT)
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $(1)"
-	@$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	@$(2) $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	echo $$? > $(SIGNOFF_OUT)/$(1).exit; tail -n 1 $(SIGNOFF_OUT)/$(1).log
 endef
 
@@ -23,14 +23,14 @@ signoff-lane: eco-lane abstract-lane $(LANE_VIEWS_DIR)/stats_lane.v
 	$(call signoff_level,stats_lane)
 
 # The top's faults read both levels' routed views, so they are written before its sign-off. Its
-# faults run the own checks, which read the ECO'd top's views, so those are written first too.
-signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds $(RELEASE_TOP_VIEWS_DIR)/concentrator.v \
-		eco-src $(TOP_VIEWS_DIR)/concentrator.v
-	$(call signoff_level,concentrator)
+# faults run the own checks in copies of the project that hold release 1.3's views alone, so
+# the checks are told to read those.
+signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds $(RELEASE_TOP_VIEWS_DIR)/concentrator.v
+	$(call signoff_level,concentrator,CHECK_TOP=release)
 
 # The ECO'd top of release 1.4, on the patched copy of the sources, after release 1.3's top, since
 # both plant their faults in the lane's views
-signoff-top-eco: signoff-top eco-src $(ECO_TOP)/synth.v eco-top-site-mask $(TOP_VIEWS_DIR)/concentrator.v
+signoff-top-eco: signoff-top eco-src $(ECO_TOP)/synth.v eco-top-site-mask $(ECO_VIEWS_DIR)/concentrator.v
 	$(call signoff_level,concentrator_eco)
 
 # Run every own check on the lane and the ECO'd top, and fail at the end if any failed
@@ -110,6 +110,7 @@ release:
 	@mkdir -p $(RELEASE_OUT)
 	@for level in $(RELEASE_LEVELS); do \
 	  echo "release: $$level"; \
+	  CHECK_TOP=$$([ $$level = concentrator ] && echo release || echo eco) \
 	  $(SIGNOFF) run signoff/$$level.toml --release --out $(RELEASE_OUT)/$$level > $(RELEASE_OUT)/$$level.log 2>&1; \
 	  echo $$? > $(RELEASE_OUT)/$$level.exit; \
 	  echo "$$level: $$(tail -n 1 $(RELEASE_OUT)/$$level.log)"; \

@@ -15,7 +15,14 @@ LANE_SIGNOFF ?= $(BUILD)/signoff/stats_lane
 TOP_SIGNOFF ?= $(BUILD)/signoff/concentrator_eco
 LANE_VIEWS_DIR := $(LANE)/views
 RELEASE_TOP_VIEWS_DIR := $(TOP)/views
-TOP_VIEWS_DIR := $(ECO_TOP)/views
+ECO_VIEWS_DIR := $(ECO_TOP)/views
+
+# The top that the own checks read: the ECO'd top of release 1.4, or release 1.3's top when its
+# sign-off runs its faults, which set CHECK_TOP=release, since its configuration copies only
+# release 1.3's views into each fault's copy of the project
+CHECK_TOP ?= eco
+release_top = $(filter release,$(CHECK_TOP))
+TOP_VIEWS_DIR := $(if $(release_top),$(RELEASE_TOP_VIEWS_DIR),$(ECO_VIEWS_DIR))
 LANE_CHECK_NETLIST ?= $(LANE_VIEWS_DIR)/stats_lane.v
 lane_check_spef = $(LANE_VIEWS_DIR)/stats_lane_$(1).spef
 
@@ -34,13 +41,13 @@ $(RELEASE_TOP_VIEWS_DIR)/concentrator.v: $(TOP)/$(TOP_FINAL).odb scripts/export_
 	@mkdir -p $(@D)
 	@$(call export_views,$(TOP_LAYOUT_ENV),$(TOP_FINAL),$(@D),$(@D)/export.log)
 
-$(TOP_VIEWS_DIR)/concentrator.v: $(ECO_TOP)/$(ECO_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
+$(ECO_VIEWS_DIR)/concentrator.v: $(ECO_TOP)/$(ECO_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
 	@echo "concentrator: views of $(ECO_FINAL) for the own checks"
 	@mkdir -p $(@D)
 	@$(call export_views,$(ECO_LAYOUT_ENV),$(ECO_FINAL),$(@D),$(@D)/export.log)
 
 .PHONY: check-views
-check-views: $(LANE_VIEWS_DIR)/stats_lane.v $(RELEASE_TOP_VIEWS_DIR)/concentrator.v $(TOP_VIEWS_DIR)/concentrator.v
+check-views: $(LANE_VIEWS_DIR)/stats_lane.v $(RELEASE_TOP_VIEWS_DIR)/concentrator.v $(ECO_VIEWS_DIR)/concentrator.v
 
 # Until the top is routed, TOP_STAGE names one of its layout stages (8_clock, say), whose netlist
 # and placement estimate of the wires stand in for the final views. The checks read that database
@@ -137,8 +144,8 @@ check-xprop:
 POWER_WORKLOADS := workload idle one_site
 POWER_PERIOD_NS ?= 7.518
 # The ECO'd top reads the identifier of release 1.4, so its runs take the patched bench
-POWER_BENCH := $(PACKAGE) $(addprefix $(ECO_SRC)/,model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv \
-	tb/bench_pkg.sv tb/concentrator_tb.sv)
+POWER_BENCH_FILES := model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv tb/bench_pkg.sv tb/concentrator_tb.sv
+POWER_BENCH := $(PACKAGE) $(if $(release_top),$(POWER_BENCH_FILES),$(addprefix $(ECO_SRC)/,$(POWER_BENCH_FILES)))
 POWER_VIEWS = $(CHECK_NETLISTS_concentrator) $(call top_check_spef,typ) $(call lane_check_spef,typ)
 
 # One gate-level run with its net activity: $(call power_run,WORKLOAD)
@@ -157,7 +164,7 @@ define power_report
 endef
 
 check-power: PNR_THREADS = 1
-check-power: eco-src
+check-power: $(if $(release_top),,eco-src)
 	@mkdir -p $(CHECKS) $(POWER_DIR)
 	@$(top_stage_views)
 	@$(call need,$(POWER_VIEWS),power)
