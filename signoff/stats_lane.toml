@@ -59,12 +59,15 @@ modes = ["shift"]
 reason = "test_mode bypasses the synchroniser so that scan controls the reset"
 
 # Deliberate faults that the project's own checks must catch
+# A copy of a project over 3 GB lacks the large built files, so the faults that read a layout
+# stage of the lane name its databases
 [[fault]]
 name = "bank_turned"
 patch = "tests/faults/bank_turned.patch"
 build = "make build/stats_lane/6_repair.odb"
 command = "make check-floorplan CHECK_STAGE=6_repair"
 says = ": MX, signal pins up to"
+needs = ["build/stats_lane/*.odb"]
 
 [[fault]]
 name = "chain_short"
@@ -72,6 +75,7 @@ patch = "tests/faults/chain_short.patch"
 build = "make build/stats_lane/6_repair.odb"
 command = "make check-scan CHECK_STAGE=6_repair"
 says = "unchained flops:"
+needs = ["build/stats_lane/*.odb"]
 
 [[fault]]
 name = "counter_ungated"
