@@ -15,7 +15,7 @@ the sources and spare cells added to both levels, read with only the requirement
 the changed plan. Rows F1 to F9 come from a review of release 1.4's plan, the
 ``SITE_BINS`` mask made in metal with the register block's spares, read with only the
 requirements, the changed interface and the ECO plan. Run 35 is the ECO stage on run
-33's routed top, and run 36 the release run of 1.4.
+33's routed top, and run 38 the release run of 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ requirements, the changed interface and the ECO plan. Run 35 is the ECO stage on
        reads the identifier and lane registers, and equivalence compares every read
        data bit.
      - ``make lec-top-eco`` (run 35: the old identifier fails it), the patched
-       testbench (run 36)
+       testbench (run 38)
    * - F3
      - The frozen table compares only the layers that it lists, so a changed Metal1
        rail, Metal5 strap or via stack on the signal layers would pass it, and the plan
@@ -372,7 +372,7 @@ requirements, the changed interface and the ECO plan. Run 35 is the ECO stage on
      - ``make check-eco-supply`` compares the supply nets' wiring of the ECO'd DEF with
        release 1.3's net by net, and its case must fail on a copy with one strap
        moved. The plan's layer text is corrected.
-     - ``make check-eco-supply`` and ``check-eco-supply-case`` (runs 35 and 36)
+     - ``make check-eco-supply`` and ``check-eco-supply-case`` (runs 35 and 38)
    * - F4
      - The plan picks the nearest free spare but names fixed instances, so a different
        pick would fail ``make check-spares``.
@@ -386,7 +386,7 @@ requirements, the changed interface and the ECO plan. Run 35 is the ECO stage on
      - low
      - The plan says that sign-off's timing of the whole ECO'd top judges every mode,
        corner and path with 5% OCV.
-     - sign-off of ``concentrator_eco`` (run 36)
+     - sign-off of ``concentrator_eco`` (run 38)
    * - F6
      - The six tie nets of the estimate are not derived; the 11 spare inputs could sit
        on 4 to 11 of them.

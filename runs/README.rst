@@ -360,3 +360,53 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 831,240
+   * - 35
+     - :doc:`17-release-1.4`
+     - ff76467
+     - ECO stage on run 33's routed top, 6 spares wired in metal, 22 nets rerouted; the ECO'd top's sign-off: 28 passed, frozen 11 of 11, goals met; fails explained in the record
+     - +0.104
+     - 0
+     - +0.039
+     -
+     - 0 routed; sign-off read an unjudged lane GDS
+     - 831,240
+   * - 36
+     - :doc:`17-release-1.4`
+     - f83e7de
+     - first release run of release 1.4: lane OPEN (mutants), ECO'd top OPEN (mutants, levels), release 1.3's top FAIL on faults, whose copies lacked the ECO'd top's views; own checks 16 of 16, 3,282 s
+     - +0.104
+     - 0
+     - +0.039
+     -
+     - 0
+     - 831,240
+   * - 37
+     - :doc:`17-release-1.4`
+     - 68c04c4
+     - CI from a clean clone with an empty home folder, beside run 36's sign-off of the lane: 21 of 21 steps in 988 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 38
+     - :doc:`17-release-1.4`
+     - 122db63, 4bdff47
+     - release run of release 1.4: whole sign-off of the lane, release 1.3's top and the ECO'd top (release 1.3's top signed off again after a stray process wrote into its folder), own checks 16 of 16, stricter antenna check, hand-off views and checks, release verdicts; layouts byte for byte run 33's and run 36's
+     - +0.104
+     - 0
+     - +0.039
+     -
+     - 0
+     - 831,240
+   * - 39
+     - :doc:`17-release-1.4`
+     - 4bdff47
+     - both 'tool:' mutant rows tried again on run 38's build with sign-off 1.6d (``--only mutants``): lane and ECO'd top 25 of 30 each, the same survivors; the lane's timing views read again, one corner a session
+     -
+     -
+     -
+     -
+     -
+     -
