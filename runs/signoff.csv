@@ -16,19 +16,19 @@ concentrator,timed_endpoints,48704
 concentrator,wire_length_um,2.7644e+06
 concentrator_eco,bench_cycles,37559
 concentrator_eco,bench_site_mpixels_per_s,208
-concentrator_eco,cell_area_um2,816689
+concentrator_eco,cell_area_um2,831240
 concentrator_eco,core_area_um2,7.34919e+06
 concentrator_eco,die_area_um2,7.75011e+06
 concentrator_eco,excepted_endpoints,15740
 concentrator_eco,exceptions,15
-concentrator_eco,hold_slack_ns,0.052094
+concentrator_eco,hold_slack_ns,0.039359
 concentrator_eco,max_delays_ns,62.555
 concentrator_eco,period_ns,7.518
-concentrator_eco,power_mw,105.231
-concentrator_eco,setup_slack_ns,0.082528
-concentrator_eco,synth_cells,34921
-concentrator_eco,timed_endpoints,48706
-concentrator_eco,wire_length_um,2.8632e+06
+concentrator_eco,power_mw,105.154
+concentrator_eco,setup_slack_ns,0.104341
+concentrator_eco,synth_cells,34839
+concentrator_eco,timed_endpoints,48704
+concentrator_eco,wire_length_um,2.76645e+06
 stats_lane,bench_cycles,338244
 stats_lane,cell_area_um2,365104
 stats_lane,core_area_um2,1.18412e+06
