@@ -11,7 +11,8 @@ and the stage ``13_site_mask`` (``flow/concentrator/site_mask.tcl``) wires six s
 of the register block's clusters into release 1.3's routed top as make rebuilds it.
 This record covers run 35, the stage and the ECO'd top's sign-off on run 33's routed
 top; run 36, a release run that failed one check of release 1.3's top; run 37, CI;
-run 38, the release run; and run 39, the 'tool:' rows tried again.
+run 38, the release run; run 39, the 'tool:' rows tried again; and run 40, CI at the
+release's last record commit.
 
 Commits
 -------
@@ -386,6 +387,12 @@ clock-to-output. ``flow/lib/abstract_lib.tcl`` loads one corner a session, and r
 views show it: ``cfg_ack``'s first clock-to-output entry reads 1.959 ns in the slow
 view, 1.218 ns in the typical and 0.793 ns in the fast, and ``verdict_valid``'s 1.798,
 1.125 and 0.735 ns. The top's views are written by the same script.
+
+Run 40: CI at the records
+-------------------------
+
+CI ran again at db1343c, the commit that brought these records and the README, alone,
+from a clean clone with an empty home folder: 21 of 21 steps in 793 s.
 
 Weak points and what was not checked
 ------------------------------------

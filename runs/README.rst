@@ -410,3 +410,13 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      -
      -
+   * - 40
+     - :doc:`17-release-1.4`
+     - db1343c
+     - CI from a clean clone with an empty home folder, alone: 21 of 21 steps in 793 s
+     -
+     -
+     -
+     -
+     -
+     -
