@@ -406,9 +406,9 @@ Weak points and what was not checked
 - The ECO's mutation row rests on a proof that sign-off ran on release 1.3's sources,
   and on the lane being byte for byte the same; no proof of mutant 14 ran on the
   patched copy.
-- The root gate checks of ``make check-gate-rule``, which fail on the ECO'd top's
-  survivors 5 and 17 (a lane's busy term stuck or inverted in its root gate's enable),
-  are bound inside the design, which sign-off's testbench rules do not allow, so the
+- The root gate checks of ``make check-gate-rule`` would be the test for the ECO'd
+  top's survivors 5 and 17, each of which holds a lane's root gate enable high (read
+  from the mutants, not run against them), but they are bound inside the design, which sign-off's testbench rules do not allow, so the
   mutant runs of the draw cannot use them.
 - The patched testbench meets each random race kind only when the bin words allow,
   and a write right after a core reset cannot show a mask fault, since the register
