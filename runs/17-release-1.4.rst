@@ -11,8 +11,8 @@ and the stage ``13_site_mask`` (``flow/concentrator/site_mask.tcl``) wires six s
 of the register block's clusters into release 1.3's routed top as make rebuilds it.
 This record covers run 35, the stage and the ECO'd top's sign-off on run 33's routed
 top; run 36, a release run that failed one check of release 1.3's top; run 37, CI;
-run 38, the release run; run 39, the 'tool:' rows tried again; and run 40, CI at the
-release's last record commit.
+run 38, the release run at 122db63; run 39, the 'tool:' rows
+tried again; run 40, CI; and run 41, the release run at df05769.
 
 Commits
 -------
@@ -393,6 +393,32 @@ Run 40: CI at the records
 
 CI ran again at db1343c, the commit that brought these records and the README, alone,
 from a clean clone with an empty home folder: 21 of 21 steps in 793 s.
+
+Run 41: the release run at one commit
+-------------------------------------
+
+Run 38's verdicts came from two commits (the lane's release verdict from 4bdff47), and
+release 1.3's top had to be signed off a second time in its folder. Run 41 was ``make
+signoff SIGNOFF_FLAGS=--record`` (3,589 s), ``make release`` (2,627 s) and ``make
+check-handoff-cases`` (72 s) from an empty build folder in the project's checkout at
+df05769, with nothing else running. The lane's and both tops' DEFs came out byte for
+byte run 38's, every figure of the three sign-off reports equals run 38's but the
+testbench's run time, the excerpts of the own checks, spares, hand-off checks and power
+differ from run 38's only in run times, and ``runs/signoff.csv`` came out unchanged.
+Excerpts are in ``release-1.4-run41/``.
+
+.. code-block:: text
+
+   stats_lane: SIGNOFF OPEN stats_lane (not signed off): 29 passed; open: mutants
+   concentrator: SIGNOFF OPEN concentrator (not signed off): 30 passed; open: levels
+   concentrator_eco: SIGNOFF OPEN concentrator_eco (not signed off): 30 passed; open: mutants, levels
+   own checks: 0 failed
+   handoff checks passed
+   antenna: no marker at either level
+   release stats_lane: SIGNOFF FAIL stats_lane (not signed off): 30 passed; failed: mutants
+   release concentrator: SIGNOFF FAIL concentrator (not signed off): 31 passed; failed: levels
+   release concentrator_eco: SIGNOFF FAIL concentrator_eco (not signed off): 31 passed; failed: mutants, levels
+   check-handoff-cases: six spoiled views, each failing its check
 
 Weak points and what was not checked
 ------------------------------------

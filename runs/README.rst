@@ -420,3 +420,13 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      -
      -
+   * - 41
+     - :doc:`17-release-1.4`
+     - df05769
+     - release run of release 1.4 at one commit: make signoff --record 3,589 s, make release 2,627 s, check-handoff-cases 72 s; lane OPEN (mutants), release 1.3's top OPEN (levels), ECO'd top OPEN (mutants, levels), own checks 16 of 16; release verdicts fail on those rows only; layouts and figures equal run 38's
+     - +0.104
+     - 0
+     - +0.039
+     -
+     - 0
+     - 831,240

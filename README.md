@@ -13,17 +13,15 @@ control paths; the partition `stats_lane` is hardened once and placed four times
 
 ## Release 1.4
 
-Release 1.4 stands on commit 4bdff47 and was built by run 38: `make signoff` from an
-empty build folder in the project's checkout at 122db63, then `make release` and
-`make check-handoff-cases`, with sign-off 1.6d ([record](runs/17-release-1.4.rst)).
-4bdff47 only names the lane's databases in two of the lane's faults, whose copies of the
-now larger build left them out, and the lane's release verdict was run again on it.
-Release 1.3's top was signed off again in run 38's folder after a stray process of a
-stopped scratch run wrote into its output folder. Run 36, the first release run at
-f83e7de, failed the faults check of release 1.3's top, whose copies of the project hold
-only release 1.3's views while the own checks read the ECO'd top's; 122db63 points
-those checks at release 1.3's views for that sign-off. The commits after 4bdff47
-change documents and records.
+Release 1.4 stands on commit df05769 and was built by run 41: `make signoff` (3,589 s),
+`make release` (2,627 s) and `make check-handoff-cases` (72 s) from an empty build
+folder in the project's checkout at that commit, with sign-off 1.6d
+([record](runs/17-release-1.4.rst)), which gives every level's sign-off and release
+verdict at the one commit. The lane's and release 1.3's top's layouts are byte for byte
+those of run 33 and run 38, and the ECO'd top's those of run 38 (at 122db63); every
+sign-off and own check figure equals run 38's, which the tables below quote. The commits between 122db63 and df05769 name the lane's databases in two of
+its faults, whose copies of the larger build had left them out, and change documents
+and records; the commits after df05769 change documents and records.
 
 Release 1.4 clears `SITE_BINS` per site: a write clears the field of each site whose
 bit of the write data is 1, a write of 0 clears nothing, and `ID` reads 0x54444303
@@ -64,8 +62,8 @@ moved or resized and 22 nets rerouted, its equivalence to the patched RTL, and a
 
 ## Targets and results
 
-Release 1.4's figures are from run 38 at commit 122db63 (4bdff47 for the lane's
-release verdict), its top's the ECO'd top's,
+Release 1.4's figures are from run 38 at commit 122db63, equal in run 41 at df05769,
+its top's the ECO'd top's,
 release 1.3's from run 33 at commit 1842429 and release 1.0's from run 20 at commit
 016e820, unless a row names another run. Release 1.2's figures are in its
 [record](runs/14-release-1.2.rst).
@@ -197,7 +195,7 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `make lec-top` | the routed top proved equal to the RTL |
 | `make check-spares` | both levels' spares on the routed databases and the handed-off netlists, against the plan, with the ECO's six spares (`ECO_SPARES`) judged as functional cells |
 | `make check-spares-cases` | three spoiled copies of the lane's database, each of which must fail the spare check (on the lane's spare stage, as CI runs it: `make check-spares-cases SPARE_CASE_STAGE=7_1_spares`) |
-| `make signoff` | both levels of release 1.3 from a clean checkout and the ECO on the routed top, the whole sign-off of the lane, release 1.3's top and the ECO'd top, the own checks, the hand-off views and their checks, and the stricter antenna check beside the sign-off runs (2,515 s in run 38) |
+| `make signoff` | both levels of release 1.3 from a clean checkout and the ECO on the routed top, the whole sign-off of the lane, release 1.3's top and the ECO'd top, the own checks, the hand-off views and their checks, and the stricter antenna check beside the sign-off runs (3,589 s in run 41, 2,515 s in run 38) |
 | `make check-antenna-strict` | a stricter copy of the kit's antenna deck, made at run time, on both levels' merged GDS (about 20 minutes; `make check-antenna-strict-case` shows it failing on a drawn gate with a long wire) |
 | `make handoff` | the hand-off views again from a built checkout, with `handoff-power` and `handoff-checks` (about 3 minutes) |
 | `make check-handoff-cases` | six spoiled views, each of which must fail its hand-off check (about a minute) |
