@@ -12,7 +12,7 @@ of the register block's clusters into release 1.3's routed top as make rebuilds 
 This record covers run 35, the stage and the ECO'd top's sign-off on run 33's routed
 top; run 36, a release run that failed one check of release 1.3's top; run 37, CI;
 run 38, the release run at 122db63; run 39, the 'tool:' rows
-tried again; run 40, CI; and run 41, the release run at df05769.
+tried again; run 40, CI; run 41, the release run at df05769; and run 42, CI at its record.
 
 Commits
 -------
@@ -406,6 +406,9 @@ byte run 38's, every figure of the three sign-off reports equals run 38's but th
 testbench's run time, the excerpts of the own checks, spares, hand-off checks and power
 differ from run 38's only in run times, and ``runs/signoff.csv`` came out unchanged.
 Excerpts are in ``release-1.4-run41/``.
+
+CI then ran alone at 5199ec6, the commit of this record, from a clean clone with an
+empty home folder (run 42): 21 of 21 steps in 821 s (``release-1.4-run42/ci.txt``).
 
 .. code-block:: text
 

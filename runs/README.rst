@@ -430,3 +430,13 @@ gives the reports it rests on, the cause of what failed and the fix.
      -
      - 0
      - 831,240
+   * - 42
+     - :doc:`17-release-1.4`
+     - 5199ec6
+     - CI from a clean clone with an empty home folder, alone: 21 of 21 steps in 821 s
+     -
+     -
+     -
+     -
+     -
+     -

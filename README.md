@@ -182,7 +182,7 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, two runs |
 | `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, 21 steps in 793 s at commit db1343c, run 40) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, 21 steps in 821 s at commit 5199ec6, run 42) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
 | `make check-site-bins-spoiled` | two spoiled copies of the RTL's site verdict register, each of which must fail the top's testbench |
