@@ -224,18 +224,12 @@ route-lane: $(LANE)/11_final.odb $(LANE)/route.png
 eco-lane: $(LANE)/12_eco.odb $(LANE)/stats_lane.gds $(LANE)/spares.png
 
 clean:
-	rm -rf $(BUILD)/stats_lane $(BUILD)/concentrator $(BUILD)/eco
+	rm -rf $(BUILD)/stats_lane $(BUILD)/concentrator
 
 FORCE:
 
-# Release 1.4 patched sources
-include eco/eco.mk
-
 # Layout of the top
 -include flow/concentrator/rules.mk
-
-# Release 1.4 ECO of the top
-include flow/concentrator/site_mask.mk
 
 # Scan, reset, power and flat timing checks
 include scripts/checks.mk

@@ -1,6 +1,6 @@
 # Continuous integration and structural checks
 
-.PHONY: ci ci-signoff ci-signoff-top ci-signoff-lane ci-signoff-eco ci-flow-lane ci-flow-top ci-early-lane ci-early-top \
+.PHONY: ci ci-signoff ci-signoff-top ci-signoff-lane ci-flow-lane ci-flow-top ci-early-lane ci-early-top \
 	check-floorplan check-floorplan-lane check-floorplan-top check-scan check-gating check-latency
 
 comma := ,
@@ -26,22 +26,19 @@ CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filt
 # Steps in the order that CI runs them
 CI_STEPS := signoff flow-lane flow-top lec-lane early-lane early-top \
 	check-floorplan check-scan check-gating check-latency check-ir-cases check-clock-cases check-mutant-proof \
-	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-eco-spoiled check-spares-ci \
-	check-spares-cases-ci check-antenna-strict-case
+	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-site-mask-spoiled \
+	check-spares-ci check-spares-cases-ci check-antenna-strict-case
 
 # Simulation and proof steps that read only the sources, and run one after another beside the
 # rest, which leaves their logs in the same order. Their build folders (build/sim,
-# build/checks, build/ci/site_bins, build/eco/sim, build/eco/spoiled) are no other step's.
-CI_BESIDE := check-mutant-proof check-abort-case check-gate-rule-cases check-site-bins-spoiled check-eco-spoiled
+# build/checks, build/ci/site_bins, build/ci/site_mask) are no other step's.
+CI_BESIDE := check-mutant-proof check-abort-case check-gate-rule-cases check-site-bins-spoiled check-site-mask-spoiled
 
 # Run every step, even after a failure, and count the results. A failing structural check that
 # signoff/pending lists under its target name is open and does not fail the run. Sign-off keeps
 # its own rows there. A step of CI_BESIDE that stopped without its result fails.
-# The patched copy is made before the steps start, since the release 1.4 sign-off and the
-# spoiled copies beside it both read it. A failure here shows again in both steps.
 ci:
 	@mkdir -p $(CI_OUT)/logs
-	@$(MAKE) --no-print-directory eco-src || true
 	@rm -f $(CI_OUT)/logs/*.result; \
 	( for step in $(CI_BESIDE); do \
 	    begin=$$(date +%s); \
@@ -93,15 +90,10 @@ ci-signoff-lane:
 	@mkdir -p $(CI_OUT)
 	$(call ci_signoff,signoff/stats_lane.toml,--only lock$(comma)design$(comma)bench$(CI_SOURCE_CHECKS),$(CI_OUT)/stats_lane)
 
-# The top of release 1.4, on the patched copy of the sources
-ci-signoff-eco: eco-src
-	@mkdir -p $(CI_OUT)
-	$(call ci_signoff,signoff/concentrator_eco.toml,--only lock$(comma)design$(comma)bench$(CI_SOURCE_CHECKS),$(CI_OUT)/concentrator_eco)
-
-# Both levels and the patched top side by side, each on CI_THREADS threads, their outputs kept
-# apart: together they are most of the CI run
+# Both levels side by side, each on CI_THREADS threads, their outputs kept apart: together they are
+# most of the CI run
 ci-signoff:
-	@$(MAKE) --no-print-directory -j3 --output-sync=target ci-signoff-top ci-signoff-lane ci-signoff-eco
+	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-signoff-top ci-signoff-lane
 
 # Run a check script in the router and show what it measured: $(call ci_script,ENVIRONMENT,SCRIPT,LOG,LINES)
 define ci_script
@@ -140,15 +132,12 @@ check-floorplan:
 check-floorplan-lane:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_lane.log,$(CI_CHECK_LINES))
 
-# The top is the ECO'd top of release 1.4 once it is built, else the latest stage of the top
 check-floorplan-top:
-	$(if $(wildcard $(ECO_TOP)/$(ECO_FINAL).odb),$(call ci_script,$(ECO_LAYOUT_ENV) CHECK_STAGE=$(ECO_FINAL),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),\
-	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked"))
+	$(if $(wildcard $(TOP)/[0-9]*_*.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_floorplan.tcl,$(CI_OUT)/floorplan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no database, top floorplan not checked")
 
 check-scan:
 	$(call ci_script,$(LANE_ENV) CHECK_STAGE=$(CHECK_STAGE),scripts/check_scan.tcl,$(CI_OUT)/scan_lane.log,$(CI_CHECK_LINES))
-	$(if $(wildcard $(ECO_TOP)/$(ECO_FINAL).odb),$(call ci_script,$(ECO_LAYOUT_ENV) CHECK_STAGE=$(ECO_FINAL),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),\
-	$(if $(wildcard $(TOP)/5_stitch.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no stitched database, top scan not checked"))
+	$(if $(wildcard $(TOP)/5_stitch.odb),$(call ci_script,$(TOP_LAYOUT_ENV),scripts/check_scan.tcl,$(CI_OUT)/scan_top.log,$(CI_CHECK_LINES)),@echo "concentrator: no stitched database, top scan not checked")
 
 # Both synthesized levels as one JSON netlist, with the kit's cells as boxes
 $(CI_OUT)/netlist.json: $(LANE)/synth.v $(TOP)/synth.v
@@ -179,35 +168,47 @@ check-gating-routed: $(CHECKS)/netlist_routed.json
 check-latency-routed: $(CHECKS)/netlist_routed.json
 	@$(PYTHON) scripts/check_latency.py --netlist $< --lib $(CELL_LIB_SLOW)
 
-# Copies of the sources with a fault each in the site verdict register, one patch a case. The top
-# bench must fail every copy in the runs below, and pass the unspoiled sources in the same runs.
-.PHONY: check-site-bins-spoiled
-SPOILED_DIR := $(CI_OUT)/site_bins
-SPOILED_CASES := $(sort $(wildcard tests/cases/site_bins/*.patch))
-SPOILED_TESTS ?= skew registers
-spoiled_sim = $(MAKE) --no-print-directory -f tools/sim.mk sim-all SIM_BUILD=$(1) SIM_TESTS="$(SPOILED_TESTS)" \
-	$(if $(2),SIM_RTL="$(addprefix $(2)/,$(SPOILED_RTL_FILES))")
+# Copies of the sources with a fault each in the register block, one patch a case, in a folder of
+# tests/cases. The top bench must fail every copy in the runs named, and pass the unspoiled sources
+# in the same runs. Each case's copy and runs go to build/ci/NAME.
+.PHONY: check-site-bins-spoiled check-site-mask-spoiled
 SPOILED_RTL_FILES = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*/*_pkg.sv))) \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
 
-check-site-bins-spoiled:
-	@start=$$(date +%s); mkdir -p $(SPOILED_DIR); \
-	echo "site_bins spoiled: unspoiled sources, runs $(SPOILED_TESTS)"; \
-	$(call spoiled_sim,$(SPOILED_DIR)/unspoiled,) > $(SPOILED_DIR)/unspoiled.log 2>&1; \
-	status=$$?; grep 'BENCH' $(SPOILED_DIR)/unspoiled.log; \
-	[ $$status -eq 0 ] || { tail -n 20 $(SPOILED_DIR)/unspoiled.log; echo "site_bins spoiled: the unspoiled sources fail"; exit 1; }; \
-	for case in $(SPOILED_CASES); do \
+# $(call spoiled_sim,BUILD FOLDER,RUNS,FOLDER HOLDING rtl)
+spoiled_sim = $(MAKE) --no-print-directory -f tools/sim.mk sim-all SIM_BUILD=$(1) SIM_TESTS="$(2)" \
+	$(if $(3),SIM_RTL="$(addprefix $(3)/,$(SPOILED_RTL_FILES))")
+
+# $(call spoiled_check,NAME,RUNS)
+define spoiled_check
+	@start=$$(date +%s); mkdir -p $(CI_OUT)/$(1); \
+	echo "$(1) spoiled: unspoiled sources, runs $(2)"; \
+	$(call spoiled_sim,$(CI_OUT)/$(1)/unspoiled,$(2),) > $(CI_OUT)/$(1)/unspoiled.log 2>&1; \
+	status=$$?; grep 'BENCH' $(CI_OUT)/$(1)/unspoiled.log; \
+	[ $$status -eq 0 ] || { tail -n 20 $(CI_OUT)/$(1)/unspoiled.log; echo "$(1) spoiled: the unspoiled sources fail"; exit 1; }; \
+	for case in $(sort $(wildcard tests/cases/$(1)/*.patch)); do \
 	  name=$$(basename $$case .patch); \
-	  copy=$(SPOILED_DIR)/$$name; \
-	  echo "site_bins spoiled: $$name: $$(head -n 1 $$case)"; \
+	  copy=$(CI_OUT)/$(1)/$$name; \
+	  echo "$(1) spoiled: $$name: $$(head -n 1 $$case)"; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
-	  patch -s -p1 --no-backup-if-mismatch -d $$copy < $$case || { echo "site_bins spoiled: $$name does not apply"; exit 1; }; \
-	  $(call spoiled_sim,$$copy/sim,$$copy) > $$copy/sim.log 2>&1; \
-	  for test in $(SPOILED_TESTS); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $$copy < $$case || { echo "$(1) spoiled: $$name does not apply"; exit 1; }; \
+	  $(call spoiled_sim,$$copy/sim,$(2),$$copy) > $$copy/sim.log 2>&1; \
+	  for test in $(2); do \
 	    result=$$(grep -sE '^BENCH (PASS|FAIL)' $$copy/sim/logs/$$test.log | tail -n 1); \
 	    first=$$(grep -sm 1 '^ERROR' $$copy/sim/logs/$$test.log); \
-	    echo "$$result" | grep -q '^BENCH FAIL' || { tail -n 20 $$copy/sim.log; echo "site_bins spoiled: $$name $$test: $${result:-no result}"; exit 1; }; \
-	    echo "site_bins spoiled: $$name $$test: $$result, first error at $${first#ERROR }"; \
+	    echo "$$result" | grep -q '^BENCH FAIL' || { tail -n 20 $$copy/sim.log; echo "$(1) spoiled: $$name $$test: $${result:-no result}"; exit 1; }; \
+	    echo "$(1) spoiled: $$name $$test: $$result, first error at $${first#ERROR }"; \
 	  done; \
 	done; \
-	echo "site_bins spoiled: every case fails, took $$(( $$(date +%s) - start )) s"
+	echo "$(1) spoiled: every case fails, took $$(( $$(date +%s) - start )) s"
+endef
+
+# The site verdict register of release 1.2, and the SITE_BINS clear mask and identifier of release 1.4
+SITE_BINS_SPOILED_TESTS ?= skew registers
+SITE_MASK_SPOILED_TESTS ?= registers
+
+check-site-bins-spoiled:
+	$(call spoiled_check,site_bins,$(SITE_BINS_SPOILED_TESTS))
+
+check-site-mask-spoiled:
+	$(call spoiled_check,site_mask,$(SITE_MASK_SPOILED_TESTS))

@@ -38,11 +38,10 @@ define handoff_write_sdc
   $(call sta,scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/sdc_$(1)_$(2).write.log) ) &
 endef
 
-# The top handed off is the ECO'd top of release 1.4, whose chains are release 1.3's
-handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE)/stats_lane.gds $(ECO_TOP)/final.gds $(ECO_TOP)/final.def check-lef-pins \
+handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE)/stats_lane.gds $(TOP)/final.gds $(TOP)/final.def check-lef-pins \
 		$(LANE_VIEWS_DIR)/stats_lane.v $(TOP_VIEWS_DIR)/concentrator.v
 	$(call handoff_level,stats_lane,$(LANE)/stats_lane.gds,$(LANE_ABSTRACT),$(LANE_VIEWS_DIR),$(LANE)/$(LANE_FINAL).def)
-	$(call handoff_level,concentrator,$(ECO_TOP)/final.gds,$(TOP_ABSTRACT),$(TOP_VIEWS_DIR),$(ECO_TOP)/final.def)
+	$(call handoff_level,concentrator,$(TOP)/final.gds,$(TOP_ABSTRACT),$(TOP_VIEWS_DIR),$(TOP)/final.def)
 	@grep -h '^scan chain' $(LANE)/5_stitch.log > $(HANDOFF)/stats_lane/scan_chains.txt
 	@grep -h '^scan chain' $(TOP)/5_stitch.log > $(HANDOFF)/concentrator/scan_chains.txt
 	@echo "handoff: constraints of $(HANDOFF_MODES) written by the timer at the slow, typ and fast corners"

@@ -1,40 +1,32 @@
-# Sign-off of the lane, release 1.3's top and the ECO'd top of release 1.4
+# Sign-off of both levels
 
-.PHONY: signoff signoff-lane signoff-top signoff-top-eco own-checks abstract-top
+.PHONY: signoff signoff-lane signoff-top own-checks abstract-top
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from whole runs
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-scan check-gating-routed check-latency-routed check-scan-shift check-xprop \
-	check-power check-ir check-flat-timing check-clock check-lef-pins check-spares lec-top lec-top-eco check-eco-supply \
-	check-eco-supply-case
+	check-power check-ir check-flat-timing check-clock check-lef-pins check-spares lec-top
 
 # Run one level's whole sign-off and keep its verdict, so that the other level and the checks
-# still run after a failure: $(call signoff_level,NAME,ENVIRONMENT)
+# still run after a failure: $(call signoff_level,NAME)
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $(1)"
-	@$(2) $(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	@$(SIGNOFF) run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	echo $$? > $(SIGNOFF_OUT)/$(1).exit; tail -n 1 $(SIGNOFF_OUT)/$(1).log
 endef
 
 signoff-lane: eco-lane abstract-lane $(LANE_VIEWS_DIR)/stats_lane.v
 	$(call signoff_level,stats_lane)
 
-# The top's faults read both levels' routed views, so they are written before its sign-off. Its
-# faults run the own checks in copies of the project that hold release 1.3's views alone, so
-# the checks are told to read those.
-signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds $(RELEASE_TOP_VIEWS_DIR)/concentrator.v
-	$(call signoff_level,concentrator,CHECK_TOP=release)
+# The top's faults read both levels' routed views, so they are written before its sign-off
+signoff-top: signoff-lane eco-top $(TOP)/final.def $(TOP)/final.gds $(TOP_VIEWS_DIR)/concentrator.v
+	$(call signoff_level,concentrator)
 
-# The ECO'd top of release 1.4, on the patched copy of the sources, after release 1.3's top, since
-# both plant their faults in the lane's views
-signoff-top-eco: signoff-top eco-src $(ECO_TOP)/synth.v eco-top-site-mask $(ECO_VIEWS_DIR)/concentrator.v
-	$(call signoff_level,concentrator_eco)
-
-# Run every own check on the lane and the ECO'd top, and fail at the end if any failed
-own-checks: signoff-top-eco check-views
+# Run every own check, and fail at the end if any failed
+own-checks: signoff-top check-views
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
@@ -45,8 +37,8 @@ own-checks: signoff-top-eco check-views
 	done; \
 	echo "own checks: $$failed failed"; test $$failed -eq 0
 
-# Configurations judged
-SIGNOFF_LEVELS := stats_lane concentrator concentrator_eco
+# Levels judged
+SIGNOFF_LEVELS := stats_lane concentrator
 
 # Build everything from a clean checkout, judge every configuration and write the hand-off views. Each part
 # runs after a failure of the one before, and the target fails at the end if any part failed. Both
@@ -56,7 +48,7 @@ SIGNOFF_PARTS := own-checks handoff check-antenna-strict
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(MAKE) --no-print-directory eco-lane eco-top eco-top-site-mask; \
+	@$(MAKE) --no-print-directory eco-lane eco-top; \
 	( $(MAKE) --no-print-directory check-antenna-strict > $(SIGNOFF_OUT)/check-antenna-strict.log 2>&1; \
 	  echo $$? > $(SIGNOFF_OUT)/check-antenna-strict.exit ) & \
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_OUT)/own-checks.exit; \
@@ -68,10 +60,9 @@ signoff:
 	@for part in $(SIGNOFF_PARTS); do test "$$(cat $(SIGNOFF_OUT)/$$part.exit)" = 0 || echo "signoff: $$part failed"; done
 	@for part in $(SIGNOFF_LEVELS) $(SIGNOFF_PARTS); do test "$$(cat $(SIGNOFF_OUT)/$$part.exit)" = 0 || exit 1; done
 
-# Abstract of the top as handed off, the ECO'd top, as the lane's: LEF, and Liberty per corner from
-# a session of its own
-TOP_ABSTRACT := $(ECO_TOP)/abstract
-TOP_ABSTRACT_ENV = $(ECO_LAYOUT_ENV) ABSTRACT_STAGE=$(ECO_FINAL) ABSTRACT_DIR=$(TOP_ABSTRACT) \
+# Abstract of the top as handed off, as the lane's: LEF, and Liberty per corner from a session of its own
+TOP_ABSTRACT := $(TOP)/abstract
+TOP_ABSTRACT_ENV = $(TOP_LAYOUT_ENV) ABSTRACT_STAGE=$(TOP_FINAL) ABSTRACT_DIR=$(TOP_ABSTRACT) \
 	ABSTRACT_SDC=$(TOP_ABSTRACT)/concentrator.sdc
 TOP_VIEWS := $(TOP_ABSTRACT)/concentrator.lef $(foreach corner,slow typ fast,$(TOP_ABSTRACT)/concentrator_$(corner).lib)
 
@@ -79,12 +70,12 @@ $(TOP_ABSTRACT)/concentrator.sdc: $(TOP_FLOW_SDC)
 	@mkdir -p $(@D)
 	@grep -v '^ *set_driving_cell' $< > $@
 
-$(TOP_ABSTRACT)/concentrator.lef: $(ECO_TOP)/$(ECO_FINAL).odb flow/lib/abstract_lef.tcl $(TOP_COMMON)
-	@echo "concentrator: abstract from $(ECO_FINAL)"
+$(TOP_ABSTRACT)/concentrator.lef: $(TOP)/$(TOP_FINAL).odb flow/lib/abstract_lef.tcl $(TOP_COMMON)
+	@echo "concentrator: abstract from $(TOP_FINAL)"
 	@mkdir -p $(@D)
 	@$(TOP_ABSTRACT_ENV) $(call pnr,flow/lib/abstract_lef.tcl,$(TOP_ABSTRACT)/lef.log)
 
-$(TOP_ABSTRACT)/concentrator_%.lib: $(ECO_TOP)/$(ECO_FINAL).odb $(TOP_ABSTRACT)/concentrator.sdc \
+$(TOP_ABSTRACT)/concentrator_%.lib: $(TOP)/$(TOP_FINAL).odb $(TOP_ABSTRACT)/concentrator.sdc \
 		flow/lib/abstract_lib.tcl $(TOP_COMMON)
 	@echo "concentrator: $* timing view"
 	@$(TOP_ABSTRACT_ENV) ABSTRACT_CORNER=$* $(call pnr,flow/lib/abstract_lib.tcl,$(TOP_ABSTRACT)/$*.log)
@@ -101,16 +92,15 @@ check-lef-pins: $(LANE_ABSTRACT)/stats_lane.lef $(TOP_ABSTRACT)/concentrator.lef
 abstract-top: $(TOP_VIEWS)
 
 
-# Release verdicts of every configuration, after make signoff: the release bars, with nothing open allowed
+# Release verdicts of both levels, after make signoff: the release bars, with nothing open allowed
 RELEASE_OUT := $(BUILD)/release
-RELEASE_LEVELS := stats_lane concentrator concentrator_eco
+RELEASE_LEVELS := stats_lane concentrator
 
 .PHONY: release
 release:
 	@mkdir -p $(RELEASE_OUT)
 	@for level in $(RELEASE_LEVELS); do \
 	  echo "release: $$level"; \
-	  CHECK_TOP=$$([ $$level = concentrator ] && echo release || echo eco) \
 	  $(SIGNOFF) run signoff/$$level.toml --release --out $(RELEASE_OUT)/$$level > $(RELEASE_OUT)/$$level.log 2>&1; \
 	  echo $$? > $(RELEASE_OUT)/$$level.exit; \
 	  echo "$$level: $$(tail -n 1 $(RELEASE_OUT)/$$level.log)"; \

@@ -39,7 +39,7 @@ endef
 check-antenna-strict: $(ANTENNA_DIR)/strict.drc
 	@failed=0; \
 	$(call antenna_run,stats_lane,$(LANE)/stats_lane.gds,stats_lane) & lane=$$!; \
-	$(call antenna_run,concentrator,$(ECO_TOP)/final.gds,concentrator) & top=$$!; \
+	$(call antenna_run,concentrator,$(TOP)/final.gds,concentrator) & top=$$!; \
 	wait $$lane || failed=1; wait $$top || failed=1; \
 	if [ $$failed = 0 ]; then echo "antenna: no marker at either level"; else echo "antenna: FAIL"; fi; \
 	exit $$failed

@@ -12,17 +12,9 @@ CHECK_LEVELS ?= stats_lane concentrator
 # extracted wires of each corner. The checks read these and never the sign-off folder, which every
 # sign-off run empties before it plants its faults.
 LANE_SIGNOFF ?= $(BUILD)/signoff/stats_lane
-TOP_SIGNOFF ?= $(BUILD)/signoff/concentrator_eco
+TOP_SIGNOFF ?= $(BUILD)/signoff/concentrator
 LANE_VIEWS_DIR := $(LANE)/views
-RELEASE_TOP_VIEWS_DIR := $(TOP)/views
-ECO_VIEWS_DIR := $(ECO_TOP)/views
-
-# The top that the own checks read: the ECO'd top of release 1.4, or release 1.3's top when its
-# sign-off runs its faults, which set CHECK_TOP=release, since its configuration copies only
-# release 1.3's views into each fault's copy of the project
-CHECK_TOP ?= eco
-release_top = $(filter release,$(CHECK_TOP))
-TOP_VIEWS_DIR := $(if $(release_top),$(RELEASE_TOP_VIEWS_DIR),$(ECO_VIEWS_DIR))
+TOP_VIEWS_DIR := $(TOP)/views
 LANE_CHECK_NETLIST ?= $(LANE_VIEWS_DIR)/stats_lane.v
 lane_check_spef = $(LANE_VIEWS_DIR)/stats_lane_$(1).spef
 
@@ -34,20 +26,13 @@ $(LANE_VIEWS_DIR)/stats_lane.v: $(LANE)/$(LANE_FINAL).odb scripts/export_views.t
 	@mkdir -p $(@D)
 	@$(call export_views,$(LANE_ENV),$(LANE_FINAL),$(@D),$(@D)/export.log)
 
-# Release 1.3's top, which its sign-off faults read, and the ECO'd top of release 1.4, which the
-# own checks and the hand-off read
-$(RELEASE_TOP_VIEWS_DIR)/concentrator.v: $(TOP)/$(TOP_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
-	@echo "concentrator: views of $(TOP_FINAL) for release 1.3's sign-off"
+$(TOP_VIEWS_DIR)/concentrator.v: $(TOP)/$(TOP_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
+	@echo "concentrator: views of $(TOP_FINAL) for the own checks"
 	@mkdir -p $(@D)
 	@$(call export_views,$(TOP_LAYOUT_ENV),$(TOP_FINAL),$(@D),$(@D)/export.log)
 
-$(ECO_VIEWS_DIR)/concentrator.v: $(ECO_TOP)/$(ECO_FINAL).odb scripts/export_views.tcl flow/lib/common.tcl
-	@echo "concentrator: views of $(ECO_FINAL) for the own checks"
-	@mkdir -p $(@D)
-	@$(call export_views,$(ECO_LAYOUT_ENV),$(ECO_FINAL),$(@D),$(@D)/export.log)
-
 .PHONY: check-views
-check-views: $(LANE_VIEWS_DIR)/stats_lane.v $(RELEASE_TOP_VIEWS_DIR)/concentrator.v $(ECO_VIEWS_DIR)/concentrator.v
+check-views: $(LANE_VIEWS_DIR)/stats_lane.v $(TOP_VIEWS_DIR)/concentrator.v
 
 # Until the top is routed, TOP_STAGE names one of its layout stages (8_clock, say), whose netlist
 # and placement estimate of the wires stand in for the final views. The checks read that database
@@ -143,9 +128,8 @@ check-xprop:
 # Power of the testbench's workloads on the routed netlists, at the typical corner
 POWER_WORKLOADS := workload idle one_site
 POWER_PERIOD_NS ?= 7.518
-# The ECO'd top reads the identifier of release 1.4, so its runs take the patched bench
-POWER_BENCH_FILES := model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv tb/bench_pkg.sv tb/concentrator_tb.sv
-POWER_BENCH := $(PACKAGE) $(if $(release_top),$(POWER_BENCH_FILES),$(addprefix $(ECO_SRC)/,$(POWER_BENCH_FILES)))
+POWER_BENCH := $(PACKAGE) model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv tb/bench_pkg.sv \
+	tb/concentrator_tb.sv
 POWER_VIEWS = $(CHECK_NETLISTS_concentrator) $(call top_check_spef,typ) $(call lane_check_spef,typ)
 
 # One gate-level run with its net activity: $(call power_run,WORKLOAD)
@@ -164,7 +148,7 @@ define power_report
 endef
 
 check-power: PNR_THREADS = 1
-check-power: $(if $(release_top),,eco-src)
+check-power:
 	@mkdir -p $(CHECKS) $(POWER_DIR)
 	@$(top_stage_views)
 	@$(call need,$(POWER_VIEWS),power)
@@ -234,7 +218,7 @@ check-ir-cases:
 # Clock insertion of both levels, from the flow's tree reports of the final stages, and the flat
 # arrivals on both sides of the lane ports, which check-flat-timing writes
 CLOCK_LANE_REPORT ?= $(LANE)/$(LANE_FINAL).clock.rpt
-CLOCK_TOP_REPORT ?= $(ECO_TOP)/$(ECO_FINAL).ports.rpt
+CLOCK_TOP_REPORT ?= $(TOP)/$(TOP_FINAL).ports.rpt
 CLOCK_FLAT_REPORTS ?= $(call flat_clock_report,slow) $(call flat_clock_report,fast)
 
 check-clock:

@@ -7,7 +7,7 @@ HANDOFF_POWER_WORK ?= $(CHECKS)/handoff_power
 HANDOFF_ACTIVITY_DIR ?= $(CHECKS)
 DROP_LEVELS := lane top
 DROP_DB_lane = $(LANE)/$(LANE_FINAL).odb
-DROP_DB_top = $(ECO_TOP)/$(ECO_FINAL).odb
+DROP_DB_top = $(TOP)/$(TOP_FINAL).odb
 
 # The chip's taps of the top, each a square as wide as the 20 um edge bus it lands on
 DROP_TAPS := signoff/concentrator.toml

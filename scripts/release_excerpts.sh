@@ -9,10 +9,9 @@ run=$1
 commit=$2
 out=$3
 build=${4:-build}
-levels="stats_lane concentrator concentrator_eco"
+levels="stats_lane concentrator"
 own_checks="check-floorplan check-scan check-gating-routed check-latency-routed check-scan-shift check-xprop
-check-power check-ir check-flat-timing check-clock check-lef-pins check-spares lec-top lec-top-eco check-eco-supply
-check-eco-supply-case"
+check-power check-ir check-flat-timing check-clock check-lef-pins check-spares lec-top"
 mkdir -p "$out"
 
 need() {
@@ -82,10 +81,10 @@ need "$build/signoff/check-spares.log"
 # What each layout stage reported of the spares, from placement of the clusters to the end
 {
   header "the spare report line of each layout stage, per level"
-  for folder in stats_lane concentrator eco/concentrator; do
+  for level in $levels; do
     echo
-    echo "== $folder"
-    for log in $(ls "$build/$folder"/*.log | sort -V); do
+    echo "== $level"
+    for log in $(ls "$build/$level"/*.log | sort -V); do
       grep '^spares:' "$log" | sed "s|^|$(basename "$log" .log): |" || true
     done
   done

@@ -16,24 +16,23 @@ grep -q '^PASS\|^FAIL' $$log || tail -n 10 $$log; \
 echo "spares: $(1) database took $(elapsed)";
 endef
 
-# One level's routed netlist: $(call spare_netlist_check,LEVEL,NETLIST,ENVIRONMENT)
+# One level's routed netlist: $(call spare_netlist_check,LEVEL,NETLIST)
 define spare_netlist_check
 echo "spares: $(1) netlist $(2)"; \
 [ -s $(2) ] || echo "spares: $(2) is missing, and make check-views writes it"; \
-$(3) tclsh scripts/check_spares_netlist.tcl $(1) $(2) > $(SPARES_DIR)/$(1).netlist.log 2>&1 || failed=1; \
+tclsh scripts/check_spares_netlist.tcl $(1) $(2) > $(SPARES_DIR)/$(1).netlist.log 2>&1 || failed=1; \
 grep -h '$(SPARE_LINES)' $(SPARES_DIR)/$(1).netlist.log;
 endef
 
-# Both levels on their final stage and their routed netlists, the top's the ECO'd top with the
-# spares that the ECO uses named. The checks read what is there and never remake a layout stage or
-# a view.
+# Both levels on their final stage and their routed netlists. The checks read what is there and
+# never remake a layout stage or a view.
 check-spares:
 	@mkdir -p $(SPARES_DIR)
 	@failed=0; \
 	$(call spare_check,stats_lane,$(LANE_ENV),$(LANE_FINAL)) \
-	$(call spare_check,concentrator,$(ECO_LAYOUT_ENV) SPARES_USED_concentrator="$(ECO_SPARES)",$(ECO_FINAL)) \
+	$(call spare_check,concentrator,$(TOP_LAYOUT_ENV),$(TOP_FINAL)) \
 	$(call spare_netlist_check,stats_lane,$(LANE_CHECK_NETLIST)) \
-	$(call spare_netlist_check,concentrator,$(TOP_CHECK_NETLIST),SPARES_USED_concentrator="$(ECO_SPARES)") \
+	$(call spare_netlist_check,concentrator,$(TOP_CHECK_NETLIST)) \
 	exit $$failed
 
 # The lane's database at its spare stage, the earliest with spares, for CI
