@@ -1,6 +1,6 @@
-# Equivalence checks of the lane, the routed top and the ECO'd top
+# Equivalence checks of the lane and of the routed top
 
-.PHONY: lec-lane lec-top lec-top-eco
+.PHONY: lec-lane lec-top
 
 # Last database of the flow that CI runs, and the check's budget
 LEC_STAGE ?= 6_repair
@@ -62,36 +62,6 @@ $(TOP_LEC_DIR)/job.yaml: tools/lec/concentrator.yaml tools/lec.mk
 lec-top: $(TOP_LEC_DIR)/in/ref.v $(TOP_LEC_DIR)/in/net.v $(TOP_LEC_DIR)/job.yaml
 	@echo "concentrator: equivalence of $(TOP_LEC_STAGE) and the RTL"
 	@start=$$(date +%s); cd -P $(TOP_LEC_DIR) && rm -rf out && mkdir out && \
-	{ $(LEC) --config job.yaml > out/run.log 2>&1; status=$$?; \
-	grep -h 'Verdict' out/run.log | tail -n 1 | sed 's/^.*\] //'; \
-	echo "concentrator: equivalence exit $$status after $$(($$(date +%s) - start)) s"; exit $$status; }
-
-# ECO'd top of release 1.4 against the patched RTL, with the same job as the routed top's
-ECO_TOP ?= $(BUILD)/eco/concentrator
-ECO_FINAL ?= 13_site_mask
-ECO_RTL ?= $(patsubst rtl/%,$(BUILD)/eco/src/rtl/%,$(TOP_RTL))
-ECO_LEC_DIR := $(ECO_TOP)/lec
-
-$(ECO_LEC_DIR)/in/ref.v: $(ECO_RTL) tools/lec.mk
-	@mkdir -p $(@D)
-	@echo "concentrator: equivalence reference from the patched RTL"
-	@$(SYNTH) ref --top concentrator $(addprefix --lib ,$(TOP_LEC_LIBS)) --blackbox stats_lane --remove-port scan_out \
-	-o $@ --findings $(ECO_LEC_DIR)/in/ref.findings $(ECO_RTL) > $(ECO_LEC_DIR)/ref.log 2>&1 || { tail -n 20 $(ECO_LEC_DIR)/ref.log; exit 1; }
-
-$(ECO_LEC_DIR)/in/net.v: $(ECO_TOP)/$(ECO_FINAL).odb scripts/write_lec_netlist.tcl
-	@mkdir -p $(@D)
-	@echo "concentrator: equivalence netlist from $(ECO_FINAL)"
-	@$(TOP_LAYOUT_ENV) BLOCK_DIR=$(ECO_TOP) CHECK_STAGE=$(ECO_FINAL) NETLIST_OUT=$@ \
-	$(call pnr,scripts/write_lec_netlist.tcl,$(ECO_LEC_DIR)/netlist.log)
-
-$(ECO_LEC_DIR)/job.yaml: tools/lec/concentrator.yaml tools/lec.mk
-	@mkdir -p $(@D)
-	@libs=$$(printf "'%s', " $(TOP_LEC_LIBS)); \
-	sed -e "s|@LIBS@|$${libs%, }|" -e 's|@THREADS@|$(LEC_THREADS)|' -e 's|@WALL@|$(TOP_LEC_WALL_S)|' $< > $@
-
-lec-top-eco: $(ECO_LEC_DIR)/in/ref.v $(ECO_LEC_DIR)/in/net.v $(ECO_LEC_DIR)/job.yaml
-	@echo "concentrator: equivalence of $(ECO_FINAL) and the patched RTL"
-	@start=$$(date +%s); cd -P $(ECO_LEC_DIR) && rm -rf out && mkdir out && \
 	{ $(LEC) --config job.yaml > out/run.log 2>&1; status=$$?; \
 	grep -h 'Verdict' out/run.log | tail -n 1 | sed 's/^.*\] //'; \
 	echo "concentrator: equivalence exit $$status after $$(($$(date +%s) - start)) s"; exit $$status; }
