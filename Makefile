@@ -184,6 +184,20 @@ $(TOP)/sdc_check.log: $(TOP)/synth.v $(LANE)/synth.v constraints/concentrator.fu
 
 check-sdc: $(LANE)/sdc_check.log $(TOP)/sdc_check.log
 
+# Failing path groups of a level's final stage under a mode's constraints, at the slow corner on the
+# flow's extraction: make report-path-groups LEVEL=concentrator REPORT_MODE=func150 REPORT_SLACK=0.2
+LEVEL ?= stats_lane
+REPORT_MODE ?= func150
+REPORT_SLACK ?= 0.0
+.PHONY: report-path-groups
+report-path-groups:
+	@echo "$(LEVEL): path groups under constraints/$(LEVEL).$(REPORT_MODE).sdc"
+	@$(if $(filter stats_lane,$(LEVEL)),$(LANE_ENV) REPORT_STAGE=$(LANE_FINAL),$(TOP_LAYOUT_ENV) REPORT_STAGE=$(TOP_FINAL)) \
+	FLOW_SDC=constraints/$(LEVEL).$(REPORT_MODE).sdc REPORT_SLACK=$(REPORT_SLACK) \
+	REPORT_FILE=$(BUILD)/$(LEVEL)/$(REPORT_MODE).groups.rpt \
+	$(call pnr,scripts/report_path_groups.tcl,$(BUILD)/$(LEVEL)/$(REPORT_MODE).groups.log)
+	@cat $(BUILD)/$(LEVEL)/$(REPORT_MODE).groups.rpt
+
 # Floorplan and scan check of the placed lane
 $(LANE)/placement_check.log: $(LANE)/7_1_spares.odb scripts/check_lane_placement.tcl
 	@echo "stats_lane: placement check"

@@ -8,7 +8,7 @@ in four statistics lanes and returns a pass or fail bin per site to the test
 sequencer. A host loads the limits of each test step through a register port, so
 that it can adapt them to the fail statistics of earlier steps, as described in
 "Diagnosis-Assisted Adaptive Test" (Section I). The block is built in IHP SG13G2 with
-the kit's standard cells and SRAM macros and runs at 133 MHz.
+the kit's standard cells and SRAM macros and runs at 133 MHz, or at 150 MHz in the faster grade of release 2.0.
 
 What is seen at the ports and registers is given in :doc:`interface`. This document
 covers the structure, the pipeline, the clocks, the floorplan and the budgets.
@@ -46,7 +46,8 @@ Clocks and modes
      - 40 ns
      - both clock ports in mode ``shift``
 
-Mode ``func`` times the two functional clocks. Mode ``shift`` holds ``test_mode``
+Mode ``func`` times the two functional clocks. Release 2.0 adds the mode ``func150``,
+which times them at 150 MHz and 75 MHz (see "Release 2.0: 150 MHz speed grade"). Mode ``shift`` holds ``test_mode``
 and ``scan_en`` at 1 and drives both clock ports at 25 MHz. Setup uncertainty is 3%
 of the period and hold uncertainty 50 ps. Timing uses 5% on-chip variation derates,
 early and late.
@@ -894,6 +895,10 @@ no other change. The change is made as a metal-only
 ECO on release 1.3's routed top, with the register block's spare cells, so that the
 base layers of release 1.3 stay. The lane is release 1.3's.
 
+Release 2.0 folds this change into ``rtl/``, ``model/`` and ``tb/`` and retires the
+ECO stage, its configuration and its checks. What follows describes release 1.4 as
+commit df05769 builds it.
+
 Release 1.3 stays as it is. ``rtl/``, ``model/``, ``tb/``, the flow scripts and the
 sign-off configurations of release 1.3 are unchanged, and make rebuilds its routed top
 as before. The RTL, model and testbench changes are patches in ``eco/`` that make
@@ -1069,3 +1074,349 @@ Checks
   patched RTL, and three spoiled copies of it that the testbench must fail
 * the own checks and the hand-off on the ECO'd top, with the stricter antenna deck on
   its merged GDS
+
+Release 2.0: 150 MHz speed grade
+--------------------------------
+
+Release 2.0 is a faster grade of the same block. Testers whose sensors run their
+D-PHY lanes at 600 Mbit/s need the core clock at 150 MHz and the receive clock at
+75 MHz, still twice the byte rate. One layout serves both grades: it signs off in the
+mode ``func150`` and, with every target of release 1.4, in ``func`` at 133 MHz. Both
+levels keep release 1.3's outlines, pins, pin positions and port names, and every port
+keeps its cycle behaviour, so a chip that takes release 1.4 takes release 2.0 unchanged.
+The function is release 1.4's: the ``SITE_BINS`` mask is now in the sources, and
+``ID`` stays 0x54444303. Release 1.4 rebuilds from commit df05769.
+
+Mode func150
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 20 38
+
+   * - clock
+     - frequency
+     - period
+     - setup uncertainty
+     - domain
+   * - ``core_clk``
+     - 150 MHz
+     - 6.667 ns
+     - 0.200 ns
+     - as in ``func``
+   * - ``rx_clk``
+     - 75 MHz
+     - 13.333 ns
+     - 0.400 ns
+     - as in ``func``
+
+Hold uncertainty is 50 ps and the derates are 5%, as in ``func``. The crossings and
+the resets are bounded by one core period, 6.667 ns, and the receive reset by one
+receive period, 13.333 ns. The mode ``shift`` does not change.
+
+.. list-table:: Port budgets in ``func150``
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - ports
+     - input
+     - output
+     - reason
+   * - ``rx_data``, ``rx_valid``
+     - 6.8 ns
+     -
+     - the receivers' clock-to-output, which does not shrink with the clock
+   * - ``reg_*``
+     - 3.0 ns
+     - 3.0 ns
+     - the host's register logic, as in ``func``
+   * - ``seq_*``
+     - 4.333 ns
+     - 4.333 ns
+     - 65% of the period, against the clock pin as in ``func``
+   * - lane ports
+     - 4.4 ns
+     - 4.4 ns
+     - the same 66% of the period as the 5.0 ns of ``func``
+   * - ``scan_*``
+     - 4.4 ns
+     - 4.4 ns
+     - as the lane ports, on the clock of the chain's own domain
+
+The sequencer budget leaves 6.667 - 4.333 - 0.200 = 2.134 ns for the output
+register's clock insertion, its clock-to-output and the output buffer, 0.258 ns less
+than in ``func``.
+
+``func150`` covers ``func``. Every setup budget in ``func150`` is tighter: the periods
+less their uncertainty are 6.467 ns against 7.292 ns for ``core_clk`` and 12.933 ns
+against 14.585 ns for ``rx_clk``, every input and output delay takes an equal or
+larger share of a shorter period, and the crossings' bounds are shorter. Hold in the
+two modes is the same check: the same uncertainty, derates, minimum delays and clock
+trees. The flow therefore synthesizes, places, builds the trees and repairs against
+``func150`` alone (``constraints/*.func150.sdc``), and sign-off judges ``func``,
+``func150`` and ``shift`` at both corners in one run.
+
+Release 1.4 at 150 MHz
+^^^^^^^^^^^^^^^^^^^^^^
+
+Run 43 timed release 1.4's routed lane and ECO'd top, as make rebuilt them in run 41,
+under the ``func150`` constraints: sign-off's slack, clocks and constraint checks at
+every corner, and ``make report-path-groups`` (``scripts/report_path_groups.tcl``) for
+the failing path groups on the flow's own extraction, which reads up to 0.06 ns worse
+than sign-off. Hold is unchanged from ``func`` and passes. The tables split the worst
+path of each group, at the slow corner, in ns: the start register's clock arrival
+(launch), its clock-to-output or an SRAM's access (start), the logic cells with their
+count (depth), buffers and inverters, wires, and the capture register's clock arrival.
+
+.. list-table:: Lane, setup at the slow corner (sign-off: -0.437 ns)
+   :header-rows: 1
+   :widths: 34 8 6 8 8 8 8 8 8
+
+   * - group
+     - slack
+     - depth
+     - launch
+     - start
+     - logic
+     - buffers
+     - wire
+     - capture
+   * - bank read data to ``column_fail_sum`` (17 ends)
+     - -0.495
+     - 24
+     - 1.595
+     - 0.459
+     - 5.021
+     - 0.758
+     - 0.055
+     - 1.360
+   * - bank read data to a bank's ``A_DIN`` (8)
+     - -0.487
+     - 27
+     - 2.267
+     - 0.486
+     - 5.492
+     - 0.867
+     - 0.046
+     - 1.170
+   * - ``stage4_data`` to a bank's ``A_DIN`` (9)
+     - -0.442
+     - 25
+     - 1.534
+     - 0.718
+     - 5.733
+     - 0.966
+     - 0.044
+     - 1.103
+   * - ``column_max`` to ``column_fail_sum`` (5)
+     - -0.407
+     - 26
+     - 1.440
+     - 0.639
+     - 5.018
+     - 0.656
+     - 0.068
+     - 1.405
+   * - ``stage4_first_line`` to a bank's ``A_DIN`` (6)
+     - -0.372
+     - 4
+     - 1.430
+     - 0.395
+     - 3.185
+     - 3.674
+     - 0.124
+     - 1.077
+   * - bank read data to ``column_fail_cause`` (3)
+     - -0.083
+     - 23
+     - 1.595
+     - 0.459
+     - 4.414
+     - 1.079
+     - 0.060
+     - 1.311
+   * - ``cfg_addr_q`` to the histogram's ``read_count`` (1)
+     - -0.076
+     - 7
+     - 1.455
+     - 0.505
+     - 4.147
+     - 1.260
+     - 0.080
+     - 1.372
+
+.. list-table:: Top, setup at the slow corner (sign-off: -0.421 ns, outputs -0.298 ns, recovery -0.080 ns)
+   :header-rows: 1
+   :widths: 34 8 6 8 8 8 8 8 8
+
+   * - group
+     - slack
+     - depth
+     - launch
+     - start
+     - logic
+     - buffers
+     - wire
+     - capture
+   * - ``request_addr`` to ``reg_rdata`` registers (8)
+     - -0.426
+     - 10
+     - 2.150
+     - 0.543
+     - 4.082
+     - 0.775
+     - 0.334
+     - 1.434
+   * - ``reg_rdata`` registers to the port (6)
+     - -0.346
+     - 0
+     - 1.569
+     - 0.378
+     - 0
+     - 3.428
+     - 0.285
+     - 1.795
+   * - ``fifo_read_ptr`` to the parser's ``header_bad`` (1)
+     - -0.284
+     - 18
+     - 2.126
+     - 0.427
+     - 3.950
+     - 1.445
+     - 0.185
+     - 1.685
+   * - ``bin_out`` to ``seq_bin`` (16)
+     - -0.205
+     - 1
+     - 0.777
+     - 0.516
+     - 0.590
+     - 0.444
+     - 0.012
+     - 0
+   * - core reset synchronizer to the sequencer port registers, recovery (16)
+     - -0.199
+     - 1
+     - 2.062
+     - 0.338
+     - 0.177
+     - 4.466
+     - 0.079
+     - 0.688
+   * - ``held_count`` to leaf gate enables in ``raw10_unpack`` (6)
+     - -0.186
+     - 8
+     - 2.020
+     - 0.518
+     - 3.136
+     - 2.214
+     - 0.083
+     - 1.533
+   * - ``reg_addr`` to ``request_addr`` (1)
+     - -0.112
+     - 0
+     - 0
+     - 5.022
+     - 0
+     - 2.618
+     - 0.116
+     - 1.767
+   * - reorder buffer read data to its output queue (2)
+     - -0.029
+     - 0
+     - 1.407
+     - 6.344
+     - 0
+     - 0.205
+     - 0.007
+     - 1.717
+
+The lanes' clock pins also missed the period of their timing views by 0.521 ns, since
+those views follow the lane's own worst path. The flow alone reported ``scan_en`` into
+the lanes at -0.26 ns, a path that sign-off holds still by case analysis.
+
+Of the sequencer port paths, the inputs kept +0.667 ns. The worst output,
+``seq_bin[10]``, arrived at 2.339 ns against the 2.134 ns allowed: 0.777 ns of early
+branch, 0.516 ns of clock-to-output, 0.590 ns in a hold cell and 0.444 ns in buffers,
+most of them hold padding for the shift mode. That padding is the second bound on the
+port. In ``shift`` the outputs are timed against the mean register arrival, so a
+``seq_bin`` bit must reach its pin no earlier than that mean plus 50 ps at every
+corner, about 1.95 ns at the slow corner and 0.75 ns at the fast one, and no later
+than 2.134 ns at the slow corner in ``func150``.
+
+Causes and fixes
+^^^^^^^^^^^^^^^^
+
+Every failing group was first built again against ``func150``, since synthesis,
+placement and repair had aimed at 7.518 ns. That alone cleared the top's register
+port paths, its parser, unpacker and recovery paths, and took the lane to -0.14 ns
+on the flow's extraction (run 44). The fixes below treat what was left, each at its
+cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - cause and fix
+   * - lane: bank read data to ``column_fail_sum`` and to ``A_DIN``
+     - The 24-cell column check and the 48-bit read-modify-write keep their depth, but
+       their start registers were clocked up to 0.9 ns after their ends. The read data
+       registers of a bank lie along its 300 um pin edge, and their leaf gate, a
+       ``slgcp_1``, took 0.60 ns to drive the wires to the spread buffers. A ``buf_8``
+       beside each such gate now drives them (``clock_spread_driver``). The column
+       check's sums (``column_fail_sum``), whose own paths onward keep over 1.5 ns,
+       are clocked two register buffers late (``late_register_pattern``), which gives
+       the check about 0.27 ns more. The check runs in vertical blanking, once per
+       column group, but the RTL was left alone, since the clock fixes close it.
+   * - top: ``bin_out`` to ``seq_bin``
+     - Hold buffers on the data path take about 2.9 times their fast-corner delay at
+       the slow corner, while clock buffers take about 2.5 times, so padding the data
+       path closes the window between the two bounds above. The output registers get
+       leaves of their own on the early branch, delayed by small buffers to a mean
+       arrival of 1.40 ns on placed wires (about 1.1 ns routed,
+       ``sequencer_output_clock``), and their data path keeps only the clock-to-output
+       and the port buffer. The capture registers stay at about 0.75 ns. The flow's
+       ECO takes the output budget from the ``func150`` constraints (4.333 ns).
+   * - top: reorder buffer read data to its queue
+     - The SRAM's read access takes about 6.3 ns of the 6.667 ns period at the slow
+       corner. Each macro's read clock pin moves one tree level up where that level has
+       room, and where it has none the pin's buffer is sized up to a ``buf_8``. The
+       macro's address and enables, its only other inputs on that clock, keep over
+       0.4 ns.
+   * - top: lane clock pins against their views' period
+     - Follows the lane's worst path, so it closes with the lane.
+
+No group called for a change of the RTL, so the step and verdict latencies stay 3 and
+3 and every port keeps its cycle behaviour.
+
+Insertion budgets at 150 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stage delays of the clock plan do not depend on the period, so the budgets of the
+lane, the lane pins and the two top trees stay as derived above (1.58, 0.96, 2.48 and
+1.51 ns). A spread gate's driver adds a ``buf_8`` at the gate and removes most of the
+gate's own delay, so the lane's longest branch keeps its stage count. The sequencer
+branch is derived again from the 2.134 ns left by the ``func150`` budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - branch
+     - derivation
+     - budget
+   * - sequencer capture registers
+     - the input budget leaves the capture registers over 0.6 ns, so their branch
+       keeps release 1.4's budget
+     - 0.80 ns
+   * - sequencer output registers, slow corner
+     - 2.134 ns less 0.51 ns of clock-to-output and 0.25 ns to the pin, at most
+     - 1.37 ns
+   * - sequencer output registers, fast corner
+     - the shift mode's mean register arrival at the fast corner (about 0.70 ns) and
+       50 ps of hold less 0.28 ns of clock-to-output and port buffer, at least
+     - 0.47 ns
+
+The output branch is judged by the sign-off slack at the ``seq_bin`` pins in both
+modes and by ``make check-clock``, which reports the output registers' insertion.
