@@ -28,6 +28,10 @@ name = "func"
 sdc = ["constraints/concentrator.func.sdc"]
 
 [[mode]]
+name = "func150"
+sdc = ["constraints/concentrator.func150.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/concentrator.shift.sdc"]
 
@@ -45,10 +49,10 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # The sequencer port is timed against the clock pin, so its capture and output registers sit on
-# an early branch of the tree near the east edge, about 1 ns ahead of the other registers
+# an early branch of the tree near the east edge, about 1 ns and 0.7 ns ahead of the other registers
 [[timing.offset]]
 name = ["u_step_path.cmd_capture*", "u_bin_merge.bin_out*"]
-reason = "sequencer port registers on the early clock branch, so that the 2.6 ns left of the 4.9 ns budget covers their insertion, clock to output and the port buffer"
+reason = "sequencer port registers on the early clock branch, so that the 2.39 ns left by the 4.9 ns budget in func, and the 2.13 ns left by the 4.333 ns budget in func150, cover their insertion, clock to output and the port buffer; the output registers sit on delayed leaves of that branch, late enough for the shift mode hold at the pins"
 
 # The chip feeds each rail through three taps on each edge bus, at one sixth, one half and five
 # sixths of the die width
@@ -120,3 +124,45 @@ build = "tclsh tests/faults/lane_hold_buffers_out.tcl build/stats_lane/views/sta
 command = "make check-flat-timing"
 says = "hold slack"
 needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane_slow.spef", "build/stats_lane/views/stats_lane_fast.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator_slow.spef", "build/concentrator/views/concentrator_fast.spef"]
+
+# Clocks and port budgets of the 150 MHz grade; the sequencer port against the clock pin as in func
+[[timing.clock]]
+name = "core_clk"
+modes = ["func150"]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.200]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func150"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.400]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func150"]
+input_ns = [0.0, 4.333]
+output_ns = [0.0, 4.333]
+against = "pin"
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func150"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["func150"]
+input_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "rx_valid*"
+modes = ["func150"]
+input_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func150"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]

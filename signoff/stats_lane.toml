@@ -19,6 +19,10 @@ name = "func"
 sdc = ["constraints/stats_lane.func.sdc"]
 
 [[mode]]
+name = "func150"
+sdc = ["constraints/stats_lane.func150.sdc"]
+
+[[mode]]
 name = "shift"
 sdc = ["constraints/stats_lane.shift.sdc"]
 
@@ -105,3 +109,19 @@ build = "tclsh tests/faults/drop_queue_reset.tcl build/stats_lane/views/stats_la
 command = "make check-xprop CHECK_LEVELS=stats_lane"
 says = "pix_ready: unknown in"
 needs = ["build/stats_lane/views/stats_lane.v"]
+
+
+# Clock and port budgets of the 150 MHz grade
+[[timing.clock]]
+name = "core_clk"
+modes = ["func150"]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.200]
+
+[[timing.port]]
+name = "*"
+modes = ["func150"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
