@@ -44,7 +44,7 @@ endef
 
 # Synthesis of the lane
 LANE := $(BUILD)/stats_lane
-LANE_SYNTH_SDC := constraints/stats_lane.func.sdc
+LANE_SYNTH_SDC := constraints/stats_lane.func150.sdc
 # Leaf gates of up to eight registers, the fanout limit, leave few enough sinks for three
 # buffer levels under the root gate
 LANE_GATE_MIN_BITS ?= 4
@@ -69,7 +69,7 @@ synth-lane: $(LANE)/synth.v
 
 # Synthesis of the top, with the lane as a black box of its ports, which only its own file declares
 TOP := $(BUILD)/concentrator
-TOP_SYNTH_SDC := constraints/concentrator.func.sdc
+TOP_SYNTH_SDC := constraints/concentrator.func150.sdc
 
 $(TOP)/synth.md5: $(TOP_RTL) $(TOP_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(stamp)
@@ -85,13 +85,13 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 synth-top: $(TOP)/synth.v
 
 # Layout of the lane, one session a stage
-LANE_FLOW_SDC := constraints/stats_lane.func.sdc
+LANE_FLOW_SDC := constraints/stats_lane.func150.sdc
 LANE_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
 LANE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
 LANE_ENV = BLOCK=stats_lane BLOCK_DIR=$(LANE) NETLIST=$(LANE)/synth.v FLOW_SDC=$(LANE_FLOW_SDC) \
 	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef" SLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib" \
 	TYP_LIBS="$(LANE_TYP_LIBS)" FAST_LIBS="$(LANE_FAST_LIBS)" PNR_THREADS=$(PNR_THREADS)
-LANE_COMMON := flow/lib/common.tcl flow/stats_lane/setup.tcl $(LANE_FLOW_SDC) tools/tools.mk
+LANE_COMMON := flow/lib/common.tcl flow/stats_lane/setup.tcl $(LANE_FLOW_SDC) tools/tools.mk $(wildcard tools/pnr/stats_lane.tcl)
 
 # $(call lane_stage,STAGE,INPUT,SCRIPT,EXTRA INPUTS)
 define lane_stage
@@ -150,7 +150,7 @@ $(LANE)/stats_lane.gds: $(LANE)/$(LANE_FINAL).odb flow/lib/merge_gds.py
 	@grep '^stats_lane' $(LANE)/gds.log
 
 # Constraint checks on the synthesized netlists, each mode as the flow and as sign-off read it
-SDC_CHECKS := flow:func signoff:func signoff:shift
+SDC_CHECKS := flow:func150 signoff:func signoff:func150 signoff:shift
 
 # $(call sdc_check,BLOCK,ENVIRONMENT)
 define sdc_check
@@ -169,7 +169,7 @@ define sdc_check
 	@mv $@.new $@
 endef
 
-$(LANE)/sdc_check.log: $(LANE)/synth.v constraints/stats_lane.shift.sdc flow/lib/check_sdc.tcl $(LANE_COMMON)
+$(LANE)/sdc_check.log: $(LANE)/synth.v constraints/stats_lane.func.sdc constraints/stats_lane.shift.sdc flow/lib/check_sdc.tcl $(LANE_COMMON)
 	$(call sdc_check,stats_lane,$(LANE_ENV))
 
 # The top is checked with the lanes' netlists in place of their black boxes
@@ -178,7 +178,7 @@ TOP_ENV = BLOCK=concentrator BLOCK_DIR=$(TOP) NETLIST="$(LANE)/synth.v $(TOP)/sy
 	SLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib" \
 	PNR_THREADS=$(PNR_THREADS)
 
-$(TOP)/sdc_check.log: $(TOP)/synth.v $(LANE)/synth.v constraints/concentrator.func.sdc constraints/concentrator.shift.sdc \
+$(TOP)/sdc_check.log: $(TOP)/synth.v $(LANE)/synth.v constraints/concentrator.func.sdc constraints/concentrator.func150.sdc constraints/concentrator.shift.sdc \
 		flow/lib/check_sdc.tcl flow/lib/common.tcl flow/concentrator/setup.tcl
 	$(call sdc_check,concentrator,$(TOP_ENV))
 

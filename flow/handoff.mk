@@ -4,7 +4,7 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CHECKS = $(HANDOFF)/checks
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func150 shift
 STA ?= sta
 sta = $(STA) -no_splash -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 

@@ -163,7 +163,7 @@ check-power:
 	@tclsh scripts/check_power.tcl $(POWER_DIR) $(CHECKS)
 
 # Flat timing of the top with every lane's netlist and parasitics, in each mode at both corners
-FLAT_MODES := func shift
+FLAT_MODES := func func150 shift
 FLAT_CORNERS := slow fast
 FLAT_VIEWS = $(CHECK_NETLISTS_concentrator) $(foreach corner,$(FLAT_CORNERS),$(call top_check_spef,$(corner)) \
 	$(call lane_check_spef,$(corner)))

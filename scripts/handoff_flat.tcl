@@ -33,7 +33,7 @@ proc signoff_slack {file key} {
 }
 
 puts $report [format "%-6s %-5s %-6s %9s %9s %7s %9s %9s" mode corner check handoff flow diff lane top]
-foreach mode {func shift} {
+foreach mode {func func150 shift} {
   foreach {corner check corner_name} {slow setup slow_1p08V_125C fast hold fast_1p32V_m40C} {
     set handoff [flat_slack $handoff_dir/flat_${mode}_$corner.rpt]
     set flow [flat_slack $flow_dir/flat_${mode}_$corner.rpt]

@@ -142,14 +142,22 @@ for {set hop 1} {$hop <= $hops} {incr hop} {
 }
 keep_on_layers $branch_nets $trunk_layers
 
-# Move the early pins onto leaf buffers of at most 8 loads, grouped from south to north
-set sorted [lsort -integer -index 1 [lmap pin $early_pins {list $pin [lindex [middle [$pin getInst]] 1]}]]
-set leaves [expr {int(ceil([llength $sorted] / 8.0))}]
-for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-  set members [lmap item [lrange $sorted [expr {$leaf * 8}] [expr {$leaf * 8 + 7}]] {lindex $item 0}]
-  lassign [centroid $members] x y
-  set net [branch_buffer u_clock_early_leaf_$leaf $clock_leaf_buffer $branch $x $y]
-  move_pins $members $net
+# Move the early pins onto leaf buffers of at most 8 loads, grouped from south to north, the
+# sequencer output registers apart from the capture registers
+set output_pins [lmap pin $early_pins {expr {[string match *bin_out* [[$pin getInst] getName]] ? $pin : [continue]}}]
+set capture_pins [lmap pin $early_pins {expr {$pin in $output_pins ? [continue] : $pin}}]
+lassign [centroid $output_pins] x y
+set output_branch [branch_buffer u_clock_early_output $clock_leaf_buffer $branch $x $y]
+set leaves 0
+foreach {pins leaf_branch} [list $capture_pins $branch $output_pins $output_branch] {
+  set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [middle [$pin getInst]] 1]}]]
+  for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+    set members [lmap item [lrange $sorted $first [expr {$first + 7}]] {lindex $item 0}]
+    lassign [centroid $members] x y
+    set net [branch_buffer u_clock_early_leaf_$leaves $clock_leaf_buffer $leaf_branch $x $y]
+    move_pins $members $net
+    incr leaves
+  }
 }
 
 puts [format "concentrator clock: early branch of %d repeaters and %d leaf buffers to %d clock pins" \
@@ -250,6 +258,43 @@ foreach {region target} $clock_region_means {
   puts [format "concentrator clock: %s tap delayed by %d buffers, mean %.3f ns against %.3f ns" $region $stages \
     [mean_arrival [register_pins [output_net $tap]]] $target]
 }
+detailed_placement
+
+# Reorder buffer read clock one level early
+# A read's data reaches the buffer's registers about 6.2 ns after the clock at the slow corner,
+# which leaves too little of the func150 period. Each macro's read clock pin moves from its tree
+# buffer to that buffer's input, where the pin's only other paths, its address and enables, have
+# slack to spare. Where that input already drives a full cluster, the pin's own buffer is sized up
+# instead. A pin behind a clock gate stays where it is.
+set moved 0
+set sized 0
+foreach inst [instances_of $buffer_master] {
+  set pin [$inst findITerm B_CLK]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set above [[input_of [$driver getInst]] getNet]
+  if {[llength [net_loads $above]] < $clock_cluster_size} {
+    $pin disconnect
+    $pin connect $above
+    incr moved
+  } else {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $clock_leaf_buffer]
+    incr sized
+  }
+}
+puts "concentrator clock: $moved reorder buffer read clocks moved one level early, $sized drivers sized up"
+
+# Delay the sequencer output registers
+# Their output must reach the pin within the func150 budget at the slow corner and, in the shift
+# mode, no earlier than the mean register arrival at the fast corner. Clock buffers give that delay
+# at a smaller ratio of slow to fast than hold buffers on the data path, so the output registers
+# are clocked later than the capture registers, and their data path is kept short.
+set output_driver [$block_db findInst u_clock_early_output]
+set stages [delay_branch $output_driver $sequencer_output_clock $clock_mean_window $sequencer_delay_buffer u_clock_early_output_delay]
+puts [format "concentrator clock: sequencer output registers delayed by %d buffers, mean %.3f ns against %.3f ns" \
+  $stages [mean_arrival [register_pins [output_net $output_driver]]] $sequencer_output_clock]
 detailed_placement
 
 # Keep repair from resizing or moving what was built here, and check that the gates are as they were

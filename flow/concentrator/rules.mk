@@ -3,7 +3,7 @@
 .PHONY: floorplan-top place-top clock-top route-top eco-top
 
 # Views: the kit's, the reorder buffer's and the lane's abstract
-TOP_FLOW_SDC := constraints/concentrator.func.sdc
+TOP_FLOW_SDC := constraints/concentrator.func150.sdc
 TOP_MACRO_LEFS := $(SRAM_DIR)/lef/$(BUFFER).lef $(LANE_ABSTRACT)/stats_lane.lef
 TOP_SLOW_LIBS := $(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib $(LANE_ABSTRACT)/stats_lane_slow.lib
 TOP_TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(BUFFER)_typ_1p20V_25C.lib \

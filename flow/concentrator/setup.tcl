@@ -58,6 +58,12 @@ set root_gate {}
 # and giving each unit whole to one region put a register port's registers 0.53 ns before the mean.
 set clock_region_means {head 2.079 west 2.132 east 1.700}
 set clock_mean_window 0.05
+# Mean arrival of the sequencer output registers at the slow corner on placed wires, which read
+# about 0.3 ns later than the routed tree. From their clock pins to the port takes about 0.8 ns at
+# the slow corner, so the routed arrival of about 1.1 ns leaves about 0.15 ns of the func150
+# budget and the same at the fast corner's shift hold, scaled by their ratio. Small buffers step it.
+set sequencer_output_clock 1.40
+set sequencer_delay_buffer sg13g2_buf_1
 set clock_delay_buffer sg13g2_buf_4
 # Repeaters of the early branch stand about this far apart, in microns.
 set early_hop 650.0
@@ -99,7 +105,7 @@ set pin_front_density 50
 set eco_port_setup_margin 0.05
 set eco_setup_margin 0.2
 # Output budget of the sequencer port, as the constraints give it
-set sequencer_output_budget 4.9
+set sequencer_output_budget 4.333
 # Hold margin in ns at the sequencer outputs in the shift mode, at the fast corner. With none,
 # sign-off read 32.7 ps in one try of the query-built tree, against the first release's 33.3 ps.
 # On the top with spares sign-off read 28 ps at 0.02, 29 ps at 0.03 and 19 ps at 0.045 and 0.06,

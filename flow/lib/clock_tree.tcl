@@ -123,6 +123,11 @@ proc build_tree {prefix net} {
           clock_cell [register_cell $group] ${prefix}_spread_${spread}_$index $gated $group $x $y
           incr index
         }
+
+        # Drive the spread buffers from a strong buffer beside the gate, whose weak output took
+        # 0.6 ns on their wires at the slow corner
+        lassign [centre_of [list $inst]] x y
+        clock_cell $::clock_spread_driver ${prefix}_spread_${spread}_driver $gated [net_loads $gated] $x $y
         incr spread
       }
     }

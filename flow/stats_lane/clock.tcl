@@ -53,6 +53,48 @@ while {[mean_arrival $early_pins] < [mean_arrival $lane_pins] - $clock_early_win
 puts [format "lane clock: %d registers ahead of the root gate, %d delay stages, mean %.3f ns against %.3f ns" \
   [llength $early_pins] $stages [mean_arrival $early_pins] [mean_arrival $lane_pins]]
 
+# Clock the column check's sums and the banks late
+# The check runs 14 to 24 cells from a bank's read data registers, which lie along the bank's pin
+# edge, to the sums, which lie between the strips and are clocked about 0.4 ns sooner. The sums'
+# own paths onward keep over 1.5 ns. The read-modify-write loop runs from a bank's read access to
+# its read data registers and back through the adders to its data pins, and its two halves
+# together keep only about 0.1 ns at the slow corner, so the bank's clock goes late by one
+# buffer to split that between them. Buffers ahead of each leaf gate, or ahead of the pin where no
+# leaf gate clocks it, give the delay, and hold repair pads the short paths that it costs.
+set delayed_gates [dict create]
+set delayed_pins [dict create]
+foreach {pattern stages} $late_clock_pins {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match [file dirname $pattern] [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm [file tail $pattern]]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_pin getNet] getFirstOutput]
+    while {$driver ne "NULL" && ![string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[input_of [$driver getInst]] getNet] getFirstOutput]
+    }
+    if {$driver ne "NULL" && [[$driver getInst] getName] ne $root_gate} {
+      dict set delayed_gates [$driver getInst] $stages
+    } else {
+      dict set delayed_pins $clock_pin $stages
+    }
+  }
+}
+dict for {gate stages} $delayed_gates {
+  dict set delayed_pins [$gate findITerm CLK] $stages
+}
+dict for {clock_pin stages} $delayed_pins {
+  set inst [$clock_pin getInst]
+  lassign [centre_of [list $clock_pin]] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    clock_cell $clock_flop_buffer clock_late_[$inst getId]_$stage [$clock_pin getNet] [list $clock_pin] $x $y
+  }
+}
+puts "lane clock: [dict size $delayed_pins] clock pins of the column check's sums and the banks clocked late"
+
 # Legalise the new cells, and keep repair from resizing or moving what was built here
 detailed_placement
 foreach inst $tree_cells {
