@@ -36,6 +36,9 @@ foreach box $env(SYNTH_BLACKBOXES) {
 }
 read_rtl -top $top {*}$boxes {*}$env(SYNTH_FILES)
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
+if {[info exists env(SYNTH_MARGIN_SDC)] && $env(SYNTH_MARGIN_SDC) ne ""} {
+  read_sdc $env(SYNTH_MARGIN_SDC)
+}
 
 # Build
 synthesize -effort high
