@@ -45,20 +45,21 @@ endef
 # Synthesis of the lane
 LANE := $(BUILD)/stats_lane
 LANE_SYNTH_SDC := constraints/stats_lane.func150.sdc
+LANE_MARGIN_SDC := constraints/stats_lane.synth.sdc
 # Leaf gates of up to eight registers, the fanout limit, leave few enough sinks for three
 # buffer levels under the root gate
 LANE_GATE_MIN_BITS ?= 4
 LANE_GATE_MAX_BITS ?= 8
 
 # Put the gate sizes into the stamp, so that a change of them reruns synthesis
-$(LANE)/synth.md5: $(LANE_RTL) $(LANE_SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(LANE)/synth.md5: $(LANE_RTL) $(LANE_SYNTH_SDC) $(LANE_MARGIN_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $(filter-out FORCE,$^); echo "clock gates: $(LANE_GATE_MIN_BITS) $(LANE_GATE_MAX_BITS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LANE)/synth.v: $(LANE)/synth.md5
 	@echo "synthesis of stats_lane"
-	@SYNTH_TOP=stats_lane SYNTH_OUT=$(LANE) SYNTH_SDC=$(LANE_SYNTH_SDC) SYNTH_FILES="$(LANE_RTL)" \
+	@SYNTH_TOP=stats_lane SYNTH_OUT=$(LANE) SYNTH_SDC=$(LANE_SYNTH_SDC) SYNTH_MARGIN_SDC=$(LANE_MARGIN_SDC) SYNTH_FILES="$(LANE_RTL)" \
 	SYNTH_BLACKBOXES="" SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib" \
 	SYNTH_LEFS="$(CELL_LEF) $(SRAM_DIR)/lef/$(BANK).lef" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_GATE_MIN_BITS=$(LANE_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(LANE_GATE_MAX_BITS) \

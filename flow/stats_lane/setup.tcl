@@ -81,8 +81,8 @@ set clock_group_span 120
 set clock_spread_buffer sg13g2_buf_4
 set clock_spread_driver sg13g2_buf_8
 # Clock pins clocked late, by register buffers ahead of their leaf gates: the column check's sums
-# by two, about 0.27 ns at the slow corner, and the banks by one
-set late_clock_pins {u_column_sum.column_fail_sum*/CLK 2 u_column_sum.g_bank*.u_bank.u_macro/A_CLK 1}
+# by two, about 0.23 ns at the slow corner
+set late_clock_pins {u_column_sum.column_fail_sum*/CLK 2}
 set clock_gate_span 150
 set clock_gate_slew 0.21
 set clock_early_window 0.1
