@@ -96,8 +96,10 @@ set hold_margin 0.07
 set eco_setup_margin 0.3
 # Hold margin on the paths that do not end at a bank, where sign-off reads within a picosecond of
 # the flow. Without it sign-off read a scan data path at +0.1007 ns behind the first release's tree
-# and +0.1006 ns behind the query-built one. It takes about 300 more hold buffers.
-set hold_path_margin 0.105
+# and +0.1006 ns behind the query-built one. It takes about 300 more hold buffers. Behind the
+# func150 build sign-off read the port inputs at +0.104 ns, under release 1.4's +0.115 ns, so the
+# margin is 0.125 ns.
+set hold_path_margin 0.125
 
 # Abstract
 # The level above sees Metal1 to Metal5 closed. Pins reach 1 um into the lane, and the Metal2
