@@ -51,6 +51,7 @@ handoff: $(LANE_VIEWS) $(TOP_VIEWS) $(LANE)/stats_lane.gds $(TOP)/final.gds $(TO
 	for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	echo "handoff: constraints took $(elapsed)"; exit $$failed
 	@$(MAKE) --no-print-directory handoff-power
+	@$(MAKE) --no-print-directory handoff-power-150
 	@$(MAKE) --no-print-directory handoff-checks
 
 # Check reports, each ending in a PASS or FAIL line, by check

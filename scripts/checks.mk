@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: check-scan-shift check-xprop check-power check-ir check-ir-cases check-clock check-clock-cases check-flat-timing
+.PHONY: check-scan-shift check-xprop check-power check-power-150 check-ir check-ir-150 check-ir-cases check-clock check-clock-cases check-flat-timing
 
 CHECKS ?= $(BUILD)/checks
 POWER_DIR ?= $(BUILD)/power
@@ -125,9 +125,16 @@ check-xprop:
 	@$(top_stage_views)
 	@failed=0; $(foreach level,$(CHECK_LEVELS),$(call xprop,$(level))) exit $$failed
 
-# Power of the testbench's workloads on the routed netlists, at the typical corner
+# Power of the testbench's workloads on the routed netlists, at the typical corner. The 133 MHz
+# grade's runs keep their activity and logs in the checks folder, and the 150 MHz grade's in
+# POWER150_WORK, each with the mode whose clocks the power analysis reads.
 POWER_WORKLOADS := workload idle one_site
 POWER_PERIOD_NS ?= 7.518
+POWER_MODE ?= func
+POWER_WORK ?= $(CHECKS)
+POWER150_DIR := $(BUILD)/power150
+POWER150_WORK := $(CHECKS)/power150
+POWER150 := POWER_PERIOD_NS=6.667 POWER_MODE=func150 POWER_DIR=$(POWER150_DIR) POWER_WORK=$(POWER150_WORK)
 POWER_BENCH := $(PACKAGE) model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv tb/bench_pkg.sv \
 	tb/concentrator_tb.sv
 POWER_VIEWS = $(CHECK_NETLISTS_concentrator) $(call top_check_spef,typ) $(call lane_check_spef,typ)
@@ -136,31 +143,36 @@ POWER_VIEWS = $(CHECK_NETLISTS_concentrator) $(call top_check_spef,typ) $(call l
 define power_run
 ( start=$$(date +%s); \
   $(call gate_sim,concentrator_tb,$(CHECK_MODELS_concentrator),$(CHECK_NETLISTS_concentrator) $(POWER_BENCH),\
-    +test=$(1) +period_ns=$(POWER_PERIOD_NS) $(call sim_activity,$(CHECKS)/$(1).saif,concentrator_tb.dut),\
-    $(CHECKS)/power_$(1).sim.log); \
-  echo "power: $(1) run $$(grep -E '^BENCH (PASS|FAIL)' $(CHECKS)/power_$(1).sim.log | tail -n 1), $(elapsed)" ) &
+    +test=$(1) +period_ns=$(POWER_PERIOD_NS) $(call sim_activity,$(POWER_WORK)/$(1).saif,concentrator_tb.dut),\
+    $(POWER_WORK)/power_$(1).sim.log); \
+  echo "power: $(1) run $$(grep -E '^BENCH (PASS|FAIL)' $(POWER_WORK)/power_$(1).sim.log | tail -n 1), $(elapsed)" ) &
 endef
 
 # Power of one run's activity: $(call power_report,WORKLOAD)
 define power_report
-( export POWER_WORKLOAD=$(1) POWER_ACTIVITY=$(CHECKS)/$(1).saif POWER_REPORT=$(POWER_DIR)/$(1).rpt; \
-  $(call pnr,scripts/workload_power.tcl,$(CHECKS)/power_$(1).log) ) &
+( export POWER_WORKLOAD=$(1) POWER_ACTIVITY=$(POWER_WORK)/$(1).saif POWER_REPORT=$(POWER_DIR)/$(1).rpt POWER_MODE=$(POWER_MODE); \
+  $(call pnr,scripts/workload_power.tcl,$(POWER_WORK)/power_$(1).log) ) &
 endef
 
 check-power: PNR_THREADS = 1
 check-power:
-	@mkdir -p $(CHECKS) $(POWER_DIR)
+	@mkdir -p $(CHECKS) $(POWER_DIR) $(POWER_WORK)
 	@$(top_stage_views)
 	@$(call need,$(POWER_VIEWS),power)
-	@echo "power: gate-level runs of $(POWER_WORKLOADS)"
-	@rm -f $(foreach workload,$(POWER_WORKLOADS),$(CHECKS)/$(workload).saif $(POWER_DIR)/$(workload).rpt)
+	@echo "power: gate-level runs of $(POWER_WORKLOADS) with the core clock at $(POWER_PERIOD_NS) ns"
+	@rm -f $(foreach workload,$(POWER_WORKLOADS),$(POWER_WORK)/$(workload).saif $(POWER_DIR)/$(workload).rpt)
 	@$(foreach workload,$(POWER_WORKLOADS),$(call power_run,$(workload))) wait
 	@echo "power: reports at the typical corner with extracted parasitics"
 	@export POWER_LIBS="$(call corner_libs,typ)" LANE_NETLIST=$(LANE_CHECK_NETLIST) TOP_NETLIST=$(TOP_CHECK_NETLIST) \
 	  LANE_SPEF=$(call lane_check_spef,typ) TOP_SPEF=$(call top_check_spef,typ) POWER_SCOPE=concentrator_tb/dut; \
 	$(foreach workload,$(POWER_WORKLOADS),$(call power_report,$(workload))) wait
-	@grep -h '^activity' $(foreach workload,$(POWER_WORKLOADS),$(CHECKS)/power_$(workload).log) || true
-	@tclsh scripts/check_power.tcl $(POWER_DIR) $(CHECKS)
+	@grep -h '^activity' $(foreach workload,$(POWER_WORKLOADS),$(POWER_WORK)/power_$(workload).log) || true
+	@tclsh scripts/check_power.tcl $(POWER_DIR) $(POWER_WORK)
+
+# The same workloads and limits with the core at 150 MHz (6.667 ns) and the receive clock at twice
+# its period, as the bench derives it
+check-power-150:
+	@$(MAKE) --no-print-directory check-power $(POWER150)
 
 # Flat timing of the top with every lane's netlist and parasitics, in each mode at both corners
 FLAT_MODES := func func150 shift
@@ -199,8 +211,16 @@ IR_TOP_REPORT ?= $(TOP_SIGNOFF)/report.json
 check-ir:
 	@tclsh scripts/check_ir.tcl $(IR_LANE_REPORT) $(IR_TOP_REPORT)
 
+# The same at 1.25 times the 150 MHz grade's full-load power: each level's drop scales further by the
+# block's full-load power at 150 MHz over that at 133 MHz, from the two grades' power reports
+IR150_POWER_REPORTS = $(POWER_DIR)/workload.rpt $(POWER150_DIR)/workload.rpt
+
+check-ir-150:
+	@tclsh scripts/check_ir.tcl $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(IR150_POWER_REPORTS)
+
 # The IR check on written reports: it passes on drops within the limit and fails on a drop over it,
-# a report without the figure and a missing report
+# a report without the figure and a missing report; with the grades' power reports it passes within
+# the limit and fails on a power report without its total and on a missing one
 IR_CASES := tests/cases/ir
 
 check-ir-cases:
@@ -213,6 +233,17 @@ check-ir-cases:
 	    cat $(CHECKS)/ir_cases.log; echo "ir cases: $$bad passed"; exit 1; \
 	  fi; \
 	  echo "ir cases: $$bad fails: $$(grep -m 1 '^FAIL' $(CHECKS)/ir_cases.log)"; \
+	done
+	@tclsh scripts/check_ir.tcl $(IR_CASES)/lane_within.json $(IR_CASES)/top_within.json $(IR_CASES)/power_133.rpt \
+	  $(IR_CASES)/power_150.rpt > $(CHECKS)/ir_cases.log 2>&1 \
+	  || { cat $(CHECKS)/ir_cases.log; echo "ir cases: the 150 MHz scale within the limit failed"; exit 1; }
+	@echo "ir cases: the 150 MHz scale within the limit passes"
+	@for bad in power_150_without_total.rpt missing.rpt; do \
+	  if tclsh scripts/check_ir.tcl $(IR_CASES)/lane_within.json $(IR_CASES)/top_within.json $(IR_CASES)/power_133.rpt \
+	      $(IR_CASES)/$$bad > $(CHECKS)/ir_cases.log 2>&1; then \
+	    cat $(CHECKS)/ir_cases.log; echo "ir cases: 150 MHz scale from $$bad passed"; exit 1; \
+	  fi; \
+	  echo "ir cases: 150 MHz scale from $$bad fails: $$(grep -m 1 '^FAIL' $(CHECKS)/ir_cases.log)"; \
 	done
 
 # Clock insertion of both levels, from the flow's tree reports of the final stages, and the flat

@@ -4,7 +4,9 @@
 
 HANDOFF_POWER ?= $(BUILD)/handoff/power
 HANDOFF_POWER_WORK ?= $(CHECKS)/handoff_power
-HANDOFF_ACTIVITY_DIR ?= $(CHECKS)
+HANDOFF_ACTIVITY_DIR ?= $(POWER_WORK)
+# The sign-off drops in the summary scale by the grades' power for the 150 MHz grade
+IR_POWER_REPORTS ?=
 DROP_LEVELS := lane top
 DROP_DB_lane = $(LANE)/$(LANE_FINAL).odb
 DROP_DB_top = $(TOP)/$(TOP_FINAL).odb
@@ -14,7 +16,7 @@ DROP_TAPS := signoff/concentrator.toml
 DROP_TAP_SIZE_UM := 20
 
 HANDOFF_POWER_INPUTS = $(foreach workload,$(POWER_WORKLOADS),$(HANDOFF_ACTIVITY_DIR)/$(workload).saif) \
-	$(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).rpt $(CHECKS)/power_$(workload).sim.log) \
+	$(foreach workload,$(POWER_WORKLOADS),$(POWER_DIR)/$(workload).rpt $(POWER_WORK)/power_$(workload).sim.log) \
 	$(POWER_VIEWS) $(DROP_DB_lane) $(DROP_DB_top) $(DROP_TAPS) $(IR_LANE_REPORT) $(IR_TOP_REPORT)
 
 # Power of one workload by level and kind: $(call level_power,WORKLOAD)
@@ -57,10 +59,16 @@ handoff-power:
 	  $(wait_sessions) \
 	  grep -h '^drop .* V[DS][DS] [0-9]' $(foreach workload,$(POWER_WORKLOADS),$(HANDOFF_POWER)/ir_$(workload)_$(level).rpt); \
 	  echo "handoff power: $(level) sessions took $(elapsed)";)
-	@tclsh scripts/check_power.tcl $(POWER_DIR) $(CHECKS) > $(HANDOFF_POWER_WORK)/check_power.log || true
-	@tclsh scripts/check_ir.tcl $(IR_LANE_REPORT) $(IR_TOP_REPORT) > $(HANDOFF_POWER_WORK)/check_ir.log || true
+	@tclsh scripts/check_power.tcl $(POWER_DIR) $(POWER_WORK) > $(HANDOFF_POWER_WORK)/check_power.log || true
+	@tclsh scripts/check_ir.tcl $(IR_LANE_REPORT) $(IR_TOP_REPORT) $(IR_POWER_REPORTS) > $(HANDOFF_POWER_WORK)/check_ir.log || true
 	@tclsh scripts/power_summary.tcl $(HANDOFF_POWER) $(HANDOFF_POWER_WORK)/check_power.log \
 	  $(HANDOFF_POWER_WORK)/check_ir.log $(HANDOFF_POWER)/summary.txt
+
+# The same reports for the 150 MHz grade, from check-power-150's activity, in a folder of their own
+.PHONY: handoff-power-150
+handoff-power-150:
+	@$(MAKE) --no-print-directory handoff-power $(POWER150) HANDOFF_POWER=$(BUILD)/handoff/power150 \
+	  HANDOFF_POWER_WORK=$(CHECKS)/handoff_power150 IR_POWER_REPORTS="$(IR150_POWER_REPORTS)"
 
 # The summary on written reports: within the limits it passes; a drop over its limit, a report without
 # the block's row or without a figure, levels that do not add up to the block and a ratio apart from the
@@ -95,11 +103,13 @@ check-power-report-cases:
 	  || { cat $(POWER_CASES_DIR)/saif.log; echo "power cases: handoff-power stopped without naming the activity file"; exit 1; }
 	@echo "power cases: missing activity fails: $$(grep -m 1 'is missing' $(POWER_CASES_DIR)/saif.log)"
 
-# The documents' table of these figures, from the summary of a named run: make power-table RUN=N COMMIT=HASH
+# The documents' tables of these figures at both grades, from the summaries of a named run:
+# make power-table RUN=N COMMIT=HASH
 .PHONY: power-table
 power-table:
 	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "power table: give RUN and COMMIT"; exit 1; }
-	@python3 scripts/power_table.py $(HANDOFF_POWER)/summary.txt $(RUN) $(COMMIT) > doc/power.rst
+	@python3 scripts/power_table.py $(HANDOFF_POWER)/summary.txt $(RUN) $(COMMIT) $(BUILD)/handoff/power150/summary.txt \
+	  > doc/power.rst.new && mv doc/power.rst.new doc/power.rst
 	@echo "power table: doc/power.rst from run $(RUN), $(COMMIT)"
 
 # Clock network power of a layout stage, from each clock gate's activity in a workload run:

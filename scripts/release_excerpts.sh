@@ -11,7 +11,7 @@ out=$3
 build=${4:-build}
 levels="stats_lane concentrator"
 own_checks="check-floorplan check-scan check-gating-routed check-latency-routed check-scan-shift check-xprop
-check-power check-ir check-flat-timing check-clock check-lef-pins check-spares lec-top"
+check-power check-ir check-power-150 check-ir-150 check-flat-timing check-clock check-lef-pins check-spares lec-top"
 mkdir -p "$out"
 
 need() {
@@ -100,9 +100,13 @@ need "$build/handoff/checks/summary.txt" "$build/handoff/power/summary.txt"
   header "build/handoff/checks/summary.txt"
   cat "$build/handoff/checks/summary.txt"
 } > "$out/handoff_checks.txt"
+need "$build/handoff/power150/summary.txt"
 {
-  header "build/handoff/power/summary.txt"
+  header "build/handoff/power/summary.txt (133 MHz)"
   cat "$build/handoff/power/summary.txt"
+  echo
+  header "build/handoff/power150/summary.txt (150 MHz)"
+  cat "$build/handoff/power150/summary.txt"
 } > "$out/power_summary.txt"
 
 # Each spoiled hand-off view and the verdict of the check that it must fail

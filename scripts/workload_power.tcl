@@ -17,10 +17,17 @@ foreach lane [get_cells -filter "ref_name == stats_lane" *] {
   read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
 }
 
-# Read the functional constraints
-set ::SIGNOFF_MODE func
+# Read the constraints of the grade's functional mode, func unless POWER_MODE names func150
+set mode func
+if {[info exists ::env(POWER_MODE)] && $::env(POWER_MODE) ne ""} {
+  set mode $::env(POWER_MODE)
+}
+if {$mode ni {func func150}} {
+  error "power: no functional mode $mode"
+}
+set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc constraints/concentrator.func.sdc
+read_sdc constraints/concentrator.$mode.sdc
 
 # The simulator's activity file lists nets, and read_saif takes only pins, so each net's toggle
 # count and time high are given to every pin on it here.
