@@ -72,13 +72,13 @@ reason = "scan flops and chains are added in layout"
 scheme = "other"
 from = ["core_rst_n"]
 to = ["u_lane*.core_rst_n"]
-modes = ["func"]
+modes = ["func", "func150"]
 reason = "each lane synchronises core_rst_n itself, and its own sign-off checks that synchroniser"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n"]
-modes = ["func"]
+modes = ["func", "func150"]
 reason = "asynchronous resets, each released through two-stage synchronisers in the domains that use it"
 
 [[crossing]]

@@ -53,7 +53,7 @@ reason = "scan flops and chains are added in layout"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
+modes = ["func", "func150"]
 reason = "asynchronous reset, released through the lane's own two-stage synchroniser"
 
 [[crossing]]
