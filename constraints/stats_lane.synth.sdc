@@ -8,5 +8,6 @@
 set_max_delay 3.8 -to [get_pins -hierarchical {*u_macro/A_DIN*}]
 
 # Column check
-# The check's comparators start at the same late read data registers.
-set_max_delay 5.0 -to [get_cells -hierarchical {*column_fail_sum*}]
+# The check's comparators start at the same late read data registers. A 5.0 ns margin on the sums
+# here made synthesis keep 24 of their bits out of the clock gates, so the layout clocks the sums
+# late instead (flow/stats_lane/setup.tcl, late_clock_pins).

@@ -1366,26 +1366,58 @@ cause.
        ``slgcp_1``, took 0.60 ns to drive the wires to the spread buffers. A ``buf_8``
        beside each such gate now drives them (``clock_spread_driver``). The column
        check's sums (``column_fail_sum``), whose own paths onward keep over 1.5 ns,
-       are clocked two register buffers late (``late_register_pattern``), which gives
-       the check about 0.27 ns more. The check runs in vertical blanking, once per
-       column group, but the RTL was left alone, since the clock fixes close it.
+       are clocked four register buffers late (``late_clock_pins``), about 0.45 ns at
+       the slow corner; two left -0.08 ns on the flow's extraction (run 50). The check
+       runs in vertical blanking, once per column group, but the RTL was left alone,
+       since the clock fixes close it.
+   * - lane: read-modify-write into ``A_DIN``, hold padding
+     - A bank holds its data pins 1.0 ns past its clock at the slow corner, so hold
+       repair pads the first line's short paths into ``A_DIN``, and the padding sits on
+       the adders' setup paths too. Clocking the banks late to pay that hold put 1.3 ns
+       of delay cells on those pins (run 51). Synthesis instead builds the adders for
+       3.8 ns to ``A_DIN`` (``constraints/stats_lane.synth.sdc``), which took the lane's
+       flow to +0.14 ns (run 52). The same margin on the sums cost 24 gated bits and put
+       the lane's clock gating at 91.60%, under its 92% (run 54), so the sums are
+       clocked late instead.
+   * - lane: hold at the banks' enables
+     - With the banks' pins at the bank hold margin (0.07 ns), sign-off read a bank
+       enable at +0.109 ns at the fast corner, under release 1.4's +0.115 ns (run 57).
+       The ECO's second hold pass (0.125 ns) now takes in the banks' enables and
+       addresses and leaves out only their 96 data and mask pins.
    * - top: ``bin_out`` to ``seq_bin``
      - Hold buffers on the data path take about 2.9 times their fast-corner delay at
        the slow corner, while clock buffers take about 2.5 times, so padding the data
        path closes the window between the two bounds above. The output registers get
        leaves of their own on the early branch, delayed by small buffers to a mean
-       arrival of 1.40 ns on placed wires (about 1.1 ns routed,
-       ``sequencer_output_clock``), and their data path keeps only the clock-to-output
-       and the port buffer. The capture registers stay at about 0.75 ns. The flow's
-       ECO takes the output budget from the ``func150`` constraints (4.333 ns).
+       arrival of 1.49 ns on placed wires (``sequencer_output_clock``), and their data
+       path keeps only the clock-to-output and the port buffer. The capture registers
+       stay at about 0.75 ns. The flow's ECO takes the output budget from the
+       ``func150`` constraints (4.333 ns). At 1.40 ns sign-off read ``func150`` setup
+       +0.064 ns and shift hold -0.012 ns at the fast corner (run 54); the shift hold
+       is a target of both grades, so the delay rose by about 0.09 ns, of which about
+       0.036 ns reaches the fast corner.
    * - top: reorder buffer read data to its queue
      - The SRAM's read access takes about 6.3 ns of the 6.667 ns period at the slow
        corner. Each macro's read clock pin moves one tree level up where that level has
        room, and where it has none the pin's buffer is sized up to a ``buf_8``. The
        macro's address and enables, its only other inputs on that clock, keep over
        0.4 ns.
+   * - top: hold on a reorder buffer's write address
+     - Sign-off read the top's worst hold at +0.044 ns and flat timing at +0.048 ns,
+       under release 1.4's flat +0.061 ns (run 57). The ECO's second hold pass repairs
+       every path but the sequencer outputs to 0.07 ns (``eco_hold_margin``).
+   * - top: port timing in the ECO
+     - The ECO times the scan and register ports against the mean arrival of a chosen
+       register. Chosen before the routed wires were extracted, it stood 1.3 ns off the
+       extracted mean, and the ECO repaired the top's ``scan_out`` and register ports
+       against the wrong edge (run 54: ``scan_out`` setup -0.49 ns in the flow). The ECO
+       now reads its constraints again on the extracted wires.
    * - top: lane clock pins against their views' period
      - Follows the lane's worst path, so it closes with the lane.
+   * - top: antenna at a lane's scan input
+     - The stricter antenna deck read a ratio of 236.55 on a net into lane 1's
+       ``scan_in[2]`` (run 54). A lane input now gets a diode at its pin in the ECO
+       from 80% of the antenna limit (``antenna_pin_share``), in place of 90%.
 
 No group called for a change of the RTL, so the step and verdict latencies stay 3 and
 3 and every port keeps its cycle behaviour.

@@ -96,3 +96,11 @@ puts "eco: [split_slow_gates $clock_gate_slew] leaf gates with slow edges split"
 if {[sta::worst_slack -min] < 0} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_port_setup_margin
 }
+
+# Repair hold further on every path but the sequencer outputs, whose setup in func150 pays for any
+# padding at about 2.9 times its fast-corner delay
+set_false_path -hold -to $sequencer_out
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_port_setup_margin
+}
+unset_path_exceptions -hold -to $sequencer_out

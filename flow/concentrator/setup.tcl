@@ -62,7 +62,10 @@ set clock_mean_window 0.05
 # about 0.3 ns later than the routed tree. From their clock pins to the port takes about 0.8 ns at
 # the slow corner, so the routed arrival of about 1.1 ns leaves about 0.15 ns of the func150
 # budget and the same at the fast corner's shift hold, scaled by their ratio. Small buffers step it.
-set sequencer_output_clock 1.40
+# At 1.40 sign-off read func150 setup +0.064 ns and shift hold -0.012 ns at the fast corner
+# (run 54). The fast corner moves by about 0.4 of the slow one, so 1.49 puts about 0.036 ns on the
+# shift hold and takes about 0.09 ns from func150 setup: shift hold is a target of both grades.
+set sequencer_output_clock 1.49
 set sequencer_delay_buffer sg13g2_buf_1
 set clock_delay_buffer sg13g2_buf_4
 # Repeaters of the early branch stand about this far apart, in microns.
@@ -79,8 +82,9 @@ set antenna_diode sg13g2_antennanp
 # The router passed at a 10% margin a net into a lane that sign-off read at a ratio of 218.76
 # against 200 on Metal3 (run 13): its view of a lane pin counts less than the layout holds.
 set antenna_margin 30
-# Share of the antenna limit above which a lane input gets a diode at its pin in the ECO
-set antenna_pin_share 0.9
+# Share of the antenna limit above which a lane input gets a diode at its pin in the ECO. At 0.9
+# the stricter deck read a ratio of 236.55 on a net into lane 1's scan_in[2] (run 54).
+set antenna_pin_share 0.8
 # Fill cells alone, because the kit's decap cells break rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -111,6 +115,10 @@ set sequencer_output_budget 4.333
 # On the top with spares sign-off read 28 ps at 0.02, 29 ps at 0.03 and 19 ps at 0.045 and 0.06,
 # where the wider margins moved the worst port from seq_bin[14] to seq_bin[9].
 set seq_bin_hold_margin 0.03
+# Hold margin of the ECO's second hold pass, on every path but the sequencer outputs. Without it
+# sign-off read the top's worst hold at +0.044 ns and flat timing at +0.048 ns, on a reorder
+# buffer's write address, under release 1.4's flat +0.061 ns (run 57).
+set eco_hold_margin 0.07
 
 # Scan
 set scan_chains 8

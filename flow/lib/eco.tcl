@@ -4,7 +4,12 @@ source [file dirname [info script]]/common.tcl
 open_stage 11_final $timing_corners
 set block_db [ord::get_db_block]
 
-# Time the routed block on extracted wires
+# Time the routed block on extracted wires. The constraints time ports against the mean clock
+# arrival of chosen registers, which open_stage picked before any wire was extracted: one picked
+# that way stood 1.3 ns off the extracted mean, and the ECO then repaired the top's scan_out and
+# register ports against the wrong edge (run 54). Read them again on the extracted wires.
+stage_parasitics
+read_constraints
 stage_parasitics
 report_stage 12_eco_before
 

@@ -23,8 +23,17 @@ if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
-# Repair hold a little further on the paths that do not end at a bank
-set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == $bank_master" *] -filter "direction == input"]
-set_false_path -hold -to $bank_pins
+# Repair hold a little further on every path but those into the banks' wide data and mask pins,
+# where the padding would sit on the read-modify-write's setup paths. The banks' enables and
+# addresses are narrow: at the bank margin alone sign-off read a bank enable at +0.109 ns, under
+# release 1.4's +0.115 ns (run 57).
+set bank_data_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $bank_master" *] -filter "direction == input"] {
+  if {[regexp {/A_(DIN|BM)\[} [get_full_name $pin]]} {
+    lappend bank_data_pins $pin
+  }
+}
+puts "eco: [llength $bank_data_pins] bank data and mask pins kept at the bank hold margin"
+set_false_path -hold -to $bank_data_pins
 repair_timing -hold -hold_margin $hold_path_margin
-unset_path_exceptions -hold -to $bank_pins
+unset_path_exceptions -hold -to $bank_data_pins

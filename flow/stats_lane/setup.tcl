@@ -81,8 +81,11 @@ set clock_group_span 120
 set clock_spread_buffer sg13g2_buf_4
 set clock_spread_driver sg13g2_buf_8
 # Clock pins clocked late, by register buffers ahead of their leaf gates: the column check's sums
-# by two, about 0.23 ns at the slow corner
-set late_clock_pins {u_column_sum.column_fail_sum*/CLK 2}
+# by four, about 0.45 ns at the slow corner. Their comparators start at the read data registers,
+# which the tree clocks about 0.5 ns after the banks. Two buffers left the lane's flow at -0.078 ns
+# on these paths (run 50); a synthesis margin on the sums in their place cost 24 gated bits and put
+# the lane's clock gating at 91.60%, under its 92% (run 54).
+set late_clock_pins {u_column_sum.column_fail_sum*/CLK 4}
 set clock_gate_span 150
 set clock_gate_slew 0.21
 set clock_early_window 0.1
