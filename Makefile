@@ -163,6 +163,12 @@ define sdc_check
 	  SDC_ENDPOINTS=$(@D)/unconstrained.$$view.$$mode.txt \
 	  $(PNR) $(PNR_FLAGS) flow/lib/check_sdc.tcl >> $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }; \
 	done
+	@for budget in $(SDC_PIN_BUDGETS_$(1)); do \
+	  mode=$${budget%%:*}; \
+	  $(2) SDC_PIN_BUDGETS="$(SDC_PIN_BUDGETS_$(1))" SDC_PIN_ONLY=1 SDC_VIEW=signoff SDC_MODE=$$mode \
+	  SDC_FILE=constraints/$(1).$$mode.sdc SDC_ENDPOINTS=$(@D)/unconstrained.pins.$$mode.txt \
+	  $(PNR) $(PNR_FLAGS) flow/lib/check_sdc.tcl >> $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }; \
+	done
 	@if grep 'not found' $@.new; then exit 1; fi
 	@grep '^constraints' $@.new
 	@LC_ALL=C comm -12 $(@D)/unconstrained.signoff.func.txt $(@D)/unconstrained.signoff.shift.txt > $(@D)/unconstrained.txt
@@ -173,7 +179,9 @@ endef
 $(LANE)/sdc_check.log: $(LANE)/synth.v constraints/stats_lane.func.sdc constraints/stats_lane.shift.sdc flow/lib/check_sdc.tcl $(LANE_COMMON)
 	$(call sdc_check,stats_lane,$(LANE_ENV))
 
-# The top is checked with the lanes' netlists in place of their black boxes
+# The top is checked with the lanes' netlists in place of their black boxes, and with its sequencer
+# port's budgets against the clock pin, MODE:PORTS:NS
+SDC_PIN_BUDGETS_concentrator := func:seq_*:4.9 func150:seq_*:4.333
 TOP_ENV = BLOCK=concentrator BLOCK_DIR=$(TOP) NETLIST="$(LANE)/synth.v $(TOP)/synth.v" \
 	MACRO_LEFS="$(SRAM_DIR)/lef/$(BANK).lef $(SRAM_DIR)/lef/$(BUFFER).lef" \
 	SLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(BUFFER)_slow_1p08V_125C.lib" \
@@ -184,6 +192,24 @@ $(TOP)/sdc_check.log: $(TOP)/synth.v $(LANE)/synth.v constraints/concentrator.fu
 	$(call sdc_check,concentrator,$(TOP_ENV))
 
 check-sdc: $(LANE)/sdc_check.log $(TOP)/sdc_check.log
+
+# The pin budget check on a spoiled copy of the func150 constraints, whose sequencer inputs count
+# from the mean clock arrival: it must fail
+SDC_PIN_CASE := $(TOP)/sdc_pin_case
+.PHONY: check-sdc-pin-case
+check-sdc-pin-case: $(TOP)/synth.v $(LANE)/synth.v
+	@mkdir -p $(SDC_PIN_CASE)
+	@sed 's/^set_input_delay -clock core_clk -max 4.333 $$sequencer_in/set_input_delay {*}$$core_outside -max 4.333 $$sequencer_in/' \
+	  constraints/concentrator.func150.sdc > $(SDC_PIN_CASE)/func150.sdc
+	@! cmp -s constraints/concentrator.func150.sdc $(SDC_PIN_CASE)/func150.sdc || { echo "sdc pin case: the copy is not spoiled"; exit 1; }
+	@if $(TOP_ENV) SDC_PIN_BUDGETS="$(SDC_PIN_BUDGETS_concentrator)" SDC_PIN_ONLY=1 SDC_VIEW=signoff SDC_MODE=func150 \
+	    SDC_FILE=$(SDC_PIN_CASE)/func150.sdc \
+	    SDC_ENDPOINTS=$(SDC_PIN_CASE)/unconstrained.txt $(PNR) $(PNR_FLAGS) flow/lib/check_sdc.tcl > $(SDC_PIN_CASE)/check.log 2>&1; then \
+	  tail -n 5 $(SDC_PIN_CASE)/check.log; echo "sdc pin case: the spoiled constraints passed"; exit 1; \
+	fi
+	@grep -q 'pin budgets of' $(SDC_PIN_CASE)/check.log || { tail -n 5 $(SDC_PIN_CASE)/check.log; \
+	  echo "sdc pin case: the check stopped without judging the pin budgets"; exit 1; }
+	@echo "sdc pin case: fails: $$(grep -o 'pin budgets of.*' $(SDC_PIN_CASE)/check.log | cut -c1-160)"
 
 # Failing path groups of a level's final stage under a mode's constraints, at the slow corner on the
 # flow's extraction: make report-path-groups LEVEL=concentrator REPORT_MODE=func150 REPORT_SLACK=0.2

@@ -24,7 +24,7 @@ CI_COVERAGE ?= 1
 CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # Steps in the order that CI runs them
-CI_STEPS := signoff flow-lane flow-top lec-lane early-lane early-top \
+CI_STEPS := signoff flow-lane flow-top check-sdc-pin-case lec-lane early-lane early-top \
 	check-floorplan check-scan check-gating check-latency check-ir-cases check-clock-cases check-mutant-proof \
 	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-site-mask-spoiled \
 	check-spares-ci check-spares-cases-ci check-antenna-strict-case
