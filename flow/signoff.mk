@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from whole runs
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-scan check-gating-routed check-latency-routed check-scan-shift check-xprop \
+OWN_CHECKS := check-sdc check-floorplan check-scan check-gating-routed check-latency-routed check-scan-shift check-xprop \
 	check-power check-ir check-power-150 check-ir-150 check-flat-timing check-clock check-lef-pins check-spares lec-top
 
 # Run one level's whole sign-off and keep its verdict, so that the other level and the checks

@@ -10,7 +10,7 @@ commit=$2
 out=$3
 build=${4:-build}
 levels="stats_lane concentrator"
-own_checks="check-floorplan check-scan check-gating-routed check-latency-routed check-scan-shift check-xprop
+own_checks="check-sdc check-floorplan check-scan check-gating-routed check-latency-routed check-scan-shift check-xprop
 check-power check-ir check-power-150 check-ir-150 check-flat-timing check-clock check-lef-pins check-spares lec-top"
 mkdir -p "$out"
 
