@@ -425,13 +425,14 @@ Both levels carry spare cells for later fixes in metal alone, as the specificati
 section "Release 1.3: spare cells" plans them. A cluster holds 17 cells in two
 abutting rows of about 33 x 7.56 um: two inverters and two buffers in two strengths,
 NAND2, NOR2, an AND-OR-invert, XOR2, XNOR2, a 2:1 multiplexer, a hold delay cell, a
-scan flip-flop with asynchronous reset, a clock gate and four tie-low cells. Each lane
-has 22 clusters (five among the registers of lane control, the limits, the column
-check, the histogram and the fail log, and 17 on a grid), and the top has 64 (four at
-the register block, one each at the bin merge, step path and crossbar and at each
-site's parser and unpacker, and 49 on a grid). Every register lies within 200 um
-(Manhattan) of a full cluster's centre: 188.2 um at most in the lane and 182.9 um at
-the top (run 33).
+scan flip-flop with asynchronous reset, a clock gate and four tie-low cells. In release
+2.0 each lane has 20 clusters (five among the registers of lane control, the limits,
+the column check, the histogram and the fail log, and 15 on a grid), and the top has
+70 (four at the register block, one each at the bin merge, step path and crossbar and
+at each site's parser and unpacker, and 55 on a grid). The grid follows the placed
+registers, so the counts differ from release 1.3's 22 and 64. Every register lies
+within 200 um (Manhattan) of a full cluster's centre: 192.8 um at most in the lane and
+184.1 um at the top (run 58).
 
 Find them by name. Every spare instance starts with ``spare_``: a logic cell is
 ``spare_<cluster>_<kind>`` (``inv1``, ``inv4``, ``buf1``, ``buf4``, ``nand2``,
