@@ -47,13 +47,14 @@ set place_density 0.65
 set setup_margin 0.2
 
 # Scan outputs at the top
-# A scan output runs from a lane register to the top's pin with only the top's 5 ns budget from its
-# own mean clock arrival, which the lane's clock pin and tree reach about 0.5 ns later. Repair here
-# aims at that 0.5 ns more than the lane's own budget, so that the top keeps its margin whatever
+# A scan output runs from a lane register to the top's pin with only the top's budget from its own
+# mean clock arrival (4.4 ns in func150), which the lane's clock pin and tree reach about 0.5 ns
+# later. Repair here aims at that budget plus 0.5 ns, so that the top keeps its margin whatever
 # buffers repair strings on the register's functional loads: those took one scan output from 2.43
-# to 2.76 ns in the lane's view.
+# to 2.76 ns in the lane's view. The aim of func, 5.5 ns, left the lane's flow at -0.036 ns at
+# scan_out[3] under the shorter period (run 58).
 proc flow_constraints {} {
-  set_output_delay {*}[at_mean_arrival core_clk] -max 5.5 [get_ports scan_out*]
+  set_output_delay {*}[at_mean_arrival core_clk] -max 4.9 [get_ports scan_out*]
 }
 
 # Scan
@@ -97,12 +98,19 @@ set hold_margin 0.07
 # The routed lane's read-modify-write paths into the banks move by 0.2 ns from one placement to
 # the next, so the ECO repairs setup up to the lane's target on extracted wires.
 set eco_setup_margin 0.3
-# Hold margin on the paths that do not end at a bank, where sign-off reads within a picosecond of
-# the flow. Without it sign-off read a scan data path at +0.1007 ns behind the first release's tree
+# Hold margin on the functional paths that do not end at a bank, where sign-off reads within a
+# picosecond of the flow. Without it sign-off read a scan data path at +0.1007 ns behind the first release's tree
 # and +0.1006 ns behind the query-built one. It takes about 300 more hold buffers. Behind the
 # func150 build sign-off read the port inputs at +0.104 ns, under release 1.4's +0.115 ns, so the
 # margin is 0.125 ns.
 set hold_path_margin 0.125
+# Hold margin of the scan data pins. The path margin on all 3,405 of them took 580 hold buffers and
+# put the lane at 55.17%, over its 55% (run 58), and sign-off reads these pins within a picosecond
+# of the flow, so they are padded only to release 1.4's +0.115 ns and a little more.
+set scan_hold_margin 0.117
+# Hold margin of the ECO's last pass at the banks' pins, which sign-off reads about 0.04 ns above
+# the flow
+set bank_hold_margin 0.085
 
 # Abstract
 # The level above sees Metal1 to Metal5 closed. Pins reach 1 um into the lane, and the Metal2
