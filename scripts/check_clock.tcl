@@ -22,9 +22,9 @@ set core_budget [expr {$lane_pin_budget + $gate_stage + $tree_stage + 2 * $tree_
 set receive_budget [expr {$port_stage + $tree_stage + $gate_stage + $tree_stage + 2 * $tree_stage + $tree_stage}]
 # sequencer early branch: 7.518 - 4.9 - 0.226 = 2.392 ns less the 1.58 ns output path of run 16
 set sequencer_budget 0.80
-# sequencer output registers, from the func150 budget: 6.667 - 4.333 - 0.200 = 2.134 ns less 0.51 ns
-# of clock-to-output and 0.25 ns to the pin
-set sequencer_output_budget 1.37
+# sequencer output registers, from the func150 budget: 6.667 - 4.333 - 0.200 = 2.134 ns less 0.42 ns
+# of clock-to-output and 0.17 ns in the port buffer, with no hold cell on the data path
+set sequencer_output_budget 1.55
 
 set top_budgets [dict create \
   "lane core_clk pins" $lane_pin_budget \

@@ -49,7 +49,7 @@ set spare_tie_net spare_%s_low%s
 set spare_units(stats_lane) {control limits column_sum histogram fail_log}
 set spare_units(concentrator) {register_block register_block2 register_block3 register_block4 bin_merge step_path
   crossbar site0_parser site0_unpack site1_parser site1_unpack site2_parser site2_unpack site3_parser site3_unpack}
-set spare_clusters(stats_lane) 20
+set spare_clusters(stats_lane) 19
 set spare_clusters(concentrator) 70
 
 # Limits

@@ -82,12 +82,10 @@ if {[sta::worst_slack -max] < $eco_setup_margin} {
 set_output_delay -clock core_clk -max $sequencer_output_budget $sequencer_out
 set_output_delay -clock core_clk -min 0.0 $sequencer_out
 
-# Hold at the sequencer outputs as the shift mode times it
-# Shift times every port against the mean clock arrival, which the early branch of the sequencer
-# port registers beats by about 1 ns. A minimum output delay from the mean arrival makes hold repair
-# pad those paths here, since the flow reads the functional constraints alone. A margin keeps sign-off,
-# which picks its own register at the mean, from reading a few ps less than the flow.
-set_output_delay {*}[at_mean_arrival core_clk] -min $seq_bin_hold_margin [get_ports seq_bin*]
+# The sequencer outputs' hold in the shift mode, from the mean clock arrival, is left to their
+# delayed clock leaves. Timed here from the ECO's own reference, which stood about 0.07 ns later than
+# sign-off's at the fast corner, hold repair sized their port buffers down and sign-off read
+# func150 setup at -0.003 ns with shift hold at +0.033 ns (run 61).
 
 # Give a buffer to leaf gates whose edge at their registers is slow on the extracted wires, ahead of
 # hold repair, since the buffer delays their registers

@@ -62,10 +62,11 @@ set clock_mean_window 0.05
 # about 0.3 ns later than the routed tree. From their clock pins to the port takes about 0.8 ns at
 # the slow corner, so the routed arrival of about 1.1 ns leaves about 0.15 ns of the func150
 # budget and the same at the fast corner's shift hold, scaled by their ratio. Small buffers step it.
-# At 1.40 sign-off read func150 setup +0.064 ns and shift hold -0.012 ns at the fast corner
-# (run 54). The fast corner moves by about 0.4 of the slow one, so 1.49 puts about 0.036 ns on the
-# shift hold and takes about 0.09 ns from func150 setup: shift hold is a target of both grades.
-set sequencer_output_clock 1.49
+# The routed branch reads about 0.22 ns under this target (1.30 ns for 1.49 in run 58), and the
+# data path then needed hold buffers, whose slow delay is about 2.8 times their fast one against
+# about 2.4 for clock buffers: run 58 kept func150 setup +0.049 ns and shift hold +0.001 ns. At
+# 1.75 the branch takes that delay in clock buffers and the data path needs none.
+set sequencer_output_clock 1.75
 set sequencer_delay_buffer sg13g2_buf_1
 set clock_delay_buffer sg13g2_buf_4
 # Repeaters of the early branch stand about this far apart, in microns.
@@ -110,11 +111,11 @@ set eco_port_setup_margin 0.05
 set eco_setup_margin 0.2
 # Output budget of the sequencer port, as the constraints give it
 set sequencer_output_budget 4.333
-# Hold margin in ns at the sequencer outputs in the shift mode, at the fast corner. With none,
-# sign-off read 32.7 ps in one try of the query-built tree, against the first release's 33.3 ps.
-# On the top with spares sign-off read 28 ps at 0.02, 29 ps at 0.03 and 19 ps at 0.045 and 0.06,
-# where the wider margins moved the worst port from seq_bin[14] to seq_bin[9].
-set seq_bin_hold_margin 0.03
+
+# The sequencer outputs' hold in the shift mode, from the mean clock arrival, is left to their
+# delayed clock leaves. Timed here from the ECO's own reference, which stood about 0.07 ns later than
+# sign-off's at the fast corner, hold repair sized their port buffers down and sign-off read
+# func150 setup at -0.003 ns with shift hold at +0.033 ns (run 61).
 # Hold margin of the ECO's second hold pass, on every path but the sequencer outputs. Without it
 # sign-off read the top's worst hold at +0.044 ns and flat timing at +0.048 ns, on a reorder
 # buffer's write address, under release 1.4's flat +0.061 ns (run 57).
