@@ -15,7 +15,10 @@ the sources and spare cells added to both levels, read with only the requirement
 the changed plan. Rows F1 to F9 come from a review of release 1.4's plan, the
 ``SITE_BINS`` mask made in metal with the register block's spares, read with only the
 requirements, the changed interface and the ECO plan. Run 35 is the ECO stage on run
-33's routed top, and run 38 the release run of 1.4.
+33's routed top, and run 38 the release run of 1.4. Rows G1 to G11 come from a review
+of release 2.0's plan, the 150 MHz grade, read with only the requirements, the
+specification's section "Release 2.0: 150 MHz speed grade" and the reports of runs 57
+and 58. Run 63 is the release run of 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -412,3 +415,112 @@ requirements, the changed interface and the ECO plan. Run 35 is the ECO stage on
      - The cell stays a spare of its cluster, and ``make check-spares`` accepts a tie
        net on a used spare's input only if it is that cluster's own.
      - ``make check-spares`` (run 35)
+   * - G1
+     - The lower bound of the sequencer output window in ``shift`` has no fixed
+       reference. Sign-off, the flow's ECO and flat timing each take another register
+       at the mean clock arrival, and they disagree by more than the margin.
+     - high
+     - The specification defines the bound as sign-off's: the register nearest the
+       mean arrival of the top's own registers, one corner at a time (0.7494 ns
+       required at the fast corner in run 57). The ECO's own reference stood about
+       0.07 ns later at the fast corner, and its hold repair sized the port buffers
+       down (run 61), so the ECO no longer times this hold: the output registers'
+       delayed leaves carry it. Flat timing judges the paths inside the design and
+       lists port paths as not judged, because its mean includes the lanes' inner
+       registers.
+     - sign-off's ``output_hold/shift`` items at three corners (runs 62 and 63)
+   * - G2
+     - The fast-corner floor of the output registers' branch assumed 0.28 ns of data
+       path without hold cells, but every ``seq_bin`` bit keeps a small hold buffer
+       and the path takes 0.247 ns.
+     - high
+     - The output leaves now carry the delay in six clock buffers (1.51 ns routed at
+       the slow corner, 0.585 ns at the fast one), and the data path holds no hold cell.
+       The insertion table derives the floor from that data path (about 0.19 ns), at
+       least 0.57 ns, and the ceiling at 1.55 ns.
+     - sign-off's ``output_hold/shift/fast_1p32V_m40C`` and ``make check-clock``
+       (runs 62 and 63)
+   * - G3
+     - The branch's figures disagree: a target of 1.49 ns above the 1.37 ns budget,
+       and slacks that the quoted ratios do not predict.
+     - medium
+     - The flow's target is on placed wires, which read about 0.2 ns later than the
+       routed tree. The specification now quotes routed figures of each step and the
+       ratios that the reports show, and the budget follows the data path without hold
+       cells (1.55 ns).
+     - ``make check-clock`` (run 63)
+   * - G4
+     - ``seq_cmd_valid`` feeds the output registers directly, through three hold
+       cells, and that path has the worst sequencer input slack, which the window's
+       derivation leaves out.
+     - medium
+     - The window section adds the path. Its hold in ``func150`` is taken against the
+       clock pin with a minimum of 0 ns, so the output registers' early clock needs
+       the padding, and its setup keeps a positive slack at the slow corner. The RTL
+       is unchanged, since the step and bin latencies must stay 3 and 3.
+     - sign-off's ``setup/func150`` items (run 63)
+   * - G5
+     - The claim that every delay takes a larger share of the shorter period is false
+       for the sequencer, lane and scan ports, and the flow, which repairs against
+       ``func150`` alone, does not see the shift-mode hold at ``seq_bin``.
+     - medium
+     - The argument rests on the time left after each delay, which is shorter in
+       ``func150`` at every port. The specification says that ``func150`` does not
+       cover the shift-mode hold at the sequencer outputs, which the output
+       registers' delayed leaves carry by design and sign-off judges.
+     - sign-off's ``shift`` items (run 63)
+   * - G6
+     - The lane's flow reads -0.036 ns at ``scan_out[3]`` against a 5.5 ns output
+       delay that the port table does not give, and run 58's lane had no sign-off.
+     - medium
+     - The 5.5 ns aim was the top's ``func`` budget plus 0.5 ns of lane insertion. It
+       now follows ``func150`` (4.4 ns plus 0.5 ns, 4.9 ns), which cleared the miss and
+       let the ECO give back area on paths with slack.
+     - the lane's flow and sign-off (runs 61 and 63)
+   * - G7
+     - Three of the four insertion budgets are exceeded by the largest insertion, the
+       statistic that each budget bounds is not stated, and the late sums contradict
+       the lane's stage count.
+     - medium
+     - Each budget bounds the mean insertion at the slow corner, as ``make
+       check-clock`` judges it, and the specification says so. The longest registers
+       (the sums behind four buffers, the register block's bus registers) are timed
+       by their slack, and the sums' offset is a deliberate 0.45 ns.
+     - ``make check-clock`` and sign-off's slack (run 63)
+   * - G8
+     - The top's second hold pass had no run, the reorder buffer's read clock still
+       arrives after its capture register, and the read access is 5.61 ns, not about
+       6.3 ns.
+     - medium
+     - Run 58 carries the pass: the top's functional hold rose from +0.044 to
+       +0.109 ns and flat hold from +0.048 to +0.115 ns. The SRAM figures are
+       corrected to the report's, and the claim about the memory's address and
+       enables, which no report showed, is taken out.
+     - sign-off of runs 58 and 63, ``make check-flat-timing``
+   * - G9
+     - The added clock cells and the new synthesis could break targets of both
+       grades: the idle and one-site power shares, the gating share and the lane's
+       utilization, which no report of runs 57 and 58 measured.
+     - medium
+     - The release run measures every one of them at 133 MHz, and the power shares at
+       150 MHz as well (``make check-power-150``).
+     - ``make check-gating-routed``, ``check-power``, ``check-power-150``,
+       ``check-floorplan`` (run 63)
+   * - G10
+     - Runs 57 and 58 were partial sign-offs, and flat timing noted 2,078 drivers
+       without parasitics.
+     - medium
+     - Those runs were sign-off's slack, clocks, electrical, antenna and crossings
+       alone, and the records say so. The 2,078 drivers are the open outputs of the
+       spare cells and the 128 unused read outputs of the reorder buffers' write
+       ports (read in run 58's views): no net, so nothing to extract.
+     - the whole sign-off of run 63
+   * - G11
+     - The section leaves out what a chip needs for the 150 MHz grade, and says that a
+       chip takes release 2.0 unchanged.
+     - medium
+     - The integration notes' "Changes in release 2.0" gives the 150 MHz budgets from
+       the chip's side, the constraint files and the power and IR figures of both
+       grades, and the specification says that the chip takes release 2.0 unchanged
+       at 133 MHz.
+     - the hand-off of run 63

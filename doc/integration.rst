@@ -7,6 +7,28 @@ timing views for the chip's timer. Its function and ports are in :doc:`interface
 its structure and budgets in :doc:`specification`. Figures in this note come from
 the release run that the README names.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a faster grade of release 1.4's block in release 1.3's outlines, pins,
+pin positions and port names, with release 1.4's function (``ID`` reads 0x54444303).
+One layout serves both grades: it signs off at 133 MHz (mode ``func``) with every
+budget of release 1.4 and at 150 MHz (mode ``func150``), with ``core_clk`` at 6.667 ns
+and ``rx_clk`` at 13.333 ns, still twice the byte period of a 600 Mbit/s D-PHY lane.
+A chip that takes release 1.4 takes release 2.0 unchanged at 133 MHz. To run it at
+150 MHz, the chip must meet these budgets:
+
+- the sequencer port gets 4.333 ns in and out against the ``core_clk`` pin, in place
+  of 4.9 ns, so the sequencer and its wires across the die lose 0.567 ns each way;
+- the register port keeps 3.0 ns and the receive bus 6.8 ns, since the receivers'
+  clock-to-output does not shrink with the clock;
+- the shift mode is unchanged at 25 MHz.
+
+Time the chip with ``NAME.func150.sdc`` for the 150 MHz grade and ``NAME.func.sdc`` for
+the 133 MHz one. The power and IR drop figures of both grades are in :doc:`power`. The
+block's layout was built again from the sources against ``func150``, so every cell
+position, tree and route differs from release 1.4's inside the unchanged outline.
+
 Changes in release 1.4
 ----------------------
 
@@ -124,15 +146,15 @@ are included so that you can run flat timing across both levels.
      - parasitics of the final layout, extracted with the kit's rules and via
        resistances, with wire capacitance at 1.12 times the typical at the slow
        corner and 0.88 times at the fast one, as sign-off reads it
-   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - constraints of the two modes, written by the timer from the project's own
+   * - ``NAME.func.sdc``, ``NAME.func150.sdc``, ``NAME.shift.sdc``
+     - constraints of the three modes, written by the timer from the project's own
        with every clock arrival resolved, so that they read without the project's
        scripts
    * - ``scan_chains.txt``
      - each chain's clock, length and first and last flip-flop
-   * - ``power/``
+   * - ``power/``, ``power150/``
      - power of the three workloads per level and for the block, and the static IR
-       drop per rail (see Power below)
+       drop per rail, at 133 MHz and at 150 MHz (see Power below)
    * - ``checks/``
      - what the hand-off checks found when they loaded these views (see Checks on
        the views)
@@ -246,10 +268,11 @@ grid from its supply to the taps may take what the larger figure leaves of the 2
 Clocks
 ------
 
-``core_clk`` is 133 MHz and ``rx_clk`` 66.5 MHz, asynchronous to each other; both run
-at 25 MHz in shift. Each clock pin drives a tree inside the block, built as the
-specification's clock plan describes. The insertion from the pin to the registers,
-from release 1.3's top (run 33), is:
+``core_clk`` is 133 MHz and ``rx_clk`` 66.5 MHz in the 133 MHz grade, and 150 MHz and
+75 MHz in the 150 MHz grade, asynchronous to each other; both run at 25 MHz in shift.
+Each clock pin drives a tree inside the block, built as the specification's clock plan
+describes. The insertion from the pin to the registers, from release 2.0's top (run
+63), is:
 
 .. list-table::
    :header-rows: 1
@@ -259,35 +282,33 @@ from release 1.3's top (run 33), is:
      - slow corner, min, mean, max
      - fast corner, min, mean, max
    * - ``core_clk``, the top's registers
-     - 1.390, 1.921, 2.667 ns
-     - 0.514, 0.721, 0.928 ns
+     - 1.303, 1.904, 2.781 ns
+     - 0.484, 0.714, 0.952 ns
    * - ``core_clk``, the lanes' clock pins
-     - 0.841, 0.861, 0.880 ns
-     - 0.317, 0.330, 0.343 ns
+     - 0.809, 0.834, 0.860 ns
+     - 0.305, 0.322, 0.339 ns
    * - ``core_clk``, the sequencer port's capture registers
-     - 0.760, 0.773, 0.776 ns
-     - 0.302, 0.307, 0.309 ns
+     - 0.741, 0.762, 0.767 ns
+     - 0.292, 0.301, 0.303 ns
    * - ``core_clk``, the sequencer port's output registers
-     - 0.775, 0.776, 0.777 ns
-     - 0.308, 0.309, 0.309 ns
+     - 1.490, 1.507, 1.509 ns
+     - 0.578, 0.585, 0.587 ns
    * - ``core_clk``, the reorder buffers' memories
-     - 1.370, 1.734, 2.143 ns
-     - 0.515, 0.656, 0.811 ns
+     - 1.361, 1.731, 2.092 ns
+     - 0.509, 0.661, 0.804 ns
    * - ``rx_clk``, the top's registers
-     - 1.215, 1.401, 1.660 ns
-     - 0.474, 0.531, 0.648 ns
+     - 1.183, 1.398, 1.564 ns
+     - 0.455, 0.529, 0.610 ns
 
-Release 1.0's trees gave the top's ``core_clk`` registers a mean of 1.872 ns, its
-``rx_clk`` registers 1.688 ns, and the lanes' pins 0.840 ns at the slow corner, and
-its lane tree 1.369 ns.
-
-Inside each lane the tree adds a mean of 1.481 ns at the slow corner from the lane's
-pin, and 0.560 ns at the fast corner. The sequencer port's capture and output
-registers hang on an early branch of the ``core_clk`` tree near the east edge, so
-that port is timed against the clock pin and its budget leaves room for the
-insertion in the table. The register and
-receive ports are timed against the mean arrival at the block's registers, which
-the timing views include.
+Inside each lane the tree adds a mean of 1.466 ns at the slow corner from the lane's
+pin, and 0.555 ns at the fast corner. The sequencer port's capture registers hang on an
+early branch of the ``core_clk`` tree near the east edge, and its output registers on
+delayed leaves of that branch, late enough for the shift mode's hold at the pins and
+early enough for the 150 MHz budget. That port is timed against the clock pin, and its
+budget leaves room for the insertion in the table. The register and receive ports are
+timed against the mean arrival at the block's registers, which the timing views
+include. Release 1.4's trees gave the top's ``core_clk`` registers a mean of 1.921 ns
+and both sequencer branches about 0.776 ns.
 
 Timing views
 ------------
@@ -353,6 +374,26 @@ or the output's required time before the next edge.
      - func
      - 5.0 ns
      - 5.0 ns
+     - the clock of the chain's domain, mean arrival
+   * - ``rx_data``, ``rx_valid``
+     - func150
+     - 6.8 ns
+     -
+     - ``rx_clk``, mean arrival
+   * - ``reg_*``
+     - func150
+     - 3.0 ns
+     - 3.0 ns
+     - ``core_clk``, mean arrival
+   * - ``seq_*``
+     - func150
+     - 4.333 ns
+     - 4.333 ns
+     - ``core_clk`` at the pin
+   * - ``scan_*``
+     - func150
+     - 4.4 ns
+     - 4.4 ns
      - the clock of the chain's domain, mean arrival
    * - every port
      - shift
@@ -426,13 +467,13 @@ section "Release 1.3: spare cells" plans them. A cluster holds 17 cells in two
 abutting rows of about 33 x 7.56 um: two inverters and two buffers in two strengths,
 NAND2, NOR2, an AND-OR-invert, XOR2, XNOR2, a 2:1 multiplexer, a hold delay cell, a
 scan flip-flop with asynchronous reset, a clock gate and four tie-low cells. In release
-2.0 each lane has 20 clusters (five among the registers of lane control, the limits,
-the column check, the histogram and the fail log, and 15 on a grid), and the top has
+2.0 each lane has 19 clusters (five among the registers of lane control, the limits,
+the column check, the histogram and the fail log, and 14 on a grid), and the top has
 70 (four at the register block, one each at the bin merge, step path and crossbar and
 at each site's parser and unpacker, and 55 on a grid). The grid follows the placed
 registers, so the counts differ from release 1.3's 22 and 64. Every register lies
-within 200 um (Manhattan) of a full cluster's centre: 192.8 um at most in the lane and
-184.1 um at the top (run 58).
+within 200 um (Manhattan) of a full cluster's centre: 192.2 um at most in the lane and
+183.6 um at the top (run 63).
 
 Find them by name. Every spare instance starts with ``spare_``: a logic cell is
 ``spare_<cluster>_<kind>`` (``inv1``, ``inv4``, ``buf1``, ``buf4``, ``nand2``,

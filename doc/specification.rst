@@ -1083,7 +1083,9 @@ D-PHY lanes at 600 Mbit/s need the core clock at 150 MHz and the receive clock a
 75 MHz, still twice the byte rate. One layout serves both grades: it signs off in the
 mode ``func150`` and, with every target of release 1.4, in ``func`` at 133 MHz. Both
 levels keep release 1.3's outlines, pins, pin positions and port names, and every port
-keeps its cycle behaviour, so a chip that takes release 1.4 takes release 2.0 unchanged.
+keeps its cycle behaviour, so a chip that takes release 1.4 takes release 2.0 unchanged
+at 133 MHz. At 150 MHz the chip's side of the sequencer port has 4.333 ns each way in
+place of 4.9 ns (see the integration notes).
 The function is release 1.4's: the ``SITE_BINS`` mask is now in the sources, and
 ``ID`` stays 0x54444303. Release 1.4 rebuilds from commit df05769.
 
@@ -1138,6 +1140,13 @@ receive period, 13.333 ns. The mode ``shift`` does not change.
      - 4.4 ns
      - 4.4 ns
      - the same 66% of the period as the 5.0 ns of ``func``
+
+The constraints time the sequencer port against the clock pin in both functional
+modes. Sign-off's configuration can state pin timing only in the locked limits, which
+hold ``func`` alone, so it counts the ``func150`` sequencer budget from the mean clock
+arrival and its two sdc items for that mode are open in ``signoff/pending``. ``make
+check-sdc`` checks every ``seq_*`` port at 4.9 ns (``func``) and 4.333 ns (``func150``)
+against the clock pin in their place.
    * - ``scan_*``
      - 4.4 ns
      - 4.4 ns
@@ -1147,14 +1156,20 @@ The sequencer budget leaves 6.667 - 4.333 - 0.200 = 2.134 ns for the output
 register's clock insertion, its clock-to-output and the output buffer, 0.258 ns less
 than in ``func``.
 
-``func150`` covers ``func``. Every setup budget in ``func150`` is tighter: the periods
-less their uncertainty are 6.467 ns against 7.292 ns for ``core_clk`` and 12.933 ns
-against 14.585 ns for ``rx_clk``, every input and output delay takes an equal or
-larger share of a shorter period, and the crossings' bounds are shorter. Hold in the
+``func150`` covers ``func``. Every setup check in ``func150`` leaves less time: the
+periods less their uncertainty are 6.467 ns against 7.292 ns for ``core_clk`` and
+12.933 ns against 14.585 ns for ``rx_clk``, and the time left after each port delay is
+shorter (2.134 against 2.392 ns at the sequencer port, 2.067 against 2.292 ns at the
+lane and scan ports, 3.467 against 4.292 ns at the register port, 6.133 against
+7.785 ns at the receive bus), as are the crossings' bounds. The sequencer, lane and
+scan delays take a slightly smaller share of the shorter period (65.0% against 65.2%,
+66.0% against 66.5%), which is why the argument rests on the time left. Hold in the
 two modes is the same check: the same uncertainty, derates, minimum delays and clock
 trees. The flow therefore synthesizes, places, builds the trees and repairs against
 ``func150`` alone (``constraints/*.func150.sdc``), and sign-off judges ``func``,
-``func150`` and ``shift`` at both corners in one run.
+``func150`` and ``shift`` at both corners in one run. The shift mode's hold at the
+sequencer outputs is not covered by ``func150``: the output registers' delayed leaves
+carry it (see "Sequencer output window").
 
 Release 1.4 at 150 MHz
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -1341,8 +1356,10 @@ branch, 0.516 ns of clock-to-output, 0.590 ns in a hold cell and 0.444 ns in buf
 most of them hold padding for the shift mode. That padding is the second bound on the
 port. In ``shift`` the outputs are timed against the mean register arrival, so a
 ``seq_bin`` bit must reach its pin no earlier than that mean plus 50 ps at every
-corner, about 1.95 ns at the slow corner and 0.75 ns at the fast one, and no later
-than 2.134 ns at the slow corner in ``func150``.
+corner. Sign-off takes the register nearest the mean arrival of the top's own
+registers, one corner at a time: 1.7135 ns at the slow corner and 0.6994 ns at the fast
+one in run 57, so a bit must arrive no earlier than 0.7494 ns at the fast corner, and no
+later than 2.134 ns at the slow corner in ``func150``.
 
 Causes and fixes
 ^^^^^^^^^^^^^^^^
@@ -1379,29 +1396,44 @@ cause.
        flow to +0.14 ns (run 52). The same margin on the sums cost 24 gated bits and put
        the lane's clock gating at 91.60%, under its 92% (run 54), so the sums are
        clocked late instead.
-   * - lane: hold at the banks' enables
-     - With the banks' pins at the bank hold margin (0.07 ns), sign-off read a bank
-       enable at +0.109 ns at the fast corner, under release 1.4's +0.115 ns (run 57).
-       The ECO's second hold pass (0.125 ns) now takes in the banks' enables and
-       addresses and leaves out only their 96 data and mask pins.
+   * - lane: hold at the banks' pins and scan data pins, and the lane's utilization
+     - With the banks' pins at the first hold pass's margin (0.07 ns), sign-off read a
+       bank enable at +0.109 ns and write data at +0.105 ns at the fast corner, under
+       release 1.4's +0.115 ns (runs 57 and 61). A last hold pass brings every bank pin
+       to 0.085 ns, which sign-off reads about 0.04 ns higher, and keeps the
+       read-modify-write's setup margin. The second pass (0.125 ns) had also padded
+       all 3,405 scan data pins, whose hold every mode checks: with 580 hold buffers
+       the lane read 55.17%, over its 55% (run 58). They now get 0.117 ns, since
+       sign-off reads them within a picosecond of the flow.
+   * - lane: cell area from the ``func150`` build
+     - Against release 1.4's lane (365,104 um2 of cells, 54.77%), synthesis for
+       ``func150`` and the repairs that follow from it added about 4,000 um2, and the
+       lane's ECO now gives the area back that they spent on paths with slack to spare
+       (``repair_timing -recover_power``, about 1,300 um2). The flow's aim at the scan
+       outputs followed the top's budget of ``func`` (5.5 ns from the lane's mean), which
+       left the lane's flow at -0.036 ns under the shorter period and blocked that
+       recovery; it now follows ``func150`` (4.4 ns at the top and 0.5 ns of lane
+       insertion, 4.9 ns).
    * - top: ``bin_out`` to ``seq_bin``
-     - Hold buffers on the data path take about 2.9 times their fast-corner delay at
-       the slow corner, while clock buffers take about 2.5 times, so padding the data
+     - Hold buffers on the data path take about 2.8 times their fast-corner delay at
+       the slow corner, while clock buffers take about 2.4 times, so padding the data
        path closes the window between the two bounds above. The output registers get
-       leaves of their own on the early branch, delayed by small buffers to a mean
-       arrival of 1.49 ns on placed wires (``sequencer_output_clock``), and their data
-       path keeps only the clock-to-output and the port buffer. The capture registers
-       stay at about 0.75 ns. The flow's ECO takes the output budget from the
-       ``func150`` constraints (4.333 ns). At 1.40 ns sign-off read ``func150`` setup
-       +0.064 ns and shift hold -0.012 ns at the fast corner (run 54); the shift hold
-       is a target of both grades, so the delay rose by about 0.09 ns, of which about
-       0.036 ns reaches the fast corner.
+       leaves of their own on the early branch, delayed by six ``buf_1`` stages to a
+       mean arrival of 1.75 ns on placed wires (``sequencer_output_clock``), about
+       1.51 ns once routed, and their data path keeps only the clock-to-output and the
+       port buffer. The capture registers stay at about 0.76 ns. The flow's ECO takes
+       the output budget from the ``func150`` constraints (4.333 ns) and no longer
+       times the shift hold from its own reference, which stood about 0.07 ns later
+       than sign-off's at the fast corner. Runs 54 to 61 show the steps: at 1.40 ns
+       ``func150`` setup +0.064 ns and shift hold -0.012 ns (run 54); at 1.49 ns, with
+       hold cells, +0.049 and +0.001 ns (run 58); at 1.75 ns +0.057 and +0.033 ns
+       (run 62).
    * - top: reorder buffer read data to its queue
-     - The SRAM's read access takes about 6.3 ns of the 6.667 ns period at the slow
-       corner. Each macro's read clock pin moves one tree level up where that level has
-       room, and where it has none the pin's buffer is sized up to a ``buf_8``. The
-       macro's address and enables, its only other inputs on that clock, keep over
-       0.4 ns.
+     - The SRAM's read access takes 5.61 ns at the slow corner, and its read clock
+       pin arrived about 0.4 ns after the queue's registers. Each macro's read clock
+       pin moves one tree level up where that level has room, and where it has none
+       the pin's buffer is sized up to a ``buf_8``. The path stays the top's worst in
+       ``func150`` (+0.098 ns in run 57).
    * - top: hold on a reorder buffer's write address
      - Sign-off read the top's worst hold at +0.044 ns and flat timing at +0.048 ns,
        under release 1.4's flat +0.061 ns (run 57). The ECO's second hold pass repairs
@@ -1427,7 +1459,9 @@ Insertion budgets at 150 MHz
 
 The stage delays of the clock plan do not depend on the period, so the budgets of the
 lane, the lane pins and the two top trees stay as derived above (1.58, 0.96, 2.48 and
-1.51 ns). A spread gate's driver adds a ``buf_8`` at the gate and removes most of the
+1.51 ns). Each budget bounds the mean insertion at the slow corner, as ``make
+check-clock`` judges it. Registers that a fix clocks apart, such as the column check's
+late sums, and the longest branches are judged by their slack. A spread gate's driver adds a ``buf_8`` at the gate and removes most of the
 gate's own delay, so the lane's longest branch keeps its stage count. The sequencer
 branch is derived again from the 2.134 ns left by the ``func150`` budget:
 
@@ -1439,16 +1473,44 @@ branch is derived again from the 2.134 ns left by the ``func150`` budget:
      - derivation
      - budget
    * - sequencer capture registers
-     - the input budget leaves the capture registers over 0.6 ns, so their branch
-       keeps release 1.4's budget
+     - the capture registers keep release 1.4's branch. The worst sequencer input
+       path is ``seq_cmd_valid`` into the output registers (see "Sequencer output
+       window"), which the output branch bounds
      - 0.80 ns
    * - sequencer output registers, slow corner
-     - 2.134 ns less 0.51 ns of clock-to-output and 0.25 ns to the pin, at most
-     - 1.37 ns
+     - 2.134 ns less 0.42 ns of clock-to-output and 0.17 ns in the port buffer, with no
+       hold cell on the data path, at most
+     - 1.55 ns
    * - sequencer output registers, fast corner
-     - the shift mode's mean register arrival at the fast corner (about 0.70 ns) and
-       50 ps of hold less 0.28 ns of clock-to-output and port buffer, at least
-     - 0.47 ns
+     - sign-off's reference arrival at the fast corner (0.70 to 0.71 ns in runs 57 to
+       62) and 50 ps of hold, less the data path of about 0.19 ns (clock-to-output
+       0.13 ns and the port buffer 0.06 ns), at least
+     - 0.57 ns
 
 The output branch is judged by the sign-off slack at the ``seq_bin`` pins in both
 modes and by ``make check-clock``, which reports the output registers' insertion.
+The routed branch is 1.507 ns at the slow corner and 0.585 ns at the fast one (run 62),
+inside both bounds. The flow's target of 1.75 ns is on placed wires, which read about
+0.2 ns later than the routed tree.
+
+Sequencer output window
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A ``seq_bin`` bit must reach its pin no later than 2.134 ns at the slow corner in
+``func150`` and no earlier than sign-off's reference arrival plus 50 ps at the fast
+corner in ``shift``. A path whose delay scales by a ratio r from the fast corner to the
+slow one fits only if r stays under 2.134 / 0.76, about 2.8. Clock buffers scale by
+about 2.4, the flip-flop's clock-to-output by about 2.8 and ``buf_1`` hold cells by
+about 2.8 to 3.1, so the window is widest when the delay sits in the clock and the data
+path holds only the clock-to-output and the port buffer. With hold cells on the data
+path (runs 57 and 58) setup kept +0.098 and +0.049 ns and shift hold +0.012 and
++0.001 ns. With the delay in six clock buffers (run 62) they keep +0.057 and
++0.033 ns, which in slow-corner terms is a window about 0.14 ns wide.
+
+``seq_cmd_valid`` feeds the output registers directly. Its ``func150`` hold is taken
+against the clock pin with a minimum input delay of 0 ns, and the output registers'
+clock makes that a hold path, so hold repair puts delay cells on it. It is the worst
+sequencer input, and it ends at the same registers, so moving the output branch later
+costs this path hold padding and gives it the same setup. In the flow it kept +0.26 ns
+of setup with the branch at 1.33 ns (run 57) and +0.53 ns with the branch at 1.51 ns
+(run 62).
