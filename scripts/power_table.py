@@ -102,10 +102,10 @@ def grade(label):
     body = []
     for workload, name in workloads:
         lane = lane_in(workload)
-        for level, label, limit in ((lane, "lane", "0.6%"), ("concentrator", "top", "1.0%")):
+        for level, short, limit in ((lane, "lane", "0.6%"), ("concentrator", "top", "1.0%")):
             vdd = get("IR drop VDD", level, workload)[0]
             vss = get("IR drop VSS", level, workload)[0]
-            body.append([f"{label}, {name}", f"{vdd}%", f"{vss}%", limit, source])
+            body.append([f"{short}, {name}", f"{vdd}%", f"{vss}%", limit, source])
     vdd = get("IR drop VDD, both levels at 1.25 times", "block", "workload")
     vss = get("IR drop VSS, both levels at 1.25 times", "block", "workload")
     body.append(["both levels at 1.25 times full load", f"{vdd[0]}%", f"{vss[0]}%", f"{vdd[2]}%", source])
@@ -124,7 +124,11 @@ def grade(label):
              "apart in sign-off's solver the two agreed within 1.4% and 5%. Take sign-off's figures",
              "for the limits and the router's as the more pessimistic view of the top. The last",
              "row scales sign-off's drops, each at its own bench's power, and adds them as the",
-             "project's IR check does.", ""]
+             "project's IR check does."]
+    if label == "150 MHz":
+        text += ["At 150 MHz the sign-off drops scale further by the block's full-load power at",
+                 "150 MHz over that at 133 MHz (make check-ir-150)."]
+    text += [""]
 
     return text
 
