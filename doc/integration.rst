@@ -261,9 +261,11 @@ the figures below put the sources at these points.
 
 The static IR drop budget is 2% per rail at 1.25 times full-load power, with 1.0% at
 the top level and 0.6% inside a lane at full-load power. Both levels added at 1.25
-times full load come to 0.38% VDD and 0.34% VSS from sign-off's drops, and to 0.44%
-and 0.42% from the router's analysis of the full-load run (:doc:`power`). The chip's
-grid from its supply to the taps may take what the larger figure leaves of the 2%.
+times full load come to 0.37% VDD and 0.35% VSS at 133 MHz and 0.42% and 0.39% at
+150 MHz from sign-off's drops, and to 0.43% and 0.42% at 133 MHz and 0.48% and 0.47%
+at 150 MHz from the router's analysis of the full-load run (:doc:`power`, run 63). The
+chip's grid from its supply to the taps may take what the larger figure of its grade
+leaves of the 2%.
 
 Clocks
 ------
@@ -313,13 +315,14 @@ and both sequencer branches about 0.776 ns.
 Timing views
 ------------
 
-The views were written from the functional constraints with ``test_mode`` and
-``scan_en`` left free, so the reset ports' arcs include the test-mode paths, which
-bypass the synchronisers: their checks are pessimistic by several nanoseconds when
+The views were written from the flow's constraints, those of ``func150``, with
+``test_mode`` and ``scan_en`` left free, and the hand-off checks time both grades with
+the same views. The reset ports' arcs include the test-mode paths, which bypass the
+synchronisers: their checks are pessimistic by several nanoseconds when
 ``test_mode`` is held at 0. The setup and hold arcs of the inputs include the block's
 own on-chip-variation derates of 5%, and the clock-to-output arcs do not, so apply
 your own derate to the view as to any cell. The views' figures agree with the routed
-netlist within 5.4 ps where the view is optimistic (run 33).
+netlist within 3.9 ps where the view is optimistic (run 63).
 
 The handed-off SDC times the register port's and the scan ports' outputs against a
 reference register, the one nearest the mean clock arrival. Timers read

@@ -4,7 +4,9 @@ Runs
 Each row is a run that decided something. Timing is at the slow corner in mode
 ``func`` unless the record says otherwise, and hold at the fast corner once a tree is
 built. Area is the standard-cell area placed, without fill. The record of each run
-gives the reports it rests on, the cause of what failed and the fix.
+gives the reports it rests on, the cause of what failed and the fix. From run 43 on,
+WNS is the top's worst setup in ``func150`` and hold the top's worst in any mode, as
+sign-off reads them.
 
 .. list-table::
    :header-rows: 1
@@ -434,6 +436,126 @@ gives the reports it rests on, the cause of what failed and the fix.
      - :doc:`17-release-1.4`
      - 5199ec6
      - CI from a clean clone with an empty home folder, alone: 21 of 21 steps in 821 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 43
+     - :doc:`18-release-2.0`
+     - 851218a
+     - release 1.4's routed lane and top (run 41's build) timed in func150: sign-off lane setup -0.437, top -0.421, outputs -0.298 (reg_rdata[3]), recovery -0.080, the lanes' clock pins 0.521 short of their views' period
+     - -0.437
+     -
+     -
+     -
+     -
+     -
+   * - 44 to 52
+     - :doc:`18-release-2.0`
+     - d7deb45 to 00fab1c
+     - both levels built against func150, and the attempts at each failing group (the record's table); sign-off's slack, clocks, electrical, antenna and crossings checks each time
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 54
+     - :doc:`18-release-2.0`
+     - 00fab1c
+     - make signoff --record from an empty build folder: lane FAIL (crossings, fault counter_ungated at 91.60% gating), top FAIL (lock, antenna 236.55 in the stricter deck, crossings, shift hold -0.012 at seq_bin[3]); own checks failing: gating, flat timing, clock, spares
+     - +0.064
+     -
+     - -0.012
+     -
+     -
+     -
+   * - 55, 56
+     - :doc:`18-release-2.0`
+     - 00fab1c
+     - the sums late without their synthesis margin; CI (failed only check-gating); the ECO's port reference read again (lost with its build folder)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 57
+     - :doc:`18-release-2.0`
+     - cfd3f26 in part
+     - both levels with run 54's fixes: sign-off slack, clocks, electrical, antenna and crossings pass at both levels; lane hold +0.109 (bank enable), flat hold +0.048
+     - +0.098
+     - 0
+     - +0.011
+     -
+     -
+     -
+   * - 58
+     - :doc:`18-release-2.0`
+     - cfd3f26
+     - lane enables and top hold pass: lane hold +0.119, top func hold +0.109, flat +0.115; seq_bin func150 +0.049, shift hold +0.001; stricter antenna deck: no marker; lock and sdc tried without the against key
+     - +0.049
+     - 0
+     - +0.001
+     -
+     -
+     -
+   * - 59
+     - :doc:`18-release-2.0`
+     - bed2fcb
+     - release run, stopped in the lane's sign-off when run 60 gave the sequencer outputs a wider window; its layouts equalled run 58's
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 60
+     - :doc:`18-release-2.0`
+     - f67da5c in part
+     - the sequencer output leaves at 1.75 ns on run 58's lane: seq_bin func150 +0.065, shift hold +0.026, no hold cell on the data path; check-floorplan failed the lane at 55.17%
+     - +0.065
+     - 0
+     - +0.026
+     -
+     -
+     -
+   * - 61
+     - :doc:`18-release-2.0`
+     - b64b758
+     - lane hold passes, power recovery and the scan_out aim of func150: lane 54.95%, hold +0.119, func150 setup +0.253; the top on it: seq_bin func150 -0.003 after the ECO sized port buffers down
+     - -0.003
+     -
+     - +0.033
+     -
+     -
+     -
+   * - 62
+     - :doc:`18-release-2.0`
+     - f67da5c
+     - the ECO without its own seq_bin hold aim: sign-off's slack at the top passes in all three modes, seq_bin func150 +0.057, shift hold +0.033; flat setup +0.876 (func), +0.051 (func150), hold +0.082
+     - +0.057
+     - 0
+     - +0.033
+     -
+     -
+     -
+   * - 63
+     - :doc:`18-release-2.0`
+     - f67da5c, 7119be6
+     - release run: make signoff --record at f67da5c from an empty build folder 5,726 s (lane FAIL on one fault, mended in 7119be6; top OPEN: mutants, sdc, levels; own checks 16 of 16; hand-off checks pass; stricter antenna deck: no marker), then at 7119be6 on its build make release 3,089 s (lane fails only mutants, top mutants, sdc, levels) and check-handoff-cases 156 s
+     - +0.057
+     - 0
+     - +0.033
+     -
+     - 0
+     - 831,345
+   * - 64
+     - :doc:`18-release-2.0`
+     - «CI_COMMIT»
+     - CI from a clean clone with an empty home folder, alone: «CI_STEPS» steps in «CI_TIME» s
      -
      -
      -

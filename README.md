@@ -1,180 +1,147 @@
 # Okanagan-TDC
 
 Okanagan-TDC is the multisite image test data concentrator of a wafer-probe image
-tester, in IHP SG13G2 at 133 MHz. It takes four probed sensors' CSI-2 streams from
-external D-PHY receivers, turns them into tagged pixels, computes column sums, a value
+tester, in IHP SG13G2. It takes four probed sensors' CSI-2 streams from external
+D-PHY receivers, turns them into tagged pixels, computes column sums, a value
 histogram and hot and dead pixel counts on every frame in four statistics lanes, and
 returns a 4-bit pass or fail bin per site to the test sequencer. A host loads the
 limits of each test step through a register port. The top level `concentrator` holds
 the receive front end, four reorder buffers, the packet parsers, the crossbar and the
 control paths; the partition `stats_lane` is hardened once and placed four times.
+One layout serves two speed grades: 133 MHz (mode `func`) and 150 MHz (mode
+`func150`), with the receive clock at half the core clock in both.
 
-![Routed concentrator of release 1.4: west head with four reorder buffers, four lanes about the spine](runs/concentrator/release14_route_small.png)
+![Routed concentrator of release 2.0: west head with four reorder buffers, four lanes about the spine](runs/concentrator/release20_route_small.png)
 
-## Release 1.4
+## Release 2.0
 
-Release 1.4 stands on commit df05769 and was built by run 41: `make signoff` (3,589 s),
-`make release` (2,627 s) and `make check-handoff-cases` (72 s) from an empty build
-folder in the project's checkout at that commit, with sign-off 1.6d
-([record](runs/17-release-1.4.rst)), which gives every level's sign-off and release
-verdict at the one commit. The lane's and release 1.3's top's layouts are byte for byte
-those of run 33 and run 38, and the ECO'd top's those of run 38 (at 122db63); every
-sign-off and own check figure equals run 38's, which the tables below quote. The commits between 122db63 and df05769 name the lane's databases in two of
-its faults, whose copies of the larger build had left them out, and change documents
-and records; the commits after df05769 change documents and records.
+Release 2.0 stands on commit 7119be6 and was built by run 63 with sign-off 1.6d
+([record](runs/18-release-2.0.rst)): `make signoff` (5,726 s) from an empty build
+folder in a clone of the project at f67da5c, then, in that clone brought to 7119be6 and
+on the same build, `make release` (3,089 s) and `make check-handoff-cases`
+(156 s). Between the two commits only documents and the lane's equivalence job
+changed, so the layouts are f67da5c's and 7119be6's alike. Together they give every
+level's sign-off and release verdict in all three modes (`func`, `func150`, `shift`).
+The commits after 7119be6 change documents and records.
 
-Release 1.4 clears `SITE_BINS` per site: a write clears the field of each site whose
-bit of the write data is 1, a write of 0 clears nothing, and `ID` reads 0x54444303
-([interface](doc/interface.rst), and the [integration notes](doc/integration.rst) for
-what host software must change). It is a metal-only ECO on release 1.3's routed top,
-the fix that release 1.3's spare cells were placed for. Release 1.3's sources, flow
-scripts and sign-off configurations are unchanged, and make rebuilds its routed top
-as before. The RTL, model and testbench changes are patches in `eco/` that make
-applies to a copy (`build/eco/src`), and the stage `13_site_mask`
-(`flow/concentrator/site_mask.tcl`) wires six spares of the register block's four
-clusters into that top: an inverter, four NAND2s and an AND-OR-invert cell, found and
-connected by query as the specification's section "Release 1.4: SITE_BINS mask in
-metal" plans them. No cell is added, removed, moved or resized. Only signal wires and
-vias change, on Metal1 to Metal5 and Via1 to Via4. The base layers, the supply wiring,
-TopVia1 and the layers above, the outline and the pins are release 1.3's, and so is
-the lane.
+Release 2.0 has release 1.4's function (`SITE_BINS` cleared per site, `ID` reads
+0x54444303), now in the sources, and release 1.3's outlines, pins, pin positions and
+port names, so a chip that takes release 1.4 takes release 2.0 unchanged at 133 MHz.
+At 150 MHz the chip's side of the sequencer port has 4.333 ns each way in place of
+4.9 ns ([integration notes](doc/integration.rst), "Changes in release 2.0"). Both
+levels were synthesized, placed, clocked and routed again against `func150`; the
+specification's section "Release 2.0: 150 MHz speed grade" gives the mode, the budgets,
+release 1.4's failing path groups at 150 MHz and the fix of each, and rows G1 to G11
+of the [design review](doc/design_review.rst) its review.
 
-`make signoff` rebuilds both levels of release 1.3, applies the ECO, signs off the
-lane, release 1.3's top and the ECO'd top (`signoff/concentrator_eco.toml`, with a
-`[frozen]` table and goals of no cell added, removed, moved or resized), runs the own
-checks on the lane and the ECO'd top and hands off the ECO'd top. To rebuild release
-1.3 as it was released, `git checkout 1842429`, then `make signoff` and `make
-release`; release 1.2 is commit 5ca8944 ([record](runs/14-release-1.2.rst)), release
-1.1 commit 54d6bda ([record](runs/13-release-1.1.rst)) and release 1.0 commit 016e820
+**Release 2.0 is not signed off.** In `make signoff` at f67da5c the top gave SIGNOFF
+OPEN, 27 checks passed, open: its mutation score (a 'tool:' row, as in release 1.4),
+the two `func150` items of its sdc check (below) and its verdict on the lane. The lane
+gave SIGNOFF FAIL on one deliberate fault: the lane's equivalence check gave no answer
+(exit 2) where the fault expects a difference (exit 1) on the new netlist with one NAND2
+made a NOR2. Commit 7119be6 starts that check from the lane's reset, which proves the
+clean netlist equal and finds the fault's difference, and `make release` ran at
+7119be6 on the same build. In `make release` the lane passed 29 checks, its faults among them, and failed only its mutation score, and the top passed 28 and failed its mutation score, the two sdc items and its levels row: the release bars allow nothing open, so those rows, open in `make signoff`, fail there, as in release 1.4. Everything else that each level is judged
+on passes in all three modes, among them DRC, LVS, antennas, equivalence, coverage,
+the bench, gate-level simulation, power and IR drop, and all 16 own checks and the
+hand-off checks.
+
+Sign-off's configuration cannot state that the `func150` sequencer port is timed
+against the clock pin: its lock fails any file outside the locked limits that sets
+`timing.port.against`, the locked limits hold only `func`, and the lock cannot be left
+open. The `func150` entry therefore counts from the mean clock arrival, and sign-off's
+sdc check fails its two sequencer items, which `signoff/pending` lists as 'tool:' rows
+with their figures. `make check-sdc` checks every `seq_*` port at 4.9 ns (`func`) and
+4.333 ns (`func150`) against the clock pin in their place, and sign-off's slack judges
+the ports as the constraints time them.
+
+To rebuild release 1.4 as it was released, `git checkout df05769`, then `make signoff`
+and `make release` ([record](runs/17-release-1.4.rst)); release 1.3 is commit 1842429
+([record](runs/16-release-1.3-ties.rst)), release 1.2 commit 5ca8944
+([record](runs/14-release-1.2.rst)), release 1.1 commit 54d6bda
+([record](runs/13-release-1.1.rst)) and release 1.0 commit 016e820
 ([record](runs/12-release-1.0.rst)).
-
-**Release 1.4 is not signed off.** Sign-off gives SIGNOFF OPEN on all three
-configurations: the lane on its mutation score (a 'tool:' row, as in release 1.3), the
-ECO'd top on its mutation score on the patched draw (a 'tool:' row: 25 of 30, because
-sign-off's proof that sets one mutant of the unchanged lane aside on release 1.3's
-sources does not end within its CPU limit on the patched copy) and on its verdict on
-the lane, and release 1.3's top on its verdict on the lane alone. The release verdicts
-(`make release`) are SIGNOFF FAIL on those rows, since the release bars allow nothing
-open. Everything else that each configuration is judged on passes, among them the
-ECO'd top's frozen check with `base_layers` kept, its goals of no cell added, removed,
-moved or resized and 22 nets rerouted, its equivalence to the patched RTL, and all
-16 own checks and the hand-off checks on the ECO'd top.
 
 ## Targets and results
 
-Release 1.4's figures are from run 38 at commit 122db63, equal in run 41 at df05769,
-its top's the ECO'd top's,
-release 1.3's from run 33 at commit 1842429 and release 1.0's from run 20 at commit
-016e820, unless a row names another run. Release 1.2's figures are in its
-[record](runs/14-release-1.2.rst).
+Release 2.0's figures are from run 63 (f67da5c and 7119be6), release 1.4's from run 38 at
+122db63, equal in run 41 at df05769, unless a row names another run. Timing is
+sign-off's, at the slow corner for setup and the fast corner for hold.
 
-| target | limit | release 1.4, run 38 | release 1.3, run 33 | release 1.0, run 20 | source |
-|---|---|---|---|---|---|
-| sign-off | every check passes but the 'tool:' mutants rows and the levels rows that follow the lane's | lane SIGNOFF OPEN, 29 passed, open: mutants; release 1.3's top SIGNOFF OPEN, 30 passed, open: levels; ECO'd top SIGNOFF OPEN, 30 passed, open: mutants ('tool:' row) and levels | lane SIGNOFF OPEN, 29 passed, open: mutants; top SIGNOFF OPEN, 30 passed, open: levels | lane OPEN (mutants); top OPEN (mutants, levels) | sign-off |
-| spare clusters, lane and top | the plan's 22 and 64, 17 cells each | as release 1.3; 6 of the top's spares used by the ECO, all in the register block's clusters, 1,082 left | 22 (5 unit, 17 grid), 374 cells; 64 (15 unit, 49 grid), 1,088 cells | none | check-spares |
-| register to its nearest full cluster | <= 200 um | lane 188.2 um, top 182.9 um | lane 188.2 um, top 182.9 um |  | check-spares |
-| spare area | <= 3% of standard-cell area | lane 1.50%, top 1.91%, as release 1.3 | lane 1.50% (5,469 of 365,104 um2), top 1.91% (15,909 of 831,240 um2) |  | check-spares |
-| spare ties, outputs and clock pins | every input on its cluster's tie net, fanout <= 8; no output or clock pin on a net | lane as release 1.3; top: the 6 used spares work as functional cells (no input floating or on another cluster's tie), the other 1,082 tied and open as planned, in the routed database and the handed-off netlist | 594 and 1,728 inputs tied, widest tie fanout 7, 0 outputs and 0 clock pins on a net, in the routed databases and the handed-off netlists; no spare moved or changed at any stage |  | check-spares, each stage's report |
-| metal-only change | base layers kept | the ECO: 6 spares wired in, 22 nets rerouted (goal at most 40), sign-off's frozen check 11 of 11 (`base_layers`, placement, clock tree, ports, pins, pin order, outline, TopVia1 to TopMetal2), 0 cells added, removed, moved or resized; supply wiring equal net by net | a trial on a scratch copy of the routed top: three spares wired into one net, 6 nets rerouted, sign-off's frozen check with `base_layers` passes (5 of 5), 0 cells added, removed or moved |  | sign-off frozen, scratch configuration |
-| block standard-cell power, full load | <= 56.0 mW, spares' leakage in it | 55.88 mW (clock 21.52, sequential 22.37, combinational 11.99), spares included | 55.87 mW (clock 21.52, sequential 22.37, combinational 11.98), spares included | 62.25 mW | handoff-power |
-| clock power | <= 22.02 mW (2% over release 1.2's) | 21.52 mW: top 9.34, each lane 3.05 mW | 21.52 mW: top 9.34, each lane 3.05 mW | 28.10 mW: 13.36, 3.68 mW | handoff-power |
-| lane setup, slow, func | >= +0.270 ns | +0.388 ns (the lane is release 1.3's) | +0.388 ns | +0.270 ns | sign-off |
-| lane hold, fast | >= +0.101 ns | +0.115 ns | +0.115 ns | +0.101 ns | sign-off |
-| top setup, slow, all modes | >= +0.030 ns | +0.104 ns (output `seq_bin[10]`); the ECO's own paths +0.949 ns in the flow's timing | +0.104 ns (output `seq_bin[10]`) | +0.030 ns | sign-off |
-| top hold, all modes and corners | >= +0.033 ns | +0.039 ns (output `seq_bin[3]`, shift, fast) | +0.039 ns (output `seq_bin[3]`, shift, fast) | +0.033 ns | sign-off |
-| flat timing across both levels | >= +0.170, +0.039 ns | setup +0.330 ns, hold +0.061 ns, also from the handed-off views | setup +0.330 ns, hold +0.061 ns, also from the handed-off views | +0.170, +0.039 ns | check-flat-timing, hand-off checks |
-| clock slew at the registers, typical | <= 150 ps | lane 133 ps, top 124 ps | lane 133 ps, top 124 ps | 132, 62 ps | sign-off |
-| port budgets (rx 6.8, reg 3.0, seq 4.9 ns) | met | met, sign-off slack, sdc and clocks pass | met, sign-off slack, sdc and clocks pass | met | sign-off |
-| each level's Liberty against its netlist | at most 10 ps optimistic | at most 5.4 ps optimistic at any port | at most 5.4 ps optimistic at any port | 2.6 ps | hand-off checks |
-| step and verdict latency | <= 4 cycles | 3 and 3 (routed netlists) | 3 and 3 (routed netlists) | 3 and 3 | check-latency-routed |
-| site throughput, full load | >= 200 Mpixel/s | 208 Mpixel/s | 208 Mpixel/s | 208 Mpixel/s | bench workload |
-| lane outline | 1,340.64 x 893.76 um as released, 54% +- 1 | as released; 54.77% routed with the spares | as released; 54.77% routed with the spares | 54.83% | check-floorplan, check-spares |
-| top outline | die and core as released | as release 1.3 | die 3,491.04 x 2,220.00 um, core as release 1.2's | the same | check-lef-pins, sign-off |
-| LEF pins | equal release 1.2's | lane 156 and top 317 pins and both sizes equal | lane 156 pins and size equal, top 317 pins and size equal (the pins' antenna figures follow the new wires) |  | check-lef-pins |
-| channels between lanes | <= 30 um | 20.16 um | 20.16 um | 20.16 um | check-floorplan |
-| flip-flops behind clock gates | > 92% | 92.05% (19,528 of 21,214), as release 1.3 | 92.05% (19,528 of 21,214) behind leaf gates, 152 spare flip-flops and 152 spare gates set aside | 92.05% | check-gating-routed |
-| scan | every clocked flip-flop on a chain of at most 1,000 | release 1.3's 24 chains, longest 961; shift simulation through every chain passes | 21,214 on 24 chains, longest 961, spare flip-flops set aside; shift simulation through every chain passes | 956 longest | check-scan, check-scan-shift |
-| four-state run | control outputs known after reset | passes at both levels | passes at both levels | passes | check-xprop |
-| idle and one-site power | <= 15%, <= 40% | 11.2%, 33.2% | 11.2%, 33.2% of full-load standard-cell power | 11.6%, 33.2% | check-power |
-| IR drop, top and lane | 1.0%, 0.6% | 0.264%, 0.029% | 0.264%, 0.029% | 0.278%, 0.037% | sign-off |
-| IR drop at 1.25x power, levels added | <= 2% per rail | 0.366% VDD, 0.346% VSS | 0.366% VDD, 0.346% VSS | 0.393%, 0.355% | check-ir |
-| DRC and LVS | clean | clean at both levels (the kit's main rules at the top) | clean at both levels (the kit's main rules at the top) | clean | sign-off |
-| antennas | ratio <= 200 | no net over; the stricter deck on both levels' merged GDS: no marker | no net over; the stricter deck on both levels' merged GDS: no marker | none over | sign-off, check-antenna-strict |
-| equivalence | routed top equal to the RTL | ECO'd top equal to the patched RTL, exit 0 in 12 s (`lec-top-eco`); release 1.3's top to the RTL; sign-off's equiv and rtl pass on all three | exit 0 in 12 s; sign-off's equiv and rtl pass at both levels |  | lec-top, sign-off |
-| coverage | 90% lines and branches | ECO'd top 98.1% and 97.8% on the patched sources, lane 99.1% and 97.9% | top 98.1% and 97.8%, lane 99.1% and 97.9% | pass | sign-off |
-| mutants | 85%, control 70% | ECO'd top 83.3% (25 of 30) and 95% ('tool:' row); release 1.3's top 86.7%; lane 83.3% and 95% ('tool:' row) | top 86.7% (26 of 30) and 95%; lane 83.3% and 95% ('tool:' row) | 83.3% | sign-off |
-| clock insertion, derived budgets | lane 1.58, lane pins 0.96, core_clk 2.48, rx_clk 1.51, sequencer branch 0.80 ns | 1.481, 0.861, 1.921, 1.401, 0.776 ns | 1.481, 0.861, 1.921, 1.401, 0.776 ns | 1.369, 0.840, 1.872, 1.688, 0.773 ns | check-clock |
-| cells | synthesized as release 1.2's, spares apart | 14,400 a lane; 34,839 at the top from the patched sources (sign-off's synth_cells, 34,921 for release 1.3's); the layout is release 1.3's | 14,400 a lane and 34,921 at the top (sign-off's synth_cells), as release 1.2; the spares are added in layout, 374 a lane and 1,088 at the top | 14,400, 34,917 | sign-off, check-spares |
-| power, typical corner, full load |  | 73.9 mW on the top's workload (55.88 mW standard cells, 18.05 mW SRAMs, estimate); sign-off reads 105.2 mW with each lane on its own bench | 73.9 mW on the top's workload (55.87 mW standard cells, 18.05 mW SRAMs, estimate); sign-off reads 105.2 mW with each lane on its own bench | 80.3 mW | handoff-power |
-
-The top synthesizes to about twice its estimate. The difference is function that the
-specification asks for: the 2-bit tags of the 1,024 reorder-buffer entries
-(2,048 flip-flops) and the de-skew queues (1,596 flip-flops). `HIST_BINS` is 40, the
-largest accepted count, and the lane still comes to 14,400 cells.
-
-**RTL freeze** is declared at commit 6e94cad. Release 1.3's `rtl/` is release 1.1's
-with release 1.2's RTL patch applied (commit f9df7c2), and CI measures coverage and
-mutants on it. A later RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The lane's outline from 54% utilization is
-1,340.64 x 893.76 um, 1,198,205 um2, and the locked limits hold it as a goal. The
-testbench (`tb/`, `model/`) is locked as release 1.2 patched it.
+| target | limit | release 2.0, run 63 | release 1.4 | source |
+|---|---|---|---|---|
+| sign-off, all three modes | every check passes but the 'tool:' rows and the levels rows that follow the lane's | lane: every check but its mutation score ('tool:' row) passes in `make release` at 7119be6, after a fault's FAIL in `make signoff` at f67da5c; top SIGNOFF OPEN, 27 passed, open: mutants and the two `func150` sequencer sdc items ('tool:' rows) and levels; the release verdicts fail on those rows | lane OPEN (mutants); ECO'd top OPEN (mutants, levels) | sign-off, release |
+| lane setup, slow | func >= +0.388 ns; func150 >= 0 | func +0.890 ns; func150 +0.253 ns (`column_max` to `column_fail_sum`) | +0.388 ns | sign-off |
+| lane hold, fast | func >= +0.115 ns; func150 >= 0 | +0.119 ns in every mode (`read_enable` to a bank's `A_MEN`) | +0.115 ns | sign-off |
+| top setup, slow | func >= +0.104 ns; func150 >= 0 | func +0.315 ns; func150 +0.057 ns (both at `seq_bin[1]`) | +0.104 ns | sign-off |
+| top hold | func >= +0.039 ns; func150 and shift >= 0 | func and func150 +0.076 ns (`cfg_valid` into lane 3); shift +0.033 ns (`seq_bin[3]`) | +0.039 ns (shift, `seq_bin[3]`) | sign-off |
+| flat timing across both levels | func >= +0.330 and +0.061 ns; func150 >= 0 | func +0.876 and +0.082 ns; func150 +0.051 and +0.082 ns; also from the handed-off views | +0.330, +0.061 ns | check-flat-timing, hand-off checks |
+| port budgets | func: rx 6.8, reg 3.0, seq 4.9 ns; func150: rx 6.8, reg 3.0, seq 4.333 ns against the clock pin | met: sign-off's slack and clocks pass in all three modes; sign-off's sdc passes func and lists func150's sequencer items as 'tool:' rows, and `make check-sdc` checks every `seq_*` port at 4.9 and 4.333 ns against the pin | met | sign-off, check-sdc |
+| port-register skew | within 300 ps of the mean (500 with macros) | lane 0.221 ns, top 0.377 ns, in every mode | passes | sign-off clocks |
+| clock slew at the registers, typical | <= 150 ps | lane 133 ps, top 121 ps | lane 133, top 124 ps | sign-off |
+| lane outline | 1,340.64 x 893.76 um, 54% +- 1 | as released; 54.95% routed with the spares | 54.77% | check-floorplan, sign-off |
+| top die, LEF pins | as released; pins and positions equal release 1.3's | die 3,491.04 x 2,220.00 um; lane 156 and top 317 pins and both sizes equal | the same | check-lef-pins |
+| channels between lanes | <= 30 um | 20.16 um | 20.16 um | check-floorplan |
+| cells | against release 1.4's 14,400 a lane and 34,839 at the top | 14,515 a lane (+115, synthesis for func150 with a 3.8 ns margin at the banks' write data), 34,712 at the top (-127) | 14,400, 34,839 | sign-off's synth_cells |
+| block standard-cell power, full load | <= 58.7 mW at 133 MHz; 150 MHz reported | 56.19 mW at 133 MHz (clock 21.76, sequential 22.56, combinational 11.87); 63.36 mW at 150 MHz | 55.88 mW | check-power, check-power-150, hand-off power |
+| idle and one-site power | <= 15%, <= 40% at both clocks | 10.8% and 32.7% at 133 MHz; 10.8% and 32.7% at 150 MHz | 11.2%, 33.2% | check-power, check-power-150 |
+| flip-flops behind clock gates | > 92% | 92.05% (19,528 of 21,214) | 92.05% | check-gating-routed |
+| SRAM enables | none without an access | each memory enable is the OR of its read and write enables (specification, "Statistics lane"); the routed netlists equal the RTL | the same | sign-off equiv, lec-top |
+| IR drop, top and lane | 1.0%, 0.6% | 0.261%, 0.037% | 0.264%, 0.029% | sign-off |
+| IR drop, levels added at 1.25 times full load | <= 2% per rail | 0.372% VDD, 0.347% VSS at 133 MHz; 0.419% and 0.391% at 150 MHz | 0.366%, 0.346% | check-ir, check-ir-150 |
+| scan | every clocked flip-flop on a chain of at most 1,000 | 28 chains (4 a lane, 24 at the top), longest 961; shift simulation through every chain passes | longest 961 | check-scan, check-scan-shift |
+| four-state run | control outputs known after reset | passes at both levels | passes | check-xprop |
+| DRC and LVS | clean | clean at both levels | clean | sign-off |
+| antennas | ratio <= 200, stricter deck | no net over; the stricter deck on both levels' merged GDS: no marker | no marker | sign-off, check-antenna-strict |
+| equivalence | routed levels equal to the RTL | sign-off's equiv and rtl pass at both levels; routed top to the RTL, exit 0 in 26 s (`lec-top`); the lane's placed netlist to the RTL, exit 0 (`lec-lane`, in CI) | exit 0 | sign-off, lec-top, lec-lane |
+| coverage | 90% lines and branches | lane 99.1% and 97.9%, top 98.1% and 97.8% | lane 99.1, 97.9%; top 98.1, 97.8% | sign-off |
+| spares | release 1.3's plan: clusters, every register within 200 um of a full cluster, <= 3% of standard-cell area | lane 19 clusters (5 unit, 14 grid), 192.1 um, 1.29%; top 70 (15 unit, 55 grid), 183.6 um, 2.09%; every spare tied and open | lane 22, top 64 clusters | check-spares |
+| step and verdict latency | 3 and 3 | 3 and 3 on the routed netlists | 3 and 3 | check-latency-routed |
+| sustained throughput | >= 200 Mpixel/s a site; >= 225 at 150 MHz | 208 Mpixel/s at 133 MHz; 234 Mpixel/s at 150 MHz, derived from the same run's pixels per core cycle (208 x 7.518 / 6.667) | 208 Mpixel/s | bench workload |
+| clock insertion, derived budgets | lane 1.58, lane pins 0.96, core_clk 2.48, rx_clk 1.51, sequencer capture 0.80 and output 1.55 ns (means, slow) | 1.466, 0.834, 1.904, 1.398, 0.762 and 1.507 ns | 1.481, 0.861, 1.921, 1.401, 0.776 ns | check-clock |
+| each level's Liberty against its netlist | at most 10 ps optimistic | at most 3.9 ps optimistic at any port | 5.4 ps | hand-off checks |
 
 ## Closed and open
 
-Closed: the RTL of every unit and all 20 SRAMs, both testbenches (the top's twelve runs
-and the lane's two pass in Verilator and in the team's simulator), the first cycle each
-port takes after each reset and the last column group counted after an abort, both
-checked exactly, timing, DRC, LVS, antennas and IR drop of both levels, the power
-ratios on the routed netlists, the clock insertion budgets derived in the
-specification, the own checks, each seen to fail on a bad input, and the hand-off:
-every view of both levels, loaded back in the timer and the router, linked, annotated,
-timed flat, its Liberty compared with its netlist, the top's abstract routed to in a
-chip trial, and the power and IR drop of the three workloads per level. Release 1.1
-added the query-built clock trees, release 1.2 the register `SITE_BINS` as an ECO.
-Release 1.3 makes that ECO source, lays both levels out again from RTL with every
-timing target of release 1.0 kept and the block's standard-cell power 0.08 mW under
-release 1.2's, and adds spare cells to both levels by a stage of the flow, placed by
-query from the plan's unit list and grid, reported at every stage and checked on the
-routed databases and handed-off netlists; a metal-only trial on the routed top kept
-the base layers. Tied bank pins share tie cells, up to seven pins each, which keeps the
-lane at 54.77% with its spares. The plan had the same kind of review as the earlier ones (rows E1 to
-E8 of the [design review](doc/design_review.rst)). Release 1.4 makes the per-site
-`SITE_BINS` clear and the new identifier as a metal-only ECO on release 1.3's routed
-top with six of its spares, found and wired by query, with the patched testbench
-checking each mask bit, the race that the change is for and every row of the
-interface's table exactly, three spoiled copies of the patched RTL failing it in CI,
-the routed ECO'd top proved equal to the patched RTL, the supply wiring compared net
-by net, and every release 1.3 figure kept (rows F1 to F9 of the design review).
+Closed: the RTL of every unit and all 20 SRAMs, with release 1.4's `SITE_BINS` mask in
+the sources; both testbenches (the top's twelve runs and the lane's two pass in
+Verilator and in the team's simulator); both levels laid out again in release 1.3's
+outlines and pins against the 150 MHz mode, with every timing target of release 1.4
+kept at 133 MHz and `func150` met at both levels and flat; the clock insertion budgets
+derived again for 150 MHz; power and IR drop at both clocks on the routed netlists; the
+own checks, each seen to fail on a bad input; and the hand-off: every view of both
+levels with constraints of the three modes, loaded back in the timer and the router,
+linked, annotated, timed flat, its Liberty compared with its netlist, the top's
+abstract routed to in a chip trial, and the power and IR drop of the three workloads
+per level at both clocks. The plan of the speed grade had a review with only the
+requirements, its section and the reports (rows G1 to G11 of the design review).
 
 Open, each in [signoff/pending](signoff/pending):
 
 - the lane's mutation score, 25 of 30 against 26 (a 'tool:' row: one equivalent
   mutant that sign-off's proof leaves undecided, which `make check-mutant-proof`, in
-  CI, proves invisible at every port; without it the lane catches 25 of 29, 86.2%),
-  and both tops' verdicts on the lane, which follow it;
-- the ECO'd top's mutation score on the patched draw, 25 of 30 (a 'tool:' row: the
-  draw is release 1.3's top's, and mutant 14, in the unchanged lane, is set aside by
-  sign-off's proof on release 1.3's sources in 3.6 s but not within the proof's CPU
-  limit on the patched copy; with it set aside the draw would catch 26 of 30).
+  CI, proves invisible at every port), and the top's verdict on the lane, which
+  follows it;
+- the top's mutation score, 25 of 30 (a 'tool:' row: mutant 14, in the lane, is set
+  aside by sign-off's proof on release 1.3's sources but not within the proof's CPU
+  limit on the present ones);
+- the top's two `func150` sequencer items of sign-off's sdc check ('tool:' rows,
+  above), which `make check-sdc` stands in for.
 
-Both 'tool:' rows were tried again alone in run 39 (`signoff run --only mutants`,
-sign-off 1.6d, on run 38's build at 4bdff47) and gave the same scores and survivors.
-
-Weak points of release 1.4 are in its [record](runs/17-release-1.4.rst): among them,
-the inverter left with an open output in front of `reg_rdata[0]`, the keep nets'
-slew of up to 0.89 ns from the smallest NAND2 over 420 um, and the hand-off
-parasitics reading the sequencer port 0.05 ns under sign-off. Those of release 1.3 are
-in the [record of run 33](runs/16-release-1.3-ties.rst): among them,
-the top's hold margin at `seq_bin` in shift mode (+0.039 ns) is kept by no repair aim,
-the lane's utilization before routing reads 53.33% and rests on the growth from the
-tree and repair to reach its target, the distance rule for spares ignores the macros
-in between, and no real fix has used a spare yet.
+Weak points, in the [record](runs/18-release-2.0.rst): the sequencer outputs' window
+between `func150` setup (+0.057 ns) and the shift mode's hold (+0.033 ns) is about
+0.14 ns wide at the slow corner and rests on the output leaves' delay; the lane's
+utilization is 54.95% against its 55% bound; the lane's hold in `func` keeps 4 ps over
+release 1.4's +0.115 ns; the flow's own view of the shift-mode port timing takes
+another reference register than sign-off, so sign-off alone judges that hold; the
+lane's equivalence check now assumes its reset, as sign-off's does not.
 
 ## Building
 
 You need the installed tools that [tools/README.rst](tools/README.rst) lists, the IHP
 SG13G2 kit under `$PDK_ROOT`, and the installed `signoff` command, which is the
-project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a link to a folder with space, then:
+project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a link to a
+folder with space, then:
 
 | command | what it does |
 |---|---|
@@ -182,38 +149,35 @@ project's sign-off: only its SIGNOFF PASS signs a level off. Make `build/` a lin
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, two runs |
 | `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, 21 steps in 821 s at commit 5199ec6, run 42) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, «CI_STEPS» steps in «CI_TIME» s at commit «CI_COMMIT», run 64) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
-| `make check-site-bins-spoiled` | two spoiled copies of the RTL's site verdict register, each of which must fail the top's testbench |
-| `make eco-src` | release 1.4's patched copy of the sources (`eco/*.patch` on `rtl/`, `model/`, `tb/`) in `build/eco/src` |
-| `make eco-sim-all` | the patched testbench's twelve runs on the patched RTL |
-| `make check-eco-spoiled` | three spoiled copies of the patched RTL, each of which must fail the patched testbench |
-| `make eco-top-site-mask` | the release 1.4 ECO stage on release 1.3's routed top, its GDS, DEF and pictures |
-| `make lec-top-eco` | the routed ECO'd top proved equal to the patched RTL |
-| `make check-eco-supply` | the ECO'd top's supply wiring against release 1.3's, net by net (`check-eco-supply-case` shows it failing) |
+| `make check-sdc` | the constraints of every mode on the synthesized netlists, and the sequencer port's budgets against the clock pin (`make check-sdc-pin-case` shows it failing) |
+| `make report-path-groups LEVEL=concentrator REPORT_MODE=func150 REPORT_SLACK=0.2` | the path groups of a level's final stage under a mode, split into launch, start, logic, buffers, wire and capture |
+| `make check-site-bins-spoiled`, `make check-site-mask-spoiled` | spoiled copies of the RTL's site verdict register and its clear mask, each of which must fail the top's testbench |
 | `make lec-top` | the routed top proved equal to the RTL |
-| `make check-spares` | both levels' spares on the routed databases and the handed-off netlists, against the plan, with the ECO's six spares (`ECO_SPARES`) judged as functional cells |
-| `make check-spares-cases` | three spoiled copies of the lane's database, each of which must fail the spare check (on the lane's spare stage, as CI runs it: `make check-spares-cases SPARE_CASE_STAGE=7_1_spares`) |
-| `make signoff` | both levels of release 1.3 from a clean checkout and the ECO on the routed top, the whole sign-off of the lane, release 1.3's top and the ECO'd top, the own checks, the hand-off views and their checks, and the stricter antenna check beside the sign-off runs (3,589 s in run 41, 2,515 s in run 38) |
-| `make check-antenna-strict` | a stricter copy of the kit's antenna deck, made at run time, on both levels' merged GDS (about 20 minutes; `make check-antenna-strict-case` shows it failing on a drawn gate with a long wire) |
-| `make handoff` | the hand-off views again from a built checkout, with `handoff-power` and `handoff-checks` (about 3 minutes) |
+| `make check-spares` | both levels' spares on the routed databases and the handed-off netlists, against the plan |
+| `make check-spares-cases` | three spoiled copies of the lane's database, each of which must fail the spare check |
+| `make check-power`, `make check-power-150` | the three workloads on the routed netlists at 133 and at 150 MHz, against the idle and one-site limits |
+| `make check-ir`, `make check-ir-150` | both levels' static drop at 1.25 times full-load power, at 133 and at 150 MHz |
+| `make signoff` | both levels from a clean checkout, the whole sign-off of each in all three modes, the own checks, the hand-off views and their checks, and the stricter antenna check beside the sign-off runs (5,726 s in run 63) |
+| `make check-antenna-strict` | a stricter copy of the kit's antenna deck, made at run time, on both levels' merged GDS (`make check-antenna-strict-case` shows it failing on a drawn gate with a long wire) |
+| `make handoff` | the hand-off views again from a built checkout, with the power and IR reports of both grades and `handoff-checks` |
 | `make check-handoff-cases` | six spoiled views, each of which must fail its hand-off check (about a minute) |
-| `make release` | the release verdicts of the lane, release 1.3's top and the ECO'd top, after `make signoff` |
-| `make power-table RUN=N COMMIT=HASH` | writes `doc/power.rst` from the hand-off power summary of that run |
+| `make release` | the release verdicts of both levels, after `make signoff` |
+| `make power-table RUN=N COMMIT=HASH` | writes `doc/power.rst` from the hand-off power summaries of both grades of that run |
 | `scripts/release_excerpts.sh N HASH runs/release-X` | writes a release run's report excerpts for its record, after `make signoff`, `make release` and `make check-handoff-cases` |
 | `make clock-power STAGE=8_clock` | each level's clock network power at a layout stage, from each gate's workload activity |
-| `make clock-activity RUN="run N (commit HASH)"` | writes that activity table, `scripts/clock_activity.txt`, from a build's workload run |
 
 ## Tools
 
 The build runs four installed tools, for synthesis, place and route, simulation and
 equivalence, and open tools for the rest: OpenSTA for the hand-off timing, OpenROAD
-for the pictures, KLayout for the GDS merge and the stricter antenna check, Verilator for the gate-rule runs, and
-Yosys with ABC for the mutant proofs. [tools/README.rst](tools/README.rst) gives their
-versions and which tool runs each step, and `tools/` holds everything that names
-them. The installed `signoff` command (1.6d) is the project's sign-off, and only its
-SIGNOFF PASS signs a level off.
+for the pictures, KLayout for the GDS merge and the stricter antenna check, Verilator
+for the gate-rule runs, and Yosys with ABC for the mutant proofs.
+[tools/README.rst](tools/README.rst) gives their versions and which tool runs each
+step, and `tools/` holds everything that names them. The installed `signoff` command
+(1.6d) is the project's sign-off, and only its SIGNOFF PASS signs a level off.
 
 ## Repository
 
@@ -221,7 +185,7 @@ SIGNOFF PASS signs a level off.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `common/`, `lane/`, `top/` |
 | `model/`, `tb/` | reference model and self-checking testbench |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and the lane's synthesis margins |
 | `flow/` | the layout flow, a Tcl library and one folder per level |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and open items |
