@@ -6,6 +6,9 @@
 comma := ,
 CI_OUT := $(BUILD)/ci
 CI_THREADS ?= 4
+# The two levels' sign-off runs go side by side, and their mutants took 970 s each at four
+# jobs, which put CI at 1,295 s (run 64), over its 20 minutes
+CI_SIGNOFF_THREADS ?= 6
 
 # Last lane stage of the flow in CI, the first with scan stitched, scan_en buffered and the spares placed
 CI_STAGE := 7_1_spares
@@ -78,7 +81,7 @@ ci:
 # SIGNOFF PARTIAL passes, SIGNOFF FAIL or ERROR fails.
 # $(call ci_signoff,CONFIG,OPTIONS,OUT)
 define ci_signoff
-	@$(SIGNOFF) run $(1) -j $(CI_THREADS) $(2) --out $(3) 2>&1 | tee $(3).log; status=$${PIPESTATUS[0]}; \
+	@$(SIGNOFF) run $(1) -j $(CI_SIGNOFF_THREADS) $(2) --out $(3) 2>&1 | tee $(3).log; status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 0 ] || grep -q '^SIGNOFF \(FAIL\|ERROR\)' $(3).log; then exit 1; fi
 endef
 
@@ -90,7 +93,7 @@ ci-signoff-lane:
 	@mkdir -p $(CI_OUT)
 	$(call ci_signoff,signoff/stats_lane.toml,--only lock$(comma)design$(comma)bench$(CI_SOURCE_CHECKS),$(CI_OUT)/stats_lane)
 
-# Both levels side by side, each on CI_THREADS threads, their outputs kept apart: together they are
+# Both levels side by side, each on CI_SIGNOFF_THREADS threads, their outputs kept apart: together they are
 # most of the CI run
 ci-signoff:
 	@$(MAKE) --no-print-directory -j2 --output-sync=target ci-signoff-top ci-signoff-lane
