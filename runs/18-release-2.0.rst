@@ -8,7 +8,7 @@ positions. Release 1.4's ``SITE_BINS`` mask is folded into ``rtl/``, ``model/`` 
 ``tb/``, and its ECO stage is retired. This record covers run 43, release 1.4 timed at
 150 MHz; runs 44 to 56, the attempts that built both levels against ``func150`` and
 closed its failing groups; runs 57 to 62, the last fixes; run 63, the release run at
-f67da5c; and run 64, CI.
+f67da5c; and runs 64 and 65, CI.
 
 Commits
 -------
@@ -448,7 +448,40 @@ clocks. The sign-off command's lock check did not run in the release clone, and 
 its own in the project's checkout (lock63). Runs 44 to 56 left no build folders, so
 their figures are the ones noted while they ran.
 
-Run 64: CI
-----------
+Runs 64 and 65: CI
+------------------
 
-«CI_BLOCK»
+Run 64 ran CI at 9f96bbf from a clean clone with an empty home folder (``env -i PATH
+PDK_ROOT FLOW_HOME HOME=... bash .ci/run``), alone: 22 of 22 steps passed, but in
+1,295 s, over the 20-minute aim. Its sign-off step took 980 s, nearly all of it in the
+two levels' mutants, 966 and 977 s side by side on four jobs each. Commit 86c5eb8 gives
+those two runs six jobs each, and run 65 at 86c5eb8 passed 22 of 22 steps in 1,056 s
+(the sign-off step in 734 s):
+
+.. code-block:: text
+
+   PASS signoff (734 s)
+   PASS flow-lane (32 s)
+   PASS flow-top (75 s)
+   PASS check-sdc-pin-case (4 s)
+   PASS lec-lane (36 s)
+   PASS early-lane (58 s)
+   PASS early-top (90 s)
+   PASS check-floorplan (0 s)
+   PASS check-scan (1 s)
+   PASS check-gating (12 s)
+   PASS check-latency (2 s)
+   PASS check-ir-cases (1 s)
+   PASS check-clock-cases (0 s)
+   PASS check-mutant-proof (277 s beside the others)
+   PASS check-abort-case (161 s beside the others)
+   PASS check-gate-rule-cases (285 s beside the others)
+   PASS check-power-report-cases (0 s)
+   PASS check-site-bins-spoiled (144 s beside the others)
+   PASS check-site-mask-spoiled (172 s beside the others)
+   PASS check-spares-ci (1 s)
+   PASS check-spares-cases-ci (0 s)
+   PASS check-antenna-strict-case (10 s)
+   == ci took 1056 s
+   22 passed, 0 failed
+

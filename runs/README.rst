@@ -554,8 +554,18 @@ sign-off reads them.
      - 831,345
    * - 64
      - :doc:`18-release-2.0`
-     - «CI_COMMIT»
-     - CI from a clean clone with an empty home folder, alone: «CI_STEPS» steps in «CI_TIME» s
+     - 9f96bbf
+     - CI from a clean clone with an empty home folder, alone: 22 of 22 steps in 1,295 s, over the 20-minute aim (mutants 977 s on four jobs)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 65
+     - :doc:`18-release-2.0`
+     - 86c5eb8
+     - CI from a clean clone with an empty home folder, alone, the sign-off runs on six jobs: 22 of 22 steps in 1,056 s
      -
      -
      -

@@ -149,7 +149,7 @@ folder with space, then:
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, two runs |
 | `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, «CI_STEPS» steps in «CI_TIME» s at commit «CI_COMMIT», run 64) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, 22 steps in 1,056 s at commit 86c5eb8, run 65) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
 | `make check-sdc` | the constraints of every mode on the synthesized netlists, and the sequencer port's budgets against the clock pin (`make check-sdc-pin-case` shows it failing) |
