@@ -22,7 +22,7 @@ on the same build, `make release` (3,089 s) and `make check-handoff-cases`
 (156 s). Between the two commits only documents and the lane's equivalence job
 changed, so the layouts are f67da5c's and 7119be6's alike. Together they give every
 level's sign-off and release verdict in all three modes (`func`, `func150`, `shift`).
-The commits after 7119be6 change documents and records.
+The commits after 7119be6 change documents and records, the power tables' generator (a note of the 150 MHz grade) and the job count of CI's sign-off runs.
 
 Release 2.0 has release 1.4's function (`SITE_BINS` cleared per site, `ID` reads
 0x54444303), now in the sources, and release 1.3's outlines, pins, pin positions and
