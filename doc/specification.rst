@@ -1140,17 +1140,16 @@ receive period, 13.333 ns. The mode ``shift`` does not change.
      - 4.4 ns
      - 4.4 ns
      - the same 66% of the period as the 5.0 ns of ``func``
-
-The constraints time the sequencer port against the clock pin in both functional
-modes. Sign-off's configuration can state pin timing only in the locked limits, which
-hold ``func`` alone, so it counts the ``func150`` sequencer budget from the mean clock
-arrival and its two sdc items for that mode are open in ``signoff/pending``. ``make
-check-sdc`` checks every ``seq_*`` port at 4.9 ns (``func``) and 4.333 ns (``func150``)
-against the clock pin in their place.
    * - ``scan_*``
      - 4.4 ns
      - 4.4 ns
      - as the lane ports, on the clock of the chain's own domain
+
+The constraints time the sequencer port against the clock pin in both functional
+modes, and sign-off's limits hold both budgets against the pin, so its sdc check
+judges the port in ``func150`` as in ``func``. ``make check-sdc`` checks every
+``seq_*`` port at 4.9 ns (``func``) and 4.333 ns (``func150``) against the clock pin
+as well.
 
 The sequencer budget leaves 6.667 - 4.333 - 0.200 = 2.134 ns for the output
 register's clock insertion, its clock-to-output and the output buffer, 0.258 ns less

@@ -58,3 +58,11 @@ load_ff = 20
 [[goal]]
 figure = "bench_site_mpixels_per_s"
 min = 200
+
+# 150 MHz grade (release 2.0): the sequencer port at 65% of the 6.667 ns period, against the clock pin as in func
+[[timing.port]]
+name = "seq_*"
+modes = ["func150"]
+input_ns = [0.0, 4.333]
+output_ns = [0.0, 4.333]
+against = "pin"

@@ -125,10 +125,7 @@ command = "make check-flat-timing"
 says = "hold slack"
 needs = ["build/stats_lane/views/stats_lane.v", "build/stats_lane/views/stats_lane_slow.spef", "build/stats_lane/views/stats_lane_fast.spef", "build/concentrator/views/concentrator.v", "build/concentrator/views/concentrator_slow.spef", "build/concentrator/views/concentrator_fast.spef"]
 
-# Clocks and port budgets of the 150 MHz grade. The sequencer port is timed against the clock pin
-# as in func, but sign-off's lock fails any file outside the locked limits that sets against, so
-# the entry counts from the mean clock arrival and its sdc items are pending; make check-sdc checks
-# the pin budgets in their place.
+# Clocks and port budgets of the 150 MHz grade, whose sequencer port budget the limits give
 [[timing.clock]]
 name = "core_clk"
 modes = ["func150"]
@@ -140,12 +137,6 @@ name = "rx_clk"
 modes = ["func150"]
 period_ns = 13.333
 uncertainty_ns = [0.05, 0.400]
-
-[[timing.port]]
-name = "seq_*"
-modes = ["func150"]
-input_ns = [0.0, 4.333]
-output_ns = [0.0, 4.333]
 
 [[timing.port]]
 name = "reg_*"
