@@ -217,7 +217,8 @@ each burst.
 
 The de-skew logic joins the four lanes into 32-bit words in packet order (byte
 ``4i+j`` in bits ``8j+7:8j`` of word ``i``) and pads the last word of a burst with
-zero bytes. At full rate a site delivers one word per ``rx_clk`` cycle.
+zero bytes. The pad bytes count as received, both for a burst that ends before the CRC
+and for the complete 5-byte groups received. At full rate a site delivers one word per ``rx_clk`` cycle.
 
 Packets
 ^^^^^^^
@@ -304,7 +305,8 @@ the OR of its lines' flags and of the events marked "frame".
    * - burst ends before the CRC
      - line
      - those of complete 5-byte groups received
-   * - word count 0, not a multiple of 5, or other than the frame's first line's
+   * - word count 0, not a multiple of 5, or other than the frame's first line's (even
+       if that line has an error)
      - line
      - none
    * - columns from 2,048 (word count over 2,560)
@@ -490,7 +492,9 @@ by any write.
      - ``LAST_COMMAND``
      - R
      - 0
-     - [15:0] last step command taken, [16] a command was taken since reset
+     - [15:0] last step command taken, [16] a command was taken since reset; a read
+       taken at edge C+1 or later returns a command sampled at edge C, one taken at C
+       or earlier does not
    * - 0x0004
      - ``LAST_BIN``
      - R
@@ -619,7 +623,9 @@ Lane registers
      - [1:0] state (0 idle, 1 armed, 2 running, 3 checking), [3:2] site of the current or last step,
        [8:4] frames of the current or last step whose check is done (cleared when
        the lane is armed), [15:12] code of the last verdict that the lane launched,
-       even one that a command dropped, [16] the last step was aborted (set when a
+       even one that a command dropped (for a command sampled at edge C, a verdict
+       due on ``seq_bin`` in cycle C+6 or earlier was launched, one due in cycle C+7
+       or later was not), [16] the last step was aborted (set when a
        command ends a step without a verdict on ``seq_bin``, cleared when a verdict
        is launched)
    * - 0x011
@@ -652,19 +658,19 @@ Lane registers
      - ``FRAME_SIZE``
      - R
      - 0
-     - [10:0] pair count of the first line end and [28:16] line ends (saturating)
-       of the last frame processed in a step
+     - [10:0] pair count of the first line end (0 if the frame has no line end) and
+       [28:16] line ends (saturating) of the last frame processed in a step
    * - 0x020 + 2e
      - ``FAIL_ENTRY_A`` (e = 0 to 7)
      - R
      - 0
-     - [31] valid, [30:28] cause, [27:24] frame within the step, [23:12] line,
+     - [31] valid, [30:28] cause, [27:24] frame within the step (from 0), [23:12] line,
        [10:0] column
    * - 0x021 + 2e
      - ``FAIL_ENTRY_B``
      - R
      - 0
-     - [23:0] value, [27:24] failing columns in the group
+     - [23:0] value, [27:24] failing columns in the group (0 for a pixel entry)
    * - 0x040 + b
      - ``HISTOGRAM`` (b below ``HIST_BINS``)
      - R
@@ -674,7 +680,8 @@ Lane registers
      - ``COLUMN_SUM`` (c = 0 to 2,047)
      - R
      - undefined
-     - [23:0] sum of column c over the last frame processed
+     - [23:0] sum of column c over the last frame processed, undefined for a column
+       at or beyond that frame's width
 
 The limit registers at 0x000 to 0x005 are the shadow set. You can write them at any
 time. A write is acknowledged only once the lane holds it. A shadow write
@@ -696,13 +703,17 @@ own columns (twice the pairs of its first line) and compares each with
 delivered pixels to that column. The sums of a frame with its error flag set are
 undefined, but its check still runs.
 
-Fail log. The log holds the first eight failing events of the step, in order. A
+Fail log. The log holds the first eight failing events of the step, in the order in
+which the lane meets them, so a frame's failing column groups come before the next
+frame's failing pixels. A
 failing pixel is a hot or dead pixel, logged with cause 1 (hot, if it is both) or 2
 (dead), its line, column and value; of the two pixels of a pair the even column
 comes first. The column check compares eight columns per cycle, in rising order. A
 group of eight with failing columns makes one event, logged with cause 3 (low) or 4
 (high) for its lowest failing column, that column, the frame within the step, line
-0, the column's sum as value and the number of failing columns of the group.
+0, the column's sum as value and the number of failing columns of the group. A column
+below ``COLUMN_MIN`` and above ``COLUMN_MAX`` (possible when ``COLUMN_MIN`` is above
+``COLUMN_MAX``) is logged with cause 3.
 ``FAIL_COUNT`` counts failing pixels and failing columns one by one. Entries that the
 step has not filled read as 0.
 
