@@ -78,7 +78,7 @@ sim-all-poppy:
 
 # Lane bench: the partition alone, with its own runs
 SIM_LANE_TOP := stats_lane_tb
-SIM_LANE_TESTS ?= histogram control
+SIM_LANE_TESTS ?= histogram control arming read_timing read_gap
 SIM_LANE_RTL ?= $(SIM_PACKAGE) $(filter-out $(SIM_PACKAGE),$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/lane/*.sv))
 SIM_LANE_BENCH ?= model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/lane/stats_lane_tb.sv
 SIM_LANE_FILES = $(SIM_LANE_RTL) $(SIM_LANE_BENCH)
