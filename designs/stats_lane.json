@@ -43,7 +43,10 @@
     "seconds": 10,
     "plusargs": [
       "+test=histogram",
-      "+test=control"
+      "+test=control",
+      "+test=arming",
+      "+test=read_timing",
+      "+test=read_gap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -379,7 +379,9 @@ on the receive pins, the delay depending on the backlog in the reorder buffer. A
 frame whose frame start is still in the reorder buffer or the parser when the
 command is sampled may therefore begin the step. A frame whose frame start arrives
 on the pins after edge C always lies in the step, unless an earlier one begins it.
-Frames that reach an idle lane are drained and counted in ``DRAINED_FRAMES``.
+Frames that reach an idle lane are drained and counted in ``DRAINED_FRAMES``. A lane
+that a command arms drops, uncounted, the events that it still holds at edge C+4,
+among them every one that reached it at edges C+1 to C+3.
 
 A command with mask 0 aborts only. Lanes armed on one site receive its pixels
 together and finish its frames in the same cycle.
@@ -560,10 +562,13 @@ the sequencer samples the bin word.
        word reaches the register before a step command has been taken, so this
        request meets no update.
 
-Each line or header counts in one counter at most. A corrected header counts in
+A header counts in at most one of ``SITE_CORRECTED`` and ``SITE_HEADER_ERRORS``. A
+RAW10 line in an open frame counts in ``SITE_LINES`` and in at most one of
+``SITE_CRC_ERRORS`` and ``SITE_RANGE_ERRORS``, in ``SITE_RANGE_ERRORS`` alone if it has
+a range error. A corrected header counts in
 ``SITE_CORRECTED`` whatever its type or virtual channel. An uncorrectable header
 counts whether or not a frame is open. A burst that ends before its CRC counts in
-``SITE_CRC_ERRORS``. An overflow counts only in ``SITE_OVERFLOWS``, and a receive
+``SITE_CRC_ERRORS`` unless its line has a range error. An overflow counts only in ``SITE_OVERFLOWS``, and a receive
 reset in no counter. A write to a counter wins over an event in the same cycle,
 and a new overflow wins over a write that clears its ``OVERFLOW`` bit.
 

@@ -126,8 +126,10 @@ Crossbar and control, one each
 ``pixel_crossbar`` (core) gives each lane the event stream of the site that the lane
 selects, tagged with the site number. It holds each lane's selection, lane ``n``
 selecting site ``n`` after reset, and loads the command's site for every lane in the
-mask at edge C+2, when the command leaves the spine register. A site selected by several
-lanes advances only when all of them accept. A site that no lane selects is drained
+mask at edge C+2, when the command leaves the spine register. Events that it sent
+before that edge reached only the lanes that selected the site then, and a lane that
+the command arms drops them (see "Lane boundary"). A site selected by several lanes
+advances only when all of them accept. A site that no lane selects is drained
 and its frame starts are counted. Its output registers drive the lane ports.
 
 ``register_block`` (core) decodes the register port, holds the top registers and
@@ -165,12 +167,18 @@ a register.
        pair count of a line-end event, ``pix_error`` the error flag of a line-end or
        frame-end event and ``pix_site`` the site. An armed or running lane
        discards events whose site differs from the site of its step. An idle lane
-       drains every event.
+       drains every event. At edge C+4 a lane that the command arms drops every
+       event that it holds, among them those that reached its port at edges C+1 to
+       C+3, which the crossbar sent before it loaded the command's selections. Lanes
+       armed on one site by one command therefore hold the same events from edge C+5
+       on, and their step begins with the same frame start, the first that the
+       crossbar sends at edge C+3 or later.
    * - ``step_*``
      - ``step_valid`` is high for one cycle for every command, on every lane, with
        ``step_arm`` (the lane is in the mask), ``step_site`` and ``step_frames``.
        The port register captures it at edge C+2 and the lane acts at edge C+3.
-       The lane launches no verdict at that edge, nor later for an aborted step.
+       The lane launches no verdict at that edge, nor later for an aborted step, and
+       takes no event from its queue at edges C+3 and C+4.
        The groups of a running column check that still count are given in
        :doc:`interface` (command during the column check).
    * - ``verdict_*``
@@ -197,7 +205,14 @@ A pair is held while its bank has a write pending, which covers line changes, li
 of one or two pairs and widths of 8k+4 columns. In vertical blanking the check reads
 the frame's own pairs, one word from each bank per cycle, W/8 cycles for a width of
 W columns, and compares eight sums per cycle with the step's limits. A register read
-of a column sum takes a bank cycle that the pipeline leaves free.
+of a column sum takes its bank at the edge after it is issued, in a cycle with no pair
+read and no write due then or one cycle later. It never holds a pair back, so a lane's
+pairs, column checks and verdict do not depend on the register traffic that it serves.
+Pairs of one bank come at least four cycles apart within a line, and a lane issues no
+pair in the cycle after it takes a line end, so every bank has such a cycle within a
+few cycles while pairs stream. Without that cycle, lines of two pairs taken back to back
+would keep banks 0 and 1 busy in every cycle. A read that is pending during a column
+check is served in the cycle that the check ends.
 
 ``histogram`` holds ``HIST_BINS`` 24-bit saturating counters in flip-flops and adds
 0, 1 or 2 to a bin per cycle. ``defect_counter`` compares both pixels of a pair
@@ -207,9 +222,7 @@ and active limit sets; the active set is loaded when the lane is armed.
 ``lane_control`` holds the step state (idle, armed, running, checking), the site
 selection, the frame count, the frame's error flag, the verdict and the register
 decode. The lane's state when an event leaves its input queue decides what happens
-to the event, and no event moves in the edge at which a command acts. An abort stops
-the column check at once. A pending ``COLUMN_SUM`` read reserves its bank, so that
-the pixel stream cannot starve it.
+to the event. An abort stops the column check at once.
 
 SRAMs, clock gates and synchronisers are used only through the wrappers
 ``reorder_buffer``, ``column_bank``, ``clock_gate`` and ``sync_2ff``. Each SRAM's
@@ -222,7 +235,8 @@ Throughput and latency
 ----------------------
 
 A site delivers four bytes per ``rx_clk`` cycle, 266 MB/s or 212.8 Mpixel/s of
-RAW10. A lane takes one pair per cycle, 266 Mpixel/s, which is 25% headroom. The
+RAW10. A lane takes one pair per cycle, 266 Mpixel/s, which is 25% headroom, and
+waits one cycle after each line. The
 column check of a frame of width W takes W/8 cycles, 256 at 2,048 columns. During
 that time a site at full rate writes 128 of the 256 words of its buffer, and the
 headroom drains the backlog within about 1,000 cycles, so frames of two or more lines

@@ -227,25 +227,26 @@ package okanagan_model_pkg;
       if (word_count == 0 || word_count % 5 != 0 || word_count != first_word_count || line.number >= MAX_LINES) begin
         range_error = 1'b1;
       end else begin
+        // a line over 2,048 columns is judged by its header, whatever the burst delivers
+        range_error = word_count > MAX_COLUMNS * 5 / 4;
         payload.delete();
         for (int i = 0; i < word_count && i < available; i++) payload.push_back(burst[4 + i]);
         if (available < word_count + 2) begin
           line_error = 1'b1;
         end else begin
           crc = {burst[5 + word_count], burst[4 + word_count]};
-          if (crc != payload_crc(payload)) begin
-            line_error = 1'b1;
-            count(SITE_CRC_ERRORS);
-          end
+          if (crc != payload_crc(payload)) line_error = 1'b1;
         end
         for (int g = 0; g + 5 <= payload.size(); g += 5) begin
           for (int j = 0; j < 4; j++) begin
             if (line.pixels.size() < MAX_COLUMNS) line.pixels.push_back({payload[g + j], payload[g + 4][2 * j +: 2]});
-            else range_error = 1'b1;
           end
         end
       end
+
+      // count a range error alone, else a bad or missing CRC
       if (range_error) count(SITE_RANGE_ERRORS);
+      else if (line_error) count(SITE_CRC_ERRORS);
       line.error = line_error | range_error;
       open_frame.lines.push_back(line);
       if (line.error) open_frame.error = 1'b1;

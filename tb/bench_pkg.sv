@@ -57,6 +57,9 @@ package bench_pkg;
     bit [15:0] command_queue[$];
     int bins_seen;
     int verdict_cycle[SITES];
+    int site_words[SITES];
+    int site_word_code[SITES];
+    bit [15:0] timed_commands[int];
 
     // Register port state
     localparam int REG_IDLE = 0;
@@ -126,6 +129,14 @@ package bench_pkg;
     int full_check_lane;
     bit streaming;
 
+    // Falling edge times of both clocks, from which the core edge of a planned arrival follows
+    real core_fall_time;
+    real core_fall_period;
+    real rx_fall_time;
+    real rx_fall_period;
+    bit arrival_watch[int];
+    int arrival_edge[int];
+
     // Failures and the end of a run
     function void fail(string message);
       errors++;
@@ -155,6 +166,7 @@ package bench_pkg;
     task finish_run();
       int waited;
       if (model.expected_verdicts() != 0) fail($sformatf("%0d verdicts never arrived", model.expected_verdicts()));
+      if (timed_commands.size() != 0) fail($sformatf("%0d timed commands never sent", timed_commands.size()));
       waited = 0;
       while ((site_bins_reads_due > 0 || reg_state == REG_WAIT || race_cycle >= 0) && waited < 1000) begin
         @(negedge vif.core_clk);
@@ -207,7 +219,12 @@ package bench_pkg;
         site_bins_reads_due++;
         site_bins_ready_cycle = cycle + 1;
         start_race();
-        for (int s = 0; s < SITES; s++) if (vif.seq_bin[4 * s +: 4] != 0) verdict_cycle[s] = cycle;
+        for (int s = 0; s < SITES; s++) begin
+          if (vif.seq_bin[4 * s +: 4] == 0) continue;
+          verdict_cycle[s] = cycle;
+          site_words[s]++;
+          site_word_code[s] = int'(vif.seq_bin[4 * s +: 4]);
+        end
         if (model.bin_word(vif.seq_bin, message) != 0) fail($sformatf("bin word %04h:%s", vif.seq_bin, message));
         else $display("cycle %0d: bin word %04h", cycle, vif.seq_bin);
       end
@@ -455,6 +472,11 @@ package bench_pkg;
     function void drive_command_port();
       vif.seq_cmd_valid = 1'b0;
       vif.seq_cmd = 16'(rng.next());
+      if (timed_commands.exists(cycle)) begin
+        if (command_queue.size() > 0) fail($sformatf("queued command %04h meets a timed command", command_queue[0]));
+        command_queue.push_front(timed_commands[cycle]);
+        timed_commands.delete(cycle);
+      end
       if (command_queue.size() == 0) return;
       vif.seq_cmd_valid = 1'b1;
       vif.seq_cmd = command_queue.pop_front();
@@ -547,6 +569,7 @@ package bench_pkg;
         Burst burst;
         burst = bursts[end_id];
         bursts.delete(end_id);
+        if (arrival_watch.exists(end_id)) arrival_edge[end_id] = edge_at($realtime + rx_fall_period / 2.0);
         if (vif.rx_rst_n !== 1'b1 || burst.late_cycle < core_rx_zero) burst.discard = 1'b1;
 
         // core reset: the buffers take a burst whose last lane starts at R0 or later, which is known
@@ -1138,6 +1161,11 @@ package bench_pkg;
 
       carry_step();
       site_switch_sweep();
+
+      // lanes of one site kept together whatever each held or served
+      join_flight_case();
+      join_check_case();
+      shared_reads_case();
     endtask
 
     function int value_in_bin(int bin);
@@ -1500,6 +1528,9 @@ package bench_pkg;
       finish_step();
       settle();
       check_everything();
+
+      // lines with a range error count in no other error counter
+      wide_lines_case();
     endtask
 
     // Lane skew at its tolerance
@@ -1517,6 +1548,20 @@ package bench_pkg;
         for (int f = 0; f < 2; f++) send_frame(s, 252, 4, 0, 2, 4);
       wait_verdicts();
       settle();
+      check_everything();
+
+      // Race a read and a clear on a word of their own. The skewed steps' words can come a few
+      // cycles apart, and then the port is still busy with the reads that follow each word.
+      $display("case: read and clear of SITE_BINS after the skewed steps");
+      hold_races = 1'b1;
+      default_limits(0);
+      default_limits(2);
+      write_register(SITE_BINS, 32'h0000_000F);
+      site_bins_race(RACE_READ, 0, 32'h0, 0, 0, 16'h0001, "read at the edge of a word from lane 0 on site 0");
+      site_bins_race(RACE_READ_CLEAR, 0, 32'h0000_0001, 2, 2, 16'h0100,
+                     "read at the edge of a word from lane 2 on site 2, and a write of 1 three edges later");
+      hold_races = 1'b0;
+      settle(200);
       check_everything();
     endtask
 
@@ -2494,6 +2539,312 @@ package bench_pkg;
       stress_abort();
     endtask
 
+    // Core edge at or after a time, edge k being the rising edge after the falling edge that
+    // counts cycle k
+    function int edge_at(real at);
+      real offset;
+      offset = (at - core_fall_time - core_fall_period / 2.0) / core_fall_period;
+      if (offset <= 0.0) return cycle;
+      return cycle + int'($ceil(offset - 1.0e-6));
+    endfunction
+
+    // Edge by which the last byte of a queued burst will have reached the receive pins. The burst
+    // is watched from here on, so that its arrival can be checked against the plan.
+    function int planned_arrival(int site, int id);
+      int last;
+      last = -1;
+      foreach (slot_end[site][i]) if (slot_end[site][i] == id) last = i;
+      if (last < 0) begin
+        fail($sformatf("burst %0d is not queued on site %0d", id, site));
+        return -1;
+      end
+      arrival_watch[id] = 1'b1;
+      return edge_at(rx_fall_time + real'(last + 1) * rx_fall_period + rx_fall_period / 2.0);
+    endfunction
+
+    task expect_arrival(int id, int planned, string what);
+      int waited;
+      waited = 0;
+      while (!arrival_edge.exists(id) && waited < 5000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!arrival_edge.exists(id)) fail($sformatf("%s never arrived", what));
+      else if (arrival_edge[id] != planned)
+        fail($sformatf("%s arrived by edge %0d, planned for edge %0d", what, arrival_edge[id], planned));
+      else $display("cycle %0d: %s arrived by edge %0d as planned", cycle, what, planned);
+    endtask
+
+    function void timed_command(int at, bit [15:0] value);
+      if (at <= cycle) fail($sformatf("command %04h planned for cycle %0d, which has passed", value, at));
+      else if (timed_commands.exists(at)) fail($sformatf("two commands planned for cycle %0d", at));
+      else timed_commands[at] = value;
+    endfunction
+
+    task wait_until_cycle(int at);
+      while (cycle < at) @(negedge vif.core_clk);
+    endtask
+
+    // Keep the lanes of a site idle for some receive cycles, so that its next burst starts after them
+    function void hold_site(int site, int rx_cycles);
+      for (int j = 0; j < 4; j++)
+        if (lane_free[site][j] < slot_base[site] + rx_cycles) lane_free[site][j] = slot_base[site] + rx_cycles;
+    endfunction
+
+    function void send_two_lines(int site, const ref pixel_queue_t first, const ref pixel_queue_t second);
+      send_short(site, DT_FRAME_START);
+      send_pixels(site, first);
+      send_pixels(site, second);
+      send_short(site, DT_FRAME_END);
+    endfunction
+
+    // Exactly one bin word for a site since a count of its words, with the given code, which LAST_BIN
+    // and SITE_BINS then hold
+    task expect_one_word(int site, int words_before, int code, string what);
+      bit [31:0] value;
+      int words;
+      words = site_words[site] - words_before;
+      if (words != 1) fail($sformatf("%s: %0d bin words for site %0d, expected 1", what, words, site));
+      else if (site_word_code[site] != code)
+        fail($sformatf("%s: code %0d for site %0d, expected %0d", what, site_word_code[site], site, code));
+      else $display("cycle %0d: %s: one bin word for site %0d, code %0d", cycle, what, site, code);
+      read_register(16'h0004, value);
+      if (value[4 * site +: 4] != 4'(code))
+        fail($sformatf("%s: LAST_BIN %04h, expected code %0d for site %0d", what, value[15:0], code, site));
+      read_register(SITE_BINS, value);
+      if (value[4 * site +: 4] != 4'(code))
+        fail($sformatf("%s: SITE_BINS %04h, expected code %0d for site %0d", what, value[15:0], code, site));
+    endtask
+
+    // Lane 2 joins site 1, which idle lane 1 already selects, while a frame start of the site is on
+    // its way: commands 30 and 25 edges before it arrives and 13 edges after. Lane 1 passes and
+    // lane 2 fails hot, so the one bin word must carry code 3.
+    task join_flight_case();
+      pixel_queue_t hot;
+      pixel_queue_t plain;
+      pixel_queue_t late;
+      int start_id;
+      int arrival;
+      int words;
+      $display("case: lane joins a site with a frame start in flight");
+      default_limits(1);
+      set_limits(2, 'h3FF, 0, 0, 'hFFFFFF, 0, 'hFFFFFF);
+      hold_races = 1'b1;
+      hot = make_pixels(16, 1);
+      hot[rng.range(0, 15)] = 10'd1023;
+      plain = make_pixels(16, 1);
+      late = make_pixels(16, 1);
+      settle(200);
+
+      // either lane may drain the frame start in flight before its step begins
+      model.lanes[1].drained_known = 1'b0;
+      model.lanes[2].drained_known = 1'b0;
+      words = site_words[1];
+
+      // time the commands from the frame start
+      hold_site(1, 30);
+      send_short(1, DT_FRAME_START);
+      start_id = next_burst - 1;
+      arrival = planned_arrival(1, start_id);
+      $display("cycle %0d: frame start of site 1 planned to arrive by edge P = %0d", cycle, arrival);
+      timed_command(arrival - 30, 16'hC460);
+      timed_command(arrival - 25, 16'h0000);
+      timed_command(arrival + 13, 16'hD460);
+
+      // The model takes the frame in flight, and the lanes may take the next one, which holds the
+      // same pixels. The third frame has no hot pixel, so a step over it gives another code.
+      hold_delivery = 1'b1;
+      send_pixels(1, hot);
+      send_pixels(1, plain);
+      send_short(1, DT_FRAME_END);
+      send_two_lines(1, hot, plain);
+      send_two_lines(1, late, late);
+      expect_arrival(start_id, arrival, "frame start of site 1");
+      wait_until_cycle(arrival + 14);
+      hold_delivery = 1'b0;
+
+      wait_verdicts();
+      settle();
+      expect_one_word(1, words, 3, "lanes 1 and 2 joined on site 1");
+      for (int n = 1; n <= 2; n++) write_register(lane_address(n, DRAINED_FRAMES), 32'd0);
+      hold_races = 1'b0;
+      check_everything();
+    endtask
+
+    // Lanes 1 and 2 select site 1, and lane 1 alone runs a step over a frame of one 2,048-pixel line.
+    // A command for both lanes comes 34 edges after that frame's end arrives, while lane 1 checks
+    // its columns with the next frame start in its queue.
+    task join_check_case();
+      pixel_queue_t wide;
+      pixel_queue_t hot;
+      pixel_queue_t plain;
+      int end_id;
+      int arrival;
+      int next_id;
+      int next_arrival;
+      int first;
+      int words;
+      $display("case: lanes of one site in different states");
+      default_limits(1);
+      set_limits(2, 'h3FF, 0, 0, 'hFFFFFF, 0, 'hFFFFFF);
+      hold_races = 1'b1;
+      wide = make_pixels(MAX_COLUMNS, 1);
+      plain = make_pixels(16, 1);
+      hot = make_pixels(16, 1);
+      hot[rng.range(0, 15)] = 10'd1023;
+      settle(200);
+
+      // the command drops the frame start that waits in lane 1, which then counts nowhere
+      model.lanes[1].drained_known = 1'b0;
+      words = site_words[1];
+
+      // select site 1 for both lanes, then arm lane 1 alone
+      first = cycle + 2;
+      timed_command(first, 16'hD460);
+      timed_command(first + 5, 16'hD420);
+      wait_until_cycle(first + 6);
+
+      // time the last command from the wide frame's end
+      send_short(1, DT_FRAME_START);
+      send_pixels(1, wide);
+      send_short(1, DT_FRAME_END);
+      end_id = next_burst - 1;
+      arrival = planned_arrival(1, end_id);
+      $display("cycle %0d: frame end of site 1 planned to arrive by edge F = %0d", cycle, arrival);
+      timed_command(arrival + 34, 16'hD460);
+
+      // only the frame after the one that waits in lane 1 holds a hot pixel
+      next_id = next_burst;
+      send_two_lines(1, plain, plain);
+      next_arrival = planned_arrival(1, next_id);
+      $display("cycle %0d: next frame start planned to arrive by edge F+%0d", cycle, next_arrival - arrival);
+      send_two_lines(1, hot, plain);
+      send_two_lines(1, plain, plain);
+      expect_arrival(end_id, arrival, "frame end of site 1");
+      expect_arrival(next_id, next_arrival, "next frame start of site 1");
+      wait_until_cycle(arrival + 35);
+
+      wait_verdicts();
+      settle();
+      expect_one_word(1, words, 3, "lanes 1 and 2 on site 1 after lane 1's check");
+      write_register(lane_address(1, DRAINED_FRAMES), 32'd0);
+      hold_races = 1'b0;
+      check_everything();
+    endtask
+
+    // Lanes 0 and 1 share site 0 for a step while column sums of lane 0 are read back to back.
+    // Lane 0 passes and lane 1 fails hot on one pixel, so the one bin word must carry code 3.
+    task shared_reads_step(int frames);
+      pixel_queue_t pixels;
+      int words;
+      int reads;
+      int waited;
+      $display("case: column sum reads on one lane of a shared site, %0d frames", frames);
+      words = site_words[0];
+      command(make_command(4'b0011, 0, 0, 2, 3, frames));
+      for (int f = 0; f < frames; f++) begin
+        pixels = make_pixels(MAX_COLUMNS, 1);
+        if (f == 0) pixels[rng.range(0, MAX_COLUMNS - 1)] = 10'd1023;
+        send_short(0, DT_FRAME_START);
+        send_pixels(0, pixels);
+        send_short(0, DT_FRAME_END);
+      end
+
+      // present each read in the cycle after the previous acknowledge
+      reads = 0;
+      waited = 0;
+      while (site_words[0] == words && waited < 40000) begin
+        if (request_address.size() < 2) begin
+          post_request(1'b0, lane_address(0, COLUMN_SUM + rng.range(0, MAX_COLUMNS - 1)), '0, 1'b1);
+          reads++;
+        end
+        wait_cycles(1);
+        waited++;
+      end
+      wait_requests();
+      $display("cycle %0d: %0d column sum reads of lane 0 during the step", cycle, reads);
+
+      wait_verdicts();
+      settle();
+      expect_one_word(0, words, 3, $sformatf("lanes 0 and 1 on site 0 over %0d frames with reads of lane 0", frames));
+      check_everything();
+    endtask
+
+    task shared_reads_case();
+      default_limits(0);
+      set_limits(1, 'h3FF, 0, 0, 'hFFFFFF, 0, 'hFFFFFF);
+      hold_races = 1'b1;
+      shared_reads_step(2);
+      shared_reads_step(3);
+      shared_reads_step(5);
+      hold_races = 1'b0;
+    endtask
+
+    // Site counters after one line case on every site, each lane stepping over its site's frame
+    task line_counter_case(int kind, string what);
+      int offsets[3];
+      string names[3];
+      int rise[3];
+      bit [31:0] previous[SITES][3];
+      bit [31:0] value;
+      pixel_queue_t pixels;
+      byte_queue_t payload;
+      byte_queue_t packet;
+      $display("case: %s", what);
+      offsets = '{SITE_LINES, SITE_CRC_ERRORS, SITE_RANGE_ERRORS};
+      names = '{"SITE_LINES", "SITE_CRC_ERRORS", "SITE_RANGE_ERRORS"};
+      if (kind < 2) rise = '{1, 0, 1};
+      else rise = '{2, 1, 0};
+      settle();
+      for (int s = 0; s < SITES; s++) begin
+        clear_site_counters(s);
+        for (int k = 0; k < 3; k++) read_register(16'('h010 + 8 * s + offsets[k]), previous[s][k]);
+      end
+
+      // send the line case in a frame on every site
+      one_frame_step();
+      for (int s = 0; s < SITES; s++) begin
+        send_short(s, DT_FRAME_START);
+        if (kind < 2) begin
+          pixels = make_pixels(2100, 0);
+          payload = raw10_pack(pixels);
+          packet = long_packet(2'd0, DT_RAW10, payload, kind == 0);
+          // A cut burst ends on a word boundary, so that the zero bytes padding its last word are
+          // not taken for CRC bytes
+          if (kind == 1) packet = packet[0 : 4 + 2620 - 1];
+        end else begin
+          send_line(s, 64);
+          pixels = make_pixels(64, 0);
+          payload = raw10_pack(pixels);
+          packet = long_packet(2'd0, DT_RAW10, payload);
+          packet = packet[0 : 4 + 76 - 1];
+        end
+        send_packet(s, packet);
+        send_short(s, DT_FRAME_END);
+      end
+      finish_step();
+      settle();
+
+      for (int s = 0; s < SITES; s++) begin
+        for (int k = 0; k < 3; k++) begin
+          read_register(16'('h010 + 8 * s + offsets[k]), value);
+          if (value != previous[s][k] + 32'(rise[k]))
+            fail($sformatf("%s: site %0d %s went from %0d to %0d, expected a rise of %0d", what, s, names[k],
+                           previous[s][k], value, rise[k]));
+        end
+      end
+      $display("cycle %0d: site counters read after %s", cycle, what);
+      check_top();
+    endtask
+
+    // Lines that count in one error counter alone, on every site
+    task wide_lines_case();
+      line_counter_case(0, "line over 2,048 columns with a wrong CRC");
+      line_counter_case(1, "line over 2,048 columns whose burst ends before its CRC");
+      line_counter_case(2, "line whose burst ends before its CRC");
+      check_everything();
+    endtask
+
     function new(virtual concentrator_if bench_if);
       vif = bench_if;
       model = new();
@@ -2507,6 +2858,8 @@ package bench_pkg;
     // Core cycle: deliveries, outputs, register port, commands
     function void core_cycle();
       cycle++;
+      core_fall_period = $realtime - core_fall_time;
+      core_fall_time = $realtime;
       if (cycle > watchdog_cycles) begin
         $display("ERROR cycle %0d: watchdog", cycle);
         $display("BENCH FAIL %s: watchdog", test_name);
@@ -2520,6 +2873,8 @@ package bench_pkg;
 
     function void receive_cycle();
       rx_cycle++;
+      rx_fall_period = $realtime - rx_fall_time;
+      rx_fall_time = $realtime;
       for (int s = 0; s < SITES; s++) drive_site(s);
     endfunction
   endclass

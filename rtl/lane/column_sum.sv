@@ -86,7 +86,6 @@ module column_sum (
   logic        sum1_valid;
   logic        sum2_valid;
   logic        sum3_valid;
-  logic        sum4_valid;
 
   logic [3:0]  read_enable;
   logic [3:0]  write_enable;
@@ -105,12 +104,11 @@ module column_sum (
   assign pair_address = pair_index[9:2];
 
   // Bank busy for the next issue
-  // A pair issued in either of the last two cycles still has its write ahead of it, and a pending
-  // register read reserves its bank so that the stream cannot starve it.
+  // A pair issued in either of the last two cycles still has its write ahead of it. Register reads
+  // never hold a pair back, so the pairs of a lane do not depend on the register traffic it serves.
   for (genvar bank = 0; bank < 4; bank++) begin : g_busy
     assign bank_busy[bank] = (pair_valid && pair_bank == 2'(bank))
-                          || (stage2_valid && stage2_bank == 2'(bank))
-                          || (sum_pending && sum_bank == 2'(bank));
+                          || (stage2_valid && stage2_bank == 2'(bank));
   end
 
   // Pair pipeline
@@ -321,11 +319,16 @@ module column_sum (
     end
   end
 
-  // Serve register reads in a free bank cycle
+  // Serve register reads in a bank cycle that no pair uses
+  // The read takes its bank at the next edge, beside no pair read and no write due then or one
+  // cycle later. Since pairs of one bank come at least four cycles apart within a line, and the
+  // lane holds pairs for a cycle after each line end, every bank has such a cycle within a few
+  // while pairs stream, and every column check ends with one.
   assign sum_issue = sum_pending
                   && check_state == CHECK_IDLE
                   && !(pair_valid && pair_bank == sum_bank)
-                  && !(stage2_valid && stage2_bank == sum_bank);
+                  && !(stage2_valid && stage2_bank == sum_bank)
+                  && !(stage3_valid && stage3_bank == sum_bank);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -350,21 +353,19 @@ module column_sum (
       sum1_valid <= 1'b0;
       sum2_valid <= 1'b0;
       sum3_valid <= 1'b0;
-      sum4_valid <= 1'b0;
       sum_read_valid <= 1'b0;
     end else begin
       sum1_valid <= sum_issue;
       sum2_valid <= sum1_valid;
       sum3_valid <= sum2_valid;
-      sum4_valid <= sum3_valid;
-      sum_read_valid <= sum4_valid;
+      sum_read_valid <= sum3_valid;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_read_data <= '0;
-    end else if (sum4_valid) begin
+    end else if (sum3_valid) begin
       sum_read_data <= sum_half ? read_data[sum_bank][47:24] : read_data[sum_bank][23:0];
     end
   end
@@ -382,7 +383,7 @@ module column_sum (
 
     assign write_now = stage3_valid && stage3_bank == 2'(bank);
     assign pair_read = pair_valid && !pair_first_line && pair_bank == 2'(bank);
-    assign sum_read = sum1_valid && sum_bank == 2'(bank);
+    assign sum_read = sum_issue && sum_bank == 2'(bank);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -448,7 +449,7 @@ module column_sum (
              || check_state != CHECK_IDLE || check_done
              || check1_valid || check2_valid || check3_valid || check4_valid
              || column_fail_valid || check_low || check_high
-             || sum_pending || sum1_valid || sum2_valid || sum3_valid || sum4_valid || sum_read_valid
+             || sum_pending || sum1_valid || sum2_valid || sum3_valid || sum_read_valid
              || read_enable != '0 || write_enable != '0;
 
 endmodule

@@ -13,6 +13,9 @@ module event_queue #(
   output logic [WIDTH-1:0] head_data,
   input  logic             pop,
 
+  // Drop every held event and the one written at this edge
+  input  logic             flush,
+
   output logic             ready,
   output logic             busy
 );
@@ -30,18 +33,20 @@ module event_queue #(
   logic [COUNT_WIDTH-1:0]   count;
   logic [COUNT_WIDTH-1:0]   count_next;
   logic                     take;
+  logic                     store;
 
-  assign take = pop && head_valid;
+  assign take = pop && head_valid && !flush;
+  assign store = write_valid && !flush;
   assign head_valid = count != '0;
   assign head_data = entries[read_pointer];
-  assign count_next = count + COUNT_WIDTH'(write_valid) - COUNT_WIDTH'(take);
+  assign count_next = flush ? '0 : count + COUNT_WIDTH'(store) - COUNT_WIDTH'(take);
 
   // Storage
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entries[index] <= '0;
-      end else if (write_valid && write_pointer == POINTER_WIDTH'(index)) begin
+      end else if (store && write_pointer == POINTER_WIDTH'(index)) begin
         entries[index] <= write_data;
       end
     end
@@ -55,10 +60,12 @@ module event_queue #(
       count <= '0;
       ready <= 1'b0;
     end else begin
-      if (write_valid) begin
+      if (store) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (take) begin
+      if (flush) begin
+        read_pointer <= write_pointer;
+      end else if (take) begin
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
@@ -69,7 +76,7 @@ module event_queue #(
   assign busy = head_valid || !ready;
 
   // Check for overflow
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && count == COUNT_WIDTH'(DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(store && count == COUNT_WIDTH'(DEPTH)))
     else $error("event queue overflow");
 
 endmodule

@@ -20,6 +20,7 @@ module lane_control
   input  logic [10:0] head_pair,
   input  logic        head_error,
   output logic        head_pop,
+  output logic        queue_flush,
 
   // Issued pairs
   output logic        pair_valid,
@@ -121,6 +122,8 @@ module lane_control
   logic        aborted;
   logic [2:0]  verdict_age;
   logic [15:0] drained_frames;
+  logic        step_hold;
+  logic        line_gap;
 
   logic        head_own;
   logic        head_is_pair;
@@ -161,8 +164,24 @@ module lane_control
   assign head_is_line_end = head_kind == EVENT_LINE_END;
   assign head_is_frame_end = head_kind == EVENT_FRAME_END;
 
-  // A step command takes its edge alone, so no event moves while the state changes.
-  assign take = head_valid && !step_valid;
+  // A step command holds the queue for two edges. At the second, an armed lane drops what its
+  // queue holds and the event that its port register passes on, which the crossbar sent before
+  // it switched to the command's selections. Every lane armed by one command then holds the same
+  // events of its site, from the same edge on.
+  assign take = head_valid && !step_valid && !step_hold;
+  assign queue_flush = step_hold && state == STATE_ARMED;
+
+  // Hold pairs for one cycle after each line end. Lines of two pairs taken back to back would
+  // otherwise keep banks 0 and 1 busy in every cycle and starve a waiting column-sum read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_hold <= 1'b0;
+      line_gap <= 1'b0;
+    end else begin
+      step_hold <= step_valid;
+      line_gap <= end_line;
+    end
+  end
 
   always_comb begin
     head_pop = 1'b0;
@@ -191,7 +210,7 @@ module lane_control
           end else if (!frame_open) begin
             head_pop = 1'b1;
           end else if (head_is_pair) begin
-            issue = !bank_busy[head_pair[1:0]];
+            issue = !bank_busy[head_pair[1:0]] && !line_gap;
             head_pop = issue;
           end else if (head_is_line_end) begin
             head_pop = 1'b1;
@@ -506,7 +525,7 @@ module lane_control
   end
 
   // The verdict age counts lane clock edges, so the clock runs until it is past the window.
-  assign busy = state != STATE_IDLE
+  assign busy = state != STATE_IDLE || step_hold
              || pair_valid || step_begin || check_start
              || read_pending || sum_waiting || cfg_ack || verdict_valid
              || verdict_age < VERDICT_DROP_WINDOW;

@@ -59,6 +59,7 @@ module stats_lane
   logic        head_valid;
   logic [47:0] head_event;
   logic        head_pop;
+  logic        queue_flush;
   logic [1:0]  head_site;
   logic [1:0]  head_kind;
   logic [19:0] head_data;
@@ -198,6 +199,7 @@ module stats_lane
     .head_valid  (head_valid),
     .head_data   (head_event),
     .pop         (head_pop),
+    .flush       (queue_flush),
     .ready       (pix_ready),
     .busy        (queue_busy)
   );
@@ -220,6 +222,7 @@ module stats_lane
     .head_pair         (head_pair),
     .head_error        (head_error),
     .head_pop          (head_pop),
+    .queue_flush       (queue_flush),
     .pair_valid        (pair_valid),
     .pair_data         (pair_data),
     .pair_line         (pair_line),

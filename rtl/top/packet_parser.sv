@@ -297,8 +297,9 @@ module packet_parser
       item_next.line_error = line_error || end_truncated || crc_mismatch;
       item_next.frame_end = end_close;
       item_next.frame_error = 1'b1;
-      // A burst that ends before the CRC counts as a CRC error, a lost word only as an overflow
-      crc_error_event = !end_close && (end_truncated || crc_mismatch);
+      // A burst that ends before the CRC counts as a CRC error, a lost word only as an overflow,
+      // and a line over 2,048 columns only as the range error that its header counted
+      crc_error_event = !end_close && !line_error && (end_truncated || crc_mismatch);
       frame_error_next = frame_error || line_error || end_truncated || crc_mismatch;
       if (end_close) begin
         frame_open_next = 1'b0;

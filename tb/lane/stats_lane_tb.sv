@@ -15,9 +15,32 @@ module stats_lane_tb;
   localparam int SWEEP_COLUMN_MIN = 1000;
   localparam int SWEEP_COLUMN_MAX = 1500;
 
+  // After the frame end of a frame that it checks, the lane takes no event for this many edges plus
+  // one per column group, because the check cannot end sooner
+  localparam int CHECK_HOLD_EDGES = 10;
+  // A running lane can fall this many edges behind the stream (full queue, bank waits, line gaps)
+  localparam int BACKLOG_EDGES = 48;
+  localparam int BOUNDARY_DELAYS = 6;
+  localparam int GAP_LINES = 2048;
+  localparam int GAP_READS_UNTIL = 5000;
+
   // A frame as the lane receives it, with the flag of its frame-end event
   class LaneFrame extends FrameRecord;
     bit end_error;
+    int start_edge;
+    int end_edge;
+    bit start_dropped;
+    int event_edges[$];
+    int event_phases[$];
+    int event_pairs[$];
+  endclass
+
+  // An event at the pixel port, held until the bench knows whether the lane takes it
+  class SentEvent;
+    int sampled;
+    int phase;
+    LaneFrame frame;
+    bit [19:0] data;
   endclass
 
   // Ports
@@ -104,6 +127,16 @@ module stats_lane_tb;
   longint pairs_sent;
   longint pause_at[$];
   int gap_percent;
+  int stream_start_cycle;
+  SentEvent sent_events[$];
+  int command_edges[$];
+  bit command_arms[$];
+  bit hold_active;
+  int hold_edge;
+  int hold_last;
+  int backlog_until;
+  int start_taken_edge;
+  int start_taken_by;
   int partial_hist[HIST_BINS];
   int partial_hot;
   int partial_dead;
@@ -130,6 +163,14 @@ module stats_lane_tb;
   int open_cycle;
   bit ack_before;
   int probe_ack_cycle = -1;
+  int last_ack_wait;
+
+  // Port timing record, in edges from the last command
+  bit recording;
+  int record_origin;
+  logic ready_seen;
+  int ready_changes[$];
+  int verdict_edges[$];
 
   // Direct drive of the ports during the reset cases
   bit direct;
@@ -166,7 +207,7 @@ module stats_lane_tb;
   // The pipeline is empty some cycles after the last pair, and the column check of a frame ends
   // W/8 cycles after its frame end
   function automatic bit lane_settled();
-    return cycle - last_pair_cycle > QUIET_CYCLES && cycle - last_end_cycle > CHECK_CYCLES;
+    return cycle - last_pair_cycle > QUIET_CYCLES && cycle - last_end_cycle > CHECK_CYCLES && sent_events.size() == 0;
   endfunction
 
   function automatic bit stream_quiet();
@@ -228,6 +269,12 @@ module stats_lane_tb;
       if (model.bin_word(word, message) != 0) fail($sformatf("verdict %0d:%s", verdict_code, message));
       else $display("cycle %0d: verdict %0d", cycle, verdict_code);
       last_verdict_cycle = cycle;
+      if (recording) verdict_edges.push_back(cycle - record_origin);
+    end
+
+    if (recording && pix_ready !== ready_seen) begin
+      ready_changes.push_back(cycle - record_origin);
+      ready_seen = pix_ready;
     end
 
     if (cfg_ack === 1'b1) begin
@@ -249,6 +296,7 @@ module stats_lane_tb;
     bit [31:0] mask;
     request_open = 1'b0;
     requests_done++;
+    last_ack_wait = cycle - open_cycle;
     replies[requests_done] = cfg_rdata;
     if (open_write) begin
       model.write({4'd1, 12'(open_offset)}, open_data);
@@ -316,7 +364,8 @@ module stats_lane_tb;
     bit send;
     pix_valid = 1'b0;
     {pix_site, pix_kind, pix_data, pix_line, pix_pair, pix_error} = {rng.next(), rng.next()};
-    send = ready_before && !in_reset() && !stream_hold && (gap_percent == 0 || rng.range(1, 100) > gap_percent);
+    send = ready_before && !in_reset() && !stream_hold && cycle >= stream_start_cycle
+           && (gap_percent == 0 || rng.range(1, 100) > gap_percent);
     ready_before = pix_ready === 1'b1;
     if (!send) return;
 
@@ -333,13 +382,17 @@ module stats_lane_tb;
       return;
     end
     event_word = frame_event(sending, send_phase, send_line, send_pair);
+    sending.event_edges.push_back(cycle + 1);
+    sending.event_phases.push_back(send_phase);
+    sending.event_pairs.push_back((send_phase == 1) ? send_pair : -1);
     case (send_phase)
       0: begin
-        frame_start_taken(sending);
+        sending.start_edge = cycle + 1;
+        sent_event(0, sending, '0);
         send_phase = (sending.lines.size() == 0) ? 3 : ((sending.lines[0].pixels.size() == 0) ? 2 : 1);
       end
       1: begin
-        pair_taken(event_word[43:24]);
+        sent_event(1, sending, event_word[43:24]);
         pairs_sent++;
         last_pair_cycle = cycle;
         send_pair++;
@@ -352,19 +405,124 @@ module stats_lane_tb;
         else send_phase = (sending.lines[send_line].pixels.size() == 0) ? 2 : 1;
       end
       default: begin
-        clear_partial();
+        sending.end_edge = cycle + 1;
+        sent_event(3, sending, '0);
         last_end_cycle = cycle;
         // Release a held command a set number of edges after this frame end
         if (command_delay >= 0) begin
           command_due = cycle + command_delay;
           command_delay = -1;
         end
-        model.frame_close(sending);
         sending = null;
       end
     endcase
     pix_valid = 1'b1;
     {pix_site, pix_kind, pix_data, pix_line, pix_pair, pix_error} = event_word;
+  endfunction
+
+  // Events that the lane may still drop
+  // An event sampled at edge s is settled by the commands sampled up to s+1. A command that arms
+  // the lane at edge L drops the events sampled at L-1, L and L+1 and every older one still queued.
+  function automatic void sent_event(int phase, LaneFrame frame, bit [19:0] data);
+    SentEvent item;
+    item = new();
+    item.sampled = cycle + 1;
+    item.phase = phase;
+    item.frame = frame;
+    item.data = data;
+    sent_events.push_back(item);
+  endfunction
+
+  // First command sampled in an edge range, or -1
+  function automatic int command_in(int first, int last);
+    foreach (command_edges[i]) if (command_edges[i] >= first && command_edges[i] <= last) return i;
+    return -1;
+  endfunction
+
+  function automatic int arming_at(int sampled);
+    foreach (command_edges[i])
+      if (command_arms[i] && command_edges[i] >= sampled - 1 && command_edges[i] <= sampled + 1) return i;
+    return -1;
+  endfunction
+
+  function automatic bit checked_by_lane(LaneFrame frame);
+    if (lane.state != LANE_RUNNING) return 1'b0;
+    foreach (frame.owner_lane[i]) if (frame.owner_lane[i] == 0 && frame.owner_step[i] == lane.step_id) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void apply_event(SentEvent item);
+    int groups;
+    case (item.phase)
+      0: begin
+        start_taken_edge = item.sampled;
+        start_taken_by = (item.sampled <= backlog_until) ? backlog_until : item.sampled + 2;
+        frame_start_taken(item.frame);
+      end
+      1: pair_taken(item.data);
+      default: begin
+        // Hold what follows a frame end that the lane will check
+        if (checked_by_lane(item.frame)) begin
+          groups = (item.frame.lines.size() > 0) ? (item.frame.lines[0].pixels.size() / 2 + 3) / 4 : 0;
+          hold_active = 1'b1;
+          hold_edge = item.sampled;
+          hold_last = item.sampled + CHECK_HOLD_EDGES + groups;
+        end
+        clear_partial();
+        model.frame_close(item.frame);
+      end
+    endcase
+    if (lane.state == LANE_RUNNING && item.sampled + BACKLOG_EDGES > backlog_until)
+      backlog_until = item.sampled + BACKLOG_EDGES;
+  endfunction
+
+  function automatic void drop_event(SentEvent item, int command_edge);
+    if (item.phase == 0) begin
+      item.frame.start_dropped = 1'b1;
+      $display("cycle %0d: frame start of site %0d sampled at edge %0d, dropped by the command at edge %0d", cycle,
+               item.frame.site, item.sampled, command_edge);
+    end
+    if (item.phase == 3) clear_partial();
+  endfunction
+
+  function automatic void resolve_events();
+    SentEvent item;
+    int index;
+    while (sent_events.size() > 0) begin
+      item = sent_events[0];
+      if (item.sampled > cycle) break;
+
+      // Events behind a frame end in check wait for the check or a command that ends it
+      if (hold_active && item.sampled > hold_edge) begin
+        index = command_in(hold_edge + 1, hold_last);
+        if (index < 0 && cycle + 1 < hold_last) break;
+        if (index < 0 || item.sampled > command_edges[index] + 1) begin
+          if (index < 0 && hold_last + BACKLOG_EDGES > backlog_until) backlog_until = hold_last + BACKLOG_EDGES;
+          hold_active = 1'b0;
+          continue;
+        end
+        void'(sent_events.pop_front());
+        if (command_arms[index]) begin
+          drop_event(item, command_edges[index]);
+        end else begin
+          // The idle lane takes them once the command has passed
+          if (command_edges[index] + BACKLOG_EDGES > backlog_until) backlog_until = command_edges[index] + BACKLOG_EDGES;
+          apply_event(item);
+        end
+        continue;
+      end
+
+      void'(sent_events.pop_front());
+      index = arming_at(item.sampled);
+      if (index >= 0) drop_event(item, command_edges[index]);
+      else apply_event(item);
+    end
+
+    // Forget commands that no waiting event can meet
+    while (command_edges.size() > 0 && command_edges[0] < cycle - 2 * CHECK_CYCLES) begin
+      void'(command_edges.pop_front());
+      void'(command_arms.pop_front());
+    end
   endfunction
 
   // Register port: one request at a time
@@ -391,10 +549,16 @@ module stats_lane_tb;
     {step_arm, step_site, step_frames} = 7'(rng.next());
     if (command_queue.size() == 0 || in_reset() || command_delay >= 0 || cycle < command_due) return;
     {step_site, step_arm, step_frames} = {command_queue[0][9:8], command_queue[0][4], command_queue[0][3:0]};
+    // Stop where a frame start may still wait in the lane's queue, since its fate is unknown
+    if (start_taken_by > cycle + 1)
+      fail($sformatf("command at edge %0d: the frame start sampled at edge %0d may still be queued", cycle + 1,
+                     start_taken_edge));
     model.command(command_queue.pop_front());
     commands_sent++;
     step_valid = 1'b1;
     last_command_cycle = cycle + 1;
+    command_edges.push_back(cycle + 1);
+    command_arms.push_back(step_arm);
     $display("cycle %0d: command arm %0d site %0d frames %0d", cycle + 1, step_arm, step_site, step_frames + 1);
   endfunction
 
@@ -415,6 +579,7 @@ module stats_lane_tb;
       drive_register_port();
       drive_command_port();
     end
+    resolve_events();
   end
 
   // Waits
@@ -457,6 +622,9 @@ module stats_lane_tb;
     target = commands_sent + command_queue.size() + 1;
     command_queue.push_back(command_word(arm, site, frames));
     while (commands_sent < target) @(negedge core_clk);
+
+    // Return after edge L+1 of the command, so that a frame sent next begins its step
+    while (cycle < last_command_cycle + 1) @(negedge core_clk);
   endtask
 
   // Register accesses
@@ -587,6 +755,13 @@ module stats_lane_tb;
     stream_hold = 1'b0;
     pause_at.delete();
     clear_partial();
+    sent_events.delete();
+    command_edges.delete();
+    command_arms.delete();
+    hold_active = 1'b0;
+    backlog_until = -1000;
+    start_taken_by = -1000;
+    stream_start_cycle = -1;
     command_queue.delete();
     request_write.delete();
     request_offset.delete();
@@ -897,6 +1072,33 @@ module stats_lane_tb;
     end
   endfunction
 
+  // Edge at which the lane takes the frame end of a frame that streamed into its empty queue
+  // The lane takes at most one event an edge, from two edges after it is sampled. A pair also waits
+  // while its bank took a pair at either of the two edges before, and at the edge after a line end.
+  function automatic int frame_end_taken(LaneFrame frame);
+    int taken;
+    int take_edge;
+    int bank;
+    int bank_at[int];
+    bit after_line;
+    taken = -1000;
+    after_line = 1'b0;
+    foreach (frame.event_edges[k]) begin
+      take_edge = (frame.event_edges[k] + 2 > taken + 1) ? frame.event_edges[k] + 2 : taken + 1;
+      if (frame.event_phases[k] == 1) begin
+        bank = frame.event_pairs[k] % 4;
+        if (after_line && take_edge == taken + 1) take_edge++;
+        while ((bank_at.exists(take_edge - 1) && bank_at[take_edge - 1] == bank)
+               || (bank_at.exists(take_edge - 2) && bank_at[take_edge - 2] == bank))
+          take_edge++;
+        bank_at[take_edge] = bank;
+      end
+      after_line = frame.event_phases[k] == 2;
+      taken = take_edge;
+    end
+    return taken;
+  endfunction
+
   // A command ends a step at every edge from its frame end to the verdict, which must not come. The
   // step shows as aborted with the code of the last verdict launched, its fail count and log hold
   // exactly the groups that the model counts before the command, and the next step bins its own
@@ -920,6 +1122,8 @@ module stats_lane_tb;
     bit [31:0] entry[16];
     bit [31:0] expected;
     string trace;
+    string lateness;
+    int late;
 
     $display("case: command at each edge of the column check, rearm %0d, pattern %0d", rearm, pattern);
     site = rearm ? 1 : 3;
@@ -936,6 +1140,7 @@ module stats_lane_tb;
     seen_min = groups + 1;
     seen_max = -1;
     trace = "";
+    lateness = "";
     for (int delay = 0; delay <= last_delay; delay++) begin
       command(1'b1, site, 1);
       frame = sweep_frame(site, pattern);
@@ -962,8 +1167,11 @@ module stats_lane_tb;
       if (rearm && status[8:4] !== 5'd0) fail($sformatf("delay %0d: STATUS frames %0d after arming", delay, status[8:4]));
       if (later !== count) fail($sformatf("delay %0d: fail count %0d after the abort, %0d later", delay, count, later));
 
-      // Hold the count and the log to the groups before the command
-      counted = groups_before_command(groups, delay);
+      // Hold the count and the log to the groups before the command, counted from the edge at which
+      // the frame end leaves the queue
+      late = frame_end_taken(frame) - (frame.end_edge + 2);
+      lateness = {lateness, $sformatf(" %0d", late)};
+      counted = groups_before_command(groups, delay - late);
       logged = 0;
       expected = 0;
       for (int g = 0; g < counted; g++) begin
@@ -997,6 +1205,7 @@ module stats_lane_tb;
       check_register(STATUS);
     end
     $display("cycle %0d: groups compared by delay:%s", cycle, trace);
+    $display("cycle %0d: edges that the frame end waited in the queue, by delay:%s", cycle, lateness);
     if (seen_min != 0 || seen_max != groups)
       fail($sformatf("sweep compared %0d to %0d groups, not the whole check", seen_min, seen_max));
     check_lane(1'b1);
@@ -1077,6 +1286,262 @@ module stats_lane_tb;
     drain_case();
   endtask
 
+  // A command during the column check of a wide frame, the next frame start already queued. An
+  // arming command drops it with everything else the lane holds, so the step begins with the frame
+  // after it. A command that does not arm drops nothing, and the idle lane drains that frame.
+  task automatic arm_in_check_case(bit arm, int frames);
+    LaneFrame wide;
+    LaneFrame held;
+    LaneFrame next;
+    bit [31:0] status;
+    bit [31:0] drained;
+    bit [31:0] size;
+    bit [31:0] pixels;
+    int command_edge;
+
+    $display("case: command during the column check with a frame start queued, arm %0d, step of %0d frames", arm,
+             frames);
+    set_limits(1000, 0, 0, 'hFFFFFF, 0, 'hFFFFFF);
+    write_register(DRAINED_FRAMES, '0);
+    command(1'b1, 1, frames);
+    wide = random_frame(1, MAX_COLUMNS, 1, 1, 999);
+    held = random_frame(1, 16, 2, 1, 999);
+    held.lines[1].pixels[5] = 10'd1023;
+    next = random_frame(1, 24, 3, 1, 999);
+    send(wide);
+    send(held);
+    command_delay = 34;
+    command(arm, 1, 1);
+    command_edge = last_command_cycle;
+    $display("cycle %0d: frame end at edge %0d, next frame start at edge %0d, command at edge %0d", cycle,
+             wide.end_edge, held.start_edge, command_edge);
+    if (held.start_edge <= wide.end_edge || held.start_edge > command_edge - 2)
+      fail($sformatf("frame start at edge %0d, not queued before the command at edge %0d", held.start_edge, command_edge));
+    if (held.start_dropped !== arm) fail("bench prediction of the queued frame start differs from the case");
+
+    // Held frame through, the next one not yet sent
+    wait_quiet();
+    read_register(STATUS, status);
+    read_register(DRAINED_FRAMES, drained);
+    $display("cycle %0d: after the queued frame: STATUS %08h, DRAINED_FRAMES %0d", cycle, status, drained);
+    if (status[1:0] !== (arm ? 2'd1 : 2'd0))
+      fail($sformatf("STATUS state %0d after the queued frame, expected %0d", status[1:0], arm ? 1 : 0));
+    if (drained !== (arm ? 32'd0 : 32'd1))
+      fail($sformatf("DRAINED_FRAMES %0d after the queued frame, expected %0d", drained, arm ? 0 : 1));
+    check_register(STATUS);
+    check_register(DRAINED_FRAMES);
+
+    // Next frame begins the step, or is drained
+    send(next);
+    wait_quiet();
+    wait_verdict();
+    read_register(STATUS, status);
+    read_register(DRAINED_FRAMES, drained);
+    read_register(FRAME_SIZE, size);
+    read_register(PIXEL_COUNT, pixels);
+    $display("cycle %0d: after the next frame: STATUS %08h, DRAINED_FRAMES %0d, FRAME_SIZE %08h, PIXEL_COUNT %0d", cycle,
+             status, drained, size, pixels);
+    if (status[1:0] !== 2'd0) fail($sformatf("STATUS state %0d after the next frame", status[1:0]));
+    if (drained !== (arm ? 32'd0 : 32'd2))
+      fail($sformatf("DRAINED_FRAMES %0d after the next frame, expected %0d", drained, arm ? 0 : 2));
+    if (arm) begin
+      if (status[15:12] !== BIN_PASS || status[16] !== 1'b0)
+        fail($sformatf("STATUS %08h: the step's verdict is not a pass over the next frame", status));
+      if (size !== {3'd0, 13'd3, 5'd0, 11'd12}) fail($sformatf("FRAME_SIZE %08h, expected 3 lines of 12 pairs", size));
+      if (pixels !== 32'd72) fail($sformatf("PIXEL_COUNT %0d, expected the next frame's 72", pixels));
+    end else if (status[16] !== 1'b1) begin
+      fail($sformatf("STATUS %08h: the step is not aborted", status));
+    end
+    check_lane(1'b1);
+  endtask
+
+  // An arming command at each edge around two frame starts of an idle lane's site. Frame starts
+  // sampled up to L-2 are drained, those at L-1 to L+1 dropped, and the first at L+2 or later
+  // begins the step.
+  task automatic arm_boundary_case();
+    LaneFrame sent[4];
+    LaneFrame chosen;
+    int command_edge;
+    int drained;
+    bit [31:0] read_drained;
+    bit [31:0] size;
+    bit [31:0] pixels;
+    int expected_pixels;
+    string placing;
+
+    $display("case: arming command at each edge around two frame starts");
+    set_limits('h3FF, 0, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
+    for (int delay = 0; delay < BOUNDARY_DELAYS; delay++) begin
+      write_register(DRAINED_FRAMES, '0);
+      sent[0] = random_frame(2, 8, 1);
+      sent[1] = new_frame(2);
+      sent[2] = random_frame(2, 8, 2);
+      sent[3] = random_frame(2, 12, 3);
+      foreach (sent[k]) send(sent[k]);
+      command_delay = delay;
+      command(1'b1, 2, 1);
+      command_edge = last_command_cycle;
+      if (command_edge - sent[0].end_edge != delay)
+        fail($sformatf("command %0d edges after the frame end, meant %0d", command_edge - sent[0].end_edge, delay));
+      wait_quiet();
+      wait_verdict();
+
+      // Expect the first frame start at L+2 or later to begin the step
+      chosen = null;
+      drained = 0;
+      placing = "";
+      foreach (sent[k]) begin
+        if (sent[k].start_edge >= command_edge) placing = {placing, $sformatf(" L+%0d", sent[k].start_edge - command_edge)};
+        else placing = {placing, $sformatf(" L-%0d", command_edge - sent[k].start_edge)};
+        if (sent[k].start_edge <= command_edge - 2) drained++;
+        else if (sent[k].start_edge >= command_edge + 2 && chosen == null) chosen = sent[k];
+        else if (chosen != null) drained++;
+      end
+      if (chosen == null) begin
+        fail($sformatf("delay %0d: no frame start at L+2 or later", delay));
+        continue;
+      end
+      expected_pixels = 0;
+      foreach (chosen.lines[l]) expected_pixels += chosen.lines[l].pixels.size();
+      read_register(DRAINED_FRAMES, read_drained);
+      read_register(FRAME_SIZE, size);
+      read_register(PIXEL_COUNT, pixels);
+      $display("cycle %0d: delay %0d, frame starts at%s: step over %0d lines, %0d drained", cycle, delay, placing,
+               size[28:16], read_drained);
+      if (read_drained !== 32'(drained))
+        fail($sformatf("delay %0d: DRAINED_FRAMES %0d, expected %0d", delay, read_drained, drained));
+      if (size !== {3'd0, 13'(chosen.lines.size()), 5'd0, 11'(chosen.lines[0].pixels.size() / 2)}
+          || pixels !== 32'(expected_pixels))
+        fail($sformatf("delay %0d: FRAME_SIZE %08h, PIXEL_COUNT %0d, expected the frame of %0d lines", delay, size, pixels,
+                       chosen.lines.size()));
+      check_lane(1'b1);
+    end
+  endtask
+
+  function automatic LaneFrame copy_frame(LaneFrame frame);
+    LaneFrame copy;
+    pixel_queue_t pixels;
+    copy = new_frame(frame.site);
+    foreach (frame.lines[l]) begin
+      pixels = frame.lines[l].pixels;
+      add_line(copy, pixels, frame.lines[l].error);
+    end
+    copy.end_error = frame.end_error;
+    copy.error = frame.error;
+    return copy;
+  endfunction
+
+  // One step over a set of frames at full rate, the stream starting three edges after the command,
+  // with or without back-to-back column-sum reads while it streams
+  task automatic timing_pass(const ref LaneFrame frames[$], input bit reads, ref int changes[$], ref int verdicts[$]);
+    int first_request;
+    wait_quiet();
+    wait_requests();
+    stream_start_cycle = 32'h7FFF_FFFF;
+    foreach (frames[k]) send(copy_frame(frames[k]));
+    command(1'b1, 0, frames.size());
+    record_origin = last_command_cycle;
+    stream_start_cycle = record_origin + 2;
+    ready_changes.delete();
+    verdict_edges.delete();
+    ready_seen = pix_ready;
+    recording = 1'b1;
+    first_request = requests_posted;
+    while (sending != null || frame_queue.size() > 0) begin
+      if (reads && requests_posted - requests_done < 2) post_request(1'b0, COLUMN_SUM + rng.range(0, MAX_COLUMNS - 1), '0, 1'b0);
+      @(negedge core_clk);
+    end
+    wait_requests();
+    wait_quiet();
+    wait_verdict();
+    wait_cycles(8);
+    recording = 1'b0;
+    stream_start_cycle = -1;
+    changes = ready_changes;
+    verdicts = verdict_edges;
+    $display("cycle %0d: pass %0d: %0d column-sum reads, %0d pix_ready changes, verdict at edge L+%0d", cycle,
+             reads + 1, requests_posted - first_request, changes.size(), (verdicts.size() > 0) ? verdicts[0] : -1);
+    if (reads && requests_posted - first_request == 0) fail("no column-sum read met the stream");
+    check_lane();
+  endtask
+
+  // Column-sum reads must not move the lane's work: the same stream and command with and without
+  // reads give the same pix_ready changes and verdict cycle
+  task automatic read_timing_case();
+    LaneFrame frames[$];
+    int plain_changes[$];
+    int plain_verdicts[$];
+    int read_changes[$];
+    int read_verdicts[$];
+    int count;
+
+    $display("case: the same stream with and without back-to-back column-sum reads");
+    set_limits(1000, 0, 0, 'hFFFFFF, 0, 'hFFFFFF);
+    frames.push_back(random_frame(0, MAX_COLUMNS, 1, 0, 999));
+    frames[0].lines[0].pixels[rng.range(0, MAX_COLUMNS - 1)] = 10'd1023;
+    frames.push_back(random_frame(0, MAX_COLUMNS, 1, 0, 999));
+    frames.push_back(random_frame(0, 252, 8, 0, 999));
+    frames.push_back(random_frame(0, MAX_COLUMNS, 3, 0, 999));
+    timing_pass(frames, 1'b0, plain_changes, plain_verdicts);
+    timing_pass(frames, 1'b1, read_changes, read_verdicts);
+
+    if (plain_verdicts.size() != 1 || read_verdicts.size() != 1)
+      fail($sformatf("%0d and %0d verdicts, expected one in each pass", plain_verdicts.size(), read_verdicts.size()));
+    else if (read_verdicts[0] != plain_verdicts[0])
+      fail($sformatf("verdict at edge L+%0d with reads, L+%0d without", read_verdicts[0], plain_verdicts[0]));
+    count = (plain_changes.size() < read_changes.size()) ? plain_changes.size() : read_changes.size();
+    for (int k = 0; k < count; k++) begin
+      if (read_changes[k] != plain_changes[k]) begin
+        fail($sformatf("pix_ready change %0d at edge L+%0d with reads, L+%0d without", k, read_changes[k],
+                       plain_changes[k]));
+        break;
+      end
+    end
+    if (read_changes.size() != plain_changes.size())
+      fail($sformatf("%0d pix_ready changes with reads, %0d without", read_changes.size(), plain_changes.size()));
+  endtask
+
+  // Reads of a column in bank 0 while lines of two pairs, in banks 0 and 1, stream at one event a
+  // cycle, so that bank 0 is free only where the lane leaves it free of its own accord
+  task automatic read_gap_case();
+    LaneFrame frame;
+    bit [31:0] value;
+    int start;
+    int reads;
+    int longest;
+
+    $display("case: column-sum reads of bank 0 while lines of 4 pixels stream");
+    set_limits('h3FF, 0, 'hFFFFFF, 'hFFFFFF, 0, 'hFFFFFF);
+    command(1'b1, 3, 1);
+    frame = random_frame(3, 4, GAP_LINES);
+    send(frame);
+    wait_cycles(64);
+    start = cycle;
+    reads = 0;
+    longest = 0;
+    while (cycle - start < GAP_READS_UNTIL && sending != null) begin
+      read_register(COLUMN_SUM + reads % 2, value);
+      reads++;
+      if (last_ack_wait > longest) longest = last_ack_wait;
+      if (reads % 100 == 0) $display("cycle %0d: %0d reads, longest wait %0d cycles", cycle, reads, longest);
+    end
+    if (sending == null) fail("the stream ended before the reads did");
+    wait_quiet();
+    wait_verdict();
+    $display("cycle %0d: %0d reads of columns 0 and 1, longest wait %0d cycles (limit %0d); %0d events in %0d edges",
+             cycle, reads, longest, SUM_ACK_LIMIT, frame.event_edges.size(),
+             frame.event_edges[frame.event_edges.size() - 1] - frame.event_edges[0] + 1);
+    if (longest > SUM_ACK_LIMIT) fail($sformatf("longest column-sum read wait %0d cycles", longest));
+    check_lane(1'b1);
+  endtask
+
+  task automatic test_arming();
+    arm_in_check_case(1'b1, 1);
+    arm_in_check_case(1'b1, 2);
+    arm_in_check_case(1'b0, 2);
+    arm_boundary_case();
+  endtask
+
   // Start-up
   task automatic start_up();
     model = new();
@@ -1104,6 +1569,9 @@ module stats_lane_tb;
     case (test_name)
       "histogram": test_histogram();
       "control": test_control();
+      "arming": test_arming();
+      "read_timing": read_timing_case();
+      "read_gap": read_gap_case();
       default: fail({"unknown test ", test_name});
     endcase
     wait_cycles(20);
