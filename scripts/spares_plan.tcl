@@ -44,13 +44,13 @@ set spare_tie_pin L_LO
 set spare_tie_net spare_%s_low%s
 
 # Unit clusters of each level, and the total with the grid's as the spare stage placed them. The
-# grid follows the registers, so the totals are those of release 2.0's placement (run 58), against
+# grid follows the registers, so the totals are those of release 2.1's placement (run 67), against
 # release 1.3's 22 and 64.
 set spare_units(stats_lane) {control limits column_sum histogram fail_log}
 set spare_units(concentrator) {register_block register_block2 register_block3 register_block4 bin_merge step_path
   crossbar site0_parser site0_unpack site1_parser site1_unpack site2_parser site2_unpack site3_parser site3_unpack}
 set spare_clusters(stats_lane) 19
-set spare_clusters(concentrator) 70
+set spare_clusters(concentrator) 67
 
 # Limits
 # The kit's default_max_fanout
