@@ -1166,6 +1166,7 @@ package bench_pkg;
       join_flight_case();
       join_check_case();
       shared_reads_case();
+      narrow_stream_reads_case();
     endtask
 
     function int value_in_bin(int bin);
@@ -2767,6 +2768,70 @@ package bench_pkg;
       wait_verdicts();
       settle();
       expect_one_word(0, words, 3, $sformatf("lanes 0 and 1 on site 0 over %0d frames with reads of lane 0", frames));
+      check_everything();
+    endtask
+
+    // Column sums of a wide frame, read from the odd banks of every lane while a narrower frame's
+    // pairs stream through the same banks. Each read must wait for a cycle in which no write of its
+    // bank is due, or it returns the sum that the write brings.
+    task narrow_stream_reads_case();
+      pixel_queue_t first[LANES];
+      pixel_queue_t second[LANES];
+      int lane_of[int];
+      int column_of[int];
+      int offsets[4];
+      int lane;
+      int column;
+      int words;
+      int waited;
+      int checked;
+      $display("case: column sums read from the odd banks while a narrower frame streams");
+      for (int n = 0; n < LANES; n++) default_limits(n);
+      offsets = '{2, 3, 6, 7};
+
+      // leave every column's sum known from a wide frame of two lines, lane n on site n
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int n = 0; n < LANES; n++) begin
+        first[n] = make_pixels(MAX_COLUMNS, 1);
+        second[n] = make_pixels(MAX_COLUMNS, 1);
+        send_two_lines(n, first[n], second[n]);
+      end
+      wait_verdicts();
+      settle();
+
+      // stream frames of 64 columns and read columns beyond them back to back, lane by lane
+      words = site_words[LANES - 1];
+      command(make_command(4'hF, 0, 1, 2, 3, 1));
+      for (int n = 0; n < LANES; n++) send_frame(n, 64, 128, 1);
+      waited = 0;
+      lane = 0;
+      while (site_words[LANES - 1] == words && waited < 40000) begin
+        if (request_address.size() < 2) begin
+          column = 8 * rng.range(8, MAX_COLUMNS / 8 - 1) + offsets[rng.range(0, 3)];
+          post_request(1'b0, lane_address(lane, COLUMN_SUM + column), '0, 1'b0);
+          lane_of[requests_posted] = lane;
+          column_of[requests_posted] = column;
+          lane = (lane + 1) % LANES;
+        end
+        wait_cycles(1);
+        waited++;
+      end
+      wait_requests();
+
+      // compare each reply with the wide frame's sum
+      checked = 0;
+      foreach (column_of[index]) begin
+        lane = lane_of[index];
+        column = column_of[index];
+        if (replies[index] !== 32'(first[lane][column] + second[lane][column]))
+          fail($sformatf("lane %0d column sum %0d read during the narrow frame: %08h, expected %08h", lane, column,
+                         replies[index], 32'(first[lane][column] + second[lane][column])));
+        checked++;
+        replies.delete(index);
+      end
+      $display("cycle %0d: %0d column sums of the odd banks read during the narrow frames", cycle, checked);
+      wait_verdicts();
+      settle();
       check_everything();
     endtask
 
