@@ -46,7 +46,7 @@ module cancel_miter
     else cancelled <= step_valid && low_in_last_stage;
   end
 
-  logic [159:0] a, b;
+  logic [160:0] a, b;
 
   lane_control u_a (.clk, .rst_n, .step_valid, .step_arm, .step_site, .step_frames, .head_valid, .head_site,
     .head_kind, .head_data, .head_line, .head_pair, .head_error, .head_pop(a[0]), .pair_valid(a[1]),
@@ -58,7 +58,7 @@ module cancel_miter
     .histogram_read(a[104]), .histogram_bin(a[110:105]), .histogram_data, .fail_read(a[111]), .fail_entry(a[114:112]),
     .fail_second(a[115]), .fail_data, .limit_read(a[116]), .limit_index(a[120:117]), .limit_data, .cfg_valid,
     .cfg_write, .cfg_addr, .cfg_wdata, .cfg_ack(a[121]), .cfg_rdata(a[153:122]), .verdict_valid(a[154]),
-    .verdict_code(a[158:155]), .busy(a[159]));
+    .verdict_code(a[158:155]), .busy(a[159]), .queue_flush(a[160]));
 
   lane_control u_b (.clk, .rst_n, .step_valid, .step_arm, .step_site, .step_frames, .head_valid, .head_site,
     .head_kind, .head_data, .head_line, .head_pair, .head_error, .head_pop(b[0]), .pair_valid(b[1]),
@@ -70,7 +70,7 @@ module cancel_miter
     .histogram_read(b[104]), .histogram_bin(b[110:105]), .histogram_data, .fail_read(b[111]), .fail_entry(b[114:112]),
     .fail_second(b[115]), .fail_data, .limit_read(b[116]), .limit_index(b[120:117]), .limit_data, .cfg_valid,
     .cfg_write, .cfg_addr, .cfg_wdata, .cfg_ack(b[121]), .cfg_rdata(b[153:122]), .verdict_valid(b[154]),
-    .verdict_code(b[158:155]), .busy(b[159]));
+    .verdict_code(b[158:155]), .busy(b[159]), .queue_flush(b[160]));
 
   assign bad = a != b;
 endmodule
@@ -119,7 +119,7 @@ module cancel_miter_any_cycle
     else cancelled <= low_in_last_stage;
   end
 
-  logic [159:0] a, b;
+  logic [160:0] a, b;
 
   lane_control u_a (.clk, .rst_n, .step_valid, .step_arm, .step_site, .step_frames, .head_valid, .head_site,
     .head_kind, .head_data, .head_line, .head_pair, .head_error, .head_pop(a[0]), .pair_valid(a[1]),
@@ -131,7 +131,7 @@ module cancel_miter_any_cycle
     .histogram_read(a[104]), .histogram_bin(a[110:105]), .histogram_data, .fail_read(a[111]), .fail_entry(a[114:112]),
     .fail_second(a[115]), .fail_data, .limit_read(a[116]), .limit_index(a[120:117]), .limit_data, .cfg_valid,
     .cfg_write, .cfg_addr, .cfg_wdata, .cfg_ack(a[121]), .cfg_rdata(a[153:122]), .verdict_valid(a[154]),
-    .verdict_code(a[158:155]), .busy(a[159]));
+    .verdict_code(a[158:155]), .busy(a[159]), .queue_flush(a[160]));
 
   lane_control u_b (.clk, .rst_n, .step_valid, .step_arm, .step_site, .step_frames, .head_valid, .head_site,
     .head_kind, .head_data, .head_line, .head_pair, .head_error, .head_pop(b[0]), .pair_valid(b[1]),
@@ -143,7 +143,7 @@ module cancel_miter_any_cycle
     .histogram_read(b[104]), .histogram_bin(b[110:105]), .histogram_data, .fail_read(b[111]), .fail_entry(b[114:112]),
     .fail_second(b[115]), .fail_data, .limit_read(b[116]), .limit_index(b[120:117]), .limit_data, .cfg_valid,
     .cfg_write, .cfg_addr, .cfg_wdata, .cfg_ack(b[121]), .cfg_rdata(b[153:122]), .verdict_valid(b[154]),
-    .verdict_code(b[158:155]), .busy(b[159]));
+    .verdict_code(b[158:155]), .busy(b[159]), .queue_flush(b[160]));
 
   assign bad = a != b;
 endmodule

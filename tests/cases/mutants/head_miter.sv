@@ -35,7 +35,7 @@ module head_miter
   output logic        bad
 );
   logic [47:0] seen;
-  logic [159:0] a, b;
+  logic [160:0] a, b;
 
   assign seen = head_valid ? head_fields : other_fields;
 
@@ -51,7 +51,7 @@ module head_miter
     .histogram_read(a[104]), .histogram_bin(a[110:105]), .histogram_data, .fail_read(a[111]), .fail_entry(a[114:112]),
     .fail_second(a[115]), .fail_data, .limit_read(a[116]), .limit_index(a[120:117]), .limit_data, .cfg_valid,
     .cfg_write, .cfg_addr, .cfg_wdata, .cfg_ack(a[121]), .cfg_rdata(a[153:122]), .verdict_valid(a[154]),
-    .verdict_code(a[158:155]), .busy(a[159]));
+    .verdict_code(a[158:155]), .busy(a[159]), .queue_flush(a[160]));
 
   lane_control u_b (.clk, .rst_n, .step_valid, .step_arm, .step_site, .step_frames, .head_valid,
     .head_site(seen[47:46]), .head_kind(seen[45:44]), .head_data(seen[43:24]),
@@ -65,7 +65,7 @@ module head_miter
     .histogram_read(b[104]), .histogram_bin(b[110:105]), .histogram_data, .fail_read(b[111]), .fail_entry(b[114:112]),
     .fail_second(b[115]), .fail_data, .limit_read(b[116]), .limit_index(b[120:117]), .limit_data, .cfg_valid,
     .cfg_write, .cfg_addr, .cfg_wdata, .cfg_ack(b[121]), .cfg_rdata(b[153:122]), .verdict_valid(b[154]),
-    .verdict_code(b[158:155]), .busy(b[159]));
+    .verdict_code(b[158:155]), .busy(b[159]), .queue_flush(b[160]));
 
   assign bad = a != b;
 endmodule
@@ -104,7 +104,7 @@ module head_miter_any_cycle
   output logic        bad
 );
   logic [47:0] seen;
-  logic [159:0] a, b;
+  logic [160:0] a, b;
 
   assign seen = other_fields;
 
@@ -120,7 +120,7 @@ module head_miter_any_cycle
     .histogram_read(a[104]), .histogram_bin(a[110:105]), .histogram_data, .fail_read(a[111]), .fail_entry(a[114:112]),
     .fail_second(a[115]), .fail_data, .limit_read(a[116]), .limit_index(a[120:117]), .limit_data, .cfg_valid,
     .cfg_write, .cfg_addr, .cfg_wdata, .cfg_ack(a[121]), .cfg_rdata(a[153:122]), .verdict_valid(a[154]),
-    .verdict_code(a[158:155]), .busy(a[159]));
+    .verdict_code(a[158:155]), .busy(a[159]), .queue_flush(a[160]));
 
   lane_control u_b (.clk, .rst_n, .step_valid, .step_arm, .step_site, .step_frames, .head_valid,
     .head_site(seen[47:46]), .head_kind(seen[45:44]), .head_data(seen[43:24]),
@@ -134,7 +134,7 @@ module head_miter_any_cycle
     .histogram_read(b[104]), .histogram_bin(b[110:105]), .histogram_data, .fail_read(b[111]), .fail_entry(b[114:112]),
     .fail_second(b[115]), .fail_data, .limit_read(b[116]), .limit_index(b[120:117]), .limit_data, .cfg_valid,
     .cfg_write, .cfg_addr, .cfg_wdata, .cfg_ack(b[121]), .cfg_rdata(b[153:122]), .verdict_valid(b[154]),
-    .verdict_code(b[158:155]), .busy(b[159]));
+    .verdict_code(b[158:155]), .busy(b[159]), .queue_flush(b[160]));
 
   assign bad = a != b;
 endmodule

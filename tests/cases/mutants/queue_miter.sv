@@ -8,15 +8,16 @@ module queue_miter (
   input  logic        write_valid,
   input  logic [47:0] write_data,
   input  logic        pop,
+  input  logic        flush,
   output logic        bad
 );
   logic        valid_a, valid_b, ready_a, ready_b, busy_a, busy_b;
   logic [47:0] data_a, data_b;
 
   event_queue u_a (.clk, .rst_n, .write_valid, .write_data, .head_valid(valid_a), .head_data(data_a), .pop,
-    .ready(ready_a), .busy(busy_a));
+    .flush, .ready(ready_a), .busy(busy_a));
   event_queue_mutant u_b (.clk, .rst_n, .write_valid, .write_data, .head_valid(valid_b), .head_data(data_b), .pop,
-    .ready(ready_b), .busy(busy_b));
+    .flush, .ready(ready_b), .busy(busy_b));
 
   assign bad = valid_a != valid_b || ready_a != ready_b || busy_a != busy_b || (valid_a && data_a != data_b);
 endmodule
@@ -27,15 +28,16 @@ module queue_miter_any_cycle (
   input  logic        write_valid,
   input  logic [47:0] write_data,
   input  logic        pop,
+  input  logic        flush,
   output logic        bad
 );
   logic        valid_a, valid_b, ready_a, ready_b, busy_a, busy_b;
   logic [47:0] data_a, data_b;
 
   event_queue u_a (.clk, .rst_n, .write_valid, .write_data, .head_valid(valid_a), .head_data(data_a), .pop,
-    .ready(ready_a), .busy(busy_a));
+    .flush, .ready(ready_a), .busy(busy_a));
   event_queue_mutant u_b (.clk, .rst_n, .write_valid, .write_data, .head_valid(valid_b), .head_data(data_b), .pop,
-    .ready(ready_b), .busy(busy_b));
+    .flush, .ready(ready_b), .busy(busy_b));
 
   assign bad = data_a != data_b;
 endmodule
