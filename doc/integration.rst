@@ -7,6 +7,33 @@ timing views for the chip's timer. Its function and ports are in :doc:`interface
 its structure and budgets in :doc:`specification`. Figures in this note come from
 the release run that the README names.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 mends three ways in which lanes armed on one site could begin a step or end
+a frame apart and send two bin words for the site, and one counter rule. The ports,
+budgets, modes and both levels' outlines, pins and pin positions are release 2.0's, so
+a chip that takes release 2.0 takes release 2.1 unchanged at either grade. What
+changes in the function:
+
+- A command that arms a lane drops every event that the lane still holds four edges
+  after the command is sampled, among them those that reached it in the three edges
+  before. Lanes armed on one site by one command therefore begin with the same frame
+  and finish each frame in the same cycle, so each step gives one bin word per site.
+  A frame start that such a lane drops counts in no register, ``DRAINED_FRAMES``
+  included.
+- A ``COLUMN_SUM`` read is acknowledged one cycle sooner and never delays the lane's
+  pixels. A lane waits one cycle after each line, which the receive rate does not
+  notice.
+- A RAW10 line over 2,048 columns whose CRC is wrong or missing counts in
+  ``SITE_RANGE_ERRORS`` alone, no longer also in ``SITE_CRC_ERRORS``.
+
+``ID`` still reads 0x54444303, so software cannot tell release 2.1 from release 2.0 by
+it. Both levels were laid out again from the sources, so every view is new: GDS, DEF,
+netlists, parasitics, timing views and abstracts. The scan chains were stitched again,
+so test patterns of release 2.0 do not apply. The spares are planned as before, with
+19 clusters in each lane and 67 at the top.
+
 Changes in release 2.0
 ----------------------
 

@@ -572,3 +572,53 @@ sign-off reads them.
      -
      -
      -
+   * - 66
+     - :doc:`19-release-2.1`
+     - before b5067fb
+     - lane routed with the mend and a read slot of three idle cycles in 256: 55.21%, over the 55% bound; two spare and recovery trials at 55.18 and 55.20%
+     -
+     -
+     -
+     -
+     -
+     - 370,359 (lane)
+   * - 67
+     - :doc:`19-release-2.1`
+     - b5067fb
+     - both levels routed with the line gap; sign-off's slack, clocks, sdc, electrical and crossings pass at both levels (lane 54.96%)
+     - +0.082
+     - 0
+     - +0.012
+     - 0
+     -
+     - 843,284
+   * - 68
+     - :doc:`19-release-2.1`
+     - 847a4e4
+     - make signoff from an empty build folder, 3,028 s: lane PASS; top FAIL on its stale levels row and OPEN on its mutation score (25 of 30, a survivor in the new read logic); own checks 16 of 16, hand-off checks and stricter antenna deck pass
+     - +0.082
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 843,284
+   * - 69
+     - :doc:`19-release-2.1`
+     - a7c6e5b
+     - release run: make signoff --record from an empty build folder 2,459 s (lane and top SIGNOFF PASS, own checks 16 of 16, hand-off checks pass, stricter antenna deck: no marker), then on its build make release 1,564 s (both PASS) and check-handoff-cases 54 s
+     - +0.082
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 843,284
+   * - 70
+     - :doc:`19-release-2.1`
+     - a7c6e5b
+     - CI from a clean clone with an empty home folder, beside make release: 20 of 22 steps in 772 s; the mutant proofs and gate cases stopped on patches of the old lane
+     -
+     -
+     -
+     -
+     -
+     -
