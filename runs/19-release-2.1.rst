@@ -190,7 +190,8 @@ Run 70 ran ``.ci/run`` at a7c6e5b from a clean clone with an empty home folder, 
 
 767cbe4 rebases them; on its tree the queue, head and cancel miters are proved, each
 any-cycle miter fails, and every spoiled copy of the gate cases fails the gate rule.
-Run 71 is CI on the release's last commit.
+Run 71 ran CI the same way, alone, at 0850b96, the commit that records release 2.1:
+22 of 22 steps passed in 678 s.
 
 What failed or went unchecked
 -----------------------------

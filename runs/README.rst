@@ -622,3 +622,13 @@ sign-off reads them.
      -
      -
      -
+   * - 71
+     - :doc:`19-release-2.1`
+     - 0850b96
+     - CI from a clean clone with an empty home folder, alone: 22 of 22 steps in 678 s
+     -
+     -
+     -
+     -
+     -
+     -

@@ -40,8 +40,8 @@ from the sources in release 1.3's outlines, pins and pin positions:
 Sign-off's sdc check now judges the 150 MHz sequencer port at 4.333 ns against the clock
 pin from the limits, and passes. The interface closes nine gaps in its register and
 receive rules. The retired ECO stages of releases 1.2 and 1.4 are kept in `eco/` and
-`tools/retired/`, outside the build and CI; [eco/README.rst](eco/README.rst) names the
-commit at which each runs. The [integration notes](doc/integration.rst), "Changes in
+`tools/retired/`, outside the build and CI; they run at commits 5ca8944 and df05769
+respectively ([eco/README.rst](eco/README.rst)). The [integration notes](doc/integration.rst), "Changes in
 release 2.1", say what a chip sees.
 
 To rebuild release 2.0 as it was released, `git checkout 7119be6`, then `make signoff`
@@ -134,7 +134,7 @@ folder with space, then:
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, five runs |
 | `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, 22 steps in 1,056 s at commit 86c5eb8, run 65) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, 22 steps in 678 s at commit 0850b96, run 71) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
 | `make check-sdc` | the constraints of every mode on the synthesized netlists, and the sequencer port's budgets against the clock pin (`make check-sdc-pin-case` shows it failing) |
