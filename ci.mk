@@ -30,12 +30,13 @@ CI_SOURCE_CHECKS := $(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filt
 CI_STEPS := signoff flow-lane flow-top check-sdc-pin-case lec-lane early-lane early-top \
 	check-floorplan check-scan check-gating check-latency check-ir-cases check-clock-cases check-mutant-proof \
 	check-abort-case check-gate-rule-cases check-power-report-cases check-site-bins-spoiled check-site-mask-spoiled \
-	check-spares-ci check-spares-cases-ci check-antenna-strict-case
+	check-register-reset-spoiled check-spares-ci check-spares-cases-ci check-antenna-strict-case
 
 # Simulation and proof steps that read only the sources, and run one after another beside the
 # rest, which leaves their logs in the same order. Their build folders (build/sim,
-# build/checks, build/ci/site_bins, build/ci/site_mask) are no other step's.
-CI_BESIDE := check-mutant-proof check-abort-case check-gate-rule-cases check-site-bins-spoiled check-site-mask-spoiled
+# build/checks, build/ci/site_bins, build/ci/site_mask, build/ci/register_reset) are no other step's.
+CI_BESIDE := check-mutant-proof check-abort-case check-gate-rule-cases check-site-bins-spoiled check-site-mask-spoiled \
+	check-register-reset-spoiled
 
 # Run every step, even after a failure, and count the results. A failing structural check that
 # signoff/pending lists under its target name is open and does not fail the run. Sign-off keeps
@@ -174,7 +175,7 @@ check-latency-routed: $(CHECKS)/netlist_routed.json
 # Copies of the sources with a fault each in the register block, one patch a case, in a folder of
 # tests/cases. The top bench must fail every copy in the runs named, and pass the unspoiled sources
 # in the same runs. Each case's copy and runs go to build/ci/NAME.
-.PHONY: check-site-bins-spoiled check-site-mask-spoiled
+.PHONY: check-site-bins-spoiled check-site-mask-spoiled check-register-reset-spoiled
 SPOILED_RTL_FILES = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*/*_pkg.sv))) \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
 
@@ -215,3 +216,9 @@ check-site-bins-spoiled:
 
 check-site-mask-spoiled:
 	$(call spoiled_check,site_mask,$(SITE_MASK_SPOILED_TESTS))
+
+# LAST_COMMAND's reset value, which only a core reset after a command shows
+REGISTER_RESET_SPOILED_TESTS ?= resets
+
+check-register-reset-spoiled:
+	$(call spoiled_check,register_reset,$(REGISTER_RESET_SPOILED_TESTS))
