@@ -179,15 +179,15 @@ check-latency-routed: $(CHECKS)/netlist_routed.json
 SPOILED_RTL_FILES = $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/*/*_pkg.sv))) \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
 
-# $(call spoiled_sim,BUILD FOLDER,RUNS,FOLDER HOLDING rtl)
-spoiled_sim = $(MAKE) --no-print-directory -f tools/sim.mk sim-all SIM_BUILD=$(1) SIM_TESTS="$(2)" \
+# $(call spoiled_sim,BUILD FOLDER,RUNS,FOLDER HOLDING rtl,BENCH VARIABLES)
+spoiled_sim = $(MAKE) --no-print-directory -f tools/sim.mk sim-all SIM_BUILD=$(1) SIM_TESTS="$(2)" $(4) \
 	$(if $(3),SIM_RTL="$(addprefix $(3)/,$(SPOILED_RTL_FILES))")
 
-# $(call spoiled_check,NAME,RUNS)
+# $(call spoiled_check,NAME,RUNS[,BENCH VARIABLES]), the top bench unless the variables name another
 define spoiled_check
 	@start=$$(date +%s); mkdir -p $(CI_OUT)/$(1); \
 	echo "$(1) spoiled: unspoiled sources, runs $(2)"; \
-	$(call spoiled_sim,$(CI_OUT)/$(1)/unspoiled,$(2),) > $(CI_OUT)/$(1)/unspoiled.log 2>&1; \
+	$(call spoiled_sim,$(CI_OUT)/$(1)/unspoiled,$(2),,$(3)) > $(CI_OUT)/$(1)/unspoiled.log 2>&1; \
 	status=$$?; grep 'BENCH' $(CI_OUT)/$(1)/unspoiled.log; \
 	[ $$status -eq 0 ] || { tail -n 20 $(CI_OUT)/$(1)/unspoiled.log; echo "$(1) spoiled: the unspoiled sources fail"; exit 1; }; \
 	for case in $(sort $(wildcard tests/cases/$(1)/*.patch)); do \
@@ -196,7 +196,7 @@ define spoiled_check
 	  echo "$(1) spoiled: $$name: $$(head -n 1 $$case)"; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	  patch -s -p1 --no-backup-if-mismatch -d $$copy < $$case || { echo "$(1) spoiled: $$name does not apply"; exit 1; }; \
-	  $(call spoiled_sim,$$copy/sim,$(2),$$copy) > $$copy/sim.log 2>&1; \
+	  $(call spoiled_sim,$$copy/sim,$(2),$$copy,$(3)) > $$copy/sim.log 2>&1; \
 	  for test in $(2); do \
 	    result=$$(grep -sE '^BENCH (PASS|FAIL)' $$copy/sim/logs/$$test.log | tail -n 1); \
 	    first=$$(grep -sm 1 '^ERROR' $$copy/sim/logs/$$test.log); \
@@ -217,8 +217,11 @@ check-site-bins-spoiled:
 check-site-mask-spoiled:
 	$(call spoiled_check,site_mask,$(SITE_MASK_SPOILED_TESTS))
 
-# LAST_COMMAND's reset value, which only a core reset after a command shows
-REGISTER_RESET_SPOILED_TESTS ?= resets
+# The register reset bench at the top's ports, built on the top bench's class and model: its runs
+# read registers after a core reset that no command follows, which no top bench run does
+RESET_BENCH_FILES := model/csi2_pkg.sv model/okanagan_model_pkg.sv tb/concentrator_if.sv tb/bench_pkg.sv \
+	tb/concentrator_reset_tb.sv
+REGISTER_RESET_SPOILED_TESTS ?= last_command_reset
 
 check-register-reset-spoiled:
-	$(call spoiled_check,register_reset,$(REGISTER_RESET_SPOILED_TESTS))
+	$(call spoiled_check,register_reset,$(REGISTER_RESET_SPOILED_TESTS),SIM_TOP=concentrator_reset_tb SIM_BENCH="$(RESET_BENCH_FILES)")

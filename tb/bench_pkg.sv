@@ -2371,30 +2371,6 @@ package bench_pkg;
       core_reset_in_check();
       dark_line_reset(1'b0);
       dark_line_reset(1'b1);
-      core_reset_no_command();
-    endtask
-
-    // Core reset with no command after it: until the next command is taken, LAST_COMMAND reads zero
-    // with its seen flag clear. The command of the previous case is taken before the reset.
-    task core_reset_no_command();
-      bit [31:0] value;
-      int sent;
-      $display("case: core reset with no command after it");
-      settle(200);
-      read_register(16'h0003, value);
-      if (value[16] !== 1'b1 || value[15:0] == 16'd0)
-        fail($sformatf("LAST_COMMAND %05h before the core reset, expected a command taken", value[16:0]));
-      sent = commands_sent;
-      assert_core_reset();
-      wait_cycles(6);
-      release_core_reset();
-      wait_cycles(10);
-      if (commands_sent != sent) fail("a command was sent over the core reset");
-      check_register(16'h0003);
-      read_register(16'h0003, value);
-      if (value[16:0] != 17'd0)
-        fail($sformatf("LAST_COMMAND %05h after a core reset with no command taken, expected 00000", value[16:0]));
-      check_everything();
     endtask
 
     // Lane n takes every fourth histogram bin from bin n, and fills its pairs from a middle bin
