@@ -1,12 +1,12 @@
-LAST_COMMAND after a core reset: a top bench case and a spoiled copy
-====================================================================
+LAST_COMMAND after a core reset: a register reset bench and a spoiled copy
+==========================================================================
 
 A copy of the RTL whose core reset leaves ``LAST_COMMAND``'s command field as it was
-passed every CI step at 8d71b0e. Commit 7454d77 adds the top bench case that fails on
-it, and a CI step that shows the case failing on that copy. No RTL, constraint, flow or
-sign-off setting changed, so the layouts and every layout figure are release 2.1's. This
-record covers run 72, CI at 7454d77, and run 73, the whole sign-off and the release
-verdicts at 7454d77.
+passed every CI step at 8d71b0e. Commit 87c67ba adds a bench at the top's ports that
+fails on it, and a CI step that shows it failing on that copy. No RTL, constraint,
+flow, sign-off setting or locked bench file changed, so sign-off's inputs are release
+2.1's and run 69's verdicts and figures stand. This record covers runs 72 and 73 at
+7454d77, which put the case in the top bench, a locked file, and run 74, CI at 87c67ba.
 
 Why no test saw the fault
 -------------------------
@@ -23,83 +23,90 @@ the last command. The interface gives the register a reset value of 0.
 - At power-up the field holds whatever the flip-flops start with. The Verilator runs
   start them at zero, so the first read after the power-up reset cannot tell.
 
-Test added
-----------
+First try in the top bench: 7454d77, runs 72 and 73
+----------------------------------------------------
 
-The resets run now ends with ``core_reset_no_command``: after ``dark_line_reset``'s
-command (0xE4F0) it reads ``LAST_COMMAND`` and requires the seen flag set and a
-non-zero field, so that the case can tell the fault; it then asserts and releases the
-core reset with no command queued, checks that no command was sent over the reset,
-and reads ``LAST_COMMAND`` twice: once against the bench's model, once against 0x00000
-with its own message. It ends with ``check_everything``, which reads every top
-register and every lane register against the model.
+7454d77 ended the top bench's resets run with the case. CI from a clean clone at that
+commit (run 72) passed 23 of 23 steps in 1,064 s, and a whole ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder (run 73, 4,850 s) gave SIGNOFF
+PASS at both levels, ``make release`` (2,516 s) PASS at both levels and
+``make check-handoff-cases`` (95 s) passed, every figure equal to run 69's and
+``runs/signoff.csv`` unchanged. ``runs/release-2.1-run73`` holds that run's verdict
+excerpts; its other excerpts equal run 69's but for the run's name and the times taken.
+Every step took longer than in run 69 (the release 2,516 s against 1,564 s, the
+stricter antenna deck on the top 1,799 s against 1,016 s); the cause was not looked
+into.
+
+Both runs were in clones without the locked copy beside them, where sign-off's lock
+check is not applicable. In the project's checkout ``signoff lock`` failed::
+
+    fail files: 1 of 12 locked files are missing or changed: tb/bench_pkg.sv
+    LOCK FAIL
+
+So the top bench cannot take the case, and runs 72 and 73 sign off a tree that the
+project cannot hold. 87c67ba puts ``tb/bench_pkg.sv`` back to its locked text.
+
+The register reset bench: 87c67ba
+---------------------------------
+
+``tb/concentrator_reset_tb.sv`` instantiates ``concentrator`` as the top bench does and
+drives it with the top bench's ``Bench`` class, model and port monitors, so each read is
+checked against the model. Its run ``last_command_reset``:
+
+1. reads ``LAST_COMMAND`` after the power-up reset, against the model (0);
+2. takes a command (0xE4F0, every lane) and requires it, with the seen flag, in the
+   register, so that the run can tell the fault;
+3. asserts and releases the core reset with no command queued, and checks that none
+   was sent over it;
+4. reads ``LAST_COMMAND`` against the model and against 0x00000 with its own message;
+5. reads every top and lane register against the model.
 
 ``tests/cases/register_reset/last_command_reset.patch`` is the fault, and
-``make check-register-reset-spoiled`` (in CI, beside the other steps) requires the
-resets run to pass on the sources and fail on the spoiled copy::
+``make check-register-reset-spoiled`` (in CI, beside the other steps) requires the run
+to pass on the sources and fail on the spoiled copy::
 
-    register_reset spoiled: unspoiled sources, runs resets
-    resets          3.0 s  BENCH PASS
+    register_reset spoiled: unspoiled sources, runs last_command_reset
+    last_command_reset    0.1 s  BENCH PASS
     register_reset spoiled: last_command_reset: Deliberate fault: LAST_COMMAND that a core reset does not clear
-    register_reset spoiled: last_command_reset resets: BENCH FAIL resets: 3 errors, first error at cycle 83780: read 0003: 0000e4f0, expected 00000000 (mask ffffffff)
-    register_reset spoiled: every case fails, took 61 s
+    register_reset spoiled: last_command_reset last_command_reset: BENCH FAIL last_command_reset: 3 errors, first error at cycle 69: read 0003: 0000e4f0, expected 00000000 (mask ffffffff)
+    register_reset spoiled: every case fails, took 64 s
 
-The resets run in the four-state simulator passes on the sources and fails on the
-spoiled copy with the same three errors. All twelve top runs pass in Verilator.
+In the four-state simulator the run passes on the sources and fails on the copy with
+four errors, the first the power-up read (``0000xxxx``). The bench is not one of
+sign-off's benches, which are the locked ones.
 
-Run 72: CI at 7454d77
+Run 74: CI at 87c67ba
 ---------------------
 
 ``.ci/run`` from a clean clone with an empty home folder, alone: 23 of 23 steps passed
-in 1,064 s, against 678 s for 22 steps in run 71 at 0850b96. The sign-off step took
-783 s of it (the lane's mutants 781 s, the top's 722 s); the new step ran beside the
-others in 76 s. Sign-off's bench, coverage and mutation checks on the new top bench:
-lines 98.3%, branches 97.8%, 26 of 30 mutants caught, as in run 69.
+in 955 s. The sign-off step took 746 s (the lane's mutants 745 s, the top's 728 s), and
+sign-off's bench, coverage and mutation checks give run 69's figures (top lines 98.3%,
+branches 97.8%, 26 of 30 mutants). ``check-register-reset-spoiled`` ran beside the
+others in 50 s::
 
-Run 73: sign-off and release verdicts at 7454d77
-------------------------------------------------
-
-``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clone took
-4,850 s and exited 0; on the same build ``make release`` took 2,516 s and
-``make check-handoff-cases`` 95 s, and both exited 0::
-
-    stats_lane: SIGNOFF PASS stats_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
-    concentrator: SIGNOFF PASS concentrator: 30 passed; not applicable: lock, frozen, rebuilt, record
-    release: stats_lane: SIGNOFF PASS stats_lane: 30 passed; not applicable: lock, frozen, rebuilt, levels
-    release: concentrator: SIGNOFF PASS concentrator: 31 passed; not applicable: lock, frozen, rebuilt
-
-The 16 own checks, the hand-off checks and the stricter antenna deck passed.
-``runs/signoff.csv``, renewed by the run, is unchanged from run 69's, and the timing,
-coverage and mutation figures of both reports equal run 69's (top ``func150`` setup
-+0.082 ns, shift hold +0.012 ns; lane ``func150`` setup +0.256 ns). Every step took
-longer than in run 69, which took 2,459 s: the release 2,516 s against 1,564 s, the
-stricter antenna deck on the top 1,799 s against 1,016 s; CI took 1.6 times run 71's
-time. The cause was not looked into. The top's
-sign-off noted that its twelve bench runs took 44 s in all, over the 40 s above which
-it says gate simulation and mutants are slow; in run 72 the same runs took 35.4 s.
-``runs/release-2.1-run73`` holds the excerpts of the sign-off and release verdicts, the
-hand-off cases and the stricter antenna deck. The own checks', hand-off checks', spare
-and power excerpts of this run equal run 69's in ``runs/release-2.1-run69`` but for the
-run's name and the times taken, and are not repeated; nor are the pictures, as every
-layout figure is the same.
+    register_reset spoiled: last_command_reset last_command_reset: BENCH FAIL last_command_reset: 3 errors, first error at cycle 69: read 0003: 0000e4f0, expected 00000000 (mask ffffffff)
+    register_reset spoiled: every case fails, took 50 s
 
 What failed or went unchecked
 -----------------------------
 
-- The power-up value of ``LAST_COMMAND``, before the first command, is not read in any
-  run; the new case reads it after a second core reset, which shows the fault in both
-  simulators.
-- A probe at 7454d77 removed each reset assignment of ``rtl/top/register_block.sv`` in
-  turn (21 copies) and ran the top's resets and registers runs. With the new case, the
-  removed resets of ``command_seen``, ``last_command``, ``last_bin``, the ``SITE_BINS``
-  fields and the site counters fail the resets run; at 8d71b0e ``command_seen`` and
-  ``last_bin`` passed it too. Sixteen copies pass both runs:
+- Runs 72 and 73 ran at 7454d77, whose top bench differed from its locked copy; they
+  are kept as run, but do not sign off a tree that the project holds.
+- In the two-state simulator the flip-flops start at zero, so the power-up read of
+  ``LAST_COMMAND`` shows the fault only in the four-state simulator; the read after the
+  second core reset shows it in both.
+- A probe at 87c67ba removed each of the 21 reset assignments of
+  ``rtl/top/register_block.sv`` in turn and ran the twelve top bench runs and the
+  register reset bench in Verilator. Four copies fail: ``command_seen`` and
+  ``last_command`` the register reset bench, the ``SITE_BINS`` fields and the site
+  counters the top's resets and lane_stress runs. Seventeen pass every run:
 
+  - ``last_bin``: no run reads ``LAST_BIN`` after a core reset before a new bin word
+    replaces it.
+  - ``overflow``: no run asserts the core reset with an ``OVERFLOW`` bit set.
   - ``pending`` and ``reg_ack``: they are 1 at a core reset only while a register
-    access is in flight or in its acknowledge cycle, and no case asserts the reset
+    access is in flight or in its acknowledge cycle, and no run asserts the reset
     then; a stale ``pending`` would acknowledge a request before E3.
-  - ``overflow``: no case asserts the core reset with an ``OVERFLOW`` bit set, which a
-    read of ``OVERFLOW`` after the release would show.
   - The other thirteen, read from the RTL and not proved: ``forwarded``, ``cfg_valid``,
     ``answer_valid``, ``request_write``, ``bus_write``, ``request_addr``,
     ``request_wdata``, ``bus_addr``, ``bus_wdata`` and ``answer_data`` are used only
@@ -109,5 +116,5 @@ What failed or went unchecked
     load ``SITE_BINS`` from ``LAST_BIN``, which the reset clears, and a zero field
     changes no site. So no output can show these resets.
 
-  The first two groups can be shown at the ports and have no test; they are listed
-  here, not mended.
+  The first three groups, four resets, can be shown at the ports and have no test; they
+  are listed here, not mended.

@@ -645,10 +645,20 @@ sign-off reads them.
    * - 73
      - :doc:`20-last-command-reset`
      - 7454d77
-     - make signoff --record from an empty build folder 4,850 s (lane and top SIGNOFF PASS, own checks 16 of 16, hand-off checks pass, stricter antenna deck: no marker), then on its build make release 2,516 s (both PASS) and check-handoff-cases 95 s; figures as run 69
+     - make signoff --record from an empty build folder 4,850 s (lane and top SIGNOFF PASS, own checks 16 of 16, hand-off checks pass, stricter antenna deck: no marker), then on its build make release 2,516 s (both PASS) and check-handoff-cases 95 s; figures as run 69; the top bench differed from its locked copy, which a clone does not compare
      - +0.082
      - 0
      - +0.012
      - 0
      - 0
      - 843,284
+   * - 74
+     - :doc:`20-last-command-reset`
+     - 87c67ba
+     - CI from a clean clone with an empty home folder, alone: 23 of 23 steps in 955 s, the spoiled copy of ``LAST_COMMAND``'s reset failing the register reset bench
+     -
+     -
+     -
+     -
+     -
+     -

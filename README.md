@@ -22,17 +22,19 @@ check-handoff-cases` (54 s) on the same build. **Both levels are signed off: `st
 `concentrator` give SIGNOFF PASS in all three modes (`func`, `func150`, `shift`), and
 both pass the release bars.** `signoff/pending` is empty. All 16 own checks, the
 hand-off checks and the stricter antenna check pass. The commits after a7c6e5b rebase
-two of CI's spoiled-copy checks onto the mended lane, add a top bench case and a CI step
-(7454d77, below) and change documents and records; the design, constraints, flow and
-sign-off configurations are a7c6e5b's.
+two of CI's spoiled-copy checks onto the mended lane, add a register reset bench and a CI
+step (87c67ba, below) and change documents and records; the design, the locked benches,
+the constraints, the flow and the sign-off configurations are a7c6e5b's, so run 69's
+verdicts stand.
 
-Since release 2.1, the top bench's resets run ends with a core reset that no command
-follows, and reads `LAST_COMMAND` as zero with its seen flag clear; before, every core
-reset case took a command at the first edges after the release, so a register block
-whose reset left the command field as it was passed every test.
-`make check-register-reset-spoiled`, a CI step, shows the run failing on such a copy.
-Run 73 at 7454d77 gives SIGNOFF PASS at both levels again, in the sign-off and under the
-release bars, with run 69's figures ([record](runs/20-last-command-reset.rst)).
+Since release 2.1, a register reset bench (`tb/concentrator_reset_tb.sv`) drives the
+top's ports with the top bench's class and model. Its run takes a command, asserts and
+releases the core reset with none following, and reads `LAST_COMMAND` as zero with its
+seen flag clear. Every core reset case of the top bench takes a command at the first
+edges after the release, so a register block whose reset left the command field as it
+was passed every test; the top bench is locked and cannot take the case. `make
+check-register-reset-spoiled`, a CI step, shows the run failing on such a copy
+([record](runs/20-last-command-reset.rst)).
 
 Release 2.1 mends release 2.0's function in two places and lays both levels out again
 from the sources in release 1.3's outlines, pins and pin positions:
@@ -107,8 +109,10 @@ for setup and the fast corner for hold.
 Closed: the RTL of every unit and all 20 SRAMs, with the lanes of one site kept
 together and the wide-line counting rule mended; both testbenches (the top's twelve
 runs and the lane's five pass in Verilator and in the team's simulator), with a case
-for each of the mended defects that fails on release 2.0's sources; both levels laid
-out again in release 1.3's outlines and pins, with every timing target of release 1.4
+for each of the mended defects that fails on release 2.0's sources; the register reset
+bench, which passes in both simulators and fails on a copy whose reset leaves
+`LAST_COMMAND` as it was; both levels laid out again in release 1.3's outlines and
+pins, with every timing target of release 1.4
 at 133 MHz and `func150` met at both levels and flat; sign-off at both levels with
 nothing pending, the 150 MHz sequencer port judged by sign-off against the clock pin;
 power and IR drop at both clocks on the routed netlists; the own checks, each seen to
@@ -128,10 +132,11 @@ from release 2.0; the flow's own view of the shift-mode port timing takes anothe
 reference register than sign-off, so sign-off alone judges that hold; the lane's
 equivalence check assumes its reset, as sign-off's does not; and the top bench's
 random race coverage depends on absolute cycle numbers, so a latency change can move
-its later stimulus, as it did in the skew run. No top bench case asserts the core reset
-while a register access is in flight or with an `OVERFLOW` bit set, so a register block
-whose reset left `pending`, `reg_ack` or `overflow` as they were passes the top runs
-(a probe at 7454d77, in the [record](runs/20-last-command-reset.rst)).
+its later stimulus, as it did in the skew run. No run reads `LAST_BIN` after a core reset
+before a new bin word, or asserts the core reset with an `OVERFLOW` bit set or a
+register access in flight, so a register block whose reset left `last_bin`, `overflow`,
+`pending` or `reg_ack` as they were passes every run (a probe at 87c67ba, in the
+[record](runs/20-last-command-reset.rst)).
 
 ## Building
 
@@ -146,12 +151,12 @@ folder with space, then:
 | `make -f tools/sim.mk sim-lane` | the lane's own bench, its design bench, five runs |
 | `make check-gate-rule` | the twelve runs with the root clock gates' rule checked at every lane and site |
 | `make report-clock-stages CLOCK=core_clk` | the top's clock tree by tap, depth and gates, and the walks to three sinks |
-| `bash .ci/run` | the CI checks, the test command (`make ci`, 23 steps in 1,064 s at commit 7454d77, run 72) |
+| `bash .ci/run` | the CI checks, the test command (`make ci`, 23 steps in 955 s at commit 87c67ba, run 74) |
 | `make eco-lane abstract-lane` | the lane to routed GDS and its abstract |
 | `make eco-top` | the top to routed GDS |
 | `make check-sdc` | the constraints of every mode on the synthesized netlists, and the sequencer port's budgets against the clock pin (`make check-sdc-pin-case` shows it failing) |
 | `make report-path-groups LEVEL=concentrator REPORT_MODE=func150 REPORT_SLACK=0.2` | the path groups of a level's final stage under a mode, split into launch, start, logic, buffers, wire and capture |
-| `make check-site-bins-spoiled`, `make check-site-mask-spoiled`, `make check-register-reset-spoiled` | spoiled copies of the RTL's site verdict register, its clear mask and `LAST_COMMAND`'s reset, each of which must fail the top's testbench |
+| `make check-site-bins-spoiled`, `make check-site-mask-spoiled`, `make check-register-reset-spoiled` | spoiled copies of the RTL's site verdict register and its clear mask, each of which must fail the top's testbench, and of `LAST_COMMAND`'s reset, which must fail the register reset bench |
 | `make lec-top` | the routed top proved equal to the RTL |
 | `make check-spares` | both levels' spares on the routed databases and the handed-off netlists, against the plan |
 | `make check-spares-cases` | three spoiled copies of the lane's database, each of which must fail the spare check |
